@@ -307,6 +307,31 @@ counted, and flagged in the replay counters. Records stamped before the replay s
 When replay starts, the first record's due time is set to the time base plus REPLAY_LEAD, and every later record is due
 at its stamp plus the same offset.
 
+Event counters
+~~~~~~~~~~~~~~
+
+The port and channel counters of the register map are kept in one block RAM of the register file, which adds the
+events to them in the background. The units only report events on sys_clk:
+
+=====================  =====  ===================================================================================
+Signal                 Dir    Meaning
+=====================  =====  ===================================================================================
+port_events[n][5:0]    in     From capture port n, one-cycle pulses, bit ``EVENT_FRAMES`` (0) frame logged,
+                              ``EVENT_FCS_ERRORS`` (1) frame logged with an FCS error, ``EVENT_RUNTS`` (2),
+                              ``EVENT_DROPS`` (3), ``EVENT_SENT`` (4), ``EVENT_LATE`` (5)
+channel_count_valid    in     From the flash manager, one ``channel_count_t`` of increments for one channel
+channel_count          in     channel, programs (0 to 2), fails, erases, reads, uncorrectable (sectors, 0 to 16),
+                              corrected (bits), resets
+=====================  =====  ===================================================================================
+
+Any bits of ``port_events`` can be raised in one cycle, and each bit of a port is raised at most once in any 16
+cycles. The flash manager raises ``channel_count_valid`` at most once in any 4 cycles and at most once per channel in
+any 256 cycles. No event is lost at these rates. A register read shows every event raised at least 512 sys_clk cycles
+(4.1 µs) before the read request is taken, and may show later ones.
+
+A clear is a one-cycle request from mode control. Events raised in the cycle of the clear may or may not be counted,
+and every later one is. A read taken after the clear shows only events counted since then.
+
 Register map
 ------------
 
@@ -355,8 +380,9 @@ Address   Name                 Type  Meaning
 0x0308    OFFLOAD_COUNT        RW    Pages to offload
 ========  ===================  ====  ===============================================================================
 
-Counters are 32 bits, wrap, and are cleared when record mode starts (port and channel counters) or when replay or
-offload starts (replay counters). A register write during traffic takes effect in the cycle after it is accepted. The
+Counters are 32 bits and wrap. PORT_FRAMES, PORT_FCS_ERRORS, PORT_RUNTS, PORT_DROPS and the channel counters are
+cleared when record mode starts. PORT_SENT, PORT_LATE, WALKER_DROPS and PAGES_READ are cleared when replay or offload
+starts. A register write during traffic takes effect in the cycle after it is accepted. The
 counters are read without locking, so a read can see one counter of a port one event apart from another.
 
 Bridge protocol

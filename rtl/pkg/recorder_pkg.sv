@@ -118,4 +118,25 @@ package recorder_pkg;
     logic [9:0]      corrected;     // read: corrected bits in the page
   } channel_done_t;
 
+  // Event counters, kept in the register file's counter RAM
+  localparam int PORT_EVENTS        = 6;
+  localparam int EVENT_FRAMES       = 0;                   // bits of port_events
+  localparam int EVENT_FCS_ERRORS   = 1;
+  localparam int EVENT_RUNTS        = 2;
+  localparam int EVENT_DROPS        = 3;
+  localparam int EVENT_SENT         = 4;
+  localparam int EVENT_LATE         = 5;
+
+  // Flash manager to register file, one channel's increments
+  typedef struct packed {
+    logic [2:0]  channel;
+    logic [1:0]  programs;        // pages programmed and released, 0..2
+    logic        fails;           // program or erase failure
+    logic        erases;          // block pair erased
+    logic        reads;           // page read
+    logic [4:0]  uncorrectable;   // uncorrectable sectors, 0..16
+    logic [9:0]  corrected;       // corrected bits
+    logic        resets;          // channel reset seen
+  } channel_count_t;
+
 endpackage
