@@ -63,7 +63,7 @@ Chien search and correction
 ---------------------------
 
 An error in the bit of degree e makes alpha^(-e) a root of Lambda. The search evaluates Lambda(alpha^(-e)) for every
-e from 8,527 down to 0, in stream order, eight positions per cycle. The data bits (e from 8,527 down to 336) whose
+e from 8,527 down to 0, in stream order, six positions per cycle. The data bits (e from 8,527 down to 336) whose
 evaluation is zero are flipped as the sector leaves the decoder. Roots in the parity positions are counted but not
 output.
 
@@ -139,11 +139,11 @@ idle, so sectors stay in input order and at most four are in flight.
 =================  ============================================================  ==================================
 Stage              Work                                                          Cycles per sector
 =================  ============================================================  ==================================
-Syndromes          24 odd syndromes, one byte per cycle, data bytes written to   1,066 and 1 to hand over
+Syndromes          24 odd syndromes, one byte per cycle, data bytes written to   1,066 and 49 to hand over
                    the sector buffer
 Berlekamp-Massey   load of S1 to S47, 24 iterations, scaling for the search and  822, or 50 with zero syndromes
                    the degree
-Chien search       8 positions per cycle, a flip mask written for every data     1,071, or 2 with zero syndromes
+Chien search       6 positions per cycle, a flip mask written for every data     1,427, or 2 with zero syndromes
                    byte
 Output             data bytes read from the sector buffer and flipped by their   1,024 and 2
                    masks
@@ -159,18 +159,21 @@ Buffer              Size                              Use
 ==================  ================================  ===============================================================
 Sector buffer       4 slots of 1,024 bytes, 2 DP16KD  written by the syndrome stage, read by the output stage
 Mask buffer         2 banks of 1,024 bytes, 1 DP16KD  written by the Chien stage, read by the output stage
-Syndrome memory     64 x 14 bits, LUT RAM             S1 to S47 at their own index, for the Berlekamp-Massey stage
+Syndrome memory     64 x 14 bits, 1 DP16KD            S1 to S47 at their own index, for the Berlekamp-Massey stage
 Output queue        4 entries, LUT RAM                absorbs out_ready stalls behind the block RAM read
 ==================  ================================  ===============================================================
 
 Both block RAM buffers are built without the read-during-write bypass of ram_sdp. The syndrome stage writes only the
 slot of the newest sector, which the output stage reads after the three stages between them have taken it, and the
 Chien stage writes only the mask bank that the output stage is not reading. A check in bch_decoder stops a simulation
-in which a read meets a write of the same address.
+in which a read meets a write of the same address. The syndrome memory of the Berlekamp-Massey stage is written only
+during the load and read only during the iterations, so it has no bypass either.
 
-With every sector in error and no stalls, the decoder takes one codeword every 1,071 cycles, against the limit of
-1,474. The Chien stage sets the pace with 1,066 search cycles, three to drain its pipeline and two to hand the sector
-over and take the next. The first corrected byte of a sector leaves about 2,960 cycles after its first byte arrived.
+With every sector in error and no stalls, the decoder takes one codeword every 1,427 cycles, 47 below the limit of
+1,474. The Chien stage sets the pace with 1,422 search cycles, three to drain its pipeline and two to hand the sector
+over and take the next. The syndrome stage needs 1,115 cycles and the Berlekamp-Massey stage 822, so both wait for
+the Chien stage. In an idle decoder, the first corrected byte of a sector leaves 3,316 cycles after its first byte
+arrived.
 
 A reset clears every stage, so the sectors in flight are dropped and nothing partial is output. in_ready rises in the
 second cycle after the reset ends.
@@ -179,8 +182,10 @@ Berlekamp-Massey stage
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The stage writes S1 to S47 into the syndrome memory, one per cycle, taking the odd syndromes in turn and squaring each
-until its index passes 47. A sector whose syndromes are all zero is found during this load and passed on with a flag
-that makes the later stages let it through.
+until its index passes 47. It reads the odd syndromes straight from the register of the syndrome stage, which holds
+them until the load ends and only then takes the next sector. The memory is a block RAM, and its output is registered
+once more before the multiplier because the block RAM's clock-to-output delay takes half the cycle. A sector whose
+syndromes are all zero is found during this load and passed on with a flag that makes the later stages let it through.
 
 Lambda and B are held in two chains of 25 registers. An iteration streams Lambda_i and B_(i-1) out of the chain heads
 through three GF(2^14) multipliers, each with two register stages:
@@ -192,38 +197,45 @@ through three GF(2^14) multipliers, each with two register stages:
 The B chain takes x Lambda or x^2 B into its tail as it shifts. An iteration takes 31 cycles (25 coefficients, two
 cycles through the first multipliers, one through the chain tail, two through the third multiplier and one to take
 the new delta, gamma and k), so the 24 iterations take 744 cycles. trace_locator_valid is then pulsed with Lambda in
-the chain. One more pass of 27 cycles multiplies every Lambda_i by alpha^(-8524 i), its start value for the search
+the chain. One more pass of 27 cycles multiplies every Lambda_i by alpha^(-8525 i), its start value for the search
 (below), and the degree L is taken from the highest non-zero coefficient passing the chain head.
 
 Chien stage
 ~~~~~~~~~~~
 
-The search keeps a register R_i for every coefficient, which is multiplied by alpha^(8i) every cycle. In cycle c,
-which covers the positions e = 8527 - 8c - p for p = 0 to 7, R_i holds Lambda_i alpha^(i (8c - 8524)). Value p of the
-cycle is the sum over i of R_i alpha^((i - 12)(p - 3)), which is Lambda(alpha^(-e)) multiplied by the non-zero
-constant alpha^(-12 (p - 3)), so the roots are exactly those of the definition. Centring the exponents on coefficient
-12 and position 3 makes many of the constant matrices sparse.
+The search keeps a register R_i for every coefficient, which is multiplied by alpha^(6i) every cycle. In cycle c,
+which covers the positions e = 8527 - 6c - p for p = 0 to 5, R_i holds Lambda_i alpha^(i (6c - 8525)). Value p of the
+cycle is the sum over i of R_i alpha^((i - 12)(p - 2)), which is Lambda(alpha^(-e)) multiplied by the non-zero
+constant alpha^(-12 (p - 2)), so the roots are exactly those of the definition. Centring the exponents on coefficient
+12 and position 2 makes many of the constant matrices sparse.
+
+The 8,528 positions take 1,422 cycles. The last cycle covers only e = 1 and 0, and its other four values, which would
+test alpha^1 to alpha^4, are dropped before the roots are counted.
 
 The evaluation network adds its operands in groups of four and registers the group sums. In the next cycle the groups
-of every value bit are added, the eight values are tested for zero and the root flags of the byte are registered. In
-the cycle after, they are counted and written to the mask buffer.
+of every value bit are added, the six values are tested for zero and the root flags are registered. In the cycle
+after, they are counted and packed into mask bytes in stream order, so the flags of four cycles make three bytes. A
+byte is written to the mask buffer in the cycle that brings its eighth flag, and the flags left over wait in a 6-bit
+register for the next cycle.
 
-The networks share XOR terms. The generator replaces, again and again, the pair of signals that occurs in the most
-output rows by a new XOR2 term, until no pair occurs twice. The evaluation is shared across all 25 coefficients and
-all 8 positions, with no term deeper than four XOR2 levels so that the stage before the register stays short. The
-coefficient update is shared on its own to keep the update loop short.
+The generator shares the common terms of every network in LUT4 rather than in XOR2. A term of three or four signals
+costs one LUT4, just as a pair does, and every further LUT4 of an XOR tree takes three more operands. The generator
+therefore grows the most frequent pairs to three and four signals and makes the term that removes the most operands
+from the output rows, as long as it removes more than three. The evaluation is shared across all 25 coefficients and
+all 6 positions with terms at most two LUT4 deep, so that three LUT4 levels stand before the group register. Each
+generated file states its LUT4 estimate, which counts one LUT4 per term and the XOR trees of the output rows.
 
-==========================  =====================  =====================  ==============================
-Network                     XOR2, plain matrix     XOR2, after sharing    Depth of the shared network
-==========================  =====================  =====================  ==============================
-Chien evaluation            12,749                 4,748                  terms at most 4 XOR2 levels
-Chien update                1,857                  1,051                  5 XOR2 levels
-Syndrome update             2,982                  1,488                  5 XOR2 levels
-Encoder division            2,802                  516                    6 XOR2 levels
-==========================  =====================  =====================  ==============================
+==================  ===========  =============  ==============  =================
+Network             XOR2, plain  Shared terms   LUT4 estimate   LUT4 synthesized
+==================  ===========  =============  ==============  =================
+Chien evaluation    8,377        476, 2 deep    1,321           1,362
+Chien update        1,871        133, 2 deep    548             546
+Syndrome update     2,982        164, 2 deep    769             772
+Encoder division    2,802        53, 3 deep     388             369
+==================  ===========  =============  ==============  =================
 
-Without centring, the plain evaluation matrix has 14,436 XOR2, and 5,300 after sharing with no depth limit. The whole
-Chien stage thus goes from 16,293 XOR2 to 5,799.
+The synthesized figures are for each network alone (``synth_ecp5 -nowidelut``). Inside the decoder, synthesis may
+merge a few of these LUT4 with the logic around them.
 
 Trace ports
 ~~~~~~~~~~~
@@ -307,15 +319,15 @@ Results with the RTL of rtl/bch/ (``make bch-tb``, seed 1):
 Check                                              Result
 =================================================  ===================================================
 Encoder testbench                                  383 passed, 0 failed
-Decoder testbench                                  6,433 passed, 0 failed
+Decoder testbench                                  6,439 passed, 0 failed
 ``make bch-tb-long`` (seed 2), encoder             3,080 passed, 0 failed
-``make bch-tb-long`` (seed 2), decoder             58,659 passed, 0 failed (5.7 minutes for both)
-Decoder cycles per codeword, 24 errors each        1,071 (limit 1,474)
+``make bch-tb-long`` (seed 2), decoder             58,688 passed, 0 failed (4.4 minutes for both)
+Decoder cycles per codeword, 24 errors each        1,427 (limit 1,474)
 Encoder cycles per sector, back to back            1,066
 First-cycle access after reset                     held off one cycle by both, then taken and correct
 =================================================  ===================================================
 
 Throughput is measured between successive out_last transfers from the 22nd sector of the throughput phase on, with
-every sector in error and out_ready held high. The input side takes a codeword every 1,067 cycles until the decoder's
+every sector in error and out_ready held high. The input side takes a codeword every 1,115 cycles until the decoder's
 buffers fill, so the output figure is the sustained rate. Note that neither block takes a transfer in the first cycle
 after reset ends, because in_ready rises one cycle later, which the valid/ready protocol allows.

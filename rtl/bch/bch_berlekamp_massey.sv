@@ -39,7 +39,8 @@ module bch_berlekamp_massey
   } state_t;
 
   state_t                  state;
-  logic [PARITY_BITS-1:0]  syndrome_copy;
+  logic [T-1:0]            odd_select;
+  logic [FIELD_BITS-1:0]   odd_syndrome;
   logic [FIELD_BITS-1:0]   lambda_chain [T+1];
   logic [FIELD_BITS-1:0]   b_chain [T+1];
   logic [FIELD_BITS-1:0]   lambda_delayed;
@@ -54,12 +55,13 @@ module bch_berlekamp_massey
   logic [4:0]              iteration;
   logic                    syndrome_nonzero;
 
-  logic [FIELD_BITS-1:0]   syndrome_memory [64];
+  (* ram_style = "block", no_rw_check *) logic [FIELD_BITS-1:0] syndrome_memory [64];
   logic [FIELD_BITS-1:0]   load_value;
   logic [FIELD_BITS-1:0]   load_square;
   logic [5:0]              load_address;
   logic [5:0]              load_odd;
   logic signed [6:0]       syndrome_index;
+  logic [FIELD_BITS-1:0]   syndrome_read;
   logic [FIELD_BITS-1:0]   syndrome_value;
 
   logic [FIELD_BITS-1:0]   gamma_lambda;
@@ -67,7 +69,7 @@ module bch_berlekamp_massey
   logic [FIELD_BITS-1:0]   discrepancy_term;
   logic [FIELD_BITS-1:0]   lambda_next;
 
-  assign in_ready  = state == IDLE;
+  assign in_ready  = state == LOAD && load_address == 6'(LAST_SYNDROME);
   assign out_valid = state == DONE;
   assign update    = delta != '0 && k >= 0;
 
@@ -112,18 +114,28 @@ module bch_berlekamp_massey
       syndrome_memory[load_address] <= load_value;
 
   // Read S_(2r+3-c) to meet Lambda'_c at the chain tail, zero outside 1 .. 47
+  // The block RAM output is registered once more because its clock-to-output delay leaves no room for the multiplier.
   always_ff @(posedge clk)
     if (syndrome_index >= 1 && syndrome_index <= 7'(LAST_SYNDROME))
-      syndrome_value <= syndrome_memory[syndrome_index[5:0]];
+      syndrome_read <= syndrome_memory[syndrome_index[5:0]];
     else
-      syndrome_value <= '0;
+      syndrome_read <= '0;
 
-  // Take the odd syndromes, then shift them out one at a time while loading the memory
+  always_ff @(posedge clk)
+    syndrome_value <= syndrome_read;
+
+  // Pick the odd syndromes in turn from the syndrome stage, which holds them until the load has ended
+  always_comb begin
+    odd_syndrome = '0;
+    for (int n = 0; n < T; n++)
+      odd_syndrome |= in_syndrome[n*FIELD_BITS +: FIELD_BITS] & {FIELD_BITS{odd_select[n]}};
+  end
+
   always_ff @(posedge clk)
     if (state == IDLE)
-      syndrome_copy <= in_syndrome;
+      odd_select <= T'(1);
     else if (state == START || (state == LOAD && load_address > 6'(T - 1) && load_address != 6'(LAST_SYNDROME)))
-      syndrome_copy <= syndrome_copy >> FIELD_BITS;
+      odd_select <= odd_select << 1;
 
   // Sequence the sector
   always_ff @(posedge clk or posedge rst) begin
@@ -155,12 +167,12 @@ module bch_berlekamp_massey
 
         START: begin
           gamma            <= FIELD_BITS'(1);
-          delta            <= syndrome_copy[FIELD_BITS-1:0];
+          delta            <= odd_syndrome;
           delta_sum        <= '0;
           k                <= '0;
           cycle            <= '0;
           iteration        <= '0;
-          load_value       <= syndrome_copy[FIELD_BITS-1:0];
+          load_value       <= odd_syndrome;
           load_address     <= 6'd1;
           load_odd         <= 6'd1;
           syndrome_nonzero <= 1'b0;
@@ -182,14 +194,14 @@ module bch_berlekamp_massey
             load_value   <= load_square;
             load_address <= load_address << 1;
           end else begin
-            load_value   <= syndrome_copy[FIELD_BITS-1:0];
+            load_value   <= odd_syndrome;
             load_address <= load_odd + 6'd2;
             load_odd     <= load_odd + 6'd2;
           end
         end
 
         ITERATE: begin
-          if (cycle == 5'd1)
+          if (cycle == 5'd0)
             syndrome_index <= 7'(2 * iteration + 3);
           else
             syndrome_index <= syndrome_index - 7'sd1;

@@ -30,7 +30,10 @@ module bch_chien_stage
   output logic [1:0]                  out_slot
 );
 
-  localparam int LAST_BYTE = CODE_BYTES - 1;
+  localparam int POSITIONS = CHIEN_POSITIONS;
+  localparam int CODE_BITS = 8 * CODE_BYTES;
+  localparam int SEARCH_CYCLES = (CODE_BITS + POSITIONS - 1) / POSITIONS;
+  localparam int LAST_CYCLE_POSITIONS = CODE_BITS - (SEARCH_CYCLES - 1) * POSITIONS;
 
   typedef enum logic [1:0] {
     IDLE, SEARCH, DRAIN, DONE
@@ -39,16 +42,19 @@ module bch_chien_stage
   state_t                        state;
   logic [(T+1)*FIELD_BITS-1:0]   coefficient;
   logic [(T+1)*FIELD_BITS-1:0]   coefficient_next;
-  logic [8*FIELD_BITS-1:0]       value;
+  logic [POSITIONS*FIELD_BITS-1:0] value;
   logic [4:0]                    degree;
-  logic [10:0]                   position_byte;
+  logic [10:0]                   search_cycle;
   logic                          value_valid;
-  logic [10:0]                   value_byte;
+  logic                          value_last;
+  logic [1:0]                    value_phase;
+  logic [POSITIONS-1:0]          value_zero;
   logic                          root_valid;
-  logic [10:0]                   root_byte;
-  logic [7:0]                    root_mask;
-  logic [7:0]                    root_flags;
-  logic [3:0]                    root_count;
+  logic [1:0]                    root_phase;
+  logic [POSITIONS-1:0]          root_flags;
+  logic [2:0]                    root_count;
+  logic [5:0]                    held_flags;
+  logic [10:0]                   mask_byte;
   logic [5:0]                    error_count;
   logic                          bank;
   logic [1:0]                    drain_cycle;
@@ -64,24 +70,39 @@ module bch_chien_stage
     .next_coefficient (coefficient_next)
   );
 
+  // Stop elaboration for another search width, because the mask packing is written for six positions per cycle
+  if (POSITIONS != 6) begin : g_six_positions
+    $error("bch_chien_stage packs the root flags of exactly six positions per cycle");
+  end
+
   assign in_ready  = state == IDLE;
   assign out_valid = state == DONE;
 
-  // Mark a root at position p of a byte in bit 7 - p, the bit that it flips
+  // Test the values for roots, flag p of a cycle in bit POSITIONS - 1 - p so that the flags read in stream order
+  // The last cycle runs past the end of the codeword, and its extra values are dropped.
   always_comb begin
-    for (int p = 0; p < 8; p++)
-      root_flags[7-p] = value[p*FIELD_BITS +: FIELD_BITS] == '0;
+    for (int p = 0; p < POSITIONS; p++)
+      value_zero[POSITIONS-1-p] = value[p*FIELD_BITS +: FIELD_BITS] == '0
+                                  && (!value_last || p < LAST_CYCLE_POSITIONS);
     root_count = '0;
-    for (int p = 0; p < 8; p++)
-      root_count = root_count + 4'(root_mask[p]);
+    for (int p = 0; p < POSITIONS; p++)
+      root_count = root_count + 3'(root_flags[p]);
   end
 
-  // Write the flip mask of every data byte
-  assign mask_write_enable  = root_valid && root_byte < 11'(DATA_BYTES);
-  assign mask_write_address = {bank, root_byte[9:0]};
-  assign mask_write_data    = root_mask;
+  // Pack the flags of four cycles into three mask bytes, the first flag of a byte in bit 7, the bit that it flips
+  always_comb begin
+    case (root_phase)
+      2'd1: mask_write_data = {held_flags[5:0], root_flags[5:4]};
+      2'd2: mask_write_data = {held_flags[3:0], root_flags[5:2]};
+      2'd3: mask_write_data = {held_flags[1:0], root_flags[5:0]};
+      default: mask_write_data = '0;
+    endcase
+  end
 
-  // Step the coefficients, eight positions per cycle
+  assign mask_write_enable  = root_valid && root_phase != 2'd0 && mask_byte < 11'(DATA_BYTES);
+  assign mask_write_address = {bank, mask_byte[9:0]};
+
+  // Step the coefficients, POSITIONS positions per cycle
   always_ff @(posedge clk)
     if (state == IDLE)
       coefficient <= in_coefficient;
@@ -92,16 +113,28 @@ module bch_chien_stage
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       value_valid <= 1'b0;
-      value_byte  <= '0;
+      value_last  <= 1'b0;
+      value_phase <= '0;
       root_valid  <= 1'b0;
-      root_byte   <= '0;
-      root_mask   <= '0;
+      root_phase  <= '0;
+      root_flags  <= '0;
+      held_flags  <= '0;
+      mask_byte   <= '0;
     end else begin
       value_valid <= state == SEARCH;
-      value_byte  <= position_byte;
+      value_last  <= state == SEARCH && search_cycle == 11'(SEARCH_CYCLES - 1);
+      value_phase <= search_cycle[1:0];
       root_valid  <= value_valid;
-      root_byte   <= value_byte;
-      root_mask   <= root_flags;
+      root_phase  <= value_phase;
+      root_flags  <= value_zero;
+
+      if (root_valid) begin
+        held_flags <= root_flags;
+        if (root_phase != 2'd0)
+          mask_byte <= mask_byte + 11'd1;
+      end else begin
+        mask_byte <= '0;
+      end
     end
   end
 
@@ -109,7 +142,7 @@ module bch_chien_stage
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state             <= IDLE;
-      position_byte     <= '0;
+      search_cycle      <= '0;
       degree            <= '0;
       error_count       <= '0;
       drain_cycle       <= '0;
@@ -127,12 +160,12 @@ module bch_chien_stage
       case (state)
         IDLE:
           if (in_valid) begin
-            degree        <= in_degree;
-            out_tag       <= in_tag;
-            out_slot      <= in_slot;
-            out_bank      <= bank;
-            position_byte <= '0;
-            error_count   <= '0;
+            degree       <= in_degree;
+            out_tag      <= in_tag;
+            out_slot     <= in_slot;
+            out_bank     <= bank;
+            search_cycle <= '0;
+            error_count  <= '0;
             if (in_skip) begin
               out_correct       <= 1'b0;
               out_uncorrectable <= 1'b0;
@@ -144,9 +177,9 @@ module bch_chien_stage
           end
 
         SEARCH: begin
-          position_byte <= position_byte + 11'd1;
-          drain_cycle   <= '0;
-          if (position_byte == 11'(LAST_BYTE))
+          search_cycle <= search_cycle + 11'd1;
+          drain_cycle  <= '0;
+          if (search_cycle == 11'(SEARCH_CYCLES - 1))
             state <= DRAIN;
         end
 

@@ -30,23 +30,25 @@ def check_network(network, original_rows, trials=256):
     """Compare the shared network with the plain matrix on random input vectors, one vector per bit."""
     generator = random.Random(1)
     values = [generator.getrandbits(trials) for _ in range(network.inputs)]
-    for a, b in network.terms:
-        values.append(values[a] ^ values[b])
+    for members in network.terms:
+        value = 0
+        for s in members:
+            value ^= values[s]
+        values.append(value)
 
-    def evaluate(row, count):
+    def evaluate(row):
         result = 0
-        for s in range(min(row.bit_length(), count)):
-            if (row >> s) & 1:
-                result ^= values[s]
+        for s in network.row_operands(row):
+            result ^= values[s]
         return result
 
     for row, shared in zip(original_rows, network.rows):
-        if evaluate(row, network.inputs) != evaluate(shared, len(values)):
+        if evaluate(row) != evaluate(shared):
             raise AssertionError("shared network differs from its matrix")
 
 
-def network_module(name, title, inputs, output, rows, max_depth=None, group_size=None):
-    """SystemVerilog text of an XOR network, and its XOR2 counts before and after sharing.
+def network_module(name, title, inputs, output, rows, max_depth, group_size=None):
+    """SystemVerilog text of an XOR network, its XOR2 count before sharing and its LUT4 estimate after.
 
     With a group size, the operands of every output are summed in groups of that many and the group sums are
     registered, so the outputs are the XOR of registered groups one cycle after the inputs.
@@ -55,15 +57,13 @@ def network_module(name, title, inputs, output, rows, max_depth=None, group_size
     before = network.xor2_before()
     network.share(max_depth=max_depth)
     check_network(network, rows)
-    after = network.xor2_after()
+    estimate = network.lut4_estimate(group_size)
     names = signal_names(inputs) + [f"term[{t}]" for t in range(len(network.terms))]
-    operands = [[s for s in range(row.bit_length()) if (row >> s) & 1] for row in network.rows]
+    operands = [network.row_operands(row) for row in network.rows]
 
-    description = f"{title}: {before:,} XOR2 before sharing, {after:,} after"
-    if max_depth is None:
-        description += f", {network.max_depth()} XOR2 levels"
-    else:
-        description += f", terms at most {max_depth} XOR2 levels deep"
+    terms = f"{len(network.terms):,} shared term" + ("" if len(network.terms) == 1 else "s")
+    description = (f"{title}: {before:,} XOR2 before sharing, {terms} of 2 to 4 operands at most {max_depth} LUT4 "
+                   f"deep, {estimate:,} LUT4 estimated")
     lines = header(description)
     lines.append(f"module {name} (")
     if group_size:
@@ -76,8 +76,8 @@ def network_module(name, title, inputs, output, rows, max_depth=None, group_size
     if network.terms:
         lines.append("  // Shared terms")
         lines.append(f"  logic [{len(network.terms) - 1}:0] term;")
-        for index, (a, b) in enumerate(network.terms):
-            lines.append(f"  assign term[{index}] = {names[a]} ^ {names[b]};")
+        for index, members in enumerate(network.terms):
+            lines.append(f"  assign term[{index}] = {' ^ '.join(names[s] for s in members)};")
         lines.append("")
 
     if group_size:
@@ -108,7 +108,7 @@ def network_module(name, title, inputs, output, rows, max_depth=None, group_size
             lines.append(f"  assign {output.name}[{bit}] = {expression};")
     lines.append("")
     lines.append("endmodule")
-    return "\n".join(lines) + "\n", before, after
+    return "\n".join(lines) + "\n", before, estimate
 
 
 def header(description):
@@ -143,16 +143,18 @@ def syndrome_rows():
     return rows
 
 
-# Chien search. The register of coefficient i holds Lambda_i alpha^(i (8c - 8527 + CENTRE_POSITION)) in cycle c,
-# and value p is sum of R_i alpha^((i - CENTRE_COEFFICIENT)(p - CENTRE_POSITION)), which is Lambda(alpha^(-e))
-# for e = 8527 - 8c - p times a non-zero constant. Centring the exponents makes many of the blocks sparse.
+# Chien search, POSITIONS positions per cycle. The register of coefficient i holds
+# Lambda_i alpha^(i (POSITIONS c - 8527 + CENTRE_POSITION)) in cycle c, and value p is the sum of
+# R_i alpha^((i - CENTRE_COEFFICIENT)(p - CENTRE_POSITION)), which is Lambda(alpha^(-e)) for e = 8527 - POSITIONS c - p
+# times a non-zero constant. Centring the exponents makes many of the blocks sparse.
+POSITIONS = 6
 CENTRE_COEFFICIENT = 12
-CENTRE_POSITION = 3
+CENTRE_POSITION = 2
 
 
 def chien_evaluate_rows():
     rows = []
-    for p in range(8):
+    for p in range(POSITIONS):
         matrices = [code.multiply_matrix(code.alpha_power((i - CENTRE_COEFFICIENT) * (p - CENTRE_POSITION)))
                     for i in range(code.T + 1)]
         for bit in range(WIDTH):
@@ -167,7 +169,7 @@ def chien_start_scale(i):
 def chien_update_rows():
     rows = []
     for i in range(code.T + 1):
-        matrix = code.multiply_matrix(code.alpha_power(8 * i))
+        matrix = code.multiply_matrix(code.alpha_power(POSITIONS * i))
         rows += [row << (WIDTH * i) for row in matrix]
     return rows
 
@@ -201,6 +203,7 @@ def package_text():
         f"  localparam int DATA_BYTES = {code.DATA_BYTES};",
         f"  localparam int CODE_BYTES = {code.CODE_BYTES};",
         f"  localparam int PARITY_BITS = {code.PARITY_BITS};",
+        f"  localparam int CHIEN_POSITIONS = {POSITIONS};",
         "",
     ]
     lines += case_function("x_power", "k", reduction, f"x^k mod p(x) for the product bits k = 0 .. {len(reduction) - 1}")
@@ -220,29 +223,25 @@ def main():
     coefficients = Port("coefficient", WIDTH * (code.T + 1))
     modules = [
         ("bch_encoder_step", "Encoder LFSR, eight steps",
-         [Port("state", code.PARITY_BITS), Port("data", 8)], Port("next_state", code.PARITY_BITS), encoder_rows()),
+         [Port("state", code.PARITY_BITS), Port("data", 8)], Port("next_state", code.PARITY_BITS), encoder_rows(),
+         {"max_depth": 3}),
         ("bch_syndrome_step", "Syndrome update, one byte",
          [Port("syndrome", code.PARITY_BITS), Port("data", 8)], Port("next_syndrome", code.PARITY_BITS),
-         syndrome_rows()),
-        ("bch_chien_evaluate", "Chien evaluation, eight positions, one register stage",
-         [coefficients], Port("value", 8 * WIDTH), chien_evaluate_rows(), {"max_depth": 4, "group_size": 4}),
-        ("bch_chien_update", "Chien coefficient update, alpha^(8i)",
-         [coefficients], Port("next_coefficient", coefficients.width), chien_update_rows()),
+         syndrome_rows(), {"max_depth": 2}),
+        ("bch_chien_evaluate", f"Chien evaluation, {POSITIONS} positions, one register stage",
+         [coefficients], Port("value", POSITIONS * WIDTH), chien_evaluate_rows(), {"max_depth": 2, "group_size": 4}),
+        ("bch_chien_update", f"Chien coefficient update, alpha^({POSITIONS}i)",
+         [coefficients], Port("next_coefficient", coefficients.width), chien_update_rows(), {"max_depth": 2}),
         ("bch_gf_square", "Field squaring",
-         [Port("value", WIDTH)], Port("square", WIDTH), code.square_matrix()),
+         [Port("value", WIDTH)], Port("square", WIDTH), code.square_matrix(), {"max_depth": 2}),
     ]
 
-    totals = [0, 0]
-    for name, title, inputs, output, rows, *options in modules:
+    for name, title, inputs, output, rows, options in modules:
         print(f"generating {name}", flush=True)
-        text, before, after = network_module(name, title, inputs, output, rows, **(options[0] if options else {}))
+        text, before, estimate = network_module(name, title, inputs, output, rows, **options)
         with open(os.path.join(arguments.output, name + ".sv"), "w") as handle:
             handle.write(text)
-        print(f"  XOR2 {before} before sharing, {after} after", flush=True)
-        if name.startswith("bch_chien"):
-            totals[0] += before
-            totals[1] += after
-    print(f"Chien stage: XOR2 {totals[0]} before sharing, {totals[1]} after")
+        print(f"  {before} XOR2 before sharing, {estimate} LUT4 estimated", flush=True)
 
     with open(os.path.join(arguments.output, "bch_code_pkg.sv"), "w") as handle:
         handle.write(package_text())

@@ -1,10 +1,18 @@
-"""Greedy sharing of XOR2 terms in a GF(2) matrix."""
+"""Greedy sharing of XOR terms of up to four operands in a GF(2) matrix, counted in LUT4."""
 
 import heapq
 
+LUT_INPUTS = 4
+
+
+def xor_luts(operands):
+    """LUT4 of an XOR tree over this many operands."""
+    return 0 if operands <= 1 else -(-(operands - 1) // (LUT_INPUTS - 1))
+
 
 class XorNetwork:
-    """Rows are int bit masks over signals; signals 0 .. inputs-1 are the inputs, later ones are XOR2 terms."""
+    """Rows are int bit masks over signals. Signals 0 .. inputs-1 are the inputs, later ones are shared terms,
+    each the XOR of two to four earlier signals and one LUT4."""
 
     def __init__(self, rows, inputs):
         self.inputs = inputs
@@ -15,19 +23,42 @@ class XorNetwork:
     def xor2_before(self):
         return sum(max(row.bit_count() - 1, 0) for row in self.rows)
 
-    def xor2_after(self):
-        return len(self.terms) + self.xor2_before()
+    def row_operands(self, row):
+        operands = []
+        while row:
+            low = row & -row
+            operands.append(low.bit_length() - 1)
+            row ^= low
+        return operands
 
-    def share(self, max_depth=None):
-        """Replace the pair of signals that occurs in the most rows by a new term until no pair repeats."""
+    def lut4_estimate(self, group_size=None):
+        """LUT4 of the terms and rows. With a group size, a row is summed in registered groups of that many
+        operands, and the group sums are added after the register."""
+        total = len(self.terms)
+        for row in self.rows:
+            count = row.bit_count()
+            if group_size:
+                groups = -(-count // group_size)
+                total += sum(1 for g in range(groups) if min(group_size, count - g * group_size) > 1)
+                total += xor_luts(groups)
+            else:
+                total += xor_luts(count)
+        return total
+
+    def share(self, max_depth, candidates=64):
+        """Make a term of the two to four signals that saves the most operands in the rows, again and again.
+
+        A term costs one LUT4, and an XOR tree takes three more operands for every further LUT4, so a term of k
+        signals found in n rows is made only when it removes more than three operands, (k - 1) n > 3. Each round
+        grows the most frequent pairs and stops the sharing when none of them leads to such a term. Terms are at
+        most max_depth LUT4 levels deep.
+        """
         columns = {}
-        for index, row in enumerate(self.rows):
-            signal = 0
-            while row:
-                if row & 1:
-                    columns[signal] = columns.get(signal, 0) | (1 << index)
-                row >>= 1
-                signal += 1
+        row_sets = [set(self.row_operands(row)) for row in self.rows]
+        for index, row_set in enumerate(row_sets):
+            for s in row_set:
+                columns[s] = columns.get(s, 0) | (1 << index)
+
         heap = []
         signals = sorted(columns)
         for position, a in enumerate(signals):
@@ -35,50 +66,80 @@ class XorNetwork:
             for b in signals[position + 1:]:
                 count = (column_a & columns[b]).bit_count()
                 if count >= 2:
-                    heap.append((-count, max(self.depth[a], self.depth[b]), a, b))
+                    heap.append((-count, a, b))
         heapq.heapify(heap)
+
         while heap:
-            negative_count, depth, a, b = heapq.heappop(heap)
-            shared_rows = columns[a] & columns[b]
-            count = shared_rows.bit_count()
-            if count != -negative_count:
-                if count >= 2:
-                    heapq.heappush(heap, (-count, depth, a, b))
-                continue
-            if max_depth is not None and depth + 1 > max_depth:
-                continue
+            # Take the most frequent pairs that are still current
+            pairs = []
+            while heap and len(pairs) < candidates:
+                negative_count, a, b = heapq.heappop(heap)
+                count = (columns[a] & columns[b]).bit_count()
+                if count != -negative_count:
+                    if count >= 2:
+                        heapq.heappush(heap, (-count, a, b))
+                    continue
+                if max(self.depth[a], self.depth[b]) + 1 > max_depth:
+                    continue
+                pairs.append((count, a, b))
+            if not pairs:
+                break
+
+            # Grow each pair to three and four signals, keep the largest saving
+            best = None
+            for count, a, b in pairs:
+                members = [a, b]
+                shared_rows = columns[a] & columns[b]
+                options = [((len(members) - 1) * count, list(members), shared_rows)]
+                while len(members) < LUT_INPUTS:
+                    tally = {}
+                    remaining = shared_rows
+                    index = 0
+                    while remaining:
+                        if remaining & 1:
+                            for s in row_sets[index]:
+                                if s not in members and self.depth[s] < max_depth:
+                                    tally[s] = tally.get(s, 0) + 1
+                        remaining >>= 1
+                        index += 1
+                    if not tally:
+                        break
+                    extra = max(sorted(tally), key=lambda s: tally[s])
+                    if tally[extra] < 2:
+                        break
+                    members.append(extra)
+                    shared_rows &= columns[extra]
+                    options.append(((len(members) - 1) * tally[extra], list(members), shared_rows))
+                for saving, option_members, option_rows in options:
+                    if best is None or saving > best[0]:
+                        best = (saving, option_members, option_rows)
+            for count, a, b in pairs:
+                heapq.heappush(heap, (-count, a, b))
+            saving, members, shared_rows = best
+            if saving <= LUT_INPUTS - 1:
+                break
+
+            # Replace the members by the new term in every row that holds them all
             term = self.inputs + len(self.terms)
-            self.terms.append((a, b))
-            self.depth.append(depth + 1)
-            columns[a] &= ~shared_rows
-            columns[b] &= ~shared_rows
-            mask = (1 << a) | (1 << b)
+            self.terms.append(tuple(sorted(members)))
+            self.depth.append(max(self.depth[s] for s in members) + 1)
+            mask = 0
+            for s in members:
+                columns[s] &= ~shared_rows
+                mask |= 1 << s
             index = 0
             remaining = shared_rows
             while remaining:
                 if remaining & 1:
                     self.rows[index] = (self.rows[index] & ~mask) | (1 << term)
+                    row_sets[index] -= set(members)
+                    row_sets[index].add(term)
                 remaining >>= 1
                 index += 1
-            for c, column_c in columns.items():
-                count = (shared_rows & column_c).bit_count()
-                if count >= 2:
-                    heapq.heappush(heap, (-count, max(depth + 1, self.depth[c]), min(c, term), max(c, term)))
+            if self.depth[term] < max_depth:
+                for c, column_c in columns.items():
+                    count = (shared_rows & column_c).bit_count()
+                    if count >= 2:
+                        heapq.heappush(heap, (-count, min(c, term), max(c, term)))
             columns[term] = shared_rows
         return self
-
-    def row_depth(self, row):
-        """XOR2 levels of a row when its terms are summed as a balanced tree by depth."""
-        depths = sorted(self.depth[s] for s in range(row.bit_length()) if (row >> s) & 1)
-        while len(depths) > 1:
-            a = depths.pop(0)
-            b = depths.pop(0)
-            merged = max(a, b) + 1
-            position = 0
-            while position < len(depths) and depths[position] < merged:
-                position += 1
-            depths.insert(position, merged)
-        return depths[0] if depths else 0
-
-    def max_depth(self):
-        return max(self.row_depth(row) for row in self.rows)

@@ -11,6 +11,7 @@ package bch_code_pkg;
   localparam int DATA_BYTES = 1024;
   localparam int CODE_BYTES = 1066;
   localparam int PARITY_BITS = 336;
+  localparam int CHIEN_POSITIONS = 6;
 
   // x^k mod p(x) for the product bits k = 0 .. 26
   function automatic logic [FIELD_BITS-1:0] x_power(input logic [4:0] k);
@@ -46,34 +47,34 @@ package bch_code_pkg;
     endcase
   endfunction
 
-  // Chien start scale alpha^(-8524 i) for i = 0 .. 24
+  // Chien start scale alpha^(-8525 i) for i = 0 .. 24
   function automatic logic [FIELD_BITS-1:0] chien_scale(input logic [4:0] i);
     case (i)
       5'd0: chien_scale = 14'h0001;
-      5'd1: chien_scale = 14'h2320;
-      5'd2: chien_scale = 14'h223c;
-      5'd3: chien_scale = 14'h2ea2;
-      5'd4: chien_scale = 14'h3260;
-      5'd5: chien_scale = 14'h2f5f;
-      5'd6: chien_scale = 14'h318b;
-      5'd7: chien_scale = 14'h1bb1;
-      5'd8: chien_scale = 14'h3ff0;
-      5'd9: chien_scale = 14'h2d18;
-      5'd10: chien_scale = 14'h3195;
-      5'd11: chien_scale = 14'h05a0;
-      5'd12: chien_scale = 14'h3e89;
-      5'd13: chien_scale = 14'h22b3;
-      5'd14: chien_scale = 14'h0bcd;
-      5'd15: chien_scale = 14'h1e3d;
-      5'd16: chien_scale = 14'h2d43;
-      5'd17: chien_scale = 14'h0c81;
-      5'd18: chien_scale = 14'h21f3;
-      5'd19: chien_scale = 14'h3e7a;
-      5'd20: chien_scale = 14'h3fdd;
-      5'd21: chien_scale = 14'h2202;
-      5'd22: chien_scale = 14'h1083;
-      5'd23: chien_scale = 14'h30a9;
-      5'd24: chien_scale = 14'h290e;
+      5'd1: chien_scale = 14'h1190;
+      5'd2: chien_scale = 14'h088f;
+      5'd3: chien_scale = 14'h36e5;
+      5'd4: chien_scale = 14'h0326;
+      5'd5: chien_scale = 14'h29f1;
+      5'd6: chien_scale = 14'h3a6e;
+      5'd7: chien_scale = 14'h16d8;
+      5'd8: chien_scale = 14'h156b;
+      5'd9: chien_scale = 14'h2326;
+      5'd10: chien_scale = 14'h303d;
+      5'd11: chien_scale = 14'h1aab;
+      5'd12: chien_scale = 14'h3894;
+      5'd13: chien_scale = 14'h1d75;
+      5'd14: chien_scale = 14'h087c;
+      5'd15: chien_scale = 14'h3852;
+      5'd16: chien_scale = 14'h1845;
+      5'd17: chien_scale = 14'h3936;
+      5'd18: chien_scale = 14'h2228;
+      5'd19: chien_scale = 14'h1d5e;
+      5'd20: chien_scale = 14'h2ed2;
+      5'd21: chien_scale = 14'h2114;
+      5'd22: chien_scale = 14'h1b85;
+      5'd23: chien_scale = 14'h05ef;
+      5'd24: chien_scale = 14'h29e0;
       default: chien_scale = '0;
     endcase
   endfunction
