@@ -8,8 +8,8 @@ fills a transmit FIFO on sys_clk, and the transmit MAC sends each frame when the
 due time. The time base (``time_base``) is a single instance shared by the four ports and is described at the
 end of this chapter.
 
-The port's streams and counters are listed in "Capture port" of the interface chapter. This chapter gives the
-behaviour behind them, with every number a testbench needs.
+The port's streams and event outputs are listed in "Capture port" and "Event counters" of the interface
+chapter. This chapter gives the behaviour behind them, with every number a testbench needs.
 
 Parameters
 ----------
@@ -45,10 +45,12 @@ as the start frame delimiter. Any other byte before the delimiter makes it ignor
 period. The frame is the bytes after the delimiter up to the cycle in which RX_DV falls, and its length counts
 them, FCS included.
 
-``record_enable`` reaches rx_clk through two flip-flops. A frame is taken only if the synchronized level is high
-in the cycle of its delimiter, so a change of ``record_enable`` applies to delimiters from about three RXC
-cycles later. A frame that has been taken is always completed, whatever ``record_enable`` does afterwards.
-Frames that are not taken are not counted anywhere.
+``record_enable`` reaches rx_clk through two flip-flops. The port takes frames once the synchronized level has
+been high for 32 RXC cycles, and stops as soon as it is low. A frame is taken only if its delimiter comes in
+such a cycle, so a rise of ``record_enable`` applies to delimiters from about 35 RXC cycles later and a fall to
+delimiters from about three cycles later. The wait lets the time base's delayed epoch follow a set made in idle
+mode (see "Time stamp"). A frame that has been taken is always completed, whatever
+``record_enable`` does afterwards. Frames that are not taken raise no event.
 
 The FCS is checked with the IEEE 802.3 CRC-32, eight bits per cycle, over every byte of the frame including
 the FCS. The frame's FCS error flag is set when the remainder differs from the expected residue, or when RX_ER
@@ -59,12 +61,12 @@ A taken frame has exactly one of these outcomes:
 =====================================  ==========================================================================
 Frame                                  Outcome
 =====================================  ==========================================================================
-Shorter than 64 bytes                  Discarded, runt_count + 1
+Shorter than 64 bytes                  Discarded, EVENT_RUNTS raised
 64 to 1,522 bytes, fits in the FIFO    Committed with its length, FCS error flag as checked
 Longer than 1,522 bytes, fits          Committed with length 1,522 and the truncated flag; the bytes after 1,522
                                        are not stored, but the FCS check covers the whole frame
-Does not fit in the FIFO               Dropped whole, drop_count + 1 and the pending drop count + 1
-Cut by a receive clock loss            Lost without any count (see "Resets")
+Does not fit in the FIFO               Dropped whole, EVENT_DROPS raised and the pending drop count + 1
+Cut by a receive clock loss            Lost without any event (see "Resets")
 =====================================  ==========================================================================
 
 Receive timing
@@ -102,18 +104,43 @@ Time stamp
 The stamp is the time base value at the RXC rising edge that samples the first (low) nibble of the start frame
 delimiter, as that edge reaches the IDDRX1F cells.
 
-``time_gray`` is the Gray code of time_now[63:3] and equals it in every sys_clk cycle (see "Time base"). The
-port passes it through two flip-flops on rx_clk. Call the RXC edge that samples the delimiter's low nibble edge
-k. The IDDRX1F presents the byte at edge k + 1, the port registers it at edge k + 2, and the MAC recognizes the
-delimiter and holds the synchronizer's output at edge k + 3. That output was taken by the first synchronizer
-flip-flop at edge k + 1, one RXC cycle after edge k. The port therefore converts the held Gray value to binary
-in a four-stage pipeline and subtracts one count:
+Only the low four bits of the count cross to rx_clk through a synchronizer. ``time_gray`` is the Gray code of
+time_now[6:3] and equals it in every sys_clk cycle (see "Time base"). The port passes it through two flip-flops
+on rx_clk, converts it to binary and subtracts the latency constant below, modulo 16. The result is the stamp's
+low count, and it is held when the delimiter is recognized.
+
+The upper 57 bits of the stamp (the epoch, bits [63:7]) are taken once per stamp from ``time_epoch_delayed`` of the
+time base. This is the epoch of the count eight counts (64 ns) earlier, and it changes only when the low four bits
+of the count become 8. The port loads it into the stamp's epoch register without a synchronizer, at an edge that
+depends on the held low count:
+
+==================  ================  ===========================================================================
+Held low count      Epoch loaded at   Time base count at the load
+==================  ================  ===========================================================================
+0 to 7              edge k + 12       12 to 20 counts past the start of the stamp's epoch
+8 to 15             edge k + 4        12 to 20 counts past the start of the stamp's epoch
+==================  ================  ===========================================================================
+
+In both cases the count eight counts earlier lies in the stamp's own epoch, so the loaded value is the stamp's
+epoch. The load falls 4 to 12 counts after ``time_epoch_delayed`` last changed, so its bits have been stable for at
+least four sys_clk periods before the loading edge and stay so for at least three after it. This margin holds as
+long as every route from ``time_epoch_delayed`` to an epoch register is shorter than one sys_clk period (8 ns). The
+routed check SKEW-ROUTED bounds these routes at 8 ns and the Gray routes at 7 ns. The port keeps no copy of the epoch between stamps, so a stopped or paused RXC
+cannot leave a stale epoch behind.
+
+Call the RXC edge that samples the delimiter's low nibble edge k. The IDDRX1F presents the byte at edge k + 1,
+the port registers it at edge k + 2, and the MAC recognizes the delimiter and holds the corrected low count at
+edge k + 3. The synchronizer's output used there was taken by its first flip-flop at edge k + 1, one RXC cycle
+after edge k, so the latency constant is one count.
 
 =========================  ==========================================================================
 Item                       Value
 =========================  ==========================================================================
 Latency constant           1 count (8 ns), LATENCY_COUNTS of rx_stamp
-Stamp                      ((Gray-to-binary of the held value) - 1) x 8
+Stamp                      {epoch, held low count} x 8, the low count being (Gray-to-binary of the
+                           synchronizer output - 1) modulo 16
+Valid                      From edge k + 13 until the next delimiter is taken. The receive FIFO reads it
+                           at the end of the frame, at least 64 RXC cycles later
 Accuracy                   Within one count (8 ns) of the time_now value current at edge k
 =========================  ==========================================================================
 
@@ -122,6 +149,17 @@ cycle equals 8 ns to within a few picoseconds. Because only one bit of the Gray 
 sample taken while the count changes is either the old or the new value, never a mixture. Two ports whose
 delimiters reach their IDDRX1F cells at the same instant therefore get stamps that differ by at most one count.
 The clock network delay of the previous section (the same nominal value on every port) is not subtracted.
+
+The stamp needs RXC to run without a pause from edge k to edge k + 12, that is, through the delimiter and the
+first 12 bytes of the frame. A pause there can make the low count late or move the epoch load out of its window,
+and the frame can then be stored with a wrong stamp. A pause that ends before edge k leaves the stamp right at
+every phase, because the low count and the epoch are both sampled after edge k. A pause long enough to set the
+hold (see "Clock monitor") discards the frame instead.
+
+``time_epoch_delayed`` follows a set of the time base at the next count whose low four bits are 8, which is at most
+16 cycles later. A delimiter taken in that time can get a wrong epoch. Sets are refused outside idle mode, where
+``record_enable`` is low, and the port takes no frame until 32 cycles after the synchronized ``record_enable``
+rises, so no stamp carries a stale epoch.
 
 Receive FIFO
 ------------
@@ -163,13 +201,15 @@ of one recording are never reported in the next.
 Read side
 ~~~~~~~~~
 
-The read side compares the synchronized count of committed frames with the frames it has started. For each
-committed frame it reads the three header words into the descriptor registers and then reads the data words
-into a four-word output buffer. Every word passes through one register beside the RAM first, because the
-RAM's 4.3 ns clock-to-output delay leaves no time to reach registers further away. The descriptor
-(``rx_frame_valid``) is presented in the cycle in which the frame's first data word enters the buffer, so once
-you see a descriptor, its data words are valid without gaps for as long as you take them. You can take the descriptor and the data words in any order or in the same cycle.
-The next descriptor is presented only after the previous one has been taken, and the data words of different
+The read side compares the synchronized count of committed frames with the frames it has started. Both counts
+are kept modulo the power of two above RX_FIFO_WORDS / 19, the most frames the FIFO can hold, which is 128 at the
+default size. For each committed frame the read side reads the three header words into the descriptor registers
+and then reads the data words into a four-word output buffer in LUT RAM. Every word passes through one register
+beside the block RAM first, because the RAM's 4.3 ns clock-to-output delay leaves no time to reach registers
+further away. The descriptor (``rx_frame_valid``) is presented in the cycle in which the frame's first data word
+enters the buffer, so once you see a descriptor, its data words are valid without gaps for as long as you take
+them. You can take the descriptor and the data words in any order or in the same cycle. The next descriptor is
+presented only after the previous one has been taken, and the data words of different
 frames follow each other in frame order. The read side can deliver one data word per sys_clk cycle.
 
 With the read side idle and 125 MHz clocks, a descriptor appears about 160 ns after RX_DV falls at the pins (at
@@ -193,7 +233,9 @@ Hold set, 8 or more cycles without an edge         clean edge count cleared
 ``link_up`` is high while toggle edges keep arriving (less than 125 cycles apart), so it reports a present
 clock even while the port is still held. ``port_in_reset`` is the hold. The hold is set between 0.99 and
 1.04 us after the last RXC edge. It is cleared 1,000 to 1,010 RXC cycles after the first edge of the returned
-clock, and the receive side takes frames three RXC cycles after that. An RXC slower than 62.5 MHz never
+clock, and the receive side takes frames three RXC cycles after that. A clock that stops and returns is seen
+again only at the next toggle edge, so the monitor sees a gap of the pause plus four RXC cycles. A pause of up to
+0.96 us therefore never sets the hold, while one of about 0.98 us does. An RXC slower than 62.5 MHz never
 produces clean edges, so a PHY that links at 10 or 100 Mb/s shows ``link_up`` high with the port held. The
 hold of one port has no effect on any other port.
 
@@ -208,13 +250,13 @@ synchronizers.
 ==============  ====================================  ==========================================================
 Reset           Asserted by                           Clears
 ==============  ====================================  ==========================================================
-sys_rst         the system                            The whole sys_clk side: receive FIFO read side, counters,
-                                                      transmit FIFO and MAC. It also sets the hold
+sys_rst         the system                            The whole sys_clk side: receive FIFO read side, event
+                                                      outputs, transmit FIFO and MAC. It also sets the hold
 rx_rst          sys_rst                               The committed state of the receive FIFO (committed pointer,
                                                       commit count, pending drop count), the clock divider, the
-                                                      event crossings and the record_enable synchronizer
-rx_stage_rst    the hold (clock loss, or sys_rst)     The I/O cells, the MAC, the stamp logic and the FIFO's
-                                                      staging logic
+                                                      event crossings, the record_enable synchronizer and its
+                                                      32-cycle wait, and the time stamp logic
+rx_stage_rst    the hold (clock loss, or sys_rst)     The I/O cells, the MAC and the FIFO's staging logic
 ==============  ====================================  ==========================================================
 
 A reset of the receive side alone (a clock loss) therefore discards only the frame that was being received or
@@ -268,25 +310,29 @@ data. The PHY is assumed to need 1.0 ns of setup and hold (RGMII v2.0 figures, n
 which leaves about 1 ns on each side less the skew between the sys_clk and txc_clk networks and between the
 output pins.
 
-Counters
---------
+Events
+------
 
-All counters are 32 bits, wrap, count on sys_clk and are cleared by ``sys_rst``. ``counters_clear`` clears them
-in the cycle after it is high. An event in the same cycle as the clear is counted after it, so the counter
-reads 1.
+The port reports events on ``port_events`` as one-cycle sys_clk pulses, and the register file counts them. The
+bits are numbered by the EVENT constants of recorder_pkg. Every bit is registered and low while sys_rst is
+asserted.
 
-==================  ===========================================================================
-Counter             Counts
-==================  ===========================================================================
-frames_count        Descriptors taken (rx_frame_valid and rx_frame_ready high)
-fcs_error_count     Descriptors taken with the FCS error flag
-runt_count          Taken frames shorter than 64 bytes
-drop_count          Frames dropped because they did not fit in the receive FIFO
-sent_count          Frames sent, counted after the last byte
-late_count          Frames started late, counted at the start
-==================  ===========================================================================
+=======================  ===========================================================================
+Bit                      Raised
+=======================  ===========================================================================
+EVENT_FRAMES (0)         The cycle after a descriptor is taken (rx_frame_valid and rx_frame_ready high)
+EVENT_FCS_ERRORS (1)     Together with EVENT_FRAMES when the descriptor has the FCS error flag
+EVENT_RUNTS (2)          A few cycles after a taken frame shorter than 64 bytes ends
+EVENT_DROPS (3)          A few cycles after a frame that did not fit in the receive FIFO ends
+EVENT_SENT (4)           After the last byte of a sent frame
+EVENT_LATE (5)           At the start of a frame that starts late
+=======================  ===========================================================================
 
-Runts and drops happen on rx_clk and reach sys_clk through toggle crossings, a few cycles after the frame ends.
+Runts and drops happen on rx_clk and reach sys_clk through toggle crossings (``pulse_sync``). Frames that
+follow the standard preamble and gap keep every bit at least 16 sys_clk cycles apart: a descriptor takes at least
+19 reads, a runt with its preamble and gap takes 21 RXC cycles, and a sent frame at least 16 cycles of preamble
+and gap. A PHY that sends runts closer than that can raise EVENT_RUNTS sooner, and two runts that end within
+about three sys_clk cycles of each other raise it only once.
 
 Time base
 ---------
@@ -294,20 +340,24 @@ Time base
 ``time_base`` keeps a 64-bit nanosecond count in sys_clk that adds 8 in every cycle, so bits [2:0] are always
 zero.
 
-=============  ===================================================================================
-Signal         Behaviour
-=============  ===================================================================================
-time_now       The count, registered
-time_gray      Gray code of time_now[63:3], registered from the same next value, so it always equals
-               the Gray code of the time_now of the same cycle
-set_valid      With set_enable high, loads {set_value[63:3], 000} at the clock edge; the count then
-               goes on from there
-set_refused    High for one cycle, the cycle after set_valid, when set_valid came with set_enable low
-pps_time       The count at the last rising PPS edge
-=============  ===================================================================================
+==================  ===========================================================================================
+Signal              Behaviour
+==================  ===========================================================================================
+time_now            The count, registered
+time_gray           Gray code of time_now[6:3] (4 bits), registered from the same next value, so it always
+                    equals the Gray code of the time_now[6:3] of the same cycle
+time_epoch_delayed  (time_now - 64)[63:7] (57 bits), the epoch of the count eight counts earlier. It is
+                    loaded with the new epoch when the low four bits of the count become 8 and changes at no
+                    other time. It is all ones after sys_rst, and after a set it is right from the next count
+                    whose low four bits are 8
+set_valid           With set_enable high, loads {set_value[63:3], 000} at the clock edge; the count then
+                    goes on from there
+set_refused         High for one cycle, the cycle after set_valid, when set_valid came with set_enable low
+pps_time            The count at the last rising PPS edge
+==================  ===========================================================================================
 
-A set changes many Gray bits at once, so a port that samples in that cycle can record a wrong stamp. That is
-why sets are refused outside idle mode.
+A set changes several Gray bits at once, and ``time_epoch_delayed`` needs up to 16 cycles to follow it, so a port
+that takes a delimiter in that time can record a wrong stamp. That is why sets are refused outside idle mode.
 
 The PPS input passes through two flip-flops and a filter that accepts a new level only after three consecutive
 synchronized samples agree. A pulse or gap shorter than 16 ns is always ignored, and one longer than 24 ns is
@@ -322,6 +372,8 @@ Clock crossings
 Signal                             From           To             Method
 =================================  =============  =============  ======================================================
 time_gray                          sys_clk        rx_clk         Gray code, two flip-flops
+time_epoch_delayed                 sys_clk        rx_clk         Loaded once per stamp while stable, at an edge chosen
+                                                                 from the stamp's synchronized low count
 record_enable                      sys_clk        rx_clk         Two flip-flops
 Committed frame count              rx_clk         sys_clk        Gray code, two flip-flops
 Read pointer                       sys_clk        rx_clk         Gray code, two flip-flops
@@ -337,9 +389,26 @@ per read, and the committed frame count by one per commit, so the destination al
 Self-check
 ----------
 
-``make port-check`` builds a Verilator testbench (``rtl/port/selfcheck``) with a drifting RXC, a byte-level PHY
-model and checks of every frame's bytes, flags and stamp, the FIFO-full drops, a clock loss in mid-frame with
-committed frames waiting, a reset in mid-traffic, transmit timing, gaps and late frames, the counters and the
-time base. It is a quick check for the designer, and the unit tests are separate. ``make port-lint``,
-``make port-synth`` and ``make ooc-port`` run lint, synthesis of one port, and place and route of the timing
-harness (``rtl/port/ooc``) on the port 0 balls.
+``make port-check`` builds a Verilator testbench (``tb/port/port_selfcheck_tb.sv``) with a drifting RXC and a
+byte-level PHY model. It checks every frame's bytes, flags and stamp, and counts the event pulses as the register
+file does, with a check that no bit is raised twice within 16 cycles. Its steps are the time base set and PPS
+capture, normal, errored, runt, oversize and disabled frames, the 32-cycle wait after ``record_enable`` rises,
+FIFO-full drops with large frames and with 120 frames of 64 bytes, a clock loss in mid-frame with committed frames
+waiting, line rate with 12-byte gaps, stamps at all 16 low counts across a carry into time_now bit 40, RXC pauses
+ahead of a delimiter, a reset in mid-traffic, and transmit timing, gaps and late frames. The pause step delays one
+RXC edge by 40, 100, 250, 500, 750 or 960 ns, lets the clock restart at each of the 16 low counts, and puts the
+delimiter after a two-byte preamble at restart edges 0 to 8 (864 frames). It checks every stamp against time_now
+at the sampling edge and that the hold is never set. It is a quick check for the designer, and the unit
+tests are separate.
+
+The other targets are:
+
+==================  =============================================================================================
+Target              Runs
+==================  =============================================================================================
+make port-lint      Verilator lint of capture_port and time_base
+make port-synth     Synthesis of one port with the image flow's options, cell counts
+make port-area      Synthesis with the hierarchy kept, LUT positions and flip-flops per module
+make ooc-port       Place and route of the timing harness (``flow/ooc/port``) on the port 0 balls, seeds
+                    PORT_OOC_SEEDS (1 and 2 unless set)
+==================  =============================================================================================

@@ -9,10 +9,10 @@ PORT_RTL        := rtl/port/rgmii_rx_io.sv rtl/port/rgmii_tx_io.sv rtl/port/rx_m
 PORT_CELL_MODELS := sim/ecp5/IDDRX1F.sv sim/ecp5/ODDRX1F.sv sim/ecp5/DELAYG.sv
 PORT_ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 
-PORT_OOC_SEEDS  ?= 1 2 3 4
-PORT_OOC_JOBS   ?= 4
+PORT_OOC_SEEDS  ?= 1 2
+PORT_OOC_JOBS   ?= 2
 
-.PHONY: port-lint port-check port-synth ooc-port
+.PHONY: port-lint port-check port-synth port-area ooc-port
 
 port-lint:
 	@mkdir -p $(PORT_BUILD)
@@ -33,15 +33,29 @@ port-check:
 	@echo "== port-check: run"
 	$(PORT_BUILD)/selfcheck/port_selfcheck
 
-# Synthesize one port alone for its cell counts
+# Synthesize one port alone for its cell counts, with the image flow's options
 port-synth:
 	@mkdir -p $(PORT_BUILD)/synth
-	@echo "== port-synth: yosys read_slang + synth_ecp5 on capture_port and time_base"
+	@echo "== port-synth: yosys read_slang + synth_ecp5 -nowidelut on capture_port and time_base"
 	yosys -q -l $(PORT_BUILD)/synth/capture_port.log -p "read_slang -v $(PORT_ECP5_CELLS) $(PORT_COMMON) \
-	  $(PORT_RTL) --top capture_port; synth_ecp5 -top capture_port; tee -q -o $(PORT_BUILD)/synth/capture_port.txt stat"
+	  $(PORT_RTL) --top capture_port; synth_ecp5 -top capture_port -nowidelut; \
+	  tee -q -o $(PORT_BUILD)/synth/capture_port.txt stat"
 	yosys -q -l $(PORT_BUILD)/synth/time_base.log -p "read_slang $(PORT_COMMON) rtl/port/time_base.sv \
-	  --top time_base; synth_ecp5 -top time_base; tee -q -o $(PORT_BUILD)/synth/time_base.txt stat"
-	@grep -E "LUT4|CCU2C|TRELLIS_FF|DP16KD|PFUMX|L6MUX21" $(PORT_BUILD)/synth/capture_port.txt
+	  --top time_base; synth_ecp5 -top time_base -nowidelut; tee -q -o $(PORT_BUILD)/synth/time_base.txt stat"
+	@grep -E "LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD" $(PORT_BUILD)/synth/capture_port.txt
+
+# Count LUT positions per module of one port, hierarchy kept
+port-area:
+	@mkdir -p $(PORT_BUILD)/area
+	@echo "== port-area: yosys read_slang --keep-hierarchy + synth_ecp5 -nowidelut -noflatten"
+	yosys -q -l $(PORT_BUILD)/area/capture_port.log -p "read_slang -v $(PORT_ECP5_CELLS) $(PORT_COMMON) \
+	  $(PORT_RTL) --top capture_port --keep-hierarchy; synth_ecp5 -top capture_port -nowidelut -noflatten; \
+	  tee -q -o $(PORT_BUILD)/area/stat.txt stat"
+	@awk '/^=== / { name = $$2 } $$2 == "LUT4" { lut[name] = $$1 } $$2 == "CCU2C" { carry[name] = $$1 } \
+	  $$2 == "TRELLIS_DPR16X4" { ram[name] = $$1 } $$2 == "TRELLIS_FF" { ff[name] += $$1 } \
+	  END { for (m in lut) { short = m; sub(/^.*\$$/, "", short); if (short == "design") short = "total"; \
+	    printf "%-44s %6d LUT positions %6d flip-flops\n", short, lut[m] + 2 * carry[m] + 6 * ram[m], ff[m] } }' \
+	  $(PORT_BUILD)/area/stat.txt | sort
 
 # Place and route the timing harness on port 0's balls with every seed, PORT_OOC_JOBS at a time
 # The I/O cells must sit on real pins, so this run uses the harness and its LPF instead of --out-of-context.

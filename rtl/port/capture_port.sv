@@ -1,6 +1,8 @@
 // Capture and replay port
 
-module capture_port #(
+module capture_port
+  import recorder_pkg::*;
+#(
   parameter int RX_DELAY_TAPS = 36,
   parameter int RX_FIFO_WORDS = 2048,
   parameter int TX_FIFO_WORDS = 2048
@@ -14,10 +16,13 @@ module capture_port #(
   input  logic        sys_clk,
   input  logic        sys_rst,
   input  logic        txc_clk,
-  input  logic [60:0] time_gray,
+  input  logic [3:0]  time_gray,
+  input  logic [63:7] time_epoch_delayed,
+  // Bits [2:0] of the count are always zero, so they are not read
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] time_now,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        record_enable,
-  input  logic        counters_clear,
   output logic        rx_frame_valid,
   input  logic        rx_frame_ready,
   output logic [63:0] rx_frame_stamp,
@@ -39,12 +44,7 @@ module capture_port #(
   input  logic        tx_data_last,
   output logic        link_up,
   output logic        port_in_reset,
-  output logic [31:0] frames_count,
-  output logic [31:0] fcs_error_count,
-  output logic [31:0] runt_count,
-  output logic [31:0] drop_count,
-  output logic [31:0] sent_count,
-  output logic [31:0] late_count
+  output logic [PORT_EVENTS-1:0] port_events
 );
 
   // Receive clock and its two resets
@@ -98,6 +98,23 @@ module capture_port #(
     .clk(rx_clk), .rst(rx_rst), .async_in(record_enable), .sync_out(record_enable_rx)
   );
 
+  // Take frames 32 cycles after the enable rises
+  // The time base is set only while record_enable is low, and its delayed epoch can need 16 cycles to follow a
+  // set, so the wait keeps a stale epoch out of every stamp.
+  logic [5:0] enable_age;
+  logic       record_active;
+
+  assign record_active = enable_age[5];
+
+  always_ff @(posedge rx_clk or posedge rx_rst) begin
+    if (rx_rst)
+      enable_age <= '0;
+    else if (!record_enable_rx)
+      enable_age <= '0;
+    else if (!record_active)
+      enable_age <= enable_age + 1'b1;
+  end
+
   // Receive MAC and time stamp
   logic        sfd_accept;
   logic        frame_start;
@@ -119,7 +136,7 @@ module capture_port #(
     .rx_byte(rx_byte),
     .rx_preamble(rx_preamble),
     .rx_sfd(rx_sfd),
-    .record_enable(record_enable_rx),
+    .record_enable(record_active),
     .sfd_accept(sfd_accept),
     .frame_start(frame_start),
     .word_valid(word_valid),
@@ -134,8 +151,9 @@ module capture_port #(
 
   rx_stamp stamp_capture (
     .rx_clk(rx_clk),
-    .rx_rst(rx_stage_rst),
+    .rx_rst(rx_rst),
     .time_gray(time_gray),
+    .time_epoch_delayed(time_epoch_delayed),
     .sample(sfd_accept),
     .stamp(frame_stamp)
   );
@@ -156,7 +174,7 @@ module capture_port #(
     .frame_length(frame_length),
     .frame_fcs_error(frame_fcs_error),
     .frame_truncated(frame_truncated),
-    .drops_clear(!record_enable_rx),
+    .drops_clear(!record_active),
     .drop_event(drop_event),
     .read_clk(sys_clk),
     .read_rst(sys_rst),
@@ -198,7 +216,7 @@ module capture_port #(
   tx_mac #(.DEPTH(TX_FIFO_WORDS)) mac_transmit (
     .sys_clk(sys_clk),
     .sys_rst(sys_rst),
-    .time_now(time_now),
+    .time_now(time_now[63:3]),
     .tx_frame_valid(tx_frame_valid),
     .tx_frame_ready(tx_frame_ready),
     .tx_frame_due(tx_frame_due),
@@ -224,31 +242,17 @@ module capture_port #(
     .rgmii_txd(rgmii_txd)
   );
 
-  // Count events
-  // A clear and an event in the same cycle leave the counter at one, so no event is lost.
-  logic frame_taken;
-
-  assign frame_taken = rx_frame_valid && rx_frame_ready;
-
-  function automatic logic [31:0] tally(input logic [31:0] value, input logic clear, input logic event_seen);
-    return (clear ? 32'd0 : value) + 32'(event_seen);
-  endfunction
-
+  // Report events
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
-      frames_count    <= '0;
-      fcs_error_count <= '0;
-      runt_count      <= '0;
-      drop_count      <= '0;
-      sent_count      <= '0;
-      late_count      <= '0;
+      port_events <= '0;
     end else begin
-      frames_count    <= tally(frames_count,    counters_clear, frame_taken);
-      fcs_error_count <= tally(fcs_error_count, counters_clear, frame_taken && rx_frame_fcs_error);
-      runt_count      <= tally(runt_count,      counters_clear, runt_pulse);
-      drop_count      <= tally(drop_count,      counters_clear, drop_pulse);
-      sent_count      <= tally(sent_count,      counters_clear, sent_event);
-      late_count      <= tally(late_count,      counters_clear, late_event);
+      port_events[EVENT_FRAMES]     <= rx_frame_valid && rx_frame_ready;
+      port_events[EVENT_FCS_ERRORS] <= rx_frame_valid && rx_frame_ready && rx_frame_fcs_error;
+      port_events[EVENT_RUNTS]      <= runt_pulse;
+      port_events[EVENT_DROPS]      <= drop_pulse;
+      port_events[EVENT_SENT]       <= sent_event;
+      port_events[EVENT_LATE]       <= late_event;
     end
   end
 

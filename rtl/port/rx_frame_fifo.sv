@@ -36,6 +36,10 @@ module rx_frame_fifo #(
   localparam int AW = $clog2(DEPTH);
   localparam logic [AW:0] HEADER_WORDS = (AW + 1)'(3);
 
+  // Count committed frames modulo a power of two above the most frames the FIFO can hold
+  // A kept frame takes at least 19 words, its header and 64 bytes.
+  localparam int CW = $clog2(DEPTH / 19 + 1);
+
   function automatic logic [AW:0] to_gray(input logic [AW:0] value);
     return value ^ (value >> 1);
   endfunction
@@ -48,12 +52,20 @@ module rx_frame_fifo #(
     return result;
   endfunction
 
+  function automatic logic [CW-1:0] count_from_gray(input logic [CW-1:0] value);
+    logic [CW-1:0] result;
+    result[CW-1] = value[CW-1];
+    for (int i = CW - 2; i >= 0; i--)
+      result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
   // Write side, committed state
   // These registers are cleared only by write_rst, which is asserted together with the read side. A reset of
   // the staging logic alone therefore discards the frame in progress and leaves every committed frame readable.
   logic [AW:0] committed_pointer;
-  logic [AW:0] commit_count;
-  logic [AW:0] commit_count_gray;
+  logic [CW-1:0] commit_count;
+  logic [CW-1:0] commit_count_gray;
   logic [15:0] pending_drops;
   logic [AW:0] read_pointer_gray;
   logic [AW:0] read_pointer_gray_sync;
@@ -158,22 +170,32 @@ module rx_frame_fifo #(
   end
 
   // Commit whole frames
+  // The pending drop count follows a commit or a drop one cycle later, which is safe because frame ends are at
+  // least 65 cycles apart. This keeps the commit decision off the count's clock enables.
+  logic commit_done;
+  logic drop_done;
+
   always_ff @(posedge write_clk or posedge write_rst) begin
     if (write_rst) begin
       committed_pointer <= '0;
       commit_count      <= '0;
       commit_count_gray <= '0;
+      commit_done       <= 1'b0;
+      drop_done         <= 1'b0;
       pending_drops     <= '0;
     end else begin
+      commit_done <= commit;
+      drop_done   <= drop_now;
+
       if (commit) begin
         committed_pointer <= header_end;
         commit_count      <= commit_count + 1'b1;
-        commit_count_gray <= to_gray(commit_count + 1'b1);
+        commit_count_gray <= (commit_count + 1'b1) ^ ((commit_count + 1'b1) >> 1);
       end
 
-      if (commit || drops_clear)
+      if (commit_done || drops_clear)
         pending_drops <= '0;
-      else if (drop_now && pending_drops != '1)
+      else if (drop_done && pending_drops != '1)
         pending_drops <= pending_drops + 1'b1;
     end
   end
@@ -226,9 +248,9 @@ module rx_frame_fifo #(
   read_tag_t   issue_tag;
   read_tag_t   memory_tag;
   read_tag_t   word_tag;
-  logic [AW:0] commit_count_gray_sync;
-  logic [AW:0] commit_count_at_read;
-  logic [AW:0] frames_started;
+  logic [CW-1:0] commit_count_gray_sync;
+  logic [CW-1:0] commit_count_at_read;
+  logic [CW-1:0] frames_started;
   logic        frame_waiting;
   logic        descriptor_held;
   logic [2:0]  header_count;
@@ -243,13 +265,12 @@ module rx_frame_fifo #(
   logic        word_first;
   logic        word_last;
   logic [2:0]  buffer_fill;
-  logic [3:0][32:0] buffer;
   logic [1:0]  buffer_write_slot;
   logic [1:0]  buffer_read_slot;
   logic        buffer_pop;
   logic        buffer_push;
 
-  sync_bits #(.WIDTH(AW + 1)) commit_count_sync (
+  sync_bits #(.WIDTH(CW)) commit_count_sync (
     .clk(read_clk), .rst(read_rst), .async_in(commit_count_gray), .sync_out(commit_count_gray_sync)
   );
 
@@ -306,7 +327,7 @@ module rx_frame_fifo #(
       rx_frame_truncated   <= 1'b0;
       rx_frame_dropped     <= '0;
     end else begin
-      commit_count_at_read <= from_gray(commit_count_gray_sync);
+      commit_count_at_read <= count_from_gray(commit_count_gray_sync);
       frame_waiting        <= commit_count_at_read != frames_started;
 
       if (memory_read) begin
@@ -387,17 +408,21 @@ module rx_frame_fifo #(
   end
 
   // Output buffer, four slots used in turn
+  (* ram_style = "distributed" *) logic [32:0] buffer [4];
+
+  always_ff @(posedge read_clk) begin
+    if (buffer_push)
+      buffer[buffer_write_slot] <= {word_last, memory_word};
+  end
+
   always_ff @(posedge read_clk or posedge read_rst) begin
     if (read_rst) begin
-      buffer            <= '0;
       buffer_fill       <= '0;
       buffer_write_slot <= '0;
       buffer_read_slot  <= '0;
     end else begin
-      if (buffer_push) begin
-        buffer[buffer_write_slot] <= {word_last, memory_word};
-        buffer_write_slot         <= buffer_write_slot + 1'b1;
-      end
+      if (buffer_push)
+        buffer_write_slot <= buffer_write_slot + 1'b1;
 
       if (buffer_pop)
         buffer_read_slot <= buffer_read_slot + 1'b1;
@@ -408,9 +433,10 @@ module rx_frame_fifo #(
 
   logic [32:0] buffer_head;
 
+  // Gate the last flag, because the LUT RAM has no reset and a four-state run would show it unknown
   assign buffer_head   = buffer[buffer_read_slot];
   assign rx_data_valid = buffer_fill != '0;
-  assign rx_data_last  = buffer_head[32];
+  assign rx_data_last  = rx_data_valid && buffer_head[32];
   assign rx_data       = buffer_head[31:0];
 
 endmodule

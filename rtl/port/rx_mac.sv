@@ -55,13 +55,13 @@ module rx_mac (
   // A frame is taken only if it follows RX_DV low, so a reset released in mid-frame cannot start a frame on
   // a data byte that happens to look like a delimiter.
   assign sfd_accept   = (state == IDLE || state == PREAMBLE) && rx_sfd && record_enable;
-  assign storing      = byte_count < MAX_STORED;
   assign stored_count = storing ? byte_count : MAX_STORED;
 
   always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst) begin
       state           <= WAIT_IDLE;
       byte_count      <= '0;
+      storing         <= 1'b0;
       crc             <= '1;
       receive_error   <= 1'b0;
       assembly        <= '0;
@@ -89,6 +89,7 @@ module rx_mac (
         // Prepare the next frame while waiting for its delimiter
         IDLE, PREAMBLE: begin
           byte_count    <= '0;
+          storing       <= 1'b1;
           crc           <= '1;
           receive_error <= 1'b0;
 
@@ -114,6 +115,9 @@ module rx_mac (
 
             if (byte_count != '1)
               byte_count <= byte_count + 1'b1;
+
+            // Keep storing equal to byte_count < MAX_STORED, one byte ahead
+            storing <= byte_count < MAX_STORED - 14'd1;
 
             if (storing) begin
               case (byte_count[1:0])

@@ -12,7 +12,8 @@ module time_base (
   output logic        set_refused,
   input  logic        pps_async,
   output logic [63:0] time_now,
-  output logic [60:0] time_gray,
+  output logic [3:0]  time_gray,
+  output logic [63:7] time_epoch_delayed,
   output logic [63:0] pps_time
 );
 
@@ -20,7 +21,7 @@ module time_base (
 
   // Count in steps of 8 ns
   // The Gray register is loaded from the next count, so time_gray always equals the Gray code of the
-  // time_now[63:3] shown in the same cycle and adds no latency of its own.
+  // time_now[6:3] shown in the same cycle and adds no latency of its own.
   logic [60:0] count_next;
 
   always_comb begin
@@ -37,9 +38,20 @@ module time_base (
       set_refused <= 1'b0;
     end else begin
       time_now    <= {count_next, 3'b000};
-      time_gray   <= count_next ^ (count_next >> 1);
+      time_gray   <= count_next[3:0] ^ (count_next[3:0] >> 1);
       set_refused <= set_valid && !set_enable;
     end
+  end
+
+  // Keep the epoch of the count eight counts back
+  // The register takes the epoch when the low count reaches 8, so it changes half an epoch away from the carry
+  // into bit 7. The ports load it without a synchronizer while it is stable. The reset value is the epoch of
+  // the count 64 ns before zero.
+  always_ff @(posedge sys_clk or posedge sys_rst) begin
+    if (sys_rst)
+      time_epoch_delayed <= '1;
+    else if (count_next[3:0] == 4'd8)
+      time_epoch_delayed <= count_next[60:4];
   end
 
   // Synchronize PPS

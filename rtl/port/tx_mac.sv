@@ -5,7 +5,7 @@ module tx_mac #(
 ) (
   input  logic        sys_clk,
   input  logic        sys_rst,
-  input  logic [63:0] time_now,
+  input  logic [63:3] time_now,
   input  logic        tx_frame_valid,
   output logic        tx_frame_ready,
   input  logic [63:0] tx_frame_due,
@@ -24,11 +24,10 @@ module tx_mac #(
   localparam int GAP_BYTES = 8;
 
   // The start decision leads the pin by two cycles (state register, then the ODDRX1F), and its comparison is
-  // registered one cycle earlier still against a count 8 ns behind, so these leads are 16 and 24 ns more than
-  // the 64 ns of preamble. The first preamble nibble then leaves the pin at the edge where time_now first
-  // reaches due - 64.
-  localparam logic [63:0] START_LEAD = 64'd88;
-  localparam logic [63:0] LATE_LEAD  = 64'd80;
+  // registered, so start_reached tests time_now + 88 of the cycle before against due. The first preamble nibble
+  // then leaves the pin at the edge where time_now first reaches due - 64. A frame is late if time_now + 80 of
+  // the cycle before had reached due, which is start_reached one cycle later.
+  localparam logic [60:0] AHEAD_COUNTS = 61'd12;
 
   // FIFO of tagged words, each frame a three-word header and then its data
   // Its occupancy is not needed, because a frame is released only when it is complete.
@@ -152,8 +151,7 @@ module tx_mac #(
   logic [1:0]  read_header_index;
   logic [63:0] due;
   logic [13:0] length;
-  logic [63:0] start_time;
-  logic [63:0] late_time;
+  logic [60:0] ahead_count;
   logic        start_reached;
   logic        late_reached;
   logic        first_ready;
@@ -185,21 +183,19 @@ module tx_mac #(
     endcase
   end
 
-  // Clamp the lead subtraction so that an early due time starts at once
-  function automatic logic [63:0] lead(input logic [63:0] time_value, input logic [63:0] amount);
-    return time_value > amount ? time_value - amount : 64'd0;
-  endfunction
-
-  // Compare the time one cycle ahead
-  // time_now advances by exactly 8 ns per cycle outside idle, so comparing it with a time 8 ns early and
-  // registering the result gives the comparison with the current count.
+  // Compare due with a count kept ahead of time_now
+  // ahead_count is loaded with time_now + 96, so it shows time_now + 88 of its own cycle whenever the count
+  // advances by one per cycle, which holds outside idle. A due time below 88 ns needs no clamp, because it is
+  // always reached.
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
+      ahead_count   <= '0;
       start_reached <= 1'b0;
       late_reached  <= 1'b0;
     end else begin
-      start_reached <= time_now >= start_time;
-      late_reached  <= time_now >= late_time;
+      ahead_count   <= time_now + AHEAD_COUNTS;
+      start_reached <= {ahead_count, 3'b000} >= due;
+      late_reached  <= start_reached;
     end
   end
 
@@ -209,8 +205,6 @@ module tx_mac #(
       read_header_index <= '0;
       due               <= '0;
       length            <= '0;
-      start_time        <= '0;
-      late_time         <= '0;
       first_ready       <= 1'b0;
       preamble_index    <= '0;
       lane              <= '0;
@@ -247,9 +241,8 @@ module tx_mac #(
           end
         end
 
+        // Let both comparisons see the new due time
         READ_SCHEDULE: begin
-          start_time <= lead(due, START_LEAD);
-          late_time  <= lead(due, LATE_LEAD);
           read_state <= READ_PREPARE;
         end
 

@@ -9,6 +9,8 @@ module port_selfcheck_tb;
   logic sys_rst = 1'b1;
   real  rx_half_period = 4.0005;
   bit   rx_running = 1'b1;
+  real  rx_pause = 0.0;
+  bit   rx_restarted = 1'b0;
 
   always #4 sys_clk = ~sys_clk;
 
@@ -25,6 +27,11 @@ module port_selfcheck_tb;
         #(rx_half_period);
         rgmii_rxc = 1'b0;
         #(rx_half_period);
+        if (rx_pause > 0.0) begin
+          #(rx_pause);
+          rx_pause     = 0.0;
+          rx_restarted = 1'b1;
+        end
       end else begin
         #1;
       end
@@ -38,12 +45,14 @@ module port_selfcheck_tb;
   logic        set_refused;
   logic        pps_async = 1'b0;
   logic [63:0] time_now;
-  logic [60:0] time_gray;
+  logic [3:0]  time_gray;
+  logic [63:7] time_epoch_delayed;
   logic [63:0] pps_time;
 
   time_base base (
     .sys_clk(sys_clk), .sys_rst(sys_rst), .set_valid(set_valid), .set_value(set_value), .set_enable(set_enable),
-    .set_refused(set_refused), .pps_async(pps_async), .time_now(time_now), .time_gray(time_gray), .pps_time(pps_time)
+    .set_refused(set_refused), .pps_async(pps_async), .time_now(time_now), .time_gray(time_gray),
+    .time_epoch_delayed(time_epoch_delayed), .pps_time(pps_time)
   );
 
   // Port under test
@@ -53,7 +62,6 @@ module port_selfcheck_tb;
   logic        rgmii_tx_ctl;
   logic [3:0]  rgmii_txd;
   logic        record_enable = 1'b1;
-  logic        counters_clear = 1'b0;
   logic        rx_frame_valid;
   logic        rx_frame_ready;
   logic [63:0] rx_frame_stamp;
@@ -75,12 +83,7 @@ module port_selfcheck_tb;
   logic        tx_data_last = 1'b0;
   logic        link_up;
   logic        port_in_reset;
-  logic [31:0] frames_count;
-  logic [31:0] fcs_error_count;
-  logic [31:0] runt_count;
-  logic [31:0] drop_count;
-  logic [31:0] sent_count;
-  logic [31:0] late_count;
+  logic [5:0]  port_events;
 
   capture_port dut (.*);
 
@@ -99,6 +102,52 @@ module port_selfcheck_tb;
       failed++;
       $display("%t MISS: %s", $realtime, what);
     end
+  endtask
+
+  // Count the event pulses as the register file does, and check their spacing
+  int frames_count;
+  int fcs_error_count;
+  int runt_count;
+  int drop_count;
+  int sent_count;
+  int late_count;
+  int event_cycle[6] = '{default: -100};
+  int cycle = 0;
+
+  always @(posedge sys_clk) begin
+    cycle++;
+    if (sys_rst) begin
+      frames_count    = 0;
+      fcs_error_count = 0;
+      runt_count      = 0;
+      drop_count      = 0;
+      sent_count      = 0;
+      late_count      = 0;
+      if (port_events != '0)
+        check(1'b0, "event raised in sys_rst");
+    end else begin
+      frames_count    += int'(port_events[0]);
+      fcs_error_count += int'(port_events[1]);
+      runt_count      += int'(port_events[2]);
+      drop_count      += int'(port_events[3]);
+      sent_count      += int'(port_events[4]);
+      late_count      += int'(port_events[5]);
+      for (int i = 0; i < 6; i++)
+        if (port_events[i]) begin
+          if (cycle - event_cycle[i] < 16)
+            check(1'b0, $sformatf("event %0d raised %0d cycles after the previous one", i, cycle - event_cycle[i]));
+          event_cycle[i] = cycle;
+        end
+    end
+  end
+
+  task automatic clear_counts();
+    frames_count    = 0;
+    fcs_error_count = 0;
+    runt_count      = 0;
+    drop_count      = 0;
+    sent_count      = 0;
+    late_count      = 0;
   endtask
 
   function automatic logic [31:0] crc32(input byte data[$]);
@@ -131,6 +180,7 @@ module port_selfcheck_tb;
     logic       sfd;
     logic [7:0] data;
     logic [31:0] id;
+    logic [15:0] pause;
   } phy_cycle_t;
 
   phy_cycle_t phy_queue[$];
@@ -145,9 +195,17 @@ module port_selfcheck_tb;
     rgmii_rx_ctl = phy_current.dv;
     if (phy_current.sfd)
       sfd_pending_id = int'(phy_current.id);
+    if (phy_current.pause != '0)
+      rx_pause = real'(phy_current.pause);
   end
 
+  logic [15:0] restart_phases = '0;
+
   always @(posedge rgmii_rxc) begin
+    if (rx_restarted) begin
+      restart_phases[time_now[6:3]] = 1'b1;
+      rx_restarted = 1'b0;
+    end
     if (sfd_pending_id >= 0) begin
       sfd_time[sfd_pending_id] = longint'(time_now);
       sfd_pending_id = -1;
@@ -157,12 +215,12 @@ module port_selfcheck_tb;
     rgmii_rx_ctl = phy_current.dv ^ phy_current.er;
   end
 
-  task automatic phy_send(input int id, input byte frame[$], input int error_at = -1);
-    for (int i = 0; i < 7; i++)
-      phy_queue.push_back('{dv: 1'b1, er: 1'b0, sfd: 1'b0, data: 8'h55, id: 32'(id)});
-    phy_queue.push_back('{dv: 1'b1, er: 1'b0, sfd: 1'b1, data: 8'hD5, id: 32'(id)});
+  task automatic phy_send(input int id, input byte frame[$], input int error_at = -1, input int preamble = 7);
+    for (int i = 0; i < preamble; i++)
+      phy_queue.push_back('{dv: 1'b1, er: 1'b0, sfd: 1'b0, data: 8'h55, id: 32'(id), pause: '0});
+    phy_queue.push_back('{dv: 1'b1, er: 1'b0, sfd: 1'b1, data: 8'hD5, id: 32'(id), pause: '0});
     foreach (frame[i])
-      phy_queue.push_back('{dv: 1'b1, er: 1'(i == error_at), sfd: 1'b0, data: frame[i], id: 32'(id)});
+      phy_queue.push_back('{dv: 1'b1, er: 1'(i == error_at), sfd: 1'b0, data: frame[i], id: 32'(id), pause: '0});
     for (int i = 0; i < 12; i++)
       phy_queue.push_back('0);
   endtask
@@ -181,7 +239,10 @@ module port_selfcheck_tb;
   } expected_t;
 
   expected_t expected[int];
+  logic [15:0] stamp_phases = '0;
   int        received_ids[$];
+  int        restart_edge_of[int];
+  int        stamp_misses_at_edge[9] = '{default: 0};
   bit        reader_stall = 1'b0;
 
   // Reader: take descriptors and words, check them against the expected frame
@@ -220,6 +281,7 @@ module port_selfcheck_tb;
       int           id;
       do @(posedge sys_clk); while (!(rx_frame_valid && rx_frame_ready));
       stamp     = rx_frame_stamp;
+      stamp_phases[stamp[6:3]] = 1'b1;
       length    = int'(rx_frame_length);
       fcs_error = rx_frame_fcs_error;
       truncated = rx_frame_truncated;
@@ -249,6 +311,8 @@ module port_selfcheck_tb;
               $sformatf("frame %0d dropped %0d, want %0d", id, dropped, expected[id].dropped_before));
         check(difference == 0 || difference == -8,
               $sformatf("frame %0d stamp %0d, SFD edge at %0d", id, stamp, sfd_time[id]));
+        if (restart_edge_of.exists(id) && difference != 0 && difference != -8)
+          stamp_misses_at_edge[restart_edge_of[id]]++;
         expected.delete(id);
       end
     end
@@ -288,6 +352,14 @@ module port_selfcheck_tb;
       check(1'b0, "receive words in two consecutive cycles");
     word_valid_last <= dut.word_valid;
   end
+
+  // Watch for a hold during the pause step
+  bit pause_step = 1'b0;
+  bit pause_hold = 1'b0;
+
+  always @(posedge sys_clk)
+    if (pause_step && port_in_reset)
+      pause_hold = 1'b1;
 
   // Transmit monitor: bytes as a PHY sees them on TXC edges
   byte    tx_seen[$];
@@ -345,6 +417,7 @@ module port_selfcheck_tb;
 
   // Tests
   localparam int NORMAL_LENGTHS[12] = '{64, 65, 66, 67, 100, 1500, 1518, 1522, 71, 64, 300, 128};
+  localparam int PAUSE_NS[6] = '{40, 100, 250, 500, 750, 960};
 
   initial begin
     byte frame[$];
@@ -373,7 +446,7 @@ module port_selfcheck_tb;
     set_valid  = 1'b0;
     check(time_now == 64'd1_000_000_000 && !set_refused, $sformatf("time set to %0d", time_now));
     @(posedge sys_clk);
-    check(time_gray == (time_now[63:3] ^ (time_now[63:3] >> 1)), "Gray output matches time_now");
+    check(time_gray == (time_now[6:3] ^ (time_now[6:3] >> 1)), "Gray output matches time_now");
 
     // PPS capture and glitch rejection
     step("PPS capture and glitch rejection");
@@ -425,6 +498,20 @@ module port_selfcheck_tb;
     repeat (200) @(posedge sys_clk);
     check(frames_count == 16 && !rx_frame_valid, "disabled frame discarded");
 
+    // A delimiter soon after record_enable rises is not taken, a later one is
+    step("record enable delay");
+    record_enable = 1'b0;
+    repeat (10) @(posedge sys_clk);
+    record_enable = 1'b1;
+    for (int i = 0; i < 16; i++)
+      phy_queue.push_back('0);
+    make_frame(id++, 64, frame);
+    phy_send(id - 1, frame);
+    send_expected(id++, 64);
+    phy_drain();
+    wait_reader_idle();
+    check(frames_count == 17 && runt_count == 1, $sformatf("frames_count %0d after the enable delay", frames_count));
+
     // FIFO full: stall the reader, overflow, then check the drop count
     step("receive FIFO full and drops");
     reader_stall = 1'b1;
@@ -452,8 +539,41 @@ module port_selfcheck_tb;
     phy_drain();
     wait_reader_idle();
 
+    // As many minimum frames as the FIFO holds, so the committed frame count reaches its largest distance
+    step("receive FIFO full of 64-byte frames");
+    reader_stall = 1'b1;
+    begin
+      int drops_before;
+      int kept;
+      drops_before = drop_count;
+      for (int i = 0; i < 120; i++) begin
+        expected_t entry;
+        make_frame(id, 64, frame);
+        entry.frame          = frame;
+        entry.fcs_error      = 1'b0;
+        entry.dropped_before = -1;
+        expected[id]         = entry;
+        phy_send(id, frame);
+        id++;
+      end
+      phy_drain();
+      reader_stall = 1'b0;
+      repeat (8000) @(posedge sys_clk);
+      kept = 120 - expected.size();
+      check(kept >= 107 && kept <= 108, $sformatf("%0d of 120 minimum frames kept", kept));
+      check(drop_count - drops_before == 120 - kept, $sformatf("%0d drops counted", drop_count - drops_before));
+      for (int i = 1; i < received_ids.size(); i++)
+        if (received_ids[i] <= received_ids[i - 1])
+          check(1'b0, $sformatf("frame %0d read after frame %0d", received_ids[i], received_ids[i - 1]));
+      expected.delete();
+    end
+    send_expected(id++, 80, 1'b0, -1);
+    phy_drain();
+    wait_reader_idle();
+
     // Drops pending at the end of recording are not carried into the next one
     step("pending drops cleared between recordings");
+    clear_counts();
     reader_stall = 1'b1;
     for (int i = 0; i < 10; i++) begin
       expected_t entry;
@@ -469,10 +589,10 @@ module port_selfcheck_tb;
     record_enable = 1'b0;
     reader_stall = 1'b0;
     repeat (3000) @(posedge sys_clk);
-    check(drop_count == 6, $sformatf("drop_count %0d after a second overflow", drop_count));
+    check(drop_count == 2, $sformatf("drop_count %0d after a second overflow", drop_count));
     expected.delete();
     record_enable = 1'b1;
-    repeat (10) @(posedge sys_clk);
+    repeat (40) @(posedge sys_clk);
     send_expected(id++, 90, 1'b0, 0);
     phy_drain();
     wait_reader_idle();
@@ -525,6 +645,75 @@ module port_selfcheck_tb;
       send_expected(id++, 64 + (i * 37) % 200);
     phy_drain();
     wait_reader_idle();
+
+    // Stamps at every phase of the low count, across a carry of time_now bit 40
+    step("stamp phases across an epoch carry");
+    record_enable = 1'b0;
+    repeat (10) @(posedge sys_clk);
+    #1;
+    set_value = 64'd1_099_511_611_776;
+    set_valid = 1'b1;
+    @(posedge sys_clk);
+    #1;
+    set_valid     = 1'b0;
+    record_enable = 1'b1;
+    stamp_phases  = '0;
+    for (int i = 0; i < 40; i++)
+      phy_queue.push_back('0);
+    for (int i = 0; i < 48; i++) begin
+      send_expected(id++, 64);
+      for (int j = 0; j < i % 17; j++)
+        phy_queue.push_back('0);
+    end
+    phy_drain();
+    wait_reader_idle();
+    check(time_now[40], "time base passed the carry during the sweep");
+    check(stamp_phases == '1, $sformatf("low stamp counts seen %b", stamp_phases));
+
+    // Short receive clock pauses before a delimiter, restarting at every phase of the epoch
+    // A pause delays one rising RXC edge, and the delimiter follows a two-byte preamble at restart edges 0 to 8.
+    // The idle cycles ahead of each frame set the phase at which the clock restarts. The clock monitor sees a
+    // toggle gap of the pause plus four RXC cycles, so 960 ns is about the longest pause that never sets the hold.
+    step("receive clock pauses before a delimiter");
+    pause_step = 1'b1;
+    foreach (PAUSE_NS[q]) begin
+      int misses_before;
+      misses_before = failed;
+      restart_phases = '0;
+      for (int phase = 0; phase < 16; phase++)
+        for (int edge_after = 0; edge_after <= 8; edge_after++) begin
+          int start;
+          int idle;
+          phy_drain();
+          @(posedge rgmii_rxc);
+          start = int'(time_now[6:3]);
+          idle  = 16 + ((phase - start - 3 + edge_after - PAUSE_NS[q] / 8) & 15);
+          for (int i = 0; i < idle; i++)
+            phy_queue.push_back('0);
+          make_frame(id, 64, frame);
+          begin
+            expected_t entry;
+            entry.frame          = frame;
+            entry.fcs_error      = 1'b0;
+            entry.dropped_before = 0;
+            expected[id]         = entry;
+          end
+          restart_edge_of[id] = edge_after;
+          phy_send(id, frame, -1, 2);
+          phy_queue[idle + 2 - edge_after].pause = 16'(PAUSE_NS[q]);
+          id++;
+        end
+      phy_drain();
+      wait_reader_idle();
+      $display("%t pause %0d ns: %0d misses, restart phases seen %b", $realtime, PAUSE_NS[q],
+               failed - misses_before, restart_phases);
+      check(restart_phases == '1, $sformatf("pause %0d ns restarted at every phase", PAUSE_NS[q]));
+    end
+    pause_step = 1'b0;
+    check(!pause_hold, "no hold during the pauses");
+    $display("stamp misses at restart edges 0 to 8: %0d %0d %0d %0d %0d %0d %0d %0d %0d", stamp_misses_at_edge[0],
+             stamp_misses_at_edge[1], stamp_misses_at_edge[2], stamp_misses_at_edge[3], stamp_misses_at_edge[4],
+             stamp_misses_at_edge[5], stamp_misses_at_edge[6], stamp_misses_at_edge[7], stamp_misses_at_edge[8]);
 
     // Reset of both sides in mid-traffic with committed frames unread
     step("sys_rst in mid-traffic");
@@ -580,17 +769,11 @@ module port_selfcheck_tb;
         want = {want, frames[2]};
         check(tx_seen == want, "transmitted bytes of the last frame");
       end
+      tx_push(0, frames[0]);
+      wait (tx_start_time.size() == 4);
+      wait (tx_idle_cycles > 2);
+      check(late_count == 2 && sent_count == 4, $sformatf("frame due at 0 sent late: late_count %0d", late_count));
     end
-
-    // Counters clear
-    step("counters clear");
-    @(posedge sys_clk);
-    #1 counters_clear = 1'b1;
-    @(posedge sys_clk);
-    #1 counters_clear = 1'b0;
-    @(posedge sys_clk);
-    #1;
-    check(frames_count == 0 && sent_count == 0 && drop_count == 0, "counters cleared");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)

@@ -45,7 +45,7 @@ module capture_port_ooc (
   reset_sync sys_reset_sync (.clk(sys_clk), .async_rst(!pll_lock), .rst(sys_rst));
 
   // Drive every sys_clk input from a shift chain
-  localparam int INPUT_BITS = 1 + 1 + 1 + 1 + 1 + 64 + 14 + 1 + 32 + 1 + 1 + 64 + 1;
+  localparam int INPUT_BITS = 1 + 1 + 1 + 1 + 64 + 14 + 1 + 32 + 1 + 1 + 64 + 1;
 
   logic [INPUT_BITS-1:0] input_chain;
 
@@ -53,7 +53,6 @@ module capture_port_ooc (
     input_chain <= {input_chain[INPUT_BITS-2:0], scan_in};
 
   logic        record_enable;
-  logic        counters_clear;
   logic        rx_frame_ready;
   logic        rx_data_ready;
   logic        tx_frame_valid;
@@ -66,18 +65,20 @@ module capture_port_ooc (
   logic [63:0] set_value;
   logic        set_enable;
 
-  assign {record_enable, counters_clear, rx_frame_ready, rx_data_ready, tx_frame_valid, tx_frame_due,
+  assign {record_enable, rx_frame_ready, rx_data_ready, tx_frame_valid, tx_frame_due,
           tx_frame_length, tx_data_valid, tx_data, tx_data_last, set_valid, set_value, set_enable} = input_chain;
 
   // Time base and port
   logic        set_refused;
   logic [63:0] time_now;
-  logic [60:0] time_gray;
+  logic [3:0]  time_gray;
+  logic [63:7] time_epoch_delayed;
   logic [63:0] pps_time;
 
   time_base base (
     .sys_clk(sys_clk), .sys_rst(sys_rst), .set_valid(set_valid), .set_value(set_value), .set_enable(set_enable),
-    .set_refused(set_refused), .pps_async(pps), .time_now(time_now), .time_gray(time_gray), .pps_time(pps_time)
+    .set_refused(set_refused), .pps_async(pps), .time_now(time_now), .time_gray(time_gray),
+    .time_epoch_delayed(time_epoch_delayed), .pps_time(pps_time)
   );
 
   logic        rx_frame_valid;
@@ -93,17 +94,12 @@ module capture_port_ooc (
   logic        tx_data_ready;
   logic        link_up;
   logic        port_in_reset;
-  logic [31:0] frames_count;
-  logic [31:0] fcs_error_count;
-  logic [31:0] runt_count;
-  logic [31:0] drop_count;
-  logic [31:0] sent_count;
-  logic [31:0] late_count;
+  logic [5:0]  port_events;
 
   capture_port port (.*);
 
   // Load every output into a second chain and shift it out
-  localparam int OUTPUT_BITS = 1 + 64 + 14 + 1 + 1 + 16 + 1 + 32 + 1 + 1 + 1 + 1 + 1 + 6 * 32 + 1 + 64;
+  localparam int OUTPUT_BITS = 1 + 64 + 14 + 1 + 1 + 16 + 1 + 32 + 1 + 1 + 1 + 1 + 1 + 6 + 1 + 64;
 
   logic [OUTPUT_BITS-1:0] output_chain;
 
@@ -111,8 +107,7 @@ module capture_port_ooc (
     if (scan_load)
       output_chain <= {rx_frame_valid, rx_frame_stamp, rx_frame_length, rx_frame_fcs_error, rx_frame_truncated,
                        rx_frame_dropped, rx_data_valid, rx_data, rx_data_last, tx_frame_ready, tx_data_ready,
-                       link_up, port_in_reset, frames_count, fcs_error_count, runt_count, drop_count, sent_count,
-                       late_count, set_refused, pps_time};
+                       link_up, port_in_reset, port_events, set_refused, pps_time};
     else
       output_chain <= output_chain >> 1;
   end
