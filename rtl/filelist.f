@@ -40,6 +40,7 @@ rtl/bch/generated/bch_encoder_step.sv
 rtl/bch/generated/bch_gf_square.sv
 rtl/bch/generated/bch_syndrome_step.sv
 rtl/bridge/bridge_engine.sv
+rtl/bridge/counter_bank.sv
 rtl/bridge/host_bridge.sv
 rtl/bridge/register_file.sv
 rtl/bridge/usb_clock.sv

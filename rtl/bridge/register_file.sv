@@ -54,23 +54,13 @@ module register_file
   input  logic        error_walker_drop,
   input  logic        error_channel_reset,
 
-  // Port counters
-  input  logic [31:0] port_frames     [PORTS],
-  input  logic [31:0] port_fcs_errors [PORTS],
-  input  logic [31:0] port_runts      [PORTS],
-  input  logic [31:0] port_drops      [PORTS],
-  input  logic [31:0] port_sent       [PORTS],
-  input  logic [31:0] port_late       [PORTS],
-  input  logic [1:0]  port_link       [PORTS],
+  // Port link state
+  input  logic [1:0]  port_link [PORTS],
 
-  // Channel counters
-  input  logic [31:0] channel_programs      [CHANNELS],
-  input  logic [31:0] channel_fails         [CHANNELS],
-  input  logic [31:0] channel_erases        [CHANNELS],
-  input  logic [31:0] channel_reads         [CHANNELS],
-  input  logic [31:0] channel_uncorrectable [CHANNELS],
-  input  logic [31:0] channel_corrected     [CHANNELS],
-  input  logic [31:0] channel_resets        [CHANNELS],
+  // Events for the counter RAM
+  input  logic [PORT_EVENTS-1:0] port_events [PORTS],
+  input  logic        channel_count_valid,
+  input  channel_count_t channel_count,
 
   // Recording counters
   input  logic [31:0] walker_drops,
@@ -114,6 +104,7 @@ module register_file
   typedef enum logic [2:0] {
     B_IDLE,
     B_EXECUTE,
+    B_FETCH,
     B_READ,
     B_WAIT,
     B_RESPOND
@@ -150,13 +141,11 @@ module register_file
   group_t     group;
   logic [5:0] index;
   logic [1:0] port;
-  logic [2:0] channel;
   logic [2:0] counter;
 
   assign group   = address_group(address);
   assign index   = address[7:2];
   assign port    = address[6:5];
-  assign channel = address[7:5];
   assign counter = address[4:2];
 
   // Settings and snapshots
@@ -177,17 +166,30 @@ module register_file
       errors <= (errors_read ? 6'd0 : errors) | errors_events;
   end
 
+  // Event counters
+  // The counter word is used in B_READ, the fixed cycle in which it arrives, so its valid flag is not needed.
+  logic [31:0] counter_data;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  counter_bank event_counters (
+    .sys_clk, .sys_rst,
+    .port_events, .channel_count_valid, .channel_count,
+    .counters_clear, .replay_counters_clear,
+    .read_valid(register_request_valid && register_request_ready), .read_ready(),
+    .read_address(register_request_address),
+    .read_data_valid(), .read_data(counter_data)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   // Select the addressed word
-  // The read path is an AND-OR over every readable word with a registered one-hot select, which costs about
-  // two thirds of a LUT per input bit, about half of what a binary-indexed multiplexer needs.
+  // The read path is an AND-OR over every readable word with a registered one-hot select. The counter RAM is read
+  // with the address of the request in the cycle it is taken, and its word arrives three cycles later, in B_READ.
   localparam int BASE_WORDS    = 18;
-  localparam int PORT_WORDS    = 7 * PORTS;
-  localparam int CHANNEL_WORDS = 7 * CHANNELS;
   localparam int UPPER_WORDS   = 3;
-  localparam int PORT_FIRST    = BASE_WORDS;
-  localparam int CHANNEL_FIRST = PORT_FIRST + PORT_WORDS;
-  localparam int UPPER_FIRST   = CHANNEL_FIRST + CHANNEL_WORDS;
-  localparam int WORDS         = UPPER_FIRST + UPPER_WORDS;
+  localparam int LINK_FIRST    = BASE_WORDS;
+  localparam int UPPER_FIRST   = LINK_FIRST + PORTS;
+  localparam int COUNTER_WORD  = UPPER_FIRST + UPPER_WORDS;
+  localparam int WORDS         = COUNTER_WORD + 1;
 
   logic [WORDS-1:0] select;
   logic [WORDS-1:0] select_next;
@@ -200,13 +202,10 @@ module register_file
     for (int i = 0; i < BASE_WORDS; i++)
       select_next[i] = group == G_BASE && index == 6'(i);
     for (int n = 0; n < PORTS; n++)
-      for (int k = 0; k < 7; k++)
-        select_next[PORT_FIRST + 7*n + k] = group == G_PORT && port == 2'(n) && counter == 3'(k);
-    for (int c = 0; c < CHANNELS; c++)
-      for (int k = 0; k < 7; k++)
-        select_next[CHANNEL_FIRST + 7*c + k] = group == G_CHANNEL && channel == 3'(c) && counter == 3'(k);
+      select_next[LINK_FIRST + n] = group == G_PORT && port == 2'(n) && counter == 3'(PORT_EVENTS);
     for (int i = 0; i < UPPER_WORDS; i++)
       select_next[UPPER_FIRST + i] = group == G_UPPER && index == 6'(i);
+    select_next[COUNTER_WORD] = (group == G_PORT && counter < 3'(PORT_EVENTS)) || group == G_CHANNEL;
   end
 
   always_comb begin
@@ -229,27 +228,12 @@ module register_file
     words[R_RING_PAGES_USED]   = ring_pages_used;
     words[R_ERRORS]            = {26'd0, errors_snapshot};
     words[R_LAST_PAGE]         = last_page;
-    for (int n = 0; n < PORTS; n++) begin
-      words[PORT_FIRST + 7*n + 0] = port_frames[n];
-      words[PORT_FIRST + 7*n + 1] = port_fcs_errors[n];
-      words[PORT_FIRST + 7*n + 2] = port_runts[n];
-      words[PORT_FIRST + 7*n + 3] = port_drops[n];
-      words[PORT_FIRST + 7*n + 4] = port_sent[n];
-      words[PORT_FIRST + 7*n + 5] = port_late[n];
-      words[PORT_FIRST + 7*n + 6] = {30'd0, port_link[n]};
-    end
-    for (int c = 0; c < CHANNELS; c++) begin
-      words[CHANNEL_FIRST + 7*c + 0] = channel_programs[c];
-      words[CHANNEL_FIRST + 7*c + 1] = channel_fails[c];
-      words[CHANNEL_FIRST + 7*c + 2] = channel_erases[c];
-      words[CHANNEL_FIRST + 7*c + 3] = channel_reads[c];
-      words[CHANNEL_FIRST + 7*c + 4] = channel_uncorrectable[c];
-      words[CHANNEL_FIRST + 7*c + 5] = channel_corrected[c];
-      words[CHANNEL_FIRST + 7*c + 6] = channel_resets[c];
-    end
+    for (int n = 0; n < PORTS; n++)
+      words[LINK_FIRST + n] = {30'd0, port_link[n]};
     words[UPPER_FIRST + R_WALKER_DROPS]  = walker_drops;
     words[UPPER_FIRST + R_OFFLOAD_START] = offload_start;
     words[UPPER_FIRST + R_OFFLOAD_COUNT] = offload_count;
+    words[COUNTER_WORD]                  = counter_data;
   end
 
   logic [31:0] selected;
@@ -262,7 +246,7 @@ module register_file
 
   // Bus state machine
   // A write takes effect in the cycle after the request is taken. A read takes its snapshot of TIME or ERRORS
-  // one cycle later, and its response follows two cycles after that.
+  // one cycle later, and its response follows three cycles after that.
   logic [$clog2(REFUSE_WAIT_CYCLES + 1)-1:0] wait_left;
   logic                                       refused_seen;
   logic                                       request_take;
@@ -357,8 +341,10 @@ module register_file
             time_snapshot <= time_now;
           if (errors_read)
             errors_snapshot <= errors;
-          state <= B_READ;
+          state <= B_FETCH;
         end
+
+        B_FETCH: state <= B_READ;
 
         B_READ: begin
           register_response_data  <= selected;
