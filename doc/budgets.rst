@@ -359,7 +359,8 @@ instants less than 16 ns apart are separated by at most two count steps, so thei
 
 A spread of 8 ns in the routed design would allow instants 16 ns apart and stamps three counts (24 ns) apart. The 4 ns
 must also absorb the difference in RXC insertion between ports 0 and 1 (PCLKT pins) and ports 2 and 3 (GR_PCLK pins).
-SKEW-ROUTED checks it.
+The epoch bits (``time_epoch_delayed``) are taken only while stable, at least four counts after their last change and
+four before their next, so only their route length is bounded (8 ns, one sys_clk period). SKEW-ROUTED checks both.
 
 Replay release
 --------------

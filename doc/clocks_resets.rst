@@ -128,9 +128,14 @@ the faster clock.
      - 8 ns (CDC-ROUTED)
    * - sys_clk
      - rx_clk[n]
-     - time base
+     - time base bits [6:3]
      - Gray-coded count, two flip-flops, fixed latency corrected
      - sampling spread 4 ns (SKEW-ROUTED)
+   * - sys_clk
+     - rx_clk[n]
+     - time base bits [63:7] of the count 64 ns earlier (``time_epoch_delayed``)
+     - taken once per stamp while stable, 4 or 12 RXC cycles after the start frame delimiter by the held low count
+     - route 8 ns (SKEW-ROUTED)
    * - rx_clk[n]
      - sys_clk
      - clock activity

@@ -237,3 +237,25 @@ those tests: exists and passes, exists and fails, or not built yet.
      - LOG-SELF, FLASH-TB, TOP-REC-REPLAY
      - LOG-SELF (designer's self-check) and FLASH-TB exist and pass. TOP-REC-REPLAY exists and fails on MODE reading
        idle before the SDRAMs are initialised, and its page header, flash copy, ring slot and closing index checks pass
+   * - R4-1
+     - To save area, each port synchronizes only the 4-bit Gray code of time base bits [6:3] and keeps a copy of bits
+       [63:7] (the epoch), reloaded whenever the synchronized count is in 0 to 7. RXC pauses for 100 ns without setting
+       the hold (the monitor needs about 0.97 µs), and a delimiter with a low count of 8 to 15 arrives within 7 edges of
+       the restart: the copy still holds the epoch from before the pause, and the stamp is 17 counts (136 ns) early. A
+       980 ns pause makes it 129 counts (1,032 ns) early, with no flag.
+     - serious
+     - Fixed. The port keeps no copy of the epoch. The time base exports the epoch of the count 64 ns earlier
+       (``time_epoch_delayed``), and each stamp takes it once, at RXC edge k + 4 or k + 12 after the delimiter
+       depending on the held low count, 4 to 12 counts after its last change. A pause inside the first 12 bytes of a
+       frame can still give a wrong stamp, and the frame is then broken anyway.
+     - PORT-SELF (pause step), SKEW-ROUTED
+     - PORT-SELF (designer's self-check) has a pause step of 40 to 960 ns at 16 epoch phases with delimiters at restart
+       edges 0 to 8; it fails on the tracking copy (83 of 7,765 checks) and passes on the fix. SKEW-ROUTED bounds the
+       epoch routes at 8 ns, not run on the image
+   * - R4-2
+     - The routed time-stamp check bounds only the spread of the four ports' Gray sampling instants. Every Gray route at
+       9 ns passes it, and then 10 to 15% of stamps are two counts below the time base at the sampling edge.
+     - minor
+     - Fixed. SKEW-ROUTED also bounds every Gray route at 7 ns.
+     - SKEW-ROUTED
+     - SKEW-ROUTED exists, its self-test rejects 9 ns Gray routes, not run on the image

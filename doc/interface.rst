@@ -182,7 +182,9 @@ Time base
 ~~~~~~~~~
 
 The time base (``time_base``, sys_clk) is a 64-bit nanosecond counter that adds 8 every cycle. It is exported in binary
-(``time_now``) and as the Gray code of bits [63:3] (``time_gray``, 61 bits, registered). A write of TIME_HIGH in idle
+(``time_now``), as the Gray code of bits [6:3] (``time_gray``, 4 bits, registered), and as ``time_epoch_delayed``
+(bits [63:7] of the count 64 ns earlier, which change only when bits [6:3] become 8). Each capture port synchronizes
+``time_gray`` and takes ``time_epoch_delayed`` once per stamp while it is stable (see the port chapter). A write of TIME_HIGH in idle
 loads {TIME_HIGH, TIME_LOW} with bits [2:0] cleared. On every rising edge of the synchronized PPS input the counter's
 value is captured in PPS_TIME.
 
@@ -205,7 +207,8 @@ tx_data_*             in     The frame's bytes in 32-bit words, tx_data_last on 
 A frame descriptor is presented only after the whole frame is committed, so a mover never waits for frame data.
 The stamp is the time base value sampled at the RXC edge that carries the start frame delimiter, corrected for the
 fixed synchronizer latency so that equal arrival instants give equal stamps on every port. Frames received while the
-port is not enabled (any mode but record) are discarded without counting.
+port is not enabled (any mode but record) are discarded without counting. A port takes frames from 32 RXC cycles after
+it sees record mode, so that the time base's delayed epoch has followed any set of the time base made in idle mode.
 
 The transmit side starts the preamble of a frame when ``time_now`` reaches due minus 64 ns (the preamble and start
 frame delimiter), or at once if that time has passed, in which case the frame is counted as late. A frame starts only

@@ -129,6 +129,15 @@ Unit and model tests
      - every check passes
      - CI
      - exists and passes (designer's self-check). 143 passed, 0 failed (``make flash-check``)
+   * - PORT-SELF
+     - the capture port's designer self-check with a PHY model: frames of every outcome, stamps at all 16 low counts
+       and across carries into high bits, receive clock loss, RXC pauses of 40 to 960 ns without a hold at 16 epoch
+       phases with delimiters at restart edges 0 to 8, transmit timing, event pulses
+     - every stamp within one count of the time base at the sampling edge; every frame, event and transmit start as
+       predicted
+     - CI
+     - exists and passes (designer's self-check). 7,765 passed, 0 failed (``make port-check``); the pause step fails
+       on the earlier tracking copy of the epoch (83 failed)
    * - MODEL-MURPHI
      - two Murphi models of the log protocol (its messages, and the manager's pipeline cycle by cycle) at the smallest
        size where requests collide: ownership, data, order and deadlock
@@ -318,11 +327,13 @@ Synthesis, place and route, routed checks
      - exists, not run on the image. ``make pnr`` and ``make pnr-seeds`` exist, and no routing of the image has finished
        yet (runs/image-second.md)
    * - SKEW-ROUTED
-     - a script that reads the routed delays of each port's Gray-coded time base and its RXC insertion
-     - spread of the four ports' sampling instants over all Gray bits at most 4.0 ns
+     - a script that reads the routed delays of each port's Gray-coded time base bits, its RXC insertion and the
+       routes of the epoch bits into each port's epoch register
+     - spread of the four ports' sampling instants over the 4 Gray bits at most 4.0 ns; every Gray route at most
+       7.0 ns; every epoch route at most 8.0 ns
      - release
-     - exists, not run on the image. ``make skew-check`` exists, and its self-test rejects a 5 ns spread (``make
-       routed-checks-selftest``)
+     - exists, not run on the image. ``make skew-check`` exists, and its self-test passes a good dump and rejects a
+       5 ns spread, 9 ns Gray routes and a 9 ns epoch route (``make routed-checks-selftest``)
    * - ONFI-PHASE-ROUTED
      - a script that reads the routed delays of all eight channels' strobe paths and of every path between the ONFI
        clocks
@@ -494,7 +505,8 @@ Every check that the project writes is run once on a bad input and must fail on 
    * - MUTANTS
      - a fault that no check catches
    * - SKEW-ROUTED
-     - one Gray bit routed 5 ns longer; a report without a port's paths
+     - one Gray bit routed 5 ns longer; every Gray bit routed 9 ns; one epoch bit routed 9 ns; a report without a
+       port's paths
    * - ONFI-PHASE-ROUTED
      - a 9 ns path from onfi_clk to onfi_strobe_clk; a report without a channel
    * - CDC-ROUTED

@@ -55,7 +55,7 @@ package recorder_pkg;
   // Ports and time
   localparam int PORTS              = 4;
   localparam int STAMP_BITS         = 64;
-  localparam int GRAY_BITS          = 61;                  // time base bits [63:3], Gray coded
+  localparam int GRAY_BITS          = 4;                   // time base bits [6:3], Gray coded
 
   // Modes
   typedef enum logic [1:0] {

@@ -102,7 +102,8 @@ module recorder_top
 
   // Time base
   logic [63:0] time_now;
-  logic [60:0] time_gray;
+  logic [GRAY_BITS-1:0] time_gray;
+  logic [63:7]  time_epoch_delayed;
   logic [63:0] pps_time;
   logic        time_set_valid;
   logic [63:0] time_set_value;
@@ -116,7 +117,7 @@ module recorder_top
     .set_enable(mode == MODE_IDLE && !busy),
     .set_refused(time_set_refused),
     .pps_async(pps),
-    .time_now, .time_gray, .pps_time
+    .time_now, .time_gray, .time_epoch_delayed, .pps_time
   );
 
   // Capture and replay ports
@@ -143,12 +144,7 @@ module recorder_top
   logic        tx_data_last [PORTS];
   logic [3:0]  link_up;
   logic [3:0]  port_in_reset;
-  logic [31:0] port_frames        [PORTS];
-  logic [31:0] port_fcs_errors    [PORTS];
-  logic [31:0] port_runts         [PORTS];
-  logic [31:0] port_drops         [PORTS];
-  logic [31:0] port_sent          [PORTS];
-  logic [31:0] port_late          [PORTS];
+  logic [PORT_EVENTS-1:0] port_events [PORTS];
   logic [1:0]  port_link          [PORTS];
 
   for (genvar port = 0; port < PORTS; port++) begin : ports
@@ -156,8 +152,8 @@ module recorder_top
       .rgmii_rxc(rgmii_rxc[port]), .rgmii_rx_ctl(rgmii_rx_ctl[port]), .rgmii_rxd(rgmii_rxd[4*port +: 4]),
       .rgmii_txc(rgmii_txc[port]), .rgmii_tx_ctl(rgmii_tx_ctl[port]), .rgmii_txd(rgmii_txd[4*port +: 4]),
       .sys_clk, .sys_rst, .txc_clk,
-      .time_gray, .time_now,
-      .record_enable, .counters_clear,
+      .time_gray, .time_epoch_delayed, .time_now,
+      .record_enable,
       .rx_frame_valid(rx_frame_valid[port]), .rx_frame_ready(rx_frame_ready[port]),
       .rx_frame_stamp(rx_frame_stamp[port]), .rx_frame_length(rx_frame_length[port]),
       .rx_frame_fcs_error(rx_frame_fcs_error[port]), .rx_frame_truncated(rx_frame_truncated[port]),
@@ -169,8 +165,7 @@ module recorder_top
       .tx_data_valid(tx_data_valid[port]), .tx_data_ready(tx_data_ready[port]),
       .tx_data(tx_data[port]), .tx_data_last(tx_data_last[port]),
       .link_up(link_up[port]), .port_in_reset(port_in_reset[port]),
-      .frames_count(port_frames[port]), .fcs_error_count(port_fcs_errors[port]), .runt_count(port_runts[port]),
-      .drop_count(port_drops[port]), .sent_count(port_sent[port]), .late_count(port_late[port])
+      .port_events(port_events[port])
     );
 
     assign port_link[port] = {port_in_reset[port], link_up[port]};
@@ -299,13 +294,8 @@ module recorder_top
   logic [31:0] pages_read;
   logic [31:0] ring_pages_used;
   logic [31:0] last_page;
-  logic [31:0] channel_programs      [CHANNELS];
-  logic [31:0] channel_fails         [CHANNELS];
-  logic [31:0] channel_erases        [CHANNELS];
-  logic [31:0] channel_reads         [CHANNELS];
-  logic [31:0] channel_uncorrectable [CHANNELS];
-  logic [31:0] channel_corrected     [CHANNELS];
-  logic [31:0] channel_resets        [CHANNELS];
+  logic           channel_count_valid;
+  channel_count_t channel_count;
   logic        error_program_failure;
   logic        error_uncorrectable;
   logic        error_channel_reset;
@@ -332,8 +322,7 @@ module recorder_top
     .replay_start_time_register, .offload_start, .offload_count,
     .ring_full, .replay_holding_off, .power_fail_seen, .closing_index_written, .index_valid,
     .recording, .pages_closed, .pages_programmed, .pages_read, .ring_pages_used, .last_page,
-    .channel_programs, .channel_fails, .channel_erases, .channel_reads,
-    .channel_uncorrectable, .channel_corrected, .channel_resets,
+    .channel_count_valid, .channel_count,
     .error_program_failure, .error_uncorrectable, .error_channel_reset,
     .power_fail, .onfi_wp_n,
     .sdram_ready(sdram_init_done)
@@ -391,7 +380,6 @@ module recorder_top
   );
 
   // Error events for the sticky register
-  logic [31:0] drops_seen [PORTS];
   logic [31:0] walker_drops_seen;
   logic        dropped_frame;
   logic        walker_drop;
@@ -401,15 +389,11 @@ module recorder_top
       dropped_frame     <= 1'b0;
       walker_drop       <= 1'b0;
       walker_drops_seen <= '0;
-      for (int port = 0; port < PORTS; port++)
-        drops_seen[port] <= '0;
     end else begin
       dropped_frame <= 1'b0;
-      for (int port = 0; port < PORTS; port++) begin
-        drops_seen[port] <= port_drops[port];
-        if (port_drops[port] != drops_seen[port])
+      for (int port = 0; port < PORTS; port++)
+        if (port_events[port][EVENT_DROPS])
           dropped_frame <= 1'b1;
-      end
       walker_drops_seen <= walker_drops;
       walker_drop       <= (walker_drops != walker_drops_seen);
     end
@@ -462,9 +446,8 @@ module recorder_top
     .offload_active(offload_page_request),
     .error_program_failure, .error_uncorrectable,
     .error_dropped_frame(dropped_frame), .error_walker_drop(walker_drop), .error_channel_reset,
-    .port_frames, .port_fcs_errors, .port_runts, .port_drops, .port_sent, .port_late, .port_link,
-    .channel_programs, .channel_fails, .channel_erases, .channel_reads,
-    .channel_uncorrectable, .channel_corrected, .channel_resets,
+    .port_events, .port_link,
+    .channel_count_valid, .channel_count,
     .walker_drops, .pages_closed, .pages_programmed, .pages_read, .ring_pages_used, .recording, .last_page,
     .counters_clear
   );

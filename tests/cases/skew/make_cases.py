@@ -1,19 +1,42 @@
 #!/usr/bin/env python3
-"""Writes spread_5ns.json, a delay dump whose port 3 samples one Gray bit 5 ns early, for check_stamp_skew.py."""
+"""Writes the delay dumps of the time-stamp crossing check's self-test into this folder.
+
+good.json passes. spread_5ns.json samples one Gray bit of port 3 5 ns early, epoch_9ns.json has a 9 ns route into
+one epoch register of port 1, and gray_9ns.json routes every Gray bit 9 ns with no spread; check_stamp_skew.py must
+reject all three.
+"""
 
 import json
 import os
 
-nets = []
-for bit in range(61):
-    sinks = []
-    for port in range(4):
-        data = 1.0 + (5.0 if (port == 3 and bit == 7) else 0.1 * port)
-        sinks.append({"cell": f"ports[{port}].capture.stamp.gray_sync_{bit}", "port": "M", "bel": "case",
-                      "delay": data, "clock": [{"net": f"rgmii_rxc[{port}]", "to": "case", "delay": 0.5}]})
-    nets.append({"net": f"time_gray[{bit}]", "driver": f"timer.time_gray_{bit}", "sinks": sinks})
 
-path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "spread_5ns.json")
-with open(path, "w") as handle:
-    json.dump({"drivers": "case", "nets": nets}, handle, indent=0)
-print(f"wrote {path}")
+def dump(gray_early=None, epoch_long=None, gray_base=1.0):
+    nets = []
+    for bit in range(4):
+        sinks = []
+        for port in range(4):
+            data = gray_base + (5.0 if (port, bit) == gray_early else 0.1 * port)
+            sinks.append({"cell": f"ports[{port}].capture.stamp_capture.gray_synchronizer.stage_{bit}", "port": "M",
+                          "bel": "case", "delay": data,
+                          "clock": [{"net": f"rgmii_rxc[{port}]", "to": "case", "delay": 0.5}]})
+        nets.append({"net": f"time_gray[{bit}]", "driver": f"timer.time_gray_{bit}", "sinks": sinks})
+    for bit in range(7, 64):
+        sinks = [{"cell": "ports[0].capture.stamp_capture.stamp_epoch_ce", "port": "A", "bel": "case", "delay": 3.0,
+                  "clock": []}]
+        for port in range(4):
+            data = 2.0 + (7.0 if (port, bit) == epoch_long else 0.2 * port)
+            sinks.append({"cell": f"ports[{port}].capture.stamp_capture.stamp_epoch_{bit}", "port": "M",
+                          "bel": "case", "delay": data,
+                          "clock": [{"net": f"rgmii_rxc[{port}]", "to": "case", "delay": 0.5}]})
+        nets.append({"net": f"time_epoch_delayed[{bit}]", "driver": f"timer.time_epoch_delayed_{bit}",
+                     "sinks": sinks})
+    return {"drivers": "case", "nets": nets}
+
+
+folder = os.path.dirname(os.path.abspath(__file__))
+for name, content in (("good.json", dump()), ("spread_5ns.json", dump(gray_early=(3, 2))),
+                      ("epoch_9ns.json", dump(epoch_long=(1, 40))), ("gray_9ns.json", dump(gray_base=9.0))):
+    path = os.path.join(folder, name)
+    with open(path, "w") as handle:
+        json.dump(content, handle, indent=0)
+    print(f"wrote {path}")
