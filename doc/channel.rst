@@ -43,8 +43,8 @@ the controller reported it before it sent FAh, and otherwise it never completes.
 before FAh still completes once its page is in the ring, which can be after the RESET LUN completion. The chapter
 ONFI controller gives the bus sequence and the cases.
 
-The descriptor reaches the ONFI controller through the descriptor FIFO. Descriptors start in the order in which they
-are taken, each as soon as its LUN is idle in the controller and, for a program, its first codeword is buffered. A
+The mover writes the descriptor into the descriptor table, and its op and LUN reach the ONFI controller through the
+descriptor FIFO. Descriptors start in the order in which they are taken, each as soon as its LUN is idle in the controller and, for a program, its first codeword is buffered. A
 RESET LUN starts without waiting for its LUN.
 
 Program path
@@ -77,15 +77,23 @@ are in the buffer, and it keeps ``decode_in_valid`` high until the last byte is 
 channel inside a codeword. At most four codewords of one channel are in a decoder at once.
 
 The decoder side takes every corrected byte at once. Its ``decode_out_ready`` is a register that is high whenever the
-corrected data FIFO has room for three words and the sector status FIFO room for three entries, which holds in steady
-state, because the mover empties them faster than a decoder fills them. It packs four bytes into a word, byte 0 in
-bits [7:0], and writes one sector status per sector with the uncorrectable flag, the error count and, for the first
-sector of a page, the page information.
+corrected data FIFO has room for three words, which holds in steady state, because the mover empties it faster than
+a decoder fills it. It packs four bytes into a word, byte 0 in bits [7:0]. The corrected data FIFO carries one
+stream of three kinds of word, told apart by bits [33:32]:
 
-The page writer writes each sector as four bursts to slot × 64 + 4 × sector + b, b = 0..3. It requests a burst only
-when its 64 words are in the corrected data FIFO. After the 16th sector it completes the read once
-``ring_write_done`` has arrived for every burst of the page. An uncorrectable sector is written as the decoder passed
-it on, and its bit is set in the completion.
+* the nine bytes of page information, one per word in bits [31:24], in front of the first sector of a page,
+* the 256 words of each sector,
+* after them the state of the sector, with its uncorrectable flag and error count.
+
+A sector that a restart cut short leaves only its state, and the mover then gives up the page. The page information
+bytes keep their place in decoder order by passing the decoder side's record FIFO (16 entries of 10 bits) beside one
+record per codeword, so the page information needs no wide storage on the ecc_clk side.
+
+The page writer takes the information words into a register before the page starts. It writes each sector as four
+bursts to slot × 64 + 4 × sector + b, b = 0..3, and requests a burst only when its 64 words are in the corrected data
+FIFO. It then takes the state of the sector. After the 16th sector it completes the read once ``ring_write_done`` has
+arrived for every burst of the page. An uncorrectable sector is written as the decoder passed it on, and its bit is
+set in the completion.
 
 Completions
 -----------
@@ -156,26 +164,34 @@ Crossings
 ================================  ============  ==============  ==========  ====================================
 FIFO                              From, to      Words           Memory      Restarted by a reset of
 ================================  ============  ==============  ==========  ====================================
-Descriptor FIFO                   sys, onfi     72 bits × 8     LUT RAM     sys_clk, ecc_clk, onfi_clk
-Report FIFO                       onfi, sys     63 bits × 8     LUT RAM     sys_clk, onfi_clk
+Descriptor FIFO                   sys, onfi     5 bits × 8      LUT RAM     sys_clk, ecc_clk, onfi_clk
+Report FIFO                       onfi, sys     7 bits × 8      LUT RAM     sys_clk, onfi_clk
 Page data FIFO                    sys, ecc      32 bits × 512   block RAM   sys_clk, ecc_clk, onfi_clk
 Program page buffer               ecc, onfi     8 bits × 2,048  block RAM   sys_clk, ecc_clk, onfi_clk
 Read page buffer                  onfi, ecc     9 bits × 2,048  block RAM   sys_clk, ecc_clk, onfi_clk
-Corrected data FIFO               ecc, sys      32 bits × 512   block RAM   sys_clk, ecc_clk
-Sector status FIFO                ecc, sys      81 bits × 8     LUT RAM     sys_clk, ecc_clk
+Corrected data FIFO               ecc, sys      34 bits × 512   block RAM   sys_clk, ecc_clk
 ================================  ============  ==============  ==========  ====================================
 
 All of them are the generic ``async_fifo``. A reset that a FIFO does not see reaches the logic on its far side
 through that side's own reset: the encoder and the controller are reset by any of the three domains, and the decoder
 side by ecc_clk alone, because it serves the decoder pool.
 
-The sizes follow from the rates. The bus takes 50 MB/s. A ring request waits at most 11 grants of its SDRAM, about
-6.2 µs, in which the bus takes about 310 bytes, so the reader keeps up to five bursts in flight, which the page
-data FIFO of 512 words holds beside the margin of three bursts. The page data FIFO and the program page buffer together hold about 4 KB, 80 µs of bus time, and a program
-starts with one codeword buffered and the next one on its way. The read page buffer holds one whole codeword waiting
-for its turn at the decoder while the next one fills. A decoder takes a codeword in 1,067 ecc_clk cycles (11.9 µs),
-and the bus fills one in 21.3 µs, so the bus goes on for 973 bytes, 19.5 µs, while the other channel of the pair
-holds the decoder. The corrected data FIFO holds two sectors, one being written to the ring and one arriving.
+The descriptor FIFO carries the op and LUN of each command, and the report FIFO the LUN, the kind of entry, a flag for
+the plane 1 page of a pair and the FAIL bit. The rest of each descriptor is kept in two tables of eight entries, one
+per LUN and one per LUN for RESET LUN, which the mover writes with each command. The descriptor table (72 bits) is
+read by the controller on onfi_clk, and the report table (60 bits, without the slot) by the mover for its
+completions. Each takes two block RAMs, because it is given the depth of a block RAM to keep it out of LUT RAM. The
+tables need no reset. An entry is read only for a token or a report that follows its write, and it is written again
+only when its LUN is free of that kind of operation and no report of it can still come.
+
+The sizes follow from the rates. The bus takes 50 MB/s. A ring request waits at most 11 grants of its SDRAM, about 6.2
+µs, in which the bus takes about 310 bytes, so the reader keeps up to five bursts in flight, which the page data FIFO
+of 512 words holds beside the margin of three bursts. The page data FIFO and the program page buffer together hold
+about 4 KB, 80 µs of bus time, and a program starts with one codeword buffered and the next one on its way. The read
+page buffer holds one whole codeword waiting for its turn at the decoder while the next one fills. A decoder takes a
+codeword in 1,427 ecc_clk cycles (15.9 µs) when every sector is in error, and the bus fills one in 21.3 µs, so the bus
+goes on for up to 973 bytes, 19.5 µs, while the other channel of the pair holds the decoder. The corrected data FIFO
+holds two sectors, one being written to the ring and one arriving.
 
 Resets
 ------
@@ -201,7 +217,9 @@ sys_clk            The mover's state is lost, and the encoder and the controller
                    sends RESET (FFh). The decoder side discards sectors until the first sector of a page.
 =================  ==============================================================================================
 
-A page that is given up is not completed, and the manager reissues it. Part of a read page can have been written to
+At each of the three resets a bus cycle in progress on the ONFI pins is finished and the bus is then parked, as the
+chapter ONFI controller describes under Resets. A page that is given up is not completed, and the manager reissues
+it. Part of a read page can have been written to
 its slot before it was given up. Any of the three resets cuts a running program, erase or read short on the flash.
 
 Decoder pool
@@ -250,12 +268,16 @@ must see the running operation aborted, the reset must complete within 15 µs of
 must not complete. The LUN is then used again, with an erase and a program after the aborted erase, a program and a
 read after the aborted program, and the same read after the aborted one. The self-check also counts controller steps that end in their first cycle and reads
 and writes of one address in one cycle of the RAM of any single-clock FIFO in the channel, which must both stay zero.
+The self-check also resets one domain at a time at every phase of a strobe, 104 resets in all, as the chapter ONFI
+controller describes under Resets. Its target model fails a WE# or RE# pulse shorter than the minimum, CE# rising
+while a strobe is low or within tCH of WE# rising, and DQ released or changed within tDH, and the self-check requires
+the bus to be parked 130 ns after the start of each reset that lasts 400 ns.
 ``make flash-check-plant`` runs it with a wrong byte in the reference pages and requires it to fail. It is a
 development check. The unit tests are written separately from this chapter and the chapter ONFI controller.
 
 ==========================  =====================  ==============
 Run                         Result                 Simulated time
 ==========================  =====================  ==============
-``make flash-check``        143 passed, 0 failed   1.9 ms
-``make flash-check-full``   211 passed, 0 failed   18.9 ms
+``make flash-check``        253 passed, 0 failed   3.1 ms
+``make flash-check-full``   321 passed, 0 failed   20.0 ms
 ==========================  =====================  ==============

@@ -138,6 +138,12 @@ When a poll finds SR[6] set, the operation ends:
 Reports are written in the order in which the operations end on the bus, which differs from the descriptor order
 across LUNs. Operation code 7 is handled like ``OP_READ_STATUS``.
 
+The descriptor FIFO carries only the op and the LUN of each descriptor. The whole descriptor waits in the descriptor
+table, a block RAM with one entry per LUN and one per LUN for RESET LUN, which the mover writes before the token
+enters the FIFO and the controller reads two onfi_clk cycles after it picks a job. An entry is written only while no
+job of its kind runs on its LUN. A report carries the LUN, the entry, a flag for the plane 1 page of a two-plane
+program and the FAIL bit, and the mover takes the other fields of the completion from its own copy of the table.
+
 RESET LUN
 ---------
 
@@ -201,17 +207,13 @@ and setup for the maximum, clock-to-output and route for the minimum):
      - ``io.we_pull``, ``io.re_pull``, D (onfi_strobe_clk)
      - setup 8.5 ns, hold −1.5 ns
      - maximum 8.1 ns, minimum at least the hold time − 1.1 ns
-   * - ``io.strobe_reset`` (onfi_clk)
-     - ``io.we_pull``, ``io.re_pull``, asynchronous reset
-     - recovery 8.5 ns, removal −1.5 ns
-     - maximum 8.1 ns
    * - ``io.dq_inputs[i].dq_capture_register``, Q0 (onfi_capture_clk, IDDRX1F)
      - ``io.dq_sampled`` bit i (onfi_clk)
      - setup 5.0 ns, hold −5.0 ns
      - maximum 4.6 ns, minimum at least the hold time − 4.6 ns
 
-No other path starts at a register on onfi_strobe_clk or ends at one on onfi_capture_clk. The capture cells take no
-enable and no reset, and neither does ``dq_sampled``.
+No other path starts at a register on onfi_strobe_clk or ends at one on onfi_capture_clk. The pull registers, the
+capture cells and ``dq_sampled`` take no enable and no reset.
 
 The pin paths are limited as well. S is the routed path from ``io.we_pull`` or ``io.we_release`` through the gate to
 the WE# pad (likewise for RE#), and X the routed path from a ``dq_launch`` register to its DQ pad, both slow figures,
@@ -238,25 +240,38 @@ The registers keep their names through synthesis. In the image, the cells of cha
 ``channels[c].flash.controller.io.<register>_TRELLIS_FF_Q`` (``_Q_1`` to ``_Q_7`` for the other bits of a bus, whose
 bit is found from the pad that the register drives), and the capture cells are
 ``channels[c].flash.controller.io.dq_inputs[i].dq_capture_register``. The registers are ``we_toggle``,
-``re_toggle``, ``we_release``, ``re_release``, ``strobe_reset``, ``we_pull``, ``re_pull``, ``dq_launch`` and
-``dq_sampled``.
+``re_toggle``, ``we_release``, ``re_release``, ``we_pull``, ``re_pull``, ``dq_launch`` and ``dq_sampled``.
 
 Resets
 ------
 
 The controller is held in reset while onfi_clk, ecc_clk or sys_clk of its channel is in reset, so that no descriptor
-or page data from before the reset is used after it. In reset:
+or page data from before the reset is used after it. The bus engine (``onfi_bus``) and the pin cells take no reset,
+because a reset in the middle of a bus cycle would cut a strobe or a hold time short. They start from configuration
+with WE#, RE# and CE# high, CLE and ALE low and DQ released. When a reset asserts, at any time:
 
-* WE# and RE# go high at once, because their registers reset asynchronously. A strobe that is low when the reset
-  asserts rises at once, so the target can see one WE# or RE# pulse shorter than tWP or tRP. The RESET that follows
-  discards whatever such a pulse started.
-* CLE, ALE and CE# take their idle levels (low, low, high) at the next onfi_clk edge, because their I/O-cell registers
-  sample them on every edge.
-* DQ is released at once.
+* No bus cycle starts after the reset. A reset that meets the onfi_clk edge that starts a WE# or RE# cycle leaves that
+  cycle started or not, and a started cycle runs in full.
+* A WE# or RE# cycle in progress ends as it would without the reset. The strobe is low for 11.5 ns in timing mode 5
+  and 51.5 ns in timing mode 0, and it rises at its usual edge.
+* DQ keeps the byte of the last WE# cycle and is released at its usual time, 10 ns into the second bus cycle after a
+  mode 5 cycle and 50 ns after WE# rises in a mode 0 cycle.
+* CLE and ALE keep their levels and CE# stays low until the bus is parked.
+* The bus is parked at the first bus cycle edge at which the last WE# cycle started four bus cycles or more before
+  and the last RE# cycle one or more. CE# goes high and CLE and ALE go low 10 ns after that edge, which is at most
+  130 ns after the reset asserts. tCH, tCLH and tALH hold in both timing modes.
+* If the reset ends before the bus is parked, CE# stays low.
 
-After the reset the controller runs the reset sequence in timing mode 0, takes every LUN as idle, and then takes
-descriptors. An operation that the reset cut short is not reported. Reports written before a reset of ecc_clk alone
-stay in the report FIFO and reach the mover.
+After the reset, a parked bus gets CE# low again, and the first WE# cycle comes two bus cycles later at the earliest.
+The spacing rules of the section Bus cycles, tWHR and tRHW included, hold across the reset, because the cycle
+counters of the bus engine keep running. The controller then runs the reset sequence in timing mode 0, takes every
+LUN as idle, and takes descriptors. The target therefore sees a command sequence cut at a bus cycle boundary and
+then RESET (FFh), which it accepts in any state. An operation that the reset cut short is not reported. Reports
+written before a reset of ecc_clk alone stay in the report FIFO and reach the mover.
+
+The channel self-check resets one domain at a time, 1 ns apart over a mode 5 WE# data cycle, RE# cycle and command or
+address cycle and their holds, and 4 ns apart over the mode 0 cycles of SET FEATURES, 104 resets in all, and its
+target model checks every edge against the timing mode 5 or mode 0 minimums, tCH and the hold of DQ included.
 
 Parameters
 ----------
@@ -279,11 +294,12 @@ tBERS scaled to 20 µs, 3 µs and 30 µs, and a ring model that stalls 20% of th
 ==============================================================  ================================================
 Case                                                            Result
 ==============================================================  ================================================
-16 pages in 8 two-plane programs over four LUNs                 5,533 µs, 49.3 MB/s on the bus, no data pause
-8 page reads over four LUNs, the other channel of the decoder   3,407 µs, 40.1 MB/s on the bus
+16 pages in 8 two-plane programs over four LUNs                 5,534 µs, 49.3 MB/s on the bus, no data pause
+8 page reads over four LUNs, the other channel of the decoder   3,895 µs, 35.0 MB/s on the bus
 sending codewords without a pause
 Timing checks of the target model (mode 0 and mode 5)           no violation
+104 resets of one domain at every phase of a strobe             no violation, bus parked within 130 ns
 ==============================================================  ================================================
 
 The reads are limited by the shared decoder. Two channels that both read at the full bus rate need a codeword every
-10.7 µs from their decoder, which takes one every 11.9 µs.
+10.7 µs from their decoder, which takes one every 15.9 µs (1,427 ecc_clk cycles) when every sector is in error.

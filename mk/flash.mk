@@ -15,8 +15,8 @@ FLASH_SELFCHECK   := tb/flash_selfcheck/onfi_target_model.sv tb/flash_selfcheck/
 FLASH_SELFCHECK_C := model/bch/bch_model.cpp tb/flash_selfcheck/flash_selfcheck_dpi.cpp
 FLASH_ECP5_CELLS  := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 
-FLASH_OOC_SEEDS   ?= 1 2 3 4
-FLASH_OOC_JOBS    ?= 4
+FLASH_OOC_SEEDS   ?= 1 2
+FLASH_OOC_JOBS    ?= 2
 
 .PHONY: flash-lint flash-check flash-check-full flash-check-plant flash-synth ooc-flash-channel ooc-decoder-pool
 

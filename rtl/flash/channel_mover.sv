@@ -51,16 +51,12 @@ module channel_mover
   input  logic [9:0]       page_free,
   input  logic             page_in_reset,
 
-  // Corrected data and sector status FIFOs, read side
+  // Corrected data FIFO, read side
   input  logic             data_valid,
   output logic             data_ready,
-  input  logic [31:0]      data,
+  input  logic [33:0]      data,
   input  logic [9:0]       data_count,
   input  logic             data_in_reset,
-  input  logic             status_valid,
-  output logic             status_ready,
-  input  sector_status_t   status,
-  input  logic             status_in_reset,
 
   // Counters
   output logic [31:0]      programs,
@@ -81,7 +77,7 @@ module channel_mover
   logic [3:0] lun_busy;
   logic [3:0] lun_resetting;
 
-  assign down = descriptor_in_reset || report_in_reset || page_in_reset || data_in_reset || status_in_reset;
+  assign down = descriptor_in_reset || report_in_reset || page_in_reset || data_in_reset;
 
   // Program streaming
   logic        reader_start;
@@ -115,9 +111,8 @@ module channel_mover
 
   ring_page_writer #(.PAGE_SECTORS(PAGE_SECTORS)) writer (
     .clk(sys_clk), .rst(sys_rst),
-    .status_valid, .status_ready, .status,
     .data_valid, .data_ready, .data, .data_count,
-    .restart(data_in_reset || status_in_reset),
+    .restart(data_in_reset),
     .request_valid(writer_request_valid), .request_ready(writer_request_ready),
     .request_burst(writer_request_burst),
     .write_valid(writer_write_valid), .write_ready(writer_write_ready), .write_data(writer_write_data),
@@ -209,11 +204,52 @@ module channel_mover
     end
   end
 
+  // Copy of the descriptor table for the reports, read at the entry of the report at the FIFO output
+  // An entry is written only while no report of its LUN and kind can be waiting, because a command needs its LUN
+  // free and the channel comes up after a reset only once the older reports are taken. A report waits two cycles
+  // at the FIFO output for its entry, which passes the block RAM and a register.
+  typedef struct packed {
+    channel_op_t op;
+    logic [3:0]  attempt;
+    flash_row_t  row;
+    logic [31:0] page_number;
+  } report_fields_t;
+
+  report_fields_t report_fields;
+  report_fields_t report_entry_read;
+  report_fields_t report_entry;
+  logic [1:0]     report_age;
+  logic           report_loaded;
+
+  assign report_fields = '{op: descriptor.op, attempt: descriptor.attempt, row: descriptor.row,
+                           page_number: descriptor.page_number};
+
+  ram_sdp #(.WIDTH($bits(report_fields_t)), .DEPTH(512), .READ_WRITE_CHECK(1'b0)) report_table (
+    .clk(sys_clk), .write_enable(descriptor_valid),
+    .write_address({6'd0, descriptor.op == OP_RESET_LUN, descriptor.row.lun}),
+    .write_data(report_fields),
+    .read_enable(1'b1), .read_address({6'd0, report.reset_entry, report.lun}), .read_data(report_entry_read)
+  );
+
+  always_ff @(posedge sys_clk)
+    report_entry <= report_entry_read;
+
+  always_ff @(posedge sys_clk or posedge sys_rst) begin
+    if (sys_rst)
+      report_age <= '0;
+    else if (!report_valid || report_ready)
+      report_age <= '0;
+    else if (!report_loaded)
+      report_age <= report_age + 2'd1;
+  end
+
+  assign report_loaded = report_age == 2'd2;
+
   // Completions, controller reports ahead of read completions
   logic done_load;
 
   assign done_load         = !done_valid || done_ready;
-  assign report_ready      = report_valid && (!report.forward || done_load);
+  assign report_ready      = report_valid && report_loaded && (!report.forward || done_load);
   assign writer_done_ready = done_load && !(report_valid && report.forward) && writer_done_valid;
 
   always_ff @(posedge sys_clk or posedge sys_rst) begin
@@ -223,8 +259,11 @@ module channel_mover
     end else if (done_load) begin
       done_valid <= 1'b0;
       if (report_valid && report.forward) begin
-        done_valid <= 1'b1;
-        done       <= '{op: report.op, attempt: report.attempt, page_number: report.page_number, row: report.row,
+        done_valid <= report_loaded;
+        done       <= '{op: report_entry.op, attempt: report_entry.attempt,
+                        page_number: report_entry.page_number + {28'd0, report.plane1, 3'd0},
+                        row: '{lun: report_entry.row.lun, block: report_entry.row.block | 11'(report.plane1),
+                               page: report_entry.row.page},
                         failed: report.failed, uncorrectable: '0, corrected: '0};
       end else if (writer_done_valid) begin
         done_valid <= 1'b1;
@@ -240,7 +279,7 @@ module channel_mover
   logic report_reset;
 
   assign report_release = report_valid && report_ready && report.release_lun;
-  assign report_reset   = report.op == OP_RESET_LUN;
+  assign report_reset   = report.reset_entry;
 
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
@@ -253,7 +292,7 @@ module channel_mover
     end else begin
       channel_reset <= 1'b0;
       for (int l = 0; l < LUNS; l++) begin
-        if (report_release && report.row.lun == 2'(l)) begin
+        if (report_release && report.lun == 2'(l)) begin
           lun_busy[l] <= 1'b0;
           if (report_reset)
             lun_resetting[l] <= 1'b0;

@@ -85,24 +85,39 @@ module flash_channel
     .clk(onfi_clk), .async_rst(onfi_rst || ecc_rst || sys_rst), .rst(onfi_side_rst)
   );
 
-  // Descriptor FIFO, sys_clk to onfi_clk
-  logic        descriptor_write_valid;
-  logic        descriptor_write_ready;
-  descriptor_t descriptor_write_data;
-  logic [3:0]  descriptor_write_free;
-  logic        descriptor_write_in_reset;
-  logic        descriptor_read_valid;
-  logic        descriptor_read_ready;
-  descriptor_t descriptor_read_data;
+  // Descriptor FIFO, sys_clk to onfi_clk, with the op and LUN of each descriptor
+  logic              descriptor_write_valid;
+  logic              descriptor_write_ready;
+  descriptor_t       descriptor_write_data;
+  descriptor_token_t descriptor_write_token;
+  logic [3:0]        descriptor_write_free;
+  logic              descriptor_write_in_reset;
+  logic              descriptor_read_valid;
+  logic              descriptor_read_ready;
+  descriptor_token_t descriptor_read_data;
 
-  async_fifo #(.WIDTH($bits(descriptor_t)), .DEPTH(8)) descriptor_fifo (
+  assign descriptor_write_token = '{op: descriptor_write_data.op, lun: descriptor_write_data.row.lun};
+
+  async_fifo #(.WIDTH($bits(descriptor_token_t)), .DEPTH(8)) descriptor_fifo (
     .write_clk(sys_clk), .write_rst(sys_rst),
     .write_valid(descriptor_write_valid), .write_ready(descriptor_write_ready),
-    .write_data(descriptor_write_data), .write_free(descriptor_write_free),
-    .write_in_reset(descriptor_write_in_reset),
+    .write_data(descriptor_write_token), .write_free(descriptor_write_free), .write_in_reset(descriptor_write_in_reset),
     .read_clk(onfi_clk), .read_rst(onfi_side_rst),
     .read_valid(descriptor_read_valid), .read_ready(descriptor_read_ready),
     .read_data(descriptor_read_data), .read_count(), .read_in_reset()
+  );
+
+  // Descriptor table, written on sys_clk with each descriptor and read by the controller on onfi_clk
+  // An entry is read only after its token has passed the FIFO, and it is not written again while its job runs. The
+  // table is given the depth of a block RAM, so that its eight entries take two block RAMs instead of LUT RAM.
+  logic [2:0]  descriptor_index;
+  descriptor_t descriptor_entry;
+
+  ram_sdp_dc #(.WIDTH($bits(descriptor_t)), .DEPTH(512)) descriptor_table (
+    .write_clk(sys_clk), .write_enable(descriptor_write_valid),
+    .write_address({6'd0, descriptor_write_data.op == OP_RESET_LUN, descriptor_write_data.row.lun}),
+    .write_data(descriptor_write_data),
+    .read_clk(onfi_clk), .read_enable(1'b1), .read_address({6'd0, descriptor_index}), .read_data(descriptor_entry)
   );
 
   // Report FIFO, onfi_clk to sys_clk
@@ -203,43 +218,25 @@ module flash_channel
     .count(buffer_slice_count)
   );
 
-  // Corrected data FIFO, ecc_clk to sys_clk
+  // Corrected data FIFO, ecc_clk to sys_clk, with the page information in front of a page and the state of each
+  // sector after its words, told apart by bits 33:32
   logic        data_write_valid;
-  logic [31:0] data_write_data;
+  logic [33:0] data_write_data;
   logic [9:0]  data_write_free;
   logic        data_write_in_reset;
   logic        data_read_valid;
   logic        data_read_ready;
-  logic [31:0] data_read_data;
+  logic [33:0] data_read_data;
   logic [9:0]  data_read_count;
   logic        data_read_in_reset;
 
-  async_fifo #(.WIDTH(32), .DEPTH(512)) data_fifo (
+  async_fifo #(.WIDTH(34), .DEPTH(512)) data_fifo (
     .write_clk(ecc_clk), .write_rst(ecc_rst),
     .write_valid(data_write_valid), .write_ready(),
     .write_data(data_write_data), .write_free(data_write_free), .write_in_reset(data_write_in_reset),
     .read_clk(sys_clk), .read_rst(sys_rst),
     .read_valid(data_read_valid), .read_ready(data_read_ready),
     .read_data(data_read_data), .read_count(data_read_count), .read_in_reset(data_read_in_reset)
-  );
-
-  // Sector status FIFO, ecc_clk to sys_clk
-  logic           status_write_valid;
-  sector_status_t status_write_data;
-  logic [3:0]     status_write_free;
-  logic           status_write_in_reset;
-  logic           status_read_valid;
-  logic           status_read_ready;
-  sector_status_t status_read_data;
-  logic           status_read_in_reset;
-
-  async_fifo #(.WIDTH($bits(sector_status_t)), .DEPTH(8)) status_fifo (
-    .write_clk(ecc_clk), .write_rst(ecc_rst),
-    .write_valid(status_write_valid), .write_ready(),
-    .write_data(status_write_data), .write_free(status_write_free), .write_in_reset(status_write_in_reset),
-    .read_clk(sys_clk), .read_rst(sys_rst),
-    .read_valid(status_read_valid), .read_ready(status_read_ready),
-    .read_data(status_read_data), .read_count(), .read_in_reset(status_read_in_reset)
   );
 
   // Channel mover on sys_clk
@@ -258,8 +255,6 @@ module flash_channel
     .page_free(page_write_free), .page_in_reset(page_write_in_reset),
     .data_valid(data_read_valid), .data_ready(data_read_ready), .data(data_read_data),
     .data_count(data_read_count), .data_in_reset(data_read_in_reset),
-    .status_valid(status_read_valid), .status_ready(status_read_ready), .status(status_read_data),
-    .status_in_reset(status_read_in_reset),
     .programs, .fails, .erases, .reads, .uncorrectable_sectors, .corrected_bits
   );
 
@@ -279,9 +274,7 @@ module flash_channel
     .decode_out_valid, .decode_out_ready, .decode_out_data, .decode_out_last, .decode_out_uncorrectable,
     .decode_out_error_count,
     .data_valid(data_write_valid), .data_word(data_write_data), .data_free(data_write_free),
-    .data_in_reset(data_write_in_reset),
-    .status_valid(status_write_valid), .status(status_write_data), .status_free(status_write_free),
-    .status_in_reset(status_write_in_reset)
+    .data_in_reset(data_write_in_reset)
   );
 
   // ONFI controller on onfi_clk
@@ -293,7 +286,7 @@ module flash_channel
   ) controller (
     .onfi_clk, .onfi_strobe_clk, .onfi_capture_clk, .rst(onfi_side_rst),
     .descriptor_valid(descriptor_read_valid), .descriptor_ready(descriptor_read_ready),
-    .descriptor(descriptor_read_data),
+    .descriptor(descriptor_read_data), .descriptor_index, .descriptor_entry,
     .report_valid(report_write_valid), .report(report_write_data),
     .report_free(report_write_free),
     .program_valid(program_slice_valid), .program_ready(program_slice_ready), .program_data(program_slice_data),

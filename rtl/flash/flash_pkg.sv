@@ -51,15 +51,20 @@ package flash_pkg;
     logic [SLOT_BITS-1:0] slot;
   } descriptor_t;
 
-  // Controller report, onfi_clk to sys_clk
+  // Operation token, sys_clk to onfi_clk; the whole descriptor waits in the descriptor table
   typedef struct packed {
-    logic        release_lun;   // the LUN of row is free again
-    logic        forward;       // a completion for the manager
     channel_op_t op;
-    logic [3:0]  attempt;
-    logic [31:0] page_number;
-    flash_row_t  row;
-    logic        failed;
+    logic [1:0]  lun;
+  } descriptor_token_t;
+
+  // Controller report, onfi_clk to sys_clk; the mover takes the fields of the operation from its descriptor
+  typedef struct packed {
+    logic       release_lun;    // the LUN is free again
+    logic       forward;        // a completion for the manager
+    logic       reset_entry;    // the operation is a RESET LUN, whose descriptor has an entry of its own
+    logic [1:0] lun;
+    logic       plane1;         // the plane 1 page of a two-plane program, page g + 8 in block + 1
+    logic       failed;
   } report_t;
 
   // Page information carried in front of the codewords of a read
@@ -71,13 +76,18 @@ package flash_pkg;
     logic [31:0]          page_number;
   } page_info_t;
 
-  // Corrected sector status, ecc_clk to sys_clk
+  // Corrected sector state, after the words of its sector in the corrected data FIFO, or alone for a sector that
+  // a restart cut short
   typedef struct packed {
-    logic       first;          // first sector of a page, info is valid
-    logic       dropped;        // the sector was cut by a restart and carries no data
     logic       uncorrectable;
     logic [5:0] error_count;
-    page_info_t info;
   } sector_status_t;
+
+  // Kinds of corrected data FIFO words, in bits 33:32
+  typedef enum logic [1:0] {
+    WORD_DATA   = 2'd0,         // four corrected bytes, byte 0 in bits 7:0
+    WORD_INFO   = 2'd1,         // one byte of page information in bits 31:24, nine in front of a page
+    WORD_STATUS = 2'd2          // sector_status_t in the low bits
+  } word_kind_t;
 
 endpackage

@@ -15,9 +15,11 @@ module onfi_controller
   input  logic        rst,
 
   // Descriptors from the channel mover
-  input  logic        descriptor_valid,
-  output logic        descriptor_ready,
-  input  descriptor_t descriptor,
+  input  logic              descriptor_valid,
+  output logic              descriptor_ready,
+  input  descriptor_token_t descriptor,
+  output logic [2:0]        descriptor_index,
+  input  descriptor_t       descriptor_entry,
 
   // Reports to the channel mover, written without ready because a poll starts only with room for two
   output logic        report_valid,
@@ -248,7 +250,8 @@ module onfi_controller
 
   // Decode the steps into registers
   // The next step is decoded ahead of time, so that it is ready in the cycle after the current one completes.
-  // A newly loaded sequence takes two cycles to reach the step register, and the runner waits for it.
+  // A newly loaded sequence takes three cycles to reach the step register, and the runner waits for it. Its first
+  // step never needs the row, which reaches job_descriptor two cycles after job_lun changes.
   typedef struct packed {
     step_kind_t kind;
     bus_op_t    bus;
@@ -284,13 +287,13 @@ module onfi_controller
   always_ff @(posedge onfi_clk or posedge rst) begin
     if (rst) begin
       step_index <= '0;
-      step_load  <= 2'd2;
+      step_load  <= 2'd3;
       step       <= '{STEP_END, BUS_WAIT, 1'b0, 8'h00};
       step_ahead <= '{STEP_END, BUS_WAIT, 1'b0, 8'h00};
     end else begin
       if (sequence_change) begin
         step_index <= '0;
-        step_load  <= 2'd2;
+        step_load  <= 2'd3;
       end else begin
         if (step_load != 2'd0)
           step_load <= step_load - 2'd1;
@@ -298,7 +301,7 @@ module onfi_controller
           step_index <= step_index + 4'd1;
       end
 
-      step_ahead <= decode_step(active_sequence, step_index + ((step_load == 2'd2) ? 4'd0 : 4'd1), sequence_pair,
+      step_ahead <= decode_step(active_sequence, step_index + ((step_load >= 2'd2) ? 4'd0 : 4'd1), sequence_pair,
                                 sequence_plane, job_descriptor.row);
       if (step_load == 2'd1 || step_done)
         step <= step_ahead;
@@ -320,7 +323,8 @@ module onfi_controller
 
   // Buffer levels
   // The FIFO levels are registered before use, so a level can be two cycles old. Only the read page buffer fills
-  // while its level is used, by at most two bytes in that time, which the margin of three covers.
+  // while its level is used, by at most two bytes in that time, which the margin of three covers. The room checks
+  // need the low four bits only below 16, because at most seven reads are in flight.
   logic        program_start_ok;
   logic        info_room;
   logic        report_room;
@@ -338,9 +342,9 @@ module onfi_controller
     end else begin
       read_free_level  <= read_free;
       program_level    <= program_count;
-      read_credit      <= read_free_level > 12'(reads_in_flight) + 12'd3;
+      read_credit      <= read_free_level[11:4] != '0 || read_free_level[3:0] > 4'(reads_in_flight) + 4'd3;
       program_start_ok <= program_level >= 12'(START_BYTES);
-      info_room        <= read_free_level >= 12'(INFO_BYTES + 3);
+      info_room        <= read_free_level[11:4] != '0 || read_free_level[3:0] >= 4'(INFO_BYTES + 3);
       report_room      <= report_free >= 4'd2;
     end
   end
@@ -462,6 +466,7 @@ module onfi_controller
   logic        fail_plane0;
   logic        fail_plane1;
   logic [3:0]  info_index;
+  logic [1:0]  info_wait;
   logic        info_loaded;
   logic [7:0]  info_byte;
   logic        report_index;
@@ -470,7 +475,7 @@ module onfi_controller
   assign running = (state == C_RUN) && step_load == 2'd0;
 
   // Pick work, a new descriptor first, then the output of a read page, then a status poll
-  descriptor_t head;
+  descriptor_token_t head;
   logic        head_program;
   logic        head_startable;
   logic        start_new;
@@ -483,34 +488,51 @@ module onfi_controller
   assign head_program = head.op inside {OP_PROGRAM, OP_PROGRAM_PAIR, OP_PROGRAM_INDEX};
 
   // RESET LUN starts also on a busy LUN and takes over its table entry, so the aborted operation is never reported
-  assign head_startable = lun_state[head.row.lun] == LUN_IDLE || head.op == OP_RESET_LUN;
+  assign head_startable = lun_state[head.lun] == LUN_IDLE || head.op == OP_RESET_LUN;
 
-  // Keep the descriptors of the LUNs in LUT RAM, written when one starts and read at the LUN of the current job.
-  // The step decoder and the page information take their row and fields from it a cycle after job_lun changes.
-  descriptor_t lun_table [LUNS];
+  // Read the descriptor of the current job from the descriptor table, which holds one entry per LUN and one per
+  // LUN for RESET LUN. The mover writes an entry before its token enters the FIFO, and only while the LUN is free
+  // of that kind of operation, so the entry of a running job never changes. The step decoder and the page
+  // information take their fields two cycles after job_lun changes.
+  logic [LUNS-1:0] job_reset_entry;
 
+  always_ff @(posedge onfi_clk or posedge rst) begin
+    if (rst)
+      job_reset_entry <= '0;
+    else if (start_new)
+      job_reset_entry[head.lun] <= head.op == OP_RESET_LUN;
+  end
+
+  assign descriptor_index = {job_reset_entry[job_lun], job_lun};
+
+  // Register the block RAM output, because it comes late in the cycle
   always_ff @(posedge onfi_clk)
-    if (start_new)
-      lun_table[head.row.lun] <= head;
+    job_descriptor <= descriptor_entry;
 
-  assign job_descriptor = lun_table[job_lun];
+  // Find the first LUN in turn, starting at rotate, in a vector of wishes rotated to put rotate at bit 0
+  function automatic logic [2:0] first_in_turn(input logic [LUNS-1:0] wanted, input logic [1:0] start);
+    logic [2*LUNS-1:0] doubled;
+    logic [1:0]        offset;
+    doubled = {wanted, wanted} >> start;
+    offset  = '0;
+    for (int i = LUNS - 1; i >= 0; i--)
+      if (doubled[i])
+        offset = 2'(i);
+    return {|wanted, start + offset};
+  endfunction
+
+  logic [LUNS-1:0] data_wanted;
+  logic [LUNS-1:0] poll_wanted;
 
   always_comb begin
-    output_found = 1'b0;
-    output_lun   = '0;
-    poll_found   = 1'b0;
-    poll_lun     = '0;
-    for (int i = LUNS - 1; i >= 0; i--) begin
-      if (lun_state[2'(rotate + 2'(i))] == LUN_DATA) begin
-        output_found = 1'b1;
-        output_lun   = 2'(rotate + 2'(i));
-      end
-      if (lun_state[2'(rotate + 2'(i))] == LUN_BUSY && poll_due[2'(rotate + 2'(i))]) begin
-        poll_found = 1'b1;
-        poll_lun   = 2'(rotate + 2'(i));
-      end
+    for (int l = 0; l < LUNS; l++) begin
+      data_wanted[l] = lun_state[l] == LUN_DATA;
+      poll_wanted[l] = lun_state[l] == LUN_BUSY && poll_due[l];
     end
   end
+
+  assign {output_found, output_lun} = first_in_turn(data_wanted, rotate);
+  assign {poll_found, poll_lun}     = first_in_turn(poll_wanted, rotate);
 
   // Take the choices a cycle before acting on them
   // Nothing they depend on changes while the scheduler idles, except through an action it takes, and a cycle with
@@ -548,11 +570,19 @@ module onfi_controller
 
   assign read_info  = '{zero: '0, slot: job_descriptor.slot, attempt: job_descriptor.attempt,
                         row: job_descriptor.row, page_number: job_descriptor.page_number};
-  assign info_write = (state == C_INFO) && info_loaded && info_index != 4'(INFO_BYTES);
+  assign info_loaded = info_wait == 2'd0;
+  assign info_write  = (state == C_INFO) && info_loaded && info_index != 4'(INFO_BYTES);
   assign info_data  = {1'b1, info_byte};
 
   // Select each byte of the page information a cycle before it is written
   logic [3:0] info_next;
+  logic [7:0] read_info_bytes [16];
+
+  always_comb begin
+    read_info_bytes = '{default: 8'h00};
+    for (int i = 0; i < INFO_BYTES; i++)
+      read_info_bytes[i] = read_info[8*i +: 8];
+  end
 
   assign info_next = info_loaded ? info_index + 4'd1 : 4'd0;
 
@@ -560,7 +590,7 @@ module onfi_controller
     if (rst)
       info_byte <= '0;
     else
-      info_byte <= 8'({read_info} >> (8 * info_next));
+      info_byte <= read_info_bytes[info_next];
   end
 
   // Reports, one per finished operation and two for a two-plane program
@@ -572,17 +602,16 @@ module onfi_controller
   assign report_valid     = (state == C_REPORT);
 
   always_comb begin
-    report = '{release_lun: 1'b1, forward: 1'b1, op: job_descriptor.op, attempt: job_descriptor.attempt,
-               page_number: job_descriptor.page_number, row: job_descriptor.row, failed: fail_plane0};
+    report = '{release_lun: 1'b1, forward: 1'b1, reset_entry: job_reset_entry[job_lun], lun: job_lun, plane1: 1'b0,
+               failed: fail_plane0};
     if (job == JOB_OUTPUT) begin
       report.forward = 1'b0;
       report.failed  = 1'b0;
     end else if (job_pair_program) begin
       report.release_lun = report_index;
       if (report_index) begin
-        report.page_number = job_descriptor.page_number + 32'd8;
-        report.row.block   = job_descriptor.row.block | 11'd1;
-        report.failed      = fail_plane1;
+        report.plane1 = 1'b1;
+        report.failed = fail_plane1;
       end
     end else if (job == JOB_POLL_PLANE1) begin
       report.failed = fail_plane0 || fail_plane1;
@@ -604,7 +633,7 @@ module onfi_controller
       fail_plane0    <= 1'b0;
       fail_plane1    <= 1'b0;
       info_index     <= '0;
-      info_loaded    <= 1'b0;
+      info_wait      <= '0;
       report_index   <= 1'b0;
       rotate         <= '0;
       poll_due       <= '0;
@@ -623,10 +652,10 @@ module onfi_controller
 
         C_IDLE: begin
           if (start_new) begin
-            lun_state[head.row.lun]      <= LUN_BUSY;
-            poll_due[head.row.lun]       <= !(head.op inside {OP_PROGRAM, OP_PROGRAM_PAIR, OP_PROGRAM_INDEX,
+            lun_state[head.lun]          <= LUN_BUSY;
+            poll_due[head.lun]           <= !(head.op inside {OP_PROGRAM, OP_PROGRAM_PAIR, OP_PROGRAM_INDEX,
                                                               OP_ERASE_PAIR, OP_READ, OP_RESET_LUN});
-            job_lun                      <= head.row.lun;
+            job_lun                      <= head.lun;
             sequence_pair                <= (head.op == OP_PROGRAM_PAIR);
             sequence_plane               <= 1'b0;
             unique case (head.op)
@@ -656,7 +685,7 @@ module onfi_controller
             job_lun    <= output_pick;
             job        <= JOB_OUTPUT;
             info_index  <= '0;
-            info_loaded <= 1'b0;
+            info_wait   <= 2'd3;
             rotate     <= output_pick + 2'd1;
             state      <= C_INFO;
           end else if (poll_ready) begin
@@ -670,9 +699,9 @@ module onfi_controller
         end
 
         C_INFO: begin
-          // Select the first byte, then write one byte per cycle
+          // Wait for the job's descriptor and select the first byte, then write one byte per cycle
           if (!info_loaded) begin
-            info_loaded <= 1'b1;
+            info_wait <= info_wait - 2'd1;
           end else if (info_index == 4'(INFO_BYTES)) begin
             active_sequence <= SEQ_OUTPUT;
             state        <= C_RUN;

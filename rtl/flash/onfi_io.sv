@@ -31,51 +31,45 @@ module onfi_io (
   // Strobe toggles on onfi_clk
   // A strobe is low while its pull register, which copies the toggle on onfi_strobe_clk, differs from its release
   // register on onfi_clk. Each edge of the pin therefore comes from one register alone.
-  // The registers of the crossings to and from the phase clocks keep their names for the routed-delay checks
+  // The registers of the crossings to and from the phase clocks keep their names for the routed-delay checks.
+  // None of them is reset, so a reset never ends a strobe early. A strobe is high whenever toggle, pull and release
+  // agree, which holds from configuration on, and the bus engine ends a strobe that is low when a reset arrives.
   (* keep *) logic we_toggle;
   (* keep *) logic re_toggle;
   (* keep *) logic we_release;
   (* keep *) logic re_release;
-  (* keep *) logic strobe_reset;
+  (* keep *) logic we_pull;
+  (* keep *) logic re_pull;
+  (* keep *) logic [7:0] dq_launch;
+  logic dq_drive;
 
-  always_ff @(posedge onfi_clk or posedge rst) begin
-    if (rst) begin
-      we_toggle  <= 1'b0;
-      re_toggle  <= 1'b0;
-      we_release <= 1'b0;
-      re_release <= 1'b0;
-    end else begin
-      if (we_start)
-        we_toggle <= !we_toggle;
-      if (re_start)
-        re_toggle <= !re_toggle;
-      if (strobe_end) begin
-        we_release <= we_toggle;
-        re_release <= re_toggle;
-      end
-    end
+  // Take the values of the registers without reset from configuration
+  initial begin
+    we_toggle  = 1'b0;
+    re_toggle  = 1'b0;
+    we_release = 1'b0;
+    re_release = 1'b0;
+    we_pull    = 1'b0;
+    re_pull    = 1'b0;
+    dq_launch  = '0;
+    dq_drive   = 1'b0;
   end
 
-  // Release the strobe-phase registers from an onfi_clk register, 8.5 ns before their next edge
-  always_ff @(posedge onfi_clk or posedge rst) begin
-    if (rst)
-      strobe_reset <= 1'b1;
-    else
-      strobe_reset <= 1'b0;
+  always_ff @(posedge onfi_clk) begin
+    if (we_start)
+      we_toggle <= !we_toggle;
+    if (re_start)
+      re_toggle <= !re_toggle;
+    if (strobe_end) begin
+      we_release <= we_toggle;
+      re_release <= re_toggle;
+    end
   end
 
   // Pull registers on onfi_strobe_clk
-  (* keep *) logic we_pull;
-  (* keep *) logic re_pull;
-
-  always_ff @(posedge onfi_strobe_clk or posedge strobe_reset) begin
-    if (strobe_reset) begin
-      we_pull <= 1'b0;
-      re_pull <= 1'b0;
-    end else begin
-      we_pull <= we_toggle;
-      re_pull <= re_toggle;
-    end
+  always_ff @(posedge onfi_strobe_clk) begin
+    we_pull <= we_toggle;
+    re_pull <= re_toggle;
   end
 
   assign onfi_we_n = !(we_pull ^ we_release);
@@ -86,8 +80,6 @@ module onfi_io (
   // DQ therefore leaves fabric registers on onfi_clk, and only CLE, ALE and CE# use I/O-cell registers. Each
   // register takes its value at every edge, so a pin changes only after the second edge of a bus cycle, because
   // the controls change at its first edge.
-  (* keep *) logic [7:0] dq_launch;
-
   always_ff @(posedge onfi_clk)
     dq_launch <= dq_out;
 
@@ -95,15 +87,9 @@ module onfi_io (
   ODDRX1F ale_register  (.D0(ale),  .D1(ale),  .SCLK(onfi_clk), .RST(1'b0), .Q(onfi_ale));
   ODDRX1F ce_n_register (.D0(ce_n), .D1(ce_n), .SCLK(onfi_clk), .RST(1'b0), .Q(onfi_ce_n));
 
-  // Drive DQ only around write strobes
-  logic dq_drive;
-
-  always_ff @(posedge onfi_clk or posedge rst) begin
-    if (rst)
-      dq_drive <= 1'b0;
-    else
-      dq_drive <= dq_enable;
-  end
+  // Drive DQ only around write strobes, also in reset until the hold after the last WE# edge has passed
+  always_ff @(posedge onfi_clk)
+    dq_drive <= dq_enable;
 
   assign onfi_dq = dq_drive ? dq_launch : 8'bz;
 

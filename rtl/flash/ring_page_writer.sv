@@ -9,13 +9,10 @@ module ring_page_writer
   input  logic           clk,
   input  logic           rst,
 
-  // Corrected sectors from ecc_clk
-  input  logic           status_valid,
-  output logic           status_ready,
-  input  sector_status_t status,
+  // Corrected data FIFO, read side, with the page information, sector words and sector states in one stream
   input  logic           data_valid,
   output logic           data_ready,
-  input  logic [31:0]    data,
+  input  logic [33:0]    data,
   input  logic [9:0]     data_count,
   input  logic           restart,
 
@@ -40,25 +37,29 @@ module ring_page_writer
     W_IDLE,
     W_REQUEST,
     W_DATA,
-    W_SKIP,
-    W_END
+    W_END,
+    W_STATUS,
+    W_ACCOUNT,
+    W_SKIP
   } state_t;
 
-  state_t               state;
-  logic                 have_page;
-  logic [SLOT_BITS-1:0] info_slot;
-  logic [3:0]           info_attempt;
-  flash_row_t           info_row;
-  logic [31:0]          info_page;
-  logic [4:0]           sector_index;
-  logic [1:0]           burst_index;
-  logic [7:0]           word_index;
-  logic [15:0]          uncorrectable;
-  logic [9:0]           corrected;
-  logic                 cut;
-  logic                 skipping;
-  logic [7:0]           writes_issued;
-  logic [7:0]           writes_done;
+  state_t         state;
+  logic           have_page;
+  logic           page_next;
+  page_info_t     info;
+  sector_status_t status;
+  sector_status_t status_held;
+  logic [4:0]     sector_index;
+  logic [1:0]     burst_index;
+  logic [7:0]     word_index;
+  logic [15:0]    uncorrectable;
+  logic [9:0]     corrected;
+  logic           cut;
+  logic           skipping;
+  logic [7:0]     writes_issued;
+  logic [7:0]     writes_done;
+
+  assign status = sector_status_t'(data[$bits(sector_status_t)-1:0]);
 
   // Completion waiting for the last write of its page
   // The page registers hold the completion, because the next page starts only after it has been taken.
@@ -72,11 +73,12 @@ module ring_page_writer
       done_valid <= pending && writes_done == pending_target && !(done_valid && done_ready);
   end
 
-  assign done = '{op: OP_READ, attempt: info_attempt, page_number: info_page, row: info_row, failed: 1'b0,
+  assign done = '{op: OP_READ, attempt: info.attempt, page_number: info.page_number, row: info.row, failed: 1'b0,
                   uncorrectable: uncorrectable, corrected: corrected};
 
   // A burst's words are all in the FIFO before its request. The level is registered and judged a cycle later,
-  // using only levels sampled while waiting, because nothing leaves the FIFO then.
+  // using only levels sampled while waiting, because nothing leaves the FIFO then. The words at the output are
+  // those of the current sector, because a sector's state and anything after it come only after all its words.
   logic       burst_buffered;
   logic       level_waiting;
   logic [9:0] data_level;
@@ -94,32 +96,58 @@ module ring_page_writer
   end
 
   assign request_valid = (state == W_REQUEST) && !restart && burst_buffered;
-  assign request_burst = {info_slot, 6'({sector_index[3:0], burst_index})};
+  assign request_burst = {info.slot, 6'({sector_index[3:0], burst_index})};
+
+  // See the kind of the word at the FIFO output through registers
+  // The block RAM output comes late in the cycle and must not reach the FIFO's own read enable. A register stands
+  // for the word at the output only when no word was taken in the cycle before, so the writer takes information
+  // words and sector states every other cycle at most.
+  logic head_info;
+  logic head_data;
+  logic head_status;
+  logic info_take;
+  logic status_take;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      head_info   <= 1'b0;
+      head_data   <= 1'b0;
+      head_status <= 1'b0;
+    end else begin
+      head_info   <= data_valid && !data_ready && word_kind_t'(data[33:32]) == WORD_INFO;
+      head_data   <= data_valid && !data_ready && word_kind_t'(data[33:32]) == WORD_DATA;
+      head_status <= data_valid && !data_ready && word_kind_t'(data[33:32]) == WORD_STATUS;
+    end
+  end
+
+  // Take the page information words into a shift register, never while a completion that reads them waits
+  assign info_take   = (state == W_IDLE) && head_info && !pending && !restart;
+  assign status_take = (state == W_IDLE || state == W_STATUS) && head_status && !restart;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      info <= '0;
+    else if (info_take)
+      info <= {data[31:24], info[$bits(page_info_t)-1:8]};
+  end
 
   // Move the words of a burst, or drop the words of a sector without a page
   // A burst that a restart cuts short is completed with whatever the FIFO output holds, because the ring port
   // expects all 64 words and the page is given up anyway.
   logic word_taken;
-  logic sector_done;
 
   assign write_valid = (state == W_DATA) && (cut || restart || data_valid);
-  assign write_data  = data;
-  assign data_ready  = ((state == W_DATA) && write_ready && !cut && !restart) || ((state == W_SKIP) && !restart);
+  assign write_data  = data[31:0];
+  assign data_ready  = ((state == W_DATA) && write_ready && !cut && !restart) || ((state == W_SKIP) && !restart)
+                       || info_take || status_take;
   assign word_taken  = (state == W_DATA) ? (write_valid && write_ready)
                                          : ((state == W_SKIP) && data_valid && data_ready);
-
-  // The status of a sector is taken after its last burst, or at once for a dropped sector
-  assign sector_done  = (state == W_END) && !cut && (skipping || burst_index == 2'd3);
-  assign status_ready = sector_done || ((state == W_IDLE) && status_valid && !restart && status.dropped);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state          <= W_IDLE;
       have_page      <= 1'b0;
-      info_slot      <= '0;
-      info_attempt   <= '0;
-      info_row       <= '0;
-      info_page      <= '0;
+      page_next      <= 1'b0;
       sector_index   <= '0;
       burst_index    <= '0;
       word_index     <= '0;
@@ -131,6 +159,7 @@ module ring_page_writer
       writes_done    <= '0;
       pending        <= 1'b0;
       pending_target <= '0;
+      status_held    <= '0;
     end else begin
       if (request_valid && request_ready)
         writes_issued <= writes_issued + 8'd1;
@@ -142,31 +171,33 @@ module ring_page_writer
         word_index <= word_index + 8'd1;
 
       unique case (state)
+        // Information words start a page, and a state here belongs to a sector without words, which was dropped
         W_IDLE: begin
           word_index <= '0;
           cut        <= 1'b0;
           skipping   <= 1'b0;
           if (restart) begin
             have_page <= 1'b0;
-          end else if (status_valid) begin
-            if (status.dropped) begin
-              have_page <= 1'b0;
-            end else if (status.first) begin
+            page_next <= 1'b0;
+          end else if (info_take) begin
+            have_page <= 1'b0;
+            page_next <= 1'b1;
+          end else if (status_take) begin
+            have_page <= 1'b0;
+            page_next <= 1'b0;
+          end else if (head_data) begin
+            burst_index <= '0;
+            if (page_next) begin
               if (!pending) begin
                 have_page     <= 1'b1;
-                info_slot     <= status.info.slot;
-                info_attempt  <= status.info.attempt;
-                info_row      <= status.info.row;
-                info_page     <= status.info.page_number;
+                page_next     <= 1'b0;
                 sector_index  <= '0;
-                burst_index   <= '0;
                 uncorrectable <= '0;
                 corrected     <= '0;
                 state         <= W_REQUEST;
               end
             end else if (have_page) begin
-              burst_index <= '0;
-              state       <= W_REQUEST;
+              state <= W_REQUEST;
             end else begin
               skipping <= 1'b1;
               state    <= W_SKIP;
@@ -191,30 +222,43 @@ module ring_page_writer
         end
 
         W_SKIP:
-          if (restart) begin
-            cut   <= 1'b1;
-            state <= W_END;
-          end else if (word_taken && word_index == 8'(SECTOR_WORDS - 1)) begin
-            state <= W_END;
-          end
+          if (restart)
+            state <= W_IDLE;
+          else if (word_taken && word_index == 8'(SECTOR_WORDS - 1))
+            state <= W_STATUS;
 
-        // Account for a finished burst or sector
-        W_END: begin
-          state <= W_IDLE;
+        // Account for a finished burst
+        W_END:
           if (cut || restart) begin
             have_page <= 1'b0;
-          end else if (!skipping && burst_index != 2'd3) begin
+            state     <= W_IDLE;
+          end else if (burst_index != 2'd3) begin
             burst_index <= burst_index + 2'd1;
             state       <= W_REQUEST;
-          end else if (!skipping) begin
-            uncorrectable[sector_index[3:0]] <= status.uncorrectable;
-            corrected                        <= corrected + 10'(status.error_count);
-            sector_index                     <= sector_index + 5'd1;
-            if (sector_index == 5'(PAGE_SECTORS - 1)) begin
-              have_page      <= 1'b0;
-              pending        <= 1'b1;
-              pending_target <= writes_issued;
-            end
+          end else begin
+            state <= W_STATUS;
+          end
+
+        // Take the state that follows the words of a sector, and account for it from a register a cycle later,
+        // because it comes from the block RAM output
+        W_STATUS:
+          if (restart) begin
+            have_page <= 1'b0;
+            state     <= W_IDLE;
+          end else if (status_take) begin
+            status_held <= status;
+            state       <= skipping ? W_IDLE : W_ACCOUNT;
+          end
+
+        W_ACCOUNT: begin
+          state                            <= W_IDLE;
+          uncorrectable[sector_index[3:0]] <= status_held.uncorrectable;
+          corrected                        <= corrected + 10'(status_held.error_count);
+          sector_index                     <= sector_index + 5'd1;
+          if (sector_index == 5'(PAGE_SECTORS - 1)) begin
+            have_page      <= 1'b0;
+            pending        <= 1'b1;
+            pending_target <= writes_issued;
           end
         end
 

@@ -212,7 +212,6 @@ module flash_selfcheck_tb;
   logic       ce_at_target = 1'b1;
   logic [7:0] dq_at_target = 8'h00;
   logic       host_drives_at_target = 1'b0;
-  logic       host_reset_at_target = 1'b1;
   logic [7:0] target_dq;
   logic       target_dq_oe;
 
@@ -223,13 +222,12 @@ module flash_selfcheck_tb;
   always @(onfi_ce_n) ce_at_target <= #3.5 onfi_ce_n;
   always @(onfi_dq) dq_at_target <= #3.5 onfi_dq;
   always @(dut.controller.io.dq_drive) host_drives_at_target <= #3.5 dut.controller.io.dq_drive;
-  always @(dut.onfi_side_rst) host_reset_at_target <= #5.0 dut.onfi_side_rst;
 
   assign onfi_dq = target_dq_oe ? target_dq : 8'bz;
 
   onfi_target_model #(.LUNS(4), .BLOCKS(16), .PAGES(4)) target (
     .we_n(we_at_target), .re_n(re_at_target), .cle(cle_at_target), .ale(ale_at_target), .ce_n(ce_at_target),
-    .dq_in(dq_at_target), .host_drives(host_drives_at_target), .host_reset(host_reset_at_target),
+    .dq_in(dq_at_target), .host_drives(host_drives_at_target),
     .dq_out(target_dq), .dq_oe(target_dq_oe), .rb_n(onfi_rb_n)
   );
 
@@ -247,7 +245,7 @@ module flash_selfcheck_tb;
     if (trace && command_valid && command_ready)
       $display("tb %0t: command op %0d attempt %0d row %06h", $time, command.op, command.attempt, command.row);
     if (trace && dut.descriptor_read_valid && dut.descriptor_read_ready)
-      $display("tb %0t: descriptor op %0d row %06h", $time, dut.descriptor_read_data.op, dut.descriptor_read_data.row);
+      $display("tb %0t: descriptor op %0d LUN %0d", $time, dut.descriptor_read_data.op, dut.descriptor_read_data.lun);
     if (trace && done_valid && done_ready)
       $display("tb %0t: done op %0d attempt %0d page %0d row %06h failed %0d", $time, done.op, done.attempt,
                done.page_number, done.row, done.failed);
@@ -351,11 +349,10 @@ module flash_selfcheck_tb;
     end
 
   always @(posedge ecc_clk)
-    if ((dut.data_write_valid && !dut.data_fifo.write_ready && !dut.data_write_in_reset)
-        || (dut.status_write_valid && !dut.status_fifo.write_ready && !dut.status_write_in_reset)) begin
+    if (dut.data_write_valid && !dut.data_fifo.write_ready && !dut.data_write_in_reset) begin
       overflows++;
       if (trace)
-        $display("tb %0t: corrected FIFO overflow %0d %0d", $time, dut.data_write_valid, dut.status_write_valid);
+        $display("tb %0t: corrected data FIFO overflow", $time);
     end
 
   // Commands
@@ -604,6 +601,40 @@ module flash_selfcheck_tb;
       cycles++;
     end
     check(cycles < 2_000_000, "channel comes up");
+  endtask
+
+  // Reset one domain at a given time after a trigger, the domain changing from one call to the next
+  int sweep_resets = 0;
+  int sweep_low_strobes = 0;
+  int sweep_unparked = 0;
+
+  task automatic reset_after(input realtime delay);
+    realtime duration;
+    #(delay);
+    if (!onfi_we_n || !onfi_re_n)
+      sweep_low_strobes++;
+    if (trace)
+      $display("tb %0t: reset %0d, WE# %0d RE# %0d CLE %0d ALE %0d slow %0d step %s", $time, sweep_resets, onfi_we_n,
+               onfi_re_n, onfi_cle, onfi_ale, dut.controller.slow, dut.controller.step.kind.name());
+    duration = (sweep_resets % 2 == 0) ? 100.0 : 400.0;
+    unique case (sweep_resets % 3)
+      0:       onfi_rst_request = 1'b1;
+      1:       ecc_rst_request = 1'b1;
+      default: sys_rst_request = 1'b1;
+    endcase
+
+    // The bus must be parked within 130 ns of a reset that lasts
+    #(duration);
+    if (duration > 130.0 && !(onfi_ce_n && onfi_we_n && onfi_re_n && !dut.controller.io.dq_drive && !onfi_cle
+                              && !onfi_ale))
+      sweep_unparked++;
+    onfi_rst_request = 1'b0;
+    ecc_rst_request  = 1'b0;
+    sys_rst_request  = 1'b0;
+    sweep_resets++;
+    wait_up();
+    #3000;
+    completions.delete();
   endtask
 
   // Tests
@@ -882,6 +913,60 @@ module flash_selfcheck_tb;
       check(decoder_waits == 0, $sformatf("decoder waited %0d cycles inside codewords", decoder_waits));
     end
 
+    // A reset of each domain at every phase of a strobe, 1 ns apart over a mode 5 bus cycle and its hold, 4 ns apart
+    // over a mode 0 cycle, with the target model checking every edge
+    begin
+      int errors_before;
+      int low_before;
+      errors_before = target.errors;
+
+      low_before = sweep_low_strobes;
+      for (int offset = 0; offset < 26; offset++) begin
+        program_pages(1, row_of(offset % 4, 12, 0), 200, 0, 1'b0, 0, 0);
+        wait (dut.controller.running && dut.controller.write_stream);
+        repeat (3) @(negedge onfi_we_n);
+        reset_after(offset);
+      end
+      check(sweep_low_strobes > low_before, "resets during data input met WE# low");
+      $display("reset sweep: data input done at %0t", $time);
+
+      low_before = sweep_low_strobes;
+      for (int offset = 0; offset < 26; offset++) begin
+        read_page(1, row_of(0, 0, 2), 48, 13);
+        wait (dut.controller.running && dut.controller.read_stream);
+        repeat (3) @(negedge onfi_re_n);
+        reset_after(offset);
+      end
+      check(sweep_low_strobes > low_before, "resets during data output met RE# low");
+      $display("reset sweep: data output done at %0t", $time);
+
+      low_before = sweep_low_strobes;
+      for (int offset = 0; offset < 26; offset++) begin
+        wait (!dut.controller.slow);
+        read_status(1, row_of(offset % 4, 0, 0));
+        @(negedge onfi_we_n iff (!dut.controller.slow && ((offset % 2 == 0) ? onfi_cle : onfi_ale)));
+        reset_after(offset);
+      end
+      check(sweep_low_strobes > low_before, "resets in command and address cycles met WE# low");
+      $display("reset sweep: command and address cycles done at %0t", $time);
+
+      // Every reset is followed by RESET and SET FEATURES in timing mode 0, so each round meets one of the six
+      // mode 0 cycles of SET FEATURES that follow the previous reset
+      low_before = sweep_low_strobes;
+      for (int offset = 0; offset < 104; offset += 4) begin
+        repeat (1 + (offset / 4) % 6) @(negedge onfi_we_n iff dut.controller.slow);
+        reset_after(offset);
+      end
+      check(sweep_low_strobes > low_before, "resets in timing mode 0 cycles met WE# low");
+
+      check(sweep_unparked == 0, $sformatf("bus not parked after %0d of the resets of 400 ns", sweep_unparked));
+      check(target.errors == errors_before,
+            $sformatf("%0d ONFI timing or protocol errors from %0d resets at every phase of a strobe",
+                      target.errors - errors_before, sweep_resets));
+      $display("reset sweep done at %0t: %0d resets, %0d with a strobe low", $time, sweep_resets,
+               sweep_low_strobes);
+    end
+
     // Target model and ring model findings
     check(target.errors == 0, $sformatf("%0d ONFI timing or protocol errors", target.errors));
     check(ring.errors == 0, $sformatf("%0d ring port errors", ring.errors));
@@ -892,7 +977,6 @@ module flash_selfcheck_tb;
     check(read_write_meets == 0, $sformatf("%0d reads and writes of one FIFO RAM address in one cycle",
                                            read_write_meets));
     check(completions.size() == 0, $sformatf("%0d unexpected completions", completions.size()));
-    $display("strobes cut short by a reset: %0d", target.cut_pulses);
     $display("counters: programs %0d fails %0d erases %0d reads %0d uncorrectable %0d corrected %0d",
              programs, fails, erases, reads, uncorrectable_sectors, corrected_bits);
     flash_selfcheck_finish(passed, failed);

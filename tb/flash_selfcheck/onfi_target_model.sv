@@ -19,28 +19,27 @@ module onfi_target_model #(
   input  logic       ce_n,
   input  logic [7:0] dq_in,
   input  logic       host_drives,
-  input  logic       host_reset,
   output logic [7:0] dq_out,
   output logic       dq_oe,
   output logic       rb_n
 );
 
   // Timing mode 0 and 5 minimums in ns
-  real t_wp, t_wh, t_wc, t_ds, t_dh, t_cls, t_clh, t_rp, t_reh, t_rc;
+  real t_wp, t_wh, t_wc, t_ds, t_dh, t_cls, t_clh, t_ch, t_rp, t_reh, t_rc;
   int  mode;
 
   task automatic set_mode(input int value);
     mode = value;
     if (value == 5) begin
-      t_wp = 10; t_wh = 7; t_wc = 20; t_ds = 7; t_dh = 5; t_cls = 10; t_clh = 5; t_rp = 10; t_reh = 7; t_rc = 20;
+      t_wp = 10; t_wh = 7; t_wc = 20; t_ds = 7; t_dh = 5; t_cls = 10; t_clh = 5; t_ch = 5; t_rp = 10; t_reh = 7;
+      t_rc = 20;
     end else begin
-      t_wp = 50; t_wh = 30; t_wc = 100; t_ds = 40; t_dh = 20; t_cls = 50; t_clh = 20; t_rp = 50; t_reh = 30;
-      t_rc = 100;
+      t_wp = 50; t_wh = 30; t_wc = 100; t_ds = 40; t_dh = 20; t_cls = 50; t_clh = 20; t_ch = 20; t_rp = 50;
+      t_reh = 30; t_rc = 100;
     end
   endtask
 
   int errors;
-  int cut_pulses;
   int commands_seen [256];
 
   function automatic void fault(input string text);
@@ -141,7 +140,6 @@ module onfi_target_model #(
   initial begin
     set_mode(0);
     errors = 0;
-    cut_pulses = 0;
     programs_aborted = 0;
     erases_aborted = 0;
     reads_aborted = 0;
@@ -204,6 +202,19 @@ module onfi_target_model #(
     end
   end
 
+  // The host releasing DQ ends the data hold as well
+  always @(negedge host_drives)
+    if ($realtime - we_rise_time < t_dh && we_rise_time > 0)
+      fault($sformatf("tDH %0.2f ns, DQ released", $realtime - we_rise_time));
+
+  // CE# rises only with both strobes high, and tCH after the last WE# edge
+  always @(posedge ce_n) begin
+    if (!we_n || !re_n)
+      fault("CE# high while a strobe is low");
+    if ($realtime - we_rise_time < t_ch && we_rise_time > 0)
+      fault($sformatf("tCH %0.2f ns", $realtime - we_rise_time));
+  end
+
   always @(negedge we_n) begin
     if (ce_n)
       fault("WE# low with CE# high");
@@ -242,11 +253,8 @@ module onfi_target_model #(
     drive_output();
   end
 
-  // A reset of the host ends a strobe at once, so a short pulse then is counted, not failed
   always @(posedge re_n) begin
-    if ($realtime - re_fall_time < t_rp && host_reset)
-      cut_pulses++;
-    else if ($realtime - re_fall_time < t_rp)
+    if ($realtime - re_fall_time < t_rp)
       fault($sformatf("tRP %0.2f ns", $realtime - re_fall_time));
     re_rise_time = $realtime;
     release_output();
@@ -293,9 +301,7 @@ module onfi_target_model #(
 
   // Latch on the rising edge of WE#
   always @(posedge we_n) begin
-    if ($realtime - we_fall_time < t_wp && host_reset)
-      cut_pulses++;
-    else if ($realtime - we_fall_time < t_wp)
+    if ($realtime - we_fall_time < t_wp)
       fault($sformatf("tWP %0.2f ns", $realtime - we_fall_time));
     if ($realtime - dq_change_time < t_ds)
       fault($sformatf("tDS %0.2f ns", $realtime - dq_change_time));
@@ -328,7 +334,8 @@ module onfi_target_model #(
     if (trace)
       $display("onfi model %0.1f ns: command %02h", $realtime, value);
     commands_seen[value]++;
-    if (expecting == EXPECT_ADDRESS && address_count < address_bytes_needed)
+    // RESET is taken in any state, so it may also cut an address phase short
+    if (value != 8'hFF && expecting == EXPECT_ADDRESS && address_count < address_bytes_needed)
       fault($sformatf("command %02h after %0d of the %0d address cycles of %02h", value, address_count,
                       address_bytes_needed, command));
     command = value;

@@ -7,10 +7,127 @@ and onfi_clk at 133.3 MHz with the strobe phase at 306 degrees and the capture p
 a DCCA that puts onfi_strobe_clk on a global network, and scan chains on sys_clk and ecc_clk that drive every input
 and load every output. The decoder pool has no pins and is timed with `--out-of-context` at 120 MHz.
 
-Commands: `make ooc-flash-channel FLASH_OOC_JOBS=2` and `make ooc-decoder-pool` (seeds 1 to 4, `FLASH_OOC_SEEDS` to
-change them), yosys 0.69 with read_slang and synth_ecp5, nextpnr-ecp5 0.11 with the heap placer, `--85k --package
+Commands: `make ooc-flash-channel` and `make ooc-decoder-pool` (seeds 1 and 2, two at a time, `FLASH_OOC_SEEDS` and
+`FLASH_OOC_JOBS` to change them; the runs up to K used seeds 1 to 4), yosys 0.69 with read_slang and synth_ecp5, nextpnr-ecp5 0.11 with the heap placer, `--85k --package
 CABGA756 --speed 8`. The worst paths between the ONFI clocks come from `flow/ooc/flash/phase_paths.py`. Other jobs
 shared the machine during every run.
+
+## Area target and reset strobes
+
+Working tree of 21 December 2026, 21:35 UTC. The target is 2,300 LUT positions per channel in the image flow (LUT4 +
+2 × CCU2C + 6 × TRELLIS_DPR16X4, `synth_ecp5 -nowidelut`), with up to four more DP16KD, against 3,117 in the image of
+756f960. The figures below come from `flash_channel` synthesized alone with the BCH sources of 7a78328. The flattened
+figure has the counter ports removed, as `recorder_top` leaves them open, and is 90 positions above the image's
+attribution of the same RTL. Synthesis of the same RTL moved by about 40 positions with the encoder's sources, so
+differences below that size are noise.
+
+| Flattened, image flow | LUT4 | CCU2C | DPR16X4 | LUT positions | Flip-flops | DP16KD |
+|---|---:|---:|---:|---:|---:|---:|
+| Before (RTL of 9067afa) | 2,147 | 200 | 110 | 3,207 | 2,382 | 4 |
+| After | 2,164 | 201 | 25 | 2,716 | 2,101 | 8 |
+| Target | | | | 2,300 | | 8 |
+
+The target is missed by 416 positions (about 330 in the image). Per part, with the hierarchy kept, where outputs that a
+parent leaves open still count, the six counters of the mover among them (about 200 positions):
+
+| Part | LUT positions before | after | Flip-flops before | after | DP16KD before | after |
+|---|---:|---:|---:|---:|---:|---:|
+| Channel mover without reader and writer | 418 | 451 | 413 | 475 | 0 | 0 |
+| Page reader | 384 | 386 | 253 | 253 | 0 | 0 |
+| Page writer | 158 | 165 | 150 | 166 | 0 | 0 |
+| Mover register slices | 111 | 111 | 63 | 63 | 0 | 0 |
+| ONFI controller | 693 | 502 | 158 | 235 | 0 | 0 |
+| Bus engine | 62 | 74 | 35 | 38 | 0 | 0 |
+| Pin cells | 4 | 4 | 24 | 23 | 0 | 0 |
+| Decoder side with its record FIFO | 233 | 208 | 294 | 95 | 0 | 0 |
+| Descriptor FIFO | 153 | 57 | 117 | 50 | 0 | 0 |
+| Report FIFO | 141 | 57 | 108 | 52 | 0 | 0 |
+| Sector status FIFO | 171 | 0 | 126 | 0 | 0 | 0 |
+| Page data FIFO | 117 | 117 | 105 | 105 | 1 | 1 |
+| Program page buffer and slice | 167 | 167 | 138 | 138 | 1 | 1 |
+| Read page buffer and slice | 173 | 173 | 139 | 139 | 1 | 1 |
+| Corrected data FIFO | 117 | 118 | 105 | 105 | 1 | 1 |
+| Descriptor table | | 0 | | 0 | | 2 |
+| Report table | | 0 | | 0 | | 2 |
+| Encoder path and `bch_encoder` | 780 | 780 | 394 | 394 | 0 | 0 |
+| Channel glue | 13 | 14 | 0 | 0 | 0 | 0 |
+| Flash channel | 3,895 | 3,384 | 2,622 | 2,331 | 4 | 8 |
+
+The LUT RAM fell from 660 positions to 150, and the controller lost 191 positions:
+
+* The page information no longer travels in 72-bit fields. Its nine bytes pass the decoder side's record FIFO (10 bits
+  × 16) in decoder order and enter the corrected data FIFO as marked words in front of the page, so the codeword
+  records (74 bits × 4) and the page information in the sector status (81 bits × 8) are gone.
+* The state of each sector follows its words in the corrected data FIFO, now 34 bits wide in the same block RAM, and
+  the sector status FIFO is gone.
+* The descriptor FIFO carries op and LUN (5 bits). The descriptors wait in a descriptor table, a `ram_sdp_dc` of 72
+  bits given a depth of 512 so that it takes two DP16KD, which the controller reads instead of its LUN table (18
+  TRELLIS_DPR16X4).
+* The reports carry LUN, entry, plane 1 flag and FAIL (7 bits), and the mover reads the other fields from its own copy
+  of the table (60 bits, two DP16KD), where the addition of 8 for the plane 1 page moved as well.
+* In the controller, the search for the next LUN in turn works on a rotated 4-bit vector and the read page buffer room
+  checks look at four bits below a level of 16 (56 positions together), and the page information byte comes from a
+  9-way byte select instead of a shift of the 72-bit field.
+
+The rest is logic that the architecture puts in every channel. Measured on the mover and controller synthesized
+alone, the closing index page costs 224 positions of the page reader, the report path of the mover 121, and the
+page information bytes of the controller 77. The four dual-clock FIFOs in block RAM cost 575 with their slices,
+Gray pointers and levels, the two small ones 114, and the encoder 780 (about 420 flattened). What would close the gap needs a decision
+beyond this unit, and none of it was made: the closing index page header built by the manager and programmed from a
+ring slot as an ordinary page (about 220 per channel), one encoder shared by two channels (8 bits per ecc_clk cycle
+carry 90 MB/s against the 65 MB/s of two channels, about 210 per channel), and the page data FIFO dropped by running
+the encoder on sys_clk (about 120). Register slices of flip-flops in place of the four two-word FIFO slices would save
+about 50 more, but would repeat what `sync_fifo` already does.
+
+The self-checks pass (`make flash-check` 253 passed, 0 failed; `make flash-check-full` 321 passed, 0 failed). With
+the BCH sources of 7a78328 the full-size read case gives 35.0 MB/s, just above its 35 MB/s check, against 40.1 MB/s
+with the earlier decoder, with the RTL of 9067afa as well as with this one. The decoder, not the channel, sets it.
+
+| Run | RTL | sys_clk seed 1 / 2 (MHz) | onfi_clk (MHz) | ecc_clk (MHz) |
+|---|---|---|---|---|
+| L | information words taken on the kind bit at the block RAM output | 118.26 / 118.01 | 152.60 / not kept | 160.59 / not kept |
+| M | kind of the output word seen through registers | 174.89 / 171.20 | 172.00 / 169.09 | 168.24 / 156.57 |
+| N | sector states in the corrected data FIFO | 146.99 / 145.10 | 158.50 / 162.97 | 163.80 / 162.92 |
+| O | error count accounted from a register | 181.19 / 175.16 | 160.36 / 156.91 | 161.32 / 162.50 |
+| P | controller LUN search and room checks, final | 177.53 / 176.99 | 155.55 / 158.76 | 160.72 / 157.63 |
+| Q | index page header built one bit at a time, not kept | 161.34 / 149.61 | 156.10 / 157.90 | 157.80 / 169.18 |
+
+`make ooc-flash-channel FLASH_OOC_SEEDS="1 2" FLASH_OOC_JOBS=2`, targets 166.7, 133.3 and 120.0 MHz. In run L the
+mover's writer took information words when bit 32 of the FIFO output marked them, so the block RAM output reached the
+FIFO's own read enable (8.46 ns, 4.26 ns of it clock-to-output). The writer now registers the kind of the output word
+and takes information words and sector states every other cycle. In run N the error count went from the block RAM
+output into the adder of the corrected-bit total (6.80 ns), and the writer now accounts for a sector a cycle after
+taking its state. Run Q saved 24 positions in the page reader but moved the mover's `command_accept` logic to 6.68 ns,
+the path that run K had left at 5.87 ns, so the reader of run P stays.
+
+Run P, the installed RTL, meets every clock on both seeds with no hold violation, and the phase paths pass (onfi_clk
+to onfi_strobe_clk 0.96 / 0.95 ns against 8.10, onfi_capture_clk to onfi_clk 1.23 / 1.24 ns against 4.60). The
+harness report gives 3,544 TRELLIS_COMB (2,600 logic, 600 carry, 150 LUT RAM), 2,898 flip-flops and 8 DP16KD. Its
+longest paths:
+
+    sys_clk   seed 1  5.63 ns  page reader read_taken -> mover
+    sys_clk   seed 2  5.65 ns  data_fifo block RAM output -> writer's word-kind register
+    onfi_clk  seed 1  6.43 ns  program_buffer block RAM output -> program_slice LUT RAM
+    onfi_clk  seed 2  6.30 ns  controller scheduler -> step decoder
+
+Seeds 3 and 4 were not run in this round.
+
+The reset strobes: with the pin registers reset asynchronously, a reset of any of the three domains cut a WE# or RE#
+pulse and the DQ hold short. The bus engine and the pin cells now take no reset, finish the cycle in progress and park
+the bus (chapter ONFI controller, Resets). The self-check's reset sweep and its stricter target model fail on the RTL
+of 9067afa (251 passed, 2 failed, 86 model errors in the sweep and one in the earlier onfi_clk reset test):
+
+    FAIL onfi model at 714288.5 ns: tDH 3.50 ns, DQ released
+    FAIL onfi model at 2024398.5 ns: tWP 5.00 ns
+    FAIL onfi model at 2040603.5 ns: tCH 4.00 ns
+    FAIL onfi model at 2120813.5 ns: CE# high while a strobe is low
+    FAIL onfi model at 2446390.5 ns: tRP 7.00 ns
+
+and pass on the new RTL. The check that the bus is parked 130 ns into a reset of 400 ns was seen failing once, with
+the park condition tied low in a scratch copy (252 passed, 1 failed, "bus not parked after 52 of the resets of
+400 ns"). The independent test (`make test-flash`) gives 31 passed, 1 failed in both corners, with no violation in
+its target model. The failing check, "ONFI pins not idle while onfi_clk is in reset", requires CE#, WE#
+and RE# high from the second onfi_clk cycle of a reset, which a strobe finished in full and tCH after it cannot meet.
 
 ## Flash channel timing
 
