@@ -19,7 +19,7 @@ PINS_LPF     := constraints/recorder_pins.lpf
 TIMING_LPF   := constraints/recorder_timing.lpf
 SEED         ?= $(shell cat flow/seed)
 LUT_LIMIT    := 62730
-DUMP_DRIVERS := ^timer\.time_(gray|epoch_delayed)|io\.(we_toggle|re_toggle|strobe_reset)|dq_capture_register|^onfi_dq\[\d+\]\$$tr_io\$$IOL
+DUMP_DRIVERS := ^timer\.time_(gray|epoch_delayed)|io\.(we_toggle|re_toggle)|dq_capture_register|^onfi_dq\[\d+\]\$$tr_io\$$IOL
 
 RTL_FILES    := $(shell sed -e 's/\#.*//' rtl/filelist.f)
 

@@ -12,10 +12,9 @@ DQ_BITS = 8
 # Crossings: source register, destination register, the clock pair of the nextpnr report, maximum path in ns
 CROSSINGS = {
     "strobe": (r"io\.(we|re)_toggle", r"_pull", ("onfi_clk", "onfi_strobe_clk"), 8.1),
-    "strobe reset": (r"io\.strobe_reset", r"_pull", ("onfi_clk", "onfi_strobe_clk"), 8.1),
     "capture": (r"dq_capture_register|onfi_dq\[\d+\]\$tr_io\$IOL", r"dq_sampled", ("onfi_capture_clk", "onfi_clk"), 4.6),
 }
-EXPECTED_NETS = {"strobe": 2, "strobe reset": 1, "capture": DQ_BITS}
+EXPECTED_NETS = {"strobe": 2, "capture": DQ_BITS}
 
 
 def clock_name(edge):

@@ -620,12 +620,14 @@ module flash_channel_tb;
     if (ecc_rst && (decode_in_valid || decode_out_ready))
       fail("decode_in_valid or decode_out_ready high while ecc_clk is in reset");
 
+  // A strobe in progress at a reset runs in full, and the bus is parked at most 130 ns after the reset asserts.
+  // The target model checks the strobe and hold minimums.
   int onfi_reset_cycles;
 
   always @(posedge onfi_clk) begin
     onfi_reset_cycles = onfi_rst ? onfi_reset_cycles + 1 : 0;
-    if (onfi_reset_cycles > 1 && (!onfi_ce_n || !onfi_we_n || !onfi_re_n))
-      fail("ONFI pins not idle while onfi_clk is in reset");
+    if (onfi_reset_cycles > 14 && (!onfi_ce_n || !onfi_we_n || !onfi_re_n))
+      fail("ONFI bus not parked 130 ns after onfi_clk entered reset");
   end
 
   always @(posedge sys_clk)

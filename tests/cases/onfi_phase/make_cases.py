@@ -18,9 +18,6 @@ def dump(late_channel=None):
         for strobe in ("we", "re"):
             nets.append({"net": f"{base}.{strobe}_toggle", "driver": f"{base}.{strobe}_toggle_TRELLIS_FF_Q",
                          "sinks": [sink(f"{base}.{strobe}_pull_TRELLIS_FF_Q", "M", 1.2)]})
-        nets.append({"net": f"{base}.strobe_reset", "driver": f"{base}.strobe_reset_TRELLIS_FF_Q",
-                     "sinks": [sink(f"{base}.we_pull_TRELLIS_FF_Q", "LSR", 0.9),
-                               sink(f"{base}.re_pull_TRELLIS_FF_Q", "LSR", 0.8)]})
         for bit in range(8):
             # Make one capture route of the late channel miss its limit
             delay = 4.5 if channel == late_channel and bit == 5 else 1.0
