@@ -16,7 +16,7 @@ Module              Job
 ``mode_control``    MODE and BUSY, refusals, record start and stop, replay and offload start, hold-off, power
                     fail sequence, write protect, RECORDING and LAST_PAGE
 ``page_engine``     Per-LUN allocation and work state, dispatch, completions, reset notices, release, page reads,
-                    present bits, closing index, channel counters
+                    present bits, closing index, channel event counts
 ``block_table``     Bad-block table, early-close table, and the walk that derives a flash address
 ``stamp_index``     Largest page stamp per group of pages of the running recording, for the replay start page
 ==================  ===========================================================================================
@@ -83,7 +83,7 @@ onfi_wp_n                          out    1 while the recorder may program or er
 sdram_ready                        in     Level: both SDRAMs are initialized (SDRAM subsystem init_done)
 =================================  =====  ===================================================================
 
-The status and counter outputs are listed under "Status and counters".
+The status outputs and the channel event counts are listed under "Status and event counts".
 
 Flash layout
 ------------
@@ -121,7 +121,34 @@ in ceil(log2(F + RING_PAGES + 1)) bits (25 at full size, 13 for 2,048 flash page
 zero-extends them on its 32-bit ports. It stops taking closed pages if the
 count would wrap, which no recording within these bounds reaches. Ports that carry a page number into the manager
 (reader_page, offload_page and the page_number of a completion) are compared in full, except that a completion's
-page_number is matched on its low 25 bits (at full size), because a channel returns the page number of its command.
+page_number is matched on its pair group and plane bits (bits 24 to 6 and bit 3 at full size). A channel returns the
+page number of its command, and its other bits name the channel and the LUN, which the completion's channel and row
+already give.
+
+The other counters are sized from the same bound, with C = ceil(log2(F + RING_PAGES + 1)):
+
+======================================  ==========================  ============================================
+Quantity                                Bits (full size)            Bound
+======================================  ==========================  ============================================
+Page numbers and counts                 C (25)                      below F + RING_PAGES, as above
+Stamp index group size and fill         C - log2(STAMP_SAMPLES)     groups double only while a recording has
+                                        (16)                        more than STAMP_SAMPLES groups, and its
+                                                                    pages stay below 2^C
+Offload range end                       C + 1 (26)                  OFFLOAD_START is tested against the
+                                                                    recording first, and a count at or above
+                                                                    2^C reaches its last page
+Hold-off page count                     C + 1 (26)                  at most the pages of the recording
+Ring slots in use                       log2(RING_PAGES) + 1 (13)   the writer never runs a ring ahead of the
+                                                                    release pointer, and reads stay within
+                                                                    RING_PAGES of the oldest unconsumed page,
+                                                                    so ring_full is its top bit
+LUN table page field                    C - 5 (20)                  the channel and LUN bits of a LUN's pages
+                                                                    are its own, so only the pair group and the
+                                                                    plane are stored
+======================================  ==========================  ============================================
+
+LAST_PAGE is kept as the page count of the recording less one, so that it reads all ones when the recording holds
+no page.
 
 Bad-block table
 ~~~~~~~~~~~~~~~
@@ -205,9 +232,10 @@ Index erase,         attempt (and page, for the program) equal the current index
 index program
 ===================  ==============================================================================================
 
-The manager registers a completion when it picks its channel and takes it (done_ready high) a few cycles later. If
-done_valid falls in between, which happens when a reset restarts the channel's completion FIFO, the completion is
-neither taken nor applied, and whatever the channel presents later is matched afresh.
+The manager registers a completion when it picks its channel, takes it (done_ready high) a few cycles later and
+applies it in the next cycle. If done_valid falls before it is taken, which happens when a reset restarts the
+channel's completion FIFO, the completion is neither taken nor applied, and whatever the channel presents later is
+matched afresh.
 
 A completion that is not taken is ignored. Among the ignored ones, a completion with an attempt newer than the current
 one and a second completion of the same plane are protocol errors, counted in an internal counter (protocol_errors in
@@ -337,7 +365,7 @@ Record, replay or offload          Accepted only in idle with BUSY clear and pow
                                    pulses in the cycle after mode_write. Idle is never refused.
 After reset                        MODE reads idle with BUSY set until the bad-block table is cleared and sdram_ready is
                                    high.
-Record                             RECORDING increments, channel counters, PAGES_CLOSED and PAGES_PROGRAMMED clear, the stamp and
+Record                             RECORDING increments, PAGES_CLOSED and PAGES_PROGRAMMED clear, the stamp and
                                    early-close tables clear, record_enable rises, record_start pulses, MODE reads record at once,
                                    and WP# is released.
 Idle during record                 record_enable falls, record_stop pulses, BUSY is set and MODE reads record until
@@ -402,15 +430,16 @@ index_records   The records whose final byte lies in the run: the records that s
                 seen
 ==============  =====================================================================================================
 
-L is the last page of the run, the release pointer less one, and LAST_PAGE reads L afterwards. For index_records the
-manager keeps two fields of every closed page in its slot word until the page is released: record_count, which is
-added up as pages are released, and whether first_record is 64. The second is read for page L + 1 when the index
+L + 1 is PAGES_PROGRAMMED, the pages released after a program, and LAST_PAGE reads L afterwards. It equals the
+release pointer or the first page of a recording cut, whichever is smaller, because a cut is never set below the
+release pointer. For index_records the manager keeps two fields of every closed page in its slot word until the page
+is released: record_count, which is added up as pages are released, and whether first_record is 64. The second is read for page L + 1 when the index
 program is dispatched. closing_index_written is set when at least one copy passed, and cleared when the next
 recording starts. The record walker, not the manager, must end replay at the last record whose final byte lies in page
 replay_last_page or earlier.
 
-Status and counters
--------------------
+Status and event counts
+-----------------------
 
 =========================  ==========================================================================================
 Output                     Meaning
@@ -424,24 +453,38 @@ index_valid                Always 0; the index is not read at power-up
 recording                  Recordings started since reset
 pages_closed               Pages taken from the writer in this recording
 pages_programmed           Pages released after their program passed
-pages_read                 Reads taken since replay or offload started, and pages marked unreadable
+pages_read                 Reads taken since replay or offload started, and pages marked unreadable; cleared when
+                           replay or offload starts, also for an offload with an empty range
 ring_pages_used            Record: pages closed and not released. Replay, offload: pages whose first read was issued
-                           and not consumed
+                           and not consumed. In idle it keeps its last value.
 last_page                  During record, pages closed less one; after a recording, L; all ones when none
-channel_programs[c]        Pages acknowledged: two per pair, one per single page or index page
-channel_fails[c]           Completions taken with FAIL (each plane of a program, erases, index operations)
-channel_erases[c]          Erases taken without FAIL
-channel_reads[c]           Reads taken
-channel_uncorrectable[c]   Sum of the uncorrectable masks of reads taken, plus 16 per page marked unreadable
-channel_corrected[c]       Sum of the corrected fields of reads taken
-channel_resets[c]          Reset notices processed
+channel_count_valid,       One word of increments for one channel, see below
+channel_count
 error_program_failure      Pulse: a program or index program failed, or a pair needed a sixteenth attempt
 error_uncorrectable        Pulse: a read taken with a sector flagged, or a page marked unreadable
 error_channel_reset        Pulse: any channel_reset
 =========================  ==========================================================================================
 
-Channel counters are cleared at reset and when record starts. They count only completions that are taken. An event
-in the cycle in which record starts is counted before the clear and is therefore lost.
+The channel counters of the register map are kept by the register file. The manager sends one ``channel_count_t``
+word for each event of a channel, in the cycle after the event:
+
+=================  ===================================================================================================
+Field              Event
+=================  ===================================================================================================
+programs           2 when a pair is acknowledged, 1 for a single page or a closing index page passed
+fails              A completion taken with FAIL (each plane of a program, an erase, an index operation)
+erases             An erase taken without FAIL
+reads              A read taken
+uncorrectable      The number of flagged sectors of a read taken, or 16 for a page marked unreadable
+corrected          The corrected field of a read taken
+resets             A reset notice processed
+=================  ===================================================================================================
+
+Only completions that are taken are counted. A word is sent at most once in any 4 cycles, because every request of
+the engine takes longer, and at most once per channel in any 256 cycles. The second rule is kept by a hold of three
+epochs of 128 cycles per channel: while a channel's hold runs, the engine takes no completion or reset notice of that
+channel and marks no page of it unreadable. The hold delays a channel's completions by at most 384 cycles (3.1 µs),
+which is small against the flash times. The register file clears the counters when record mode starts.
 
 Self-check
 ----------
@@ -451,8 +494,10 @@ The testbench drives the unit at a reduced size (16 blocks per LUN, 4 pages per 
 limit of 24 pages) against throw-away models of the eight channels, the log writer, the log reader and the bridge.
 Its flash model fails on a program of a page that is not erased or that follows a later page of its block, on a
 second erase in flight on a channel, and on an erase after power fail. It checks the command fields of every
-program, the layout rule for every page of a recording, the closing index, the channel counters in runs without
-faults, and that no RAM built without the read-during-write bypass is read and written at one address in one cycle.
+program, the layout rule for every page of a recording, the closing index, and that no RAM built without the
+read-during-write bypass is read and written at one address in one cycle. It adds up the channel event counts as the
+register file does, compares the sums with its channel model in runs without faults, and fails on a count word sent
+within 4 cycles of another or within 256 cycles of another of the same channel.
 Scenario sdram_init holds sdram_ready low after a reset and checks that BUSY stays set and every start is refused
 until it rises. Scenario small_flash elaborates a second manager with 512 flash pages behind a ring of 1,024 slots and
 checks that its read window lies RING_PAGES pages past the oldest unconsumed page.
@@ -488,22 +533,26 @@ Memory              Size at full size                           Built as
 Slot table          4,096 words of 29 bits                      8 block RAMs in 4-bit slices
 Bad-block table     32,768 bits                                 2 block RAMs
 Stamp index         512 words of 64 bits                        2 block RAMs
-LUN table           32 entries                                  distributed RAM, read into a register
-Counter copies      7 kinds × 8 channels × 32 bits              distributed RAM
+LUN table           32 words of 140 bits                        4 block RAMs (512 × 36 mode)
 Early-close table   CUT_ENTRIES entries                         distributed RAM
 ==================  ==========================================  ===============================================
 
 A slot word holds record_count and the first-record flag of a closed page in record mode, and the present bit, the
-uncorrectable mask and the tag of a read page in replay and offload. The channel counters are kept twice: in the
-output registers that the register file reads, and in a distributed-RAM copy per kind that the single adder of that
-kind reads, so that no 8-way select of the output registers is needed. A copy word counts as zero until it is first
-written after a clear.
+uncorrectable mask and the tag of a read page in replay and offload.
 
-The three block RAMs are built without the read-during-write bypass of ``ram_sdp`` (READ_WRITE_CHECK = 0), because
-no read and write of one address fall in one cycle. Every slot read and write comes from its own engine state and
-both are delayed by the same register. The bad-block table is read only during a walk, which never overlaps a
-retire or the clear after reset. The stamp index is written in S_IDLE and S_COMPACT_WRITE and read only in other
-states. The self-check asserts on every cycle that no RAM of the three sees a read and a write of one address.
+The LUN table is read through two registers, the block RAM's own and one after it, so a request sees the entry that
+lun_index named two cycles earlier. A write is registered once and lands in the cycle after the request's last
+state. The next request sets lun_index at the earliest in the cycle after that, so every request starts from the last
+write of its LUN. A scan of a channel and a reset walk take three cycles per LUN, and the flush scan reads one LUN
+per cycle.
+
+The slot table, the bad-block table, the stamp index and the LUN table are built without the read-during-write
+bypass (READ_WRITE_CHECK = 0 on ``ram_sdp``, no_rw_check on the LUN table), because no read and write of one address
+fall in one cycle where the read is used. Every slot read and write comes from its own engine
+state and both are delayed by the same register. The bad-block table is read only during a walk, which never overlaps
+a retire or the clear after reset. The stamp index is written in S_IDLE and S_COMPACT_WRITE and read only in other
+states. The self-check asserts on every cycle that none of the first three sees a read and a write of one address,
+and that every request starts from an entry equal to a simulation copy of the table.
 
 The resource figures and the timing of the unit are recorded in runs/ooc-manager.md.
 

@@ -332,7 +332,7 @@ cycles. The flash manager raises ``channel_count_valid`` at most once in any 4 c
 any 256 cycles. No event is lost at these rates. A register read shows every event raised at least 512 sys_clk cycles
 (4.1 µs) before the read request is taken, and may show later ones.
 
-A clear is a one-cycle request from mode control. Events raised in the cycle of the clear may or may not be counted,
+A clear is a one-cycle request that the register file makes when MODE leaves idle for record, replay or offload. Events raised in the cycle of the clear may or may not be counted,
 and every later one is. A read taken after the clear shows only events counted since then.
 
 Register map

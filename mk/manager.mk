@@ -38,19 +38,22 @@ manager-selfcheck: $(MANAGER_BUILD)/sim/manager_tb
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Plant one bug at a time in a copy of the RTL; the self-check must fail on each. The last one reads a slot in the
-# cycle in which it is written, which the assertion behind the RAMs without a bypass must catch.
+# Plant one bug at a time in a copy of the RTL; the self-check must fail on each. The second drops the attempt and
+# row checks of a program completion, and the ninth shortens the hold of a channel's event count. The tenth reads a
+# slot in the cycle in which it is written, which the assertion behind the RAMs without a bypass must catch. The last
+# uses a LUN entry one cycle before the table has returned it.
 MANAGER_MUTANTS := \
 	'page_engine.sv|assign release_acknowledged = pair_base(released) < entry.page;|assign release_acknowledged = pair_base(released) <= entry.page;' \
-	'page_engine.sv|\&\& done_entry.attempt == entry.attempt \&\& done_row_pair|\&\& 1'"'"'b1' \
+	'page_engine.sv|\&\& match_attempt \&\& match_row_pair|\&\& 1'"'"'b1' \
 	'page_engine.sv|if (reset_hit) begin|if (1'"'"'b0) begin' \
 	'page_engine.sv|cut_valid               = entry.work_aborted;|cut_valid               = 1'"'"'b0;' \
 	'block_table.sv|assign candidate_hit = candidate_valid \&\&|assign candidate_hit = 1'"'"'b0 \&\&' \
-	'page_engine.sv|entry.spare_state == SPARE_WAIT \&\& erase_allowed \&\& !erase_busy\[entry_channel\]|entry.spare_state == SPARE_WAIT \&\& erase_allowed' \
-	'page_engine.sv|released_less_one <= released_records - 32'"'"'d1;|released_less_one <= released_records;' \
+	'page_engine.sv|scan_spare_wait \&\& erase_allowed \&\& scan_erase_free|scan_spare_wait \&\& erase_allowed' \
+	'page_engine.sv|assign index_records   = released_records - 32'"'"'(index_continues \&\& released_any);|assign index_records   = released_records;' \
 	'page_engine.sv|new_op       = OP_PROGRAM_INDEX;|new_op       = OP_PROGRAM;' \
-	'page_engine.sv|assign copy_read = copy_valid\[counted_channel\] ? copy\[counted_channel\] : '"'"'0;|assign copy_read = copy[counted_channel];' \
-	'page_engine.sv|slot_write_address = consume_page\[SLOT_WIDTH-1:0\];|slot_write_address = consume_page[SLOT_WIDTH-1:0]; slot_read = 1'"'"'b1; slot_read_address = consume_page[SLOT_WIDTH-1:0];'
+	'page_engine.sv|count_hold\[c\] <= 2'"'"'d3;|count_hold[c] <= 2'"'"'d1;' \
+	'page_engine.sv|slot_write_address = consume_page\[SLOT_WIDTH-1:0\];|slot_write_address = consume_page[SLOT_WIDTH-1:0]; slot_read = 1'"'"'b1; slot_read_address = consume_page[SLOT_WIDTH-1:0];' \
+	'page_engine.sv|state <= E_HOLD;|state <= read_target;'
 
 manager-mutants:
 	@mkdir -p $(MANAGER_BUILD)/mutants

@@ -78,13 +78,8 @@ module flash_manager
   output logic [31:0]         pages_read,
   output logic [31:0]         ring_pages_used,
   output logic [31:0]         last_page,
-  output logic [31:0]         channel_programs      [CHANNELS],
-  output logic [31:0]         channel_fails         [CHANNELS],
-  output logic [31:0]         channel_erases        [CHANNELS],
-  output logic [31:0]         channel_reads         [CHANNELS],
-  output logic [31:0]         channel_uncorrectable [CHANNELS],
-  output logic [31:0]         channel_corrected     [CHANNELS],
-  output logic [31:0]         channel_resets        [CHANNELS],
+  output logic                channel_count_valid,
+  output channel_count_t      channel_count,
   output logic                error_program_failure,
   output logic                error_uncorrectable,
   output logic                error_channel_reset,
@@ -97,6 +92,9 @@ module flash_manager
   input  logic                sdram_ready
 );
 
+  // Page counts of the recording, as sized in the page engine
+  localparam int COUNT_BITS = $clog2(CHANNELS * LUNS * BLOCKS_PER_LUN * PAGES_PER_BLOCK + RING_PAGES + 1);
+
   // Engine control
   logic        engine_ready;
   logic        engine_idle;
@@ -108,11 +106,11 @@ module flash_manager
   logic        flush_halt;
   logic        hold_reads;
   logic        index_start;
-  logic [31:0] index_page;
+  logic [31:0] index_pages;
   logic        index_done;
   logic        index_written;
   logic        flash_full;
-  logic        counters_clear;
+  logic        reads_clear;
   logic [31:0] pages_released;
   logic [31:0] program_limit;
   logic [31:0] reads_done;
@@ -129,7 +127,8 @@ module flash_manager
 
   mode_control #(
     .HOLDOFF_PAGES(HOLDOFF_PAGES),
-    .FLUSH_DEADLINE(FLUSH_DEADLINE)
+    .FLUSH_DEADLINE(FLUSH_DEADLINE),
+    .COUNT_BITS(COUNT_BITS)
   ) control (
     .sys_clk, .sys_rst,
     .mode_write, .mode_write_value, .mode_write_refused, .mode, .busy,
@@ -139,9 +138,9 @@ module flash_manager
     .replay_start, .replay_first_page, .replay_last_page, .replay_start_time,
     .replay_go, .replay_stop, .replay_done, .replay_holding_off,
     .engine_ready, .engine_active, .engine_idle, .index_done, .index_written, .flash_full,
-    .pages_closed, .pages_released, .program_limit, .reads_done,
+    .pages_closed, .pages_released, .pages_programmed, .program_limit, .reads_done,
     .start_record, .start_read, .finish, .writing_ended, .flush, .flush_halt, .hold_reads,
-    .index_start, .index_page, .counters_clear,
+    .index_start, .index_pages, .reads_clear,
     .stamp_clear, .search_start, .search_pages, .search_done, .search_page,
     .recording, .last_page
   );
@@ -162,16 +161,14 @@ module flash_manager
     .offload_page, .offload_page_request, .offload_page_present, .offload_page_consumed,
     .engine_ready, .engine_active, .start_record, .start_read, .finish,
     .read_first(replay_first_page), .read_last(replay_last_page), .recording,
-    .writing_ended, .flush, .flush_halt, .hold_reads, .index_start, .index_page,
+    .writing_ended, .flush, .flush_halt, .hold_reads, .index_start, .index_pages,
     .engine_idle, .index_done, .index_written, .flash_full,
     .pages_closed, .pages_released, .pages_programmed, .program_limit, .reads_done, .slots_used,
-    .counters_clear,
-    .channel_programs, .channel_fails, .channel_erases, .channel_reads,
-    .channel_uncorrectable, .channel_corrected, .channel_resets,
+    .reads_clear, .channel_count_valid, .channel_count,
     .error_program_failure, .error_uncorrectable, .error_channel_reset
   );
 
-  stamp_index #(.SAMPLES(STAMP_SAMPLES)) stamps (
+  stamp_index #(.SAMPLES(STAMP_SAMPLES), .COUNT_BITS(COUNT_BITS)) stamps (
     .clk(sys_clk),
     .rst(sys_rst),
     .clear(stamp_clear),
@@ -188,7 +185,8 @@ module flash_manager
   // Status and counters
   assign ring_tail_page    = pages_released;
   assign ring_pages_used   = slots_used;
-  assign ring_full         = (mode == MODE_RECORD) && (slots_used >= 32'(RING_PAGES));
+  // Slots in use never exceed the ring
+  assign ring_full         = (mode == MODE_RECORD) && slots_used[$clog2(RING_PAGES)];
   assign pages_read        = reads_done;
   assign offload_page_slot = 12'(offload_page[$clog2(RING_PAGES)-1:0]);
 

@@ -4,7 +4,8 @@ module mode_control
   import recorder_pkg::*;
 #(
   parameter int HOLDOFF_PAGES   = 3072,
-  parameter int FLUSH_DEADLINE  = 1675000
+  parameter int FLUSH_DEADLINE  = 1675000,
+  parameter int COUNT_BITS      = 25
 ) (
   input  logic        sys_clk,
   input  logic        sys_rst,
@@ -51,6 +52,7 @@ module mode_control
   input  logic        flash_full,
   input  logic [31:0] pages_closed,
   input  logic [31:0] pages_released,
+  input  logic [31:0] pages_programmed,
   input  logic [31:0] program_limit,
   input  logic [31:0] reads_done,
   output logic        start_record,
@@ -61,8 +63,8 @@ module mode_control
   output logic        flush_halt,
   output logic        hold_reads,
   output logic        index_start,
-  output logic [31:0] index_page,
-  output logic        counters_clear,
+  output logic [31:0] index_pages,
+  output logic        reads_clear,
 
   // Stamp index
   output logic        stamp_clear,
@@ -102,37 +104,47 @@ module mode_control
   localparam int DEADLINE_BITS = $clog2(FLUSH_DEADLINE + 1);
 
   logic [DEADLINE_BITS-1:0] deadline;
-  logic [31:0] read_pages;
-  logic [31:0] settled;
-  logic [31:0] offload_end;
+  logic [COUNT_BITS:0] read_pages;
+  logic [31:0] recorded;
   logic        offload_empty;
   logic        may_start;
 
-  // Pages of the recording that are programmed with every earlier page, the offload range and the drain tests,
-  // registered. A drain test one cycle old is safe: after stop_seen no page closes, and a page that closes once the
-  // limit is reached lies after the run.
-  logic [31:0] settled_last;
-  logic        offload_range_empty;
-  logic [31:0] offload_last;
+  // The read range lies within the recording, which holds fewer than 2^COUNT_BITS pages
+  logic [COUNT_BITS-1:0] read_first;
+  logic [COUNT_BITS-1:0] read_last;
+
+  assign replay_first_page = 32'(read_first);
+  assign replay_last_page  = 32'(read_last);
+
+  // LAST_PAGE, the offload range and the drain tests, registered. LAST_PAGE reads all ones while the recording holds
+  // no page. A drain test one cycle old is safe: after stop_seen no page closes, and a page that closes once the
+  // limit is reached lies after the run. A recording holds fewer than 2^COUNT_BITS pages, so the range end is summed
+  // in COUNT_BITS + 1 bits and a count at or above 2^COUNT_BITS reaches the last page.
+  logic [COUNT_BITS:0] offload_sum;
+  logic                offload_count_high;
+  logic                offload_range_empty;
+  logic [COUNT_BITS-1:0] offload_last;
   logic        all_released;
   logic        limit_reached;
 
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
-      settled             <= '0;
-      settled_last        <= '1;
-      offload_end         <= '0;
+      offload_sum         <= '0;
+      offload_count_high  <= 1'b0;
+      last_page           <= '1;
       offload_range_empty <= 1'b1;
       offload_last        <= '0;
       all_released        <= 1'b0;
       limit_reached       <= 1'b0;
     end else begin
-      settled             <= (pages_released < program_limit) ? pages_released : program_limit;
-      settled_last        <= settled - 32'd1;
-      offload_end         <= offload_start + offload_count - 32'd1;
+      offload_sum         <= (COUNT_BITS + 1)'(offload_start[COUNT_BITS-1:0])
+                             + (COUNT_BITS + 1)'(offload_count[COUNT_BITS-1:0]);
+      offload_count_high  <= (offload_count[31:COUNT_BITS] != '0);
       offload_range_empty <= offload_empty;
-      offload_last        <= (offload_end < last_page) ? offload_end : last_page;
+      offload_last        <= (offload_count_high || 32'(offload_sum) > recorded) ? COUNT_BITS'(last_page)
+                                                                                 : COUNT_BITS'(offload_sum - 1'b1);
       all_released        <= (pages_released == pages_closed);
+      last_page           <= recorded - 32'd1;
       limit_reached       <= (pages_closed >= program_limit);
     end
   end
@@ -147,9 +159,10 @@ module mode_control
                      || (state == M_SETTLE)
                      || (state == M_INDEX) || (state == M_INDEX_DRAIN);
   assign writing_ended = stop_seen;
-  assign search_pages  = last_page + 32'd1;
-  assign offload_empty = !recording_valid || (last_page == '1) || (offload_count == '0)
-                         || (offload_start > last_page) || (offload_end < offload_start);
+  assign search_pages  = recorded;
+  assign offload_empty = !recording_valid || (recorded == '0) || (offload_count == '0)
+                         || (offload_start >= recorded);
+
 
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
@@ -163,8 +176,8 @@ module mode_control
       record_start          <= 1'b0;
       record_stop           <= 1'b0;
       replay_start          <= 1'b0;
-      replay_first_page     <= '0;
-      replay_last_page      <= '0;
+      read_first            <= '0;
+      read_last             <= '0;
       replay_start_time     <= '0;
       replay_go             <= 1'b0;
       replay_stop           <= 1'b0;
@@ -180,13 +193,13 @@ module mode_control
       flush_halt            <= 1'b0;
       hold_reads            <= 1'b0;
       index_start           <= 1'b0;
-      index_page            <= '1;
-      counters_clear        <= 1'b0;
+      index_pages           <= '0;
+      reads_clear           <= 1'b0;
       stamp_clear           <= 1'b0;
       search_start          <= 1'b0;
       recording             <= '0;
       recording_valid       <= 1'b0;
-      last_page             <= '1;
+      recorded              <= '0;
       deadline              <= '0;
       read_pages            <= '0;
     end else begin
@@ -199,7 +212,7 @@ module mode_control
       start_read         <= 1'b0;
       finish             <= 1'b0;
       index_start        <= 1'b0;
-      counters_clear     <= 1'b0;
+      reads_clear        <= 1'b0;
       stamp_clear        <= 1'b0;
       search_start       <= 1'b0;
 
@@ -222,11 +235,10 @@ module mode_control
                 recording       <= recording + 32'd1;
                 recording_valid <= 1'b0;
                 closing_index_written <= 1'b0;
-                last_page       <= '1;
+                recorded        <= '0;
                 record_enable   <= 1'b1;
                 record_start    <= 1'b1;
                 start_record    <= 1'b1;
-                counters_clear  <= 1'b1;
                 stamp_clear     <= 1'b1;
                 stop_seen       <= 1'b0;
                 flush           <= 1'b0;
@@ -235,27 +247,28 @@ module mode_control
               end
               MODE_REPLAY: begin
                 target <= MODE_REPLAY;
-                if (recording_valid && last_page != '1) begin
+                if (recording_valid && recorded != '0) begin
                   replay_start_time <= replay_start_time_register;
                   if (replay_start_time_register == '0) begin
-                    replay_first_page <= '0;
+                    read_first        <= '0;
                     start_read        <= 1'b1;
                     state             <= M_READ_START;
                   end else begin
                     search_start <= 1'b1;
                     state        <= M_SEARCH;
                   end
-                  replay_last_page <= last_page;
+                  read_last <= COUNT_BITS'(last_page);
                 end
               end
               MODE_OFFLOAD: begin
                 target <= MODE_OFFLOAD;
                 mode   <= MODE_OFFLOAD;
                 if (offload_range_empty) begin
-                  state <= M_OFFLOAD;
+                  reads_clear <= 1'b1;
+                  state       <= M_OFFLOAD;
                 end else begin
-                  replay_first_page <= offload_start;
-                  replay_last_page  <= offload_last;
+                  read_first        <= COUNT_BITS'(offload_start);
+                  read_last         <= offload_last;
                   start_read        <= 1'b1;
                   mode              <= MODE_IDLE;
                   state             <= M_READ_START;
@@ -268,7 +281,7 @@ module mode_control
 
         M_RECORD: begin
           mode <= MODE_RECORD;
-          last_page <= pages_closed - 32'd1;
+          recorded <= pages_closed;
           if (power_fail) begin
             record_enable <= 1'b0;
             record_stop   <= 1'b1;
@@ -327,10 +340,10 @@ module mode_control
           settle_released <= pages_released;
           settle_count    <= (pages_released != settle_released) ? '0 : settle_count + 7'd1;
           if (settle_count == 7'd64) begin
-            index_page  <= settled_last;
-            last_page   <= settled_last;
-            index_start <= (settled != '0);
-            state       <= (settled != '0) ? M_INDEX : M_INDEX_DRAIN;
+            index_pages <= pages_programmed;
+            recorded    <= pages_programmed;
+            index_start <= (pages_programmed != '0);
+            state       <= (pages_programmed != '0) ? M_INDEX : M_INDEX_DRAIN;
           end
         end
 
@@ -355,10 +368,10 @@ module mode_control
           if (mode_write && mode_write_value == MODE_IDLE)
             stop_requested <= 1'b1;
           if (search_done) begin
-            if (search_page > last_page || stop_requested || (mode_write && mode_write_value == MODE_IDLE)) begin
+            if (search_page >= recorded || stop_requested || (mode_write && mode_write_value == MODE_IDLE)) begin
               state <= M_IDLE;
             end else begin
-              replay_first_page <= search_page;
+              read_first        <= COUNT_BITS'(search_page);
               start_read        <= 1'b1;
               state             <= M_READ_START;
             end
@@ -373,7 +386,7 @@ module mode_control
             hold_reads <= 1'b1;
             state      <= M_READ_STOP;
           end else if (engine_active && !start_read) begin
-            read_pages <= replay_last_page - replay_first_page + 32'd1;
+            read_pages <= (COUNT_BITS + 1)'(read_last - read_first) + 1'b1;
             mode       <= target;
             if (target == MODE_REPLAY) begin
               replay_start       <= 1'b1;
@@ -386,7 +399,7 @@ module mode_control
         end
 
         M_REPLAY: begin
-          if (replay_holding_off && (reads_done >= 32'(HOLDOFF_PAGES) || reads_done >= read_pages)) begin
+          if (replay_holding_off && (reads_done >= 32'(HOLDOFF_PAGES) || reads_done >= 32'(read_pages))) begin
             replay_holding_off <= 1'b0;
             replay_go          <= 1'b1;
           end

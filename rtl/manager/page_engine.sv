@@ -51,7 +51,7 @@ module page_engine
   input  logic                flush_halt,
   input  logic                hold_reads,
   input  logic                index_start,
-  input  logic [31:0]         index_page,
+  input  logic [31:0]         index_pages,
 
   // Status
   output logic                engine_idle,
@@ -65,15 +65,10 @@ module page_engine
   output logic [31:0]         reads_done,
   output logic [31:0]         slots_used,
 
-  // Counters
-  input  logic                counters_clear,
-  output logic [31:0]         channel_programs      [CHANNELS],
-  output logic [31:0]         channel_fails         [CHANNELS],
-  output logic [31:0]         channel_erases        [CHANNELS],
-  output logic [31:0]         channel_reads         [CHANNELS],
-  output logic [31:0]         channel_uncorrectable [CHANNELS],
-  output logic [31:0]         channel_corrected     [CHANNELS],
-  output logic [31:0]         channel_resets        [CHANNELS],
+  // Channel event counts
+  input  logic                reads_clear,
+  output logic                channel_count_valid,
+  output channel_count_t      channel_count,
   output logic                error_program_failure,
   output logic                error_uncorrectable,
   output logic                error_channel_reset
@@ -169,6 +164,7 @@ module page_engine
 
   // Allocation and work state of one LUN
   typedef struct packed {
+    page_t                page;
     logic                 open_valid;
     logic [PAIR_BITS-1:0] open_pair;
     logic [PAGE_BITS:0]   open_page;
@@ -177,7 +173,6 @@ module page_engine
     logic [PAIR_BITS:0]   frontier;
     logic                 exhausted;
     logic [3:0]           erase_attempt;
-    page_t                page;
     logic [3:0]           attempt;
     kind_t                kind;
     logic                 single;
@@ -201,6 +196,7 @@ module page_engine
     E_RESET_CHECK,
     E_RESET,
     E_DONE,
+    E_MATCH,
     E_CLOSE,
     E_CONSUME,
     E_RELEASE,
@@ -214,9 +210,12 @@ module page_engine
     E_SCAN_END,
     E_DECIDE,
     E_APPLY,
+    E_COMMIT,
     E_FLUSH_END,
     E_FLUSH_WAIT,
     E_READ,
+    E_HOLD,
+    E_RESET_WAIT,
     E_ACT,
     E_WALK,
     E_FETCH,
@@ -333,8 +332,8 @@ module page_engine
   page_t                 offload_tag;
   logic                  offload_bit;
   logic                  index_request;
-  page_t                 index_last;
-  logic [SLOT_WIDTH:0]   read_slots;
+  page_t                 index_run;
+  logic [SLOT_WIDTH:0]   slots;
   index_state_t          index_state   [2];
   logic [3:0]            index_attempt [2];
   logic [PAGE_BITS-1:0]  index_row     [2];
@@ -349,21 +348,38 @@ module page_engine
   logic [1:0]            command_lun       [CHANNELS];
   logic [31:0]           command_records   [2];
 
-  // LUN table in distributed RAM. The entry at lun_index is registered, so a task sees the entry that lun_index
-  // named one cycle earlier, and writes it back at entry_index.
-  lun_entry_t lun_table [LUN_COUNT];
+  // LUN table in block RAM. A task sees the entry that lun_index named two cycles earlier, and writes it back at
+  // entry_index. The channel and LUN bits of a page are implied by the LUN, so the table leaves them out.
+  localparam int ENTRY_BITS  = $bits(lun_entry_t);
+  localparam int REST_BITS   = ENTRY_BITS - COUNT_BITS;
+  localparam int TABLE_WORD_BITS = REST_BITS + GROUP_BITS + 1;
+
+  (* ram_style = "block", no_rw_check *) logic [TABLE_WORD_BITS-1:0] lun_table [LUN_COUNT];
+  logic [TABLE_WORD_BITS-1:0] entry_word;
   lun_entry_t entry;
   lun_entry_t entry_next;
   logic       entry_write;
   logic [4:0] entry_index;
+  logic [4:0] read_index;
   logic [4:0] write_index;
 
   assign write_index = (state == E_INIT) ? lun_index : entry_index;
 
+  function automatic logic [TABLE_WORD_BITS-1:0] store_entry(input lun_entry_t value);
+    logic [REST_BITS-1:0] rest;
+    rest = REST_BITS'(value);
+    return {value.page[COUNT_BITS-1:6], value.page[3], rest};
+  endfunction
+
+  function automatic lun_entry_t load_entry(input logic [TABLE_WORD_BITS-1:0] word, input logic [4:0] index);
+    return lun_entry_t'({word[TABLE_WORD_BITS-1 -: GROUP_BITS], index[1:0], word[REST_BITS], index[4:2],
+                         word[REST_BITS-1:0]});
+  endfunction
+
   // Writes land one cycle late; no task reads a LUN within three cycles of writing it
-  logic       entry_write_late;
-  logic [4:0] write_index_late;
-  lun_entry_t entry_next_late;
+  logic                         entry_write_late;
+  logic [4:0]                   write_index_late;
+  logic [TABLE_WORD_BITS-1:0] entry_next_late;
 
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
@@ -373,7 +389,7 @@ module page_engine
     end else begin
       entry_write_late <= entry_write;
       write_index_late <= write_index;
-      entry_next_late  <= entry_next;
+      entry_next_late  <= store_entry(entry_next);
     end
   end
 
@@ -382,13 +398,40 @@ module page_engine
       lun_table[write_index_late] <= entry_next_late;
   end
 
+  always_ff @(posedge sys_clk) begin
+    entry_word <= lun_table[lun_index];
+  end
+
+`ifndef SYNTHESIS
+  // Check in simulation that a request starts from the last write of its LUN, because the table has no
+  // read-during-write bypass
+  logic [TABLE_WORD_BITS-1:0] table_shadow [LUN_COUNT];
+  state_t                     state_before;
+  // The self-check reads entry_stale
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                       entry_stale;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge sys_clk) begin
+    state_before <= state;
+    if (entry_write_late)
+      table_shadow[write_index_late] <= entry_next_late;
+  end
+
+  assign entry_stale = (state_before == E_HOLD || state == E_SCAN || state == E_RESET_CHECK || state == E_FLUSH_SCAN)
+                       && store_entry(entry) != table_shadow[entry_index];
+`endif
+
+  // Register the entry after the block RAM, so that no decode follows its slow output
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
+      read_index  <= '0;
       entry       <= '0;
       entry_index <= '0;
     end else begin
-      entry       <= lun_table[lun_index];
-      entry_index <= lun_index;
+      read_index  <= lun_index;
+      entry       <= load_entry(entry_word, read_index);
+      entry_index <= read_index;
     end
   end
 
@@ -539,7 +582,6 @@ module page_engine
   logic           partner_never;
   logic           want_program;
   logic           block_room;
-  logic           spare_ready;
   logic           urgent;
   logic           erase_allowed;
   page_t          read_window;
@@ -553,35 +595,81 @@ module page_engine
   assign pair_available = page_pair < dispatch_limit;
   assign partner_never  = (page_pair >= limit) || (writing_ended && page_pair >= closed);
 
-  // Register the page comparisons of a LUN before its work is chosen
+  // Register the page comparisons and the state decodes of a LUN before its work is chosen. A decode one cycle old
+  // is safe, because outside the engine's own tasks a LUN or a channel only becomes free (a RESET LUN is taken),
+  // which at worst leaves work for the next scan.
   logic scan_pair_available;
   logic scan_page_available;
   logic scan_partner_never;
   logic scan_read_in_range;
+  logic scan_erase_running;
+  logic scan_busy;
+  logic scan_index_erase_wait;
+  logic scan_index_ready;
+  logic scan_erase_free;
+  logic scan_spare_none;
+  logic scan_spare_wait;
+  logic scan_spare_ready;
+  logic scan_exhausted;
+  logic scan_attempt_first;
+  logic scan_attempt_last;
+  logic scan_cut_needed;
+  logic scan_block_room;
+  logic scan_read_lost;
+  logic scan_located;
 
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
-      dispatch_limit      <= '0;
-      read_window         <= '0;
-      scan_pair_available <= 1'b0;
-      scan_page_available <= 1'b0;
-      scan_partner_never  <= 1'b0;
-      scan_read_in_range  <= 1'b0;
+      dispatch_limit        <= '0;
+      read_window           <= '0;
+      scan_pair_available   <= 1'b0;
+      scan_page_available   <= 1'b0;
+      scan_partner_never    <= 1'b0;
+      scan_read_in_range    <= 1'b0;
+      scan_erase_running    <= 1'b0;
+      scan_busy             <= 1'b0;
+      scan_index_erase_wait <= 1'b0;
+      scan_index_ready      <= 1'b0;
+      scan_erase_free       <= 1'b0;
+      scan_spare_none       <= 1'b0;
+      scan_spare_wait       <= 1'b0;
+      scan_spare_ready      <= 1'b0;
+      scan_exhausted        <= 1'b0;
+      scan_attempt_first    <= 1'b0;
+      scan_attempt_last     <= 1'b0;
+      scan_cut_needed       <= 1'b0;
+      scan_block_room       <= 1'b0;
+      scan_read_lost        <= 1'b0;
+      scan_located          <= 1'b0;
     end else begin
-      dispatch_limit      <= (closed < limit) ? closed : limit;
-      read_window         <= consumed + page_t'(RING_PAGES);
-      scan_pair_available <= pair_available;
-      scan_page_available <= entry.page < dispatch_limit;
-      scan_partner_never  <= partner_never;
-      scan_read_in_range  <= (entry.page <= last_page) && (entry.page < read_window);
+      dispatch_limit        <= (closed < limit) ? closed : limit;
+      read_window           <= consumed + page_t'(RING_PAGES);
+      scan_pair_available   <= pair_available;
+      scan_page_available   <= entry.page < dispatch_limit;
+      scan_partner_never    <= partner_never;
+      scan_read_in_range    <= (entry.page <= last_page) && (entry.page < read_window);
+      scan_erase_running    <= outstanding[entry_index] && (entry.kind == K_ERASE || entry.kind == K_INDEX_ERASE);
+      scan_busy             <= entry_busy;
+      scan_index_erase_wait <= index_lun && index_state[index_select] == IDX_ERASE_WAIT;
+      scan_index_ready      <= index_lun && index_state[index_select] == IDX_READY;
+      scan_erase_free       <= !erase_busy[entry_channel];
+      scan_spare_none       <= entry.spare_state == SPARE_NONE;
+      scan_spare_wait       <= entry.spare_state == SPARE_WAIT;
+      scan_spare_ready      <= entry.spare_state == SPARE_READY;
+      scan_exhausted        <= entry.exhausted;
+      scan_attempt_first    <= entry.attempt == '0;
+      scan_attempt_last     <= entry.attempt == 4'd15;
+      scan_cut_needed       <= entry.work_aborted;
+      scan_block_room       <= block_room;
+      scan_read_lost        <= entry.lost || entry.attempt == 4'd15;
+      scan_located          <= entry.located;
     end
   end
 
-  assign want_program   = (!flush_halt || entry.attempt != '0)
-                          && (scan_pair_available || (scan_page_available && scan_partner_never));
   assign block_room     = entry.open_valid && (entry.open_page < BLOCK_PAGES) && !entry.work_aborted;
-  assign spare_ready    = (entry.spare_state == SPARE_READY);
-  assign urgent         = want_program && !block_room && !spare_ready;
+  assign want_program   = (!flush_halt || !scan_attempt_first)
+                          && (scan_pair_available || (scan_page_available && scan_partner_never));
+  assign urgent         = want_program && !scan_block_room && !scan_spare_ready;
   assign erase_allowed  = !flush && (urgent || !writing_ended);
 
   // Choose the work of one LUN
@@ -592,32 +680,31 @@ module page_engine
     evaluate_action = A_NONE;
     evaluate_rank   = 3'd7;
 
-    if (engine_mode == ENGINE_RECORD && flush && outstanding[entry_index]
-        && (entry.kind == K_ERASE || entry.kind == K_INDEX_ERASE)) begin
+    if (engine_mode == ENGINE_RECORD && flush && scan_erase_running) begin
       evaluate_action = A_ABORT_ERASE;
       evaluate_rank   = 3'd0;
-    end else if (entry_busy) begin
+    end else if (scan_busy) begin
       evaluate_action = A_NONE;
     end else if (engine_mode == ENGINE_RECORD) begin
-      if (index_lun && index_state[index_select] == IDX_ERASE_WAIT && flush) begin
+      if (scan_index_erase_wait && flush) begin
         evaluate_action = A_INDEX_GIVE_UP;
         evaluate_rank   = 3'd0;
-      end else if (index_lun && index_state[index_select] == IDX_ERASE_WAIT && !erase_busy[entry_channel]) begin
+      end else if (scan_index_erase_wait && scan_erase_free) begin
         evaluate_action = A_INDEX_ERASE;
         evaluate_rank   = 3'd1;
-      end else if (index_lun && index_state[index_select] == IDX_READY && index_request) begin
+      end else if (scan_index_ready && index_request) begin
         evaluate_action = A_INDEX_PROGRAM;
         evaluate_rank   = 3'd1;
-      end else if (entry.spare_state == SPARE_NONE && !entry.exhausted && erase_allowed) begin
+      end else if (scan_spare_none && !scan_exhausted && erase_allowed) begin
         evaluate_action = A_SEARCH;
         evaluate_rank   = 3'd0;
-      end else if (want_program && (entry.attempt == 4'd15 || (entry.work_aborted && cut_full))) begin
+      end else if (want_program && (scan_attempt_last || (scan_cut_needed && cut_full))) begin
         evaluate_action = A_ABANDON;
         evaluate_rank   = 3'd0;
-      end else if (urgent && ((entry.spare_state == SPARE_NONE) || (entry.spare_state == SPARE_WAIT && flush))) begin
+      end else if (urgent && (scan_spare_none || (scan_spare_wait && flush))) begin
         evaluate_action = A_ABANDON;
         evaluate_rank   = 3'd0;
-      end else if (entry.spare_state == SPARE_WAIT && erase_allowed && !erase_busy[entry_channel]) begin
+      end else if (scan_spare_wait && erase_allowed && scan_erase_free) begin
         evaluate_action = A_ERASE;
         evaluate_rank   = urgent ? 3'd2 : 3'd3;
       end else if (want_program && !urgent) begin
@@ -626,10 +713,10 @@ module page_engine
       end
     end else if (engine_mode == ENGINE_READ) begin
       if (!hold_reads && scan_read_in_range) begin
-        if (entry.lost || entry.attempt == 4'd15) begin
+        if (scan_read_lost) begin
           evaluate_action = A_LOST;
           evaluate_rank   = 3'd0;
-        end else if (!entry.located) begin
+        end else if (!scan_located) begin
           evaluate_action = A_LOCATE;
           evaluate_rank   = 3'd0;
         end else begin
@@ -640,19 +727,23 @@ module page_engine
     end
   end
 
-  // Scheduler picks
+  // Scheduler picks; a channel whose event count is held waits
+  logic [CHANNELS-1:0] count_blocked;
   logic [2:0] reset_pick;
   logic [2:0] done_pick;
   logic [2:0] done_next;
   logic       done_any;
   logic [CHANNELS-1:0] done_waiting;
 
-  assign done_waiting = done_valid & ~reset_pending;
+  logic [CHANNELS-1:0] reset_waiting;
+
+  assign done_waiting  = done_valid & ~reset_pending & ~count_blocked;
+  assign reset_waiting = reset_pending & ~count_blocked;
 
   always_comb begin
     reset_pick = '0;
     for (int c = CHANNELS - 1; c >= 0; c--)
-      if (reset_pending[c])
+      if (reset_waiting[c])
         reset_pick = 3'(c);
   end
 
@@ -692,18 +783,25 @@ module page_engine
 
   assign done_entry    = done_captured;
 
+  // Capture only the page bits that differ between the pages of one LUN; the others are the LUN's own
   always_ff @(posedge sys_clk or posedge sys_rst) begin
-    if (sys_rst)
+    if (sys_rst) begin
       done_captured <= '0;
-    else if (state == E_DONE_PICK)
-      done_captured <= done[done_channel];
+    end else if (state == E_DONE_PICK) begin
+      done_captured                             <= done[done_channel];
+      done_captured.page_number                 <= '0;
+      done_captured.page_number[COUNT_BITS-1:6] <= done[done_channel].page_number[COUNT_BITS-1:6];
+      done_captured.page_number[3]              <= done[done_channel].page_number[3];
+      done_captured.row.lun                     <= '0;
+    end
   end
   assign done_row_pair = (done_entry.row.block[PAIR_BITS:1] == entry.program_pair)
                          && (done_entry.row.page[PAGE_BITS-1:0] == entry.program_page);
 
   // A channel returns the page number of its command, so only the bits of a page count are compared
   page_t done_page;
-  assign done_page = page_t'(done_entry.page_number);
+  assign done_page = {done_entry.page_number[COUNT_BITS-1:6], entry.page[5:4], done_entry.page_number[3],
+                      entry.page[2:0]};
 
   // A completion of the current attempt is taken even after a reset notice, while the work waits to be reissued
   logic done_plane_bit;
@@ -718,10 +816,107 @@ module page_engine
   assign erase_live      = outstanding[entry_index] && entry.kind == K_ERASE;
   assign read_live       = outstanding[entry_index] && entry.kind == K_READ;
   assign index_live      = outstanding[entry_index] && (entry.kind == K_INDEX_ERASE || entry.kind == K_INDEX_PROGRAM);
-  assign program_current = (engine_mode == ENGINE_RECORD) && (program_live || entry.work_aborted)
-                           && (done_entry.op == OP_PROGRAM || done_entry.op == OP_PROGRAM_PAIR)
-                           && done_entry.attempt == entry.attempt && done_row_pair
-                           && (done_page == entry.page || (!entry.single && done_page == page_pair));
+
+  // Register the work state for E_COMMIT. Only a command being taken changes it during a completion's request, and
+  // that command carries a newer attempt, which the completion does not match.
+  logic commit_program_live;
+  logic commit_erase_live;
+  logic commit_read_live;
+  logic commit_index_live;
+
+  always_ff @(posedge sys_clk or posedge sys_rst) begin
+    if (sys_rst) begin
+      commit_program_live <= 1'b0;
+      commit_erase_live   <= 1'b0;
+      commit_read_live    <= 1'b0;
+      commit_index_live   <= 1'b0;
+    end else begin
+      commit_program_live <= program_live;
+      commit_erase_live   <= erase_live;
+      commit_read_live    <= read_live;
+      commit_index_live   <= index_live;
+    end
+  end
+
+  // Register the compares of the completion with its LUN in E_DONE and combine them in E_MATCH; neither the entry
+  // nor the completion changes in between
+  logic match_program_op;
+  logic match_erase_op;
+  logic match_read_op;
+  logic match_index_program_op;
+  logic match_attempt;
+  logic match_attempt_newer;
+  logic match_row_pair;
+  logic match_page;
+  logic match_pair_page;
+  logic match_pair_base;
+  logic match_reported;
+  logic match_program_work;
+  logic match_read_work;
+  logic match_erase_work;
+  logic match_erase_attempt;
+  logic match_erase_attempt_newer;
+  logic match_spare_pair;
+  logic match_index_block;
+  logic match_index_attempt;
+  logic match_index_row;
+  logic match_index_erase_work;
+  logic match_index_program_work;
+
+  always_ff @(posedge sys_clk or posedge sys_rst) begin
+    if (sys_rst) begin
+      match_program_op          <= 1'b0;
+      match_erase_op            <= 1'b0;
+      match_read_op             <= 1'b0;
+      match_index_program_op    <= 1'b0;
+      match_attempt             <= 1'b0;
+      match_attempt_newer       <= 1'b0;
+      match_row_pair            <= 1'b0;
+      match_page                <= 1'b0;
+      match_pair_page           <= 1'b0;
+      match_pair_base           <= 1'b0;
+      match_reported            <= 1'b0;
+      match_program_work        <= 1'b0;
+      match_read_work           <= 1'b0;
+      match_erase_work          <= 1'b0;
+      match_erase_attempt       <= 1'b0;
+      match_erase_attempt_newer <= 1'b0;
+      match_spare_pair          <= 1'b0;
+      match_index_block         <= 1'b0;
+      match_index_attempt       <= 1'b0;
+      match_index_row           <= 1'b0;
+      match_index_erase_work    <= 1'b0;
+      match_index_program_work  <= 1'b0;
+    end else begin
+      match_program_op          <= done_entry.op == OP_PROGRAM || done_entry.op == OP_PROGRAM_PAIR;
+      match_erase_op            <= done_entry.op == OP_ERASE_PAIR;
+      match_read_op             <= done_entry.op == OP_READ;
+      match_index_program_op    <= done_entry.op == OP_PROGRAM_INDEX;
+      match_attempt             <= done_entry.attempt == entry.attempt;
+      match_attempt_newer       <= done_entry.attempt > entry.attempt;
+      match_row_pair            <= done_row_pair;
+      match_page                <= done_page == entry.page;
+      match_pair_page           <= !entry.single && done_page == page_pair;
+      match_pair_base           <= pair_base(done_page) == entry.page;
+      match_reported            <= entry.reported[done_plane_bit];
+      match_program_work        <= program_live || entry.work_aborted;
+      match_read_work           <= read_live || entry.work_aborted;
+      match_erase_work          <= erase_live || (entry.erase_aborted && entry.spare_state == SPARE_WAIT);
+      match_erase_attempt       <= done_entry.attempt == entry.erase_attempt;
+      match_erase_attempt_newer <= done_entry.attempt > entry.erase_attempt;
+      match_spare_pair          <= done_entry.row.block[PAIR_BITS:1] == entry.spare_pair;
+      match_index_block         <= index_lun && done_entry.row.block == '0;
+      match_index_attempt       <= done_entry.attempt == index_attempt[index_select];
+      match_index_row           <= done_entry.row.page[PAGE_BITS-1:0] == index_row[index_select];
+      match_index_erase_work    <= (index_live && entry.kind == K_INDEX_ERASE)
+                                   || (index_aborted[index_select] && index_state[index_select] == IDX_ERASE_WAIT);
+      match_index_program_work  <= (index_live && entry.kind == K_INDEX_PROGRAM)
+                                   || (index_aborted[index_select] && index_state[index_select] == IDX_READY);
+    end
+  end
+
+  assign program_current = (engine_mode == ENGINE_RECORD) && match_program_work && match_program_op
+                           && match_attempt && match_row_pair && (match_page || match_pair_page);
   logic done_program_now;
   logic done_erase_now;
   logic done_read_now;
@@ -729,35 +924,21 @@ module page_engine
   logic done_index_program_now;
   logic done_unexpected_now;
 
-  assign done_program_now = program_current && !entry.reported[done_plane_bit];
-  assign done_erase_now   = (erase_live || (entry.erase_aborted && entry.spare_state == SPARE_WAIT))
-                        && done_entry.op == OP_ERASE_PAIR
-                        && done_entry.attempt == entry.erase_attempt
-                        && done_entry.row.block[PAIR_BITS:1] == entry.spare_pair;
-  assign done_read_now    = (engine_mode == ENGINE_READ) && (read_live || entry.work_aborted) && done_entry.op == OP_READ
-                        && done_entry.attempt == entry.attempt && done_page == entry.page;
-  assign done_index_erase_now   = index_lun && done_entry.op == OP_ERASE_PAIR && done_entry.row.block == '0
-                              && done_entry.attempt == index_attempt[index_select]
-                              && ((index_live && entry.kind == K_INDEX_ERASE)
-                                  || (index_aborted[index_select] && index_state[index_select] == IDX_ERASE_WAIT));
-  assign done_index_program_now = index_lun && done_entry.op == OP_PROGRAM_INDEX && done_entry.row.block == '0
-                              && done_entry.attempt == index_attempt[index_select]
-                              && done_entry.row.page[PAGE_BITS-1:0] == index_row[index_select]
-                              && ((index_live && entry.kind == K_INDEX_PROGRAM)
-                                  || (index_aborted[index_select] && index_state[index_select] == IDX_READY));
+  assign done_program_now       = program_current && !match_reported;
+  assign done_erase_now         = match_erase_work && match_erase_op && match_erase_attempt && match_spare_pair;
+  assign done_read_now          = (engine_mode == ENGINE_READ) && match_read_work && match_read_op && match_attempt
+                                  && match_page;
+  assign done_index_erase_now   = match_index_block && match_erase_op && match_index_attempt && match_index_erase_work;
+  assign done_index_program_now = match_index_block && match_index_program_op && match_index_attempt
+                                  && match_index_row && match_index_program_work;
 
   // Completions that no rule expects: a newer attempt, or a plane reported twice
   logic done_unexpected;
 
-  assign done_unexpected_now = (program_current && entry.reported[done_plane_bit])
-                           || ((done_entry.op == OP_PROGRAM || done_entry.op == OP_PROGRAM_PAIR)
-                               && engine_mode == ENGINE_RECORD && pair_base(done_page) == entry.page
-                               && done_entry.attempt > entry.attempt)
-                           || (done_entry.op == OP_READ && engine_mode == ENGINE_READ
-                               && done_page == entry.page && done_entry.attempt > entry.attempt)
-                           || (done_entry.op == OP_ERASE_PAIR && !index_lun
-                               && done_entry.row.block[PAIR_BITS:1] == entry.spare_pair
-                               && done_entry.attempt > entry.erase_attempt);
+  assign done_unexpected_now = (program_current && match_reported)
+                           || (match_program_op && engine_mode == ENGINE_RECORD && match_pair_base && match_attempt_newer)
+                           || (match_read_op && engine_mode == ENGINE_READ && match_page && match_attempt_newer)
+                           || (match_erase_op && !index_lun && match_spare_pair && match_erase_attempt_newer);
 
   // A completion whose valid falls before it is taken (its channel was reset) is dropped and looked at again
   logic done_lost;
@@ -768,13 +949,24 @@ module page_engine
       done_lost <= 1'b0;
     else if (state == E_IDLE)
       done_lost <= 1'b0;
-    else if ((state == E_DONE_PICK || state == E_READ || state == E_DONE) && !done_valid[done_channel])
+    else if ((state == E_DONE_PICK || state == E_READ || state == E_HOLD || state == E_DONE || state == E_MATCH)
+             && !done_valid[done_channel])
       done_lost <= 1'b1;
   end
 
   assign done_take = (state == E_APPLY) && !done_lost && done_valid[done_channel];
 
-  // The match is registered in E_DONE and applied in E_APPLY, which also takes the completion
+  // The match is registered in E_MATCH. E_APPLY takes the completion and E_COMMIT applies it from registers, which
+  // keeps done_valid off every internal path; no other request sees the LUN in between.
+  logic done_taken;
+
+  always_ff @(posedge sys_clk or posedge sys_rst) begin
+    if (sys_rst)
+      done_taken <= 1'b0;
+    else
+      done_taken <= done_take;
+  end
+
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
       done_program       <= 1'b0;
@@ -783,13 +975,13 @@ module page_engine
       done_index_erase   <= 1'b0;
       done_index_program <= 1'b0;
       done_unexpected    <= 1'b0;
-    end else begin
-      done_program       <= (state == E_DONE) && done_program_now;
-      done_erase         <= (state == E_DONE) && done_erase_now;
-      done_read          <= (state == E_DONE) && done_read_now;
-      done_index_erase   <= (state == E_DONE) && done_index_erase_now;
-      done_index_program <= (state == E_DONE) && done_index_program_now;
-      done_unexpected    <= (state == E_DONE) && done_unexpected_now;
+    end else if (state == E_MATCH) begin
+      done_program       <= done_program_now;
+      done_erase         <= done_erase_now;
+      done_read          <= done_read_now;
+      done_index_erase   <= done_index_erase_now;
+      done_index_program <= done_index_program_now;
+      done_unexpected    <= done_unexpected_now;
     end
   end
 
@@ -805,23 +997,20 @@ module page_engine
   logic        index_continues_read;
   logic        index_next_closed;
   logic        released_any;
-  logic [31:0] released_less_one;
 
   // Register the terms every cycle; none of them changes while the index program is prepared
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
       index_next_closed <= 1'b0;
       released_any      <= 1'b0;
-      released_less_one <= '0;
     end else begin
-      index_next_closed <= (index_last + 1'b1 < closed);
+      index_next_closed <= (index_run < closed);
       released_any      <= (released_records != '0);
-      released_less_one <= released_records - 32'd1;
     end
   end
 
   assign index_continues = index_next_closed ? index_continues_read : !writing_ended;
-  assign index_records   = (index_continues && released_any) ? released_less_one : released_records;
+  assign index_records   = released_records - 32'(index_continues && released_any);
 
   // An index program cut short by a reset is repeated on the next page of the index block pair
   logic [PAGE_BITS-1:0] index_next_row;
@@ -831,36 +1020,41 @@ module page_engine
   assign index_give_up  = (index_attempt[index_select] == 4'd15)
                           || (index_aborted[index_select] && index_row[index_select] == PAGE_BITS'(PAGES_PER_BLOCK - 1));
 
-  // Next page of a LUN's read sequence, and its cursor
-  function automatic lun_entry_t advance_read(input lun_entry_t current);
-    lun_entry_t result;
-    result = current;
-    if (!current.page[3]) begin
-      result.page = current.page + page_t'(8);
-    end else begin
-      result.page = current.page + page_t'(56);
-      if (current.cursor_skip + 1'b1 < SKIP_BITS'(current.cursor_length)) begin
-        result.cursor_skip = current.cursor_skip + 1'b1;
-      end else begin
-        result.cursor_pair = current.cursor_pair + 1'b1;
-        result.cursor_skip = '0;
-        result.located     = 1'b0;
-      end
-    end
-    return result;
-  endfunction
+  // The next pair of a LUN is 64 pages on, so only the group above the LUN's own bits is incremented
+  logic [GROUP_BITS-1:0] entry_group_next;
 
-  // The next read position and the next pair of the entry, registered one cycle ahead of their use
-  lun_entry_t  entry_advanced;
-  page_t       entry_next_pair;
+  assign entry_group_next = entry.page[COUNT_BITS-1:6] + 1'b1;
+
+  // Register the next read position and the next pair of the entry one cycle ahead of their use
+  page_t                entry_next_pair;
+  page_t                advanced_page;
+  logic [PAIR_BITS:0]   advanced_cursor_pair;
+  logic [SKIP_BITS-1:0] advanced_cursor_skip;
+  logic                 advanced_located;
 
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
-      entry_advanced  <= '0;
-      entry_next_pair <= '0;
+      entry_next_pair      <= '0;
+      advanced_page        <= '0;
+      advanced_cursor_pair <= '0;
+      advanced_cursor_skip <= '0;
+      advanced_located     <= 1'b0;
     end else begin
-      entry_advanced  <= advance_read(entry);
-      entry_next_pair <= entry.page + page_t'(64);
+      entry_next_pair      <= {entry_group_next, entry.page[5:0]};
+      advanced_page        <= entry.page[3] ? {entry_group_next, entry.page[5:4], 1'b0, entry.page[2:0]}
+                                            : entry.page | page_t'(8);
+      advanced_cursor_pair <= entry.cursor_pair;
+      advanced_cursor_skip <= entry.cursor_skip;
+      advanced_located     <= entry.located;
+      if (entry.page[3]) begin
+        if (entry.cursor_skip + 1'b1 < SKIP_BITS'(entry.cursor_length)) begin
+          advanced_cursor_skip <= entry.cursor_skip + 1'b1;
+        end else begin
+          advanced_cursor_pair <= entry.cursor_pair + 1'b1;
+          advanced_cursor_skip <= '0;
+          advanced_located     <= 1'b0;
+        end
+      end
     end
   end
 
@@ -947,13 +1141,13 @@ module page_engine
         slot_write_address = consume_page[SLOT_WIDTH-1:0];
       end
 
-      E_APPLY: begin
+      E_COMMIT: begin
         if (done_program) begin
           entry_write          = 1'b1;
           entry_next.reported  = done_reported;
           entry_next.failed    = done_failed;
           if (done_complete) begin
-            if (program_live)
+            if (commit_program_live)
               entry_next.kind = K_NONE;
             entry_next.work_aborted = 1'b0;
             entry_next.reported     = '0;
@@ -973,18 +1167,21 @@ module page_engine
           entry_next.spare_state   = done_entry.failed ? SPARE_NONE : SPARE_READY;
           retire_valid             = done_entry.failed;
           retire_pair              = entry.spare_pair;
-          if (erase_live)
+          if (commit_erase_live)
             entry_next.kind = K_NONE;
         end else if (done_read) begin
           entry_write             = 1'b1;
-          entry_next              = entry_advanced;
+          entry_next.page         = advanced_page;
+          entry_next.cursor_pair  = advanced_cursor_pair;
+          entry_next.cursor_skip  = advanced_cursor_skip;
+          entry_next.located      = advanced_located;
           entry_next.kind         = K_NONE;
           entry_next.attempt      = '0;
           entry_next.work_aborted = 1'b0;
           slot_write              = 1'b1;
           slot_write_address      = entry.page[SLOT_WIDTH-1:0];
           slot_write_data         = read_word(done_entry.uncorrectable, entry.page);
-        end else if ((done_index_erase || done_index_program) && index_live) begin
+        end else if ((done_index_erase || done_index_program) && commit_index_live) begin
           entry_write     = 1'b1;
           entry_next.kind = K_NONE;
         end
@@ -1037,7 +1234,7 @@ module page_engine
             entry_write       = !index_give_up;
             entry_next.kind   = K_INDEX_PROGRAM;
             slot_read         = 1'b1;
-            slot_read_address = SLOT_WIDTH'(index_last + 1'b1);
+            slot_read_address = index_run[SLOT_WIDTH-1:0];
           end
           // A block pair that would need a sixteenth erase is retired instead
           A_ERASE: begin
@@ -1116,7 +1313,9 @@ module page_engine
       // A page that cannot be read moves the LUN on to its next page
       E_LOST: begin
         entry_write             = 1'b1;
-        entry_next              = entry_advanced;
+        entry_next.page         = advanced_page;
+        entry_next.cursor_pair  = advanced_cursor_pair;
+        entry_next.cursor_skip  = advanced_cursor_skip;
         entry_next.located      = 1'b0;
         entry_next.attempt      = '0;
         entry_next.work_aborted = 1'b0;
@@ -1137,7 +1336,7 @@ module page_engine
     endcase
 
     // Only the enables wait for the completion to be taken, which keeps done_valid off the data paths
-    if (state == E_APPLY && !done_take) begin
+    if (state == E_COMMIT && !done_taken) begin
       entry_write  = 1'b0;
       slot_write   = 1'b0;
       retire_valid = 1'b0;
@@ -1179,7 +1378,7 @@ module page_engine
   // Page number and recording of a closed page are implied by the close order, the rest of its header is in
   // its ring slot, and no page number has bits above COUNT_BITS
   logic unused_header;
-  assign unused_header = ^{read_first[31:COUNT_BITS], read_last[31:COUNT_BITS], index_page[31:COUNT_BITS],
+  assign unused_header = ^{read_first[31:COUNT_BITS], read_last[31:COUNT_BITS], index_pages[31:COUNT_BITS],
                            done_entry.page_number[31:COUNT_BITS],
                            page_close_header.page_number, page_close_header.recording, page_close_header.used_bytes,
                            page_close_header.flags, page_close_header.min_stamp, page_close_header.max_stamp};
@@ -1189,7 +1388,7 @@ module page_engine
   assign pages_programmed = 32'(programmed);
   assign program_limit    = 32'(limit);
   assign reads_done       = 32'(reads_count);
-  assign slots_used       = (engine_mode == ENGINE_RECORD) ? 32'(closed - released) : 32'(read_slots);
+  assign slots_used       = 32'(slots);
 
   // Index progress
   function automatic logic index_final(input index_state_t value);
@@ -1232,7 +1431,7 @@ module page_engine
   // First page of a LUN that has never been dispatched
   page_t       lun_undispatched;
 
-  assign lun_undispatched = (entry.attempt == '0) ? entry.page : entry.page + page_t'(64);
+  assign lun_undispatched = (entry.attempt == '0) ? entry.page : {entry_group_next, entry.page[5:0]};
 
   logic        scan_better;
   logic        read_first_issue;
@@ -1325,8 +1524,8 @@ module page_engine
           new_op       = OP_PROGRAM_INDEX;
           new_attempt  = index_attempt[index_select] + 4'd1;
           new_row      = '{lun: 2'd0, block: 11'd0, page: 8'(index_next_row)};
-          new_slot     = SLOT_BITS'(index_last[SLOT_WIDTH-1:0]);
-          new_page     = index_last + 1'b1;
+          new_slot     = '0;
+          new_page     = index_run;
           new_lun      = 2'd0;
         end
         default: ;
@@ -1408,161 +1607,71 @@ module page_engine
     end
   end
 
-  // Channel counters, cleared with every new recording
-  localparam int KINDS = 7;
-
-  localparam int KIND_PROGRAMS      = 0;
-  localparam int KIND_FAILS         = 1;
-  localparam int KIND_ERASES        = 2;
-  localparam int KIND_READS         = 3;
-  localparam int KIND_UNCORRECTABLE = 4;
-  localparam int KIND_CORRECTED     = 5;
-  localparam int KIND_RESETS        = 6;
-
+  // Channel events of the request in hand
   logic        count_programs;
   logic        count_fails;
   logic        count_erases;
   logic        count_reads;
+  logic        count_lost;
   logic        count_resets;
   logic [1:0]  programs_step;
-  logic [4:0]  uncorrectable_step;
-  logic [2:0]  count_channel;
 
-  assign count_channel      = entry_index[4:2];
-  assign count_programs     = done_take
-                              && ((done_program && done_complete && !done_failed)
-                                  || (done_index_program && !done_entry.failed));
-  assign programs_step      = (done_index_program || entry.single) ? 2'd1 : 2'd2;
-  assign count_fails        = done_take && done_entry.failed
-                              && (done_program || done_erase || done_index_erase || done_index_program);
-  assign count_erases       = done_take && !done_entry.failed && (done_erase || done_index_erase);
-  assign count_reads        = done_take && done_read;
-  assign count_resets       = (state == E_RESET) && (entry_lun == 2'd0) && reset_real[reset_channel];
-  assign uncorrectable_step = (state == E_APPLY) ? popcount16(done_entry.uncorrectable) : 5'd16;
+  assign count_programs = done_taken
+                          && ((done_program && done_complete && !done_failed)
+                              || (done_index_program && !done_entry.failed));
+  assign programs_step  = (done_index_program || entry.single) ? 2'd1 : 2'd2;
+  assign count_fails    = done_taken && done_entry.failed
+                          && (done_program || done_erase || done_index_erase || done_index_program);
+  assign count_erases   = done_taken && !done_entry.failed && (done_erase || done_index_erase);
+  assign count_reads    = done_taken && done_read;
+  assign count_lost     = (state == E_ACT) && (best_action == A_LOST);
+  assign count_resets   = (state == E_RESET) && (entry_lun == 2'd0) && reset_real[reset_channel];
 
-  // Clear the counters synchronously, so that their flip-flops need no logic for it; the clear is held
-  // through reset and for the first cycle after it
-  logic counters_reset;
-  logic counters_zero;
+  logic count_event;
 
+  assign count_event = count_programs || count_fails || count_erases || count_reads || count_lost || count_resets;
+
+  // Send one word of increments per event
   always_ff @(posedge sys_clk or posedge sys_rst) begin
-    if (sys_rst)
-      counters_reset <= 1'b1;
-    else
-      counters_reset <= 1'b0;
+    if (sys_rst) begin
+      channel_count_valid <= 1'b0;
+      channel_count       <= '0;
+    end else begin
+      channel_count_valid         <= count_event;
+      channel_count.channel       <= entry_index[4:2];
+      channel_count.programs      <= count_programs ? programs_step : 2'd0;
+      channel_count.fails         <= count_fails;
+      channel_count.erases        <= count_erases;
+      channel_count.reads         <= count_reads;
+      channel_count.uncorrectable <= count_reads ? popcount16(done_entry.uncorrectable) : (count_lost ? 5'd16 : 5'd0);
+      channel_count.corrected     <= count_reads ? done_entry.corrected : 10'd0;
+      channel_count.resets        <= count_resets;
+    end
   end
 
-  assign counters_zero = counters_reset || counters_clear;
-
-  // Count one cycle after the event, add in the next and write in the one after
-  logic [KINDS-1:0] counted;
-  logic [2:0]       counted_channel;
-  logic [1:0]       counted_programs_step;
-  logic [4:0]       counted_uncorrectable_step;
-  logic [9:0]       counted_corrected;
-  logic [KINDS-1:0] summed;
-  logic [2:0]       summed_channel;
-  logic [9:0]       step [KINDS];
-  logic [31:0]      sum  [KINDS];
+  // Hold a channel's next event for at least 256 cycles after its last one. The hold counts three epochs of 128
+  // cycles, and the requests that can raise an event (completion, reset notice, lost page) wait for it.
+  logic [6:0]          epoch;
+  logic [1:0]          count_hold [CHANNELS];
 
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
-      counted                    <= '0;
-      counted_channel            <= '0;
-      counted_programs_step      <= '0;
-      counted_uncorrectable_step <= '0;
-      counted_corrected          <= '0;
+      epoch <= '0;
+      for (int c = 0; c < CHANNELS; c++)
+        count_hold[c] <= '0;
     end else begin
-      counted[KIND_PROGRAMS]      <= count_programs;
-      counted[KIND_FAILS]         <= count_fails;
-      counted[KIND_ERASES]        <= count_erases;
-      counted[KIND_READS]         <= count_reads;
-      counted[KIND_UNCORRECTABLE] <= count_reads || (state == E_ACT && best_action == A_LOST);
-      counted[KIND_CORRECTED]     <= count_reads;
-      counted[KIND_RESETS]        <= count_resets;
-      counted_channel             <= count_channel;
-      counted_programs_step       <= programs_step;
-      counted_uncorrectable_step  <= uncorrectable_step;
-      counted_corrected           <= done_entry.corrected;
+      epoch <= epoch + 1'b1;
+      for (int c = 0; c < CHANNELS; c++)
+        if (channel_count_valid && channel_count.channel == 3'(c))
+          count_hold[c] <= 2'd3;
+        else if (epoch == '1 && count_hold[c] != '0)
+          count_hold[c] <= count_hold[c] - 1'b1;
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < KINDS; k++)
-      step[k] = 10'd1;
-    step[KIND_PROGRAMS]      = 10'(counted_programs_step);
-    step[KIND_UNCORRECTABLE] = 10'(counted_uncorrectable_step);
-    step[KIND_CORRECTED]     = counted_corrected;
-  end
-
-  // An event in the cycle of a clear belongs to the counts before it
-  always_ff @(posedge sys_clk or posedge sys_rst) begin
-    if (sys_rst) begin
-      summed         <= '0;
-      summed_channel <= '0;
-    end else begin
-      summed         <= counters_zero ? '0 : counted;
-      summed_channel <= counted_channel;
-    end
-  end
-
-  // Keep a copy of each kind in distributed RAM for the adder, so that the output registers need no 8-way
-  // select. A copy word is valid only once written after the last clear; until then the adder starts from zero.
-  for (genvar k = 0; k < KINDS; k++) begin : counter_copies
-    logic [31:0]         copy [CHANNELS];
-    logic [CHANNELS-1:0] copy_valid;
-    logic [31:0]         copy_read;
-
-    always_ff @(posedge sys_clk) begin
-      if (summed[k])
-        copy[summed_channel] <= sum[k];
-    end
-
-    always_ff @(posedge sys_clk or posedge sys_rst) begin
-      if (sys_rst)
-        copy_valid <= '0;
-      else if (counters_zero)
-        copy_valid <= '0;
-      else if (summed[k])
-        copy_valid[summed_channel] <= 1'b1;
-    end
-
-    assign copy_read = copy_valid[counted_channel] ? copy[counted_channel] : '0;
-
-    always_ff @(posedge sys_clk) begin
-      sum[k] <= copy_read + 32'(step[k]);
-    end
-  end
-
-  // Write the sum into the output register of its channel
-  always_ff @(posedge sys_clk) begin
-    if (counters_zero) begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        channel_programs[c]      <= '0;
-        channel_fails[c]         <= '0;
-        channel_erases[c]        <= '0;
-        channel_reads[c]         <= '0;
-        channel_uncorrectable[c] <= '0;
-        channel_corrected[c]     <= '0;
-        channel_resets[c]        <= '0;
-      end
-    end else begin
-      if (summed[KIND_PROGRAMS])
-        channel_programs[summed_channel] <= sum[KIND_PROGRAMS];
-      if (summed[KIND_FAILS])
-        channel_fails[summed_channel] <= sum[KIND_FAILS];
-      if (summed[KIND_ERASES])
-        channel_erases[summed_channel] <= sum[KIND_ERASES];
-      if (summed[KIND_READS])
-        channel_reads[summed_channel] <= sum[KIND_READS];
-      if (summed[KIND_UNCORRECTABLE])
-        channel_uncorrectable[summed_channel] <= sum[KIND_UNCORRECTABLE];
-      if (summed[KIND_CORRECTED])
-        channel_corrected[summed_channel] <= sum[KIND_CORRECTED];
-      if (summed[KIND_RESETS])
-        channel_resets[summed_channel] <= sum[KIND_RESETS];
-    end
-  end
+  always_comb
+    for (int c = 0; c < CHANNELS; c++)
+      count_blocked[c] = (count_hold[c] != '0) || (channel_count_valid && channel_count.channel == 3'(c));
 
   // Engine sequence
   always_ff @(posedge sys_clk or posedge sys_rst) begin
@@ -1586,7 +1695,7 @@ module page_engine
       limit                <= '1;
       programmed           <= '0;
       reads_count          <= '0;
-      read_slots           <= '0;
+      slots                <= '0;
       outstanding          <= '0;
       pending              <= '0;
       reset_mask           <= '0;
@@ -1627,7 +1736,7 @@ module page_engine
       offload_tag          <= '0;
       offload_bit          <= 1'b0;
       index_request        <= 1'b0;
-      index_last           <= '0;
+      index_run            <= '0;
       flash_full           <= 1'b0;
       protocol_errors      <= '0;
       error_program_failure <= 1'b0;
@@ -1655,14 +1764,16 @@ module page_engine
         engine_mode <= ENGINE_NONE;
       if (index_start) begin
         index_request <= 1'b1;
-        index_last    <= page_t'(index_page);
+        index_run     <= page_t'(index_pages);
       end
 
       release_waiting <= (released < closed);
 
       // Count a read one cycle after it is taken
       read_counted <= 1'b0;
-      if (read_counted)
+      if (reads_clear)
+        reads_count <= '0;
+      else if (read_counted)
         reads_count <= reads_count + 1'b1;
 
       // Power fail: find the first page not yet dispatched, which sets the flush end
@@ -1697,7 +1808,7 @@ module page_engine
       pending     <= pending & ~accepted;
       outstanding <= (outstanding | accepted) & ~abort_accepted;
 
-      if (done_unexpected && done_take)
+      if (done_unexpected && done_taken)
         protocol_errors <= protocol_errors + 32'd1;
 
       unique case (state)
@@ -1726,12 +1837,12 @@ module page_engine
             task_next <= T_START_RECORD;
           end else if (start_read_pending) begin
             task_next <= T_START_READ;
-          end else if (reset_pending != '0) begin
+          end else if (reset_waiting != '0) begin
             task_next     <= T_RESET;
             reset_channel <= reset_pick;
           end else if (flush_scan_pending) begin
             task_next <= T_FLUSH_SCAN;
-          end else if (done_any) begin
+          end else if (done_any && !count_blocked[done_pick]) begin
             task_next    <= T_DONE;
             done_channel <= done_pick;
             done_turn    <= done_pick + 1'b1;
@@ -1767,6 +1878,7 @@ module page_engine
               closed               <= '0;
               released             <= '0;
               released_records     <= '0;
+              slots                <= '0;
               limit                <= '1;
               programmed           <= '0;
               index_request        <= 1'b0;
@@ -1789,7 +1901,7 @@ module page_engine
               last_page          <= page_t'(read_last);
               consumed           <= page_t'(read_first);
               reads_count        <= '0;
-              read_slots         <= '0;
+              slots              <= '0;
               consume_pending    <= 1'b0;
               reader_bit         <= 1'b0;
               offload_bit        <= 1'b0;
@@ -1836,22 +1948,30 @@ module page_engine
           state       <= E_READ;
         end
 
-        // Wait for the entry; the flush scan keeps lun_index one ahead of the entry
+        // Wait two cycles for the entry; the flush scan keeps lun_index two ahead of the entry
         E_READ: begin
+          state <= E_HOLD;
+          if (read_target == E_FLUSH_SCAN)
+            lun_index <= lun_index + 1'b1;
+        end
+
+        E_HOLD: begin
           state <= read_target;
           if (read_target == E_FLUSH_SCAN)
             lun_index <= lun_index + 1'b1;
         end
 
-        // Walk the four LUNs of the channel in two cycles each: register the hit, then apply it
+        // Walk the four LUNs of the channel in three cycles each: register the hit, apply it, wait for the next
         E_RESET_CHECK: begin
           reset_hit <= reset_mask[entry_index] && outstanding[entry_index];
           lun_index <= lun_index + 1'b1;
           state     <= E_RESET;
         end
 
+        E_RESET_WAIT: state <= E_RESET_CHECK;
+
         E_RESET: begin
-          state <= E_RESET_CHECK;
+          state <= E_RESET_WAIT;
           if (reset_hit) begin
             outstanding[entry_index] <= 1'b0;
             unique case (entry.kind)
@@ -1893,16 +2013,20 @@ module page_engine
           state <= E_IDLE;
         end
 
-        E_DONE: state <= E_APPLY;
+        E_DONE: state <= E_MATCH;
 
-        E_APPLY: begin
+        E_MATCH: state <= E_APPLY;
+
+        E_APPLY: state <= E_COMMIT;
+
+        E_COMMIT: begin
           state <= E_IDLE;
-          if (done_take) begin
+          if (done_taken) begin
             if (done_program) begin
               if (done_entry.failed)
                 error_program_failure <= 1'b1;
               if (done_complete) begin
-                if (program_live)
+                if (commit_program_live)
                   outstanding[entry_index] <= 1'b0;
                 if (done_failed && cut_full) begin
                   flash_full <= !flush;
@@ -1911,24 +2035,24 @@ module page_engine
                 end
               end
             end else if (done_erase) begin
-              if (erase_live) begin
+              if (commit_erase_live) begin
                 outstanding[entry_index] <= 1'b0;
                 erase_busy[done_channel] <= 1'b0;
               end
             end else if (done_read) begin
-              if (read_live)
+              if (commit_read_live)
                 outstanding[entry_index] <= 1'b0;
               read_counted        <= 1'b1;
               error_uncorrectable <= (done_entry.uncorrectable != '0);
             end else if (done_index_erase) begin
-              if (index_live) begin
+              if (commit_index_live) begin
                 outstanding[entry_index] <= 1'b0;
                 erase_busy[done_channel] <= 1'b0;
               end
               index_aborted[index_select] <= 1'b0;
               index_state[index_select]   <= done_entry.failed ? IDX_FAILED : IDX_READY;
             end else if (done_index_program) begin
-              if (index_live)
+              if (commit_index_live)
                 outstanding[entry_index] <= 1'b0;
               index_aborted[index_select] <= 1'b0;
               index_state[index_select]   <= done_entry.failed ? IDX_FAILED : IDX_WRITTEN;
@@ -1939,8 +2063,10 @@ module page_engine
         end
 
         E_CLOSE: begin
-          if (page_close_valid)
+          if (page_close_valid) begin
             closed <= closed + 1'b1;
+            slots  <= slots + 1'b1;
+          end
           state <= E_IDLE;
         end
 
@@ -1948,8 +2074,8 @@ module page_engine
           consume_pending <= 1'b0;
           if (consume_page >= consumed)
             consumed <= consume_page + 1'b1;
-          if (read_slots != '0)
-            read_slots <= read_slots - 1'b1;
+          if (slots != '0)
+            slots <= slots - 1'b1;
           state <= E_IDLE;
         end
 
@@ -1961,9 +2087,11 @@ module page_engine
           if (release_take) begin
             released   <= released + 1'b1;
             programmed <= programmed + 1'b1;
+            slots      <= slots - 1'b1;
             state      <= E_COUNT_HOLD;
           end else if (release_drop) begin
             released <= released + 1'b1;
+            slots    <= slots - 1'b1;
           end
         end
 
@@ -2013,7 +2141,8 @@ module page_engine
         E_DECIDE: begin
           lun_index   <= {scan_channel, best_lun};
           read_target <= E_ACT;
-          state       <= (best_action == A_NONE) ? E_IDLE : E_READ;
+          state       <= (best_action == A_NONE || (best_action == A_LOST && count_blocked[scan_channel])) ? E_IDLE
+                                                                                                      : E_READ;
         end
 
         E_ACT: begin
@@ -2031,7 +2160,7 @@ module page_engine
             A_LOST: begin
               reads_count <= reads_count + 1'b1;
               if (read_first_issue)
-                read_slots <= read_slots + 1'b1;
+                slots <= slots + 1'b1;
               error_uncorrectable <= 1'b1;
               state               <= E_LOST;
             end
@@ -2068,7 +2197,7 @@ module page_engine
 
             A_READ: begin
               if (read_first_issue)
-                read_slots <= read_slots + 1'b1;
+                slots <= slots + 1'b1;
               pending[entry_index]        <= 1'b1;
               state                       <= E_ISSUE;
             end

@@ -1,7 +1,8 @@
 // Stamp index of the running recording
 
 module stamp_index #(
-  parameter int SAMPLES = 512,
+  parameter int SAMPLES    = 512,
+  parameter int COUNT_BITS = 25,
   localparam int SAMPLE_BITS = $clog2(SAMPLES)
 ) (
   input  logic        clk,
@@ -21,6 +22,11 @@ module stamp_index #(
   output logic [31:0] search_page
 );
 
+  // A recording holds fewer than 2^COUNT_BITS pages, so a group never needs more than 2^FILL_BITS pages
+  localparam int FILL_BITS = (COUNT_BITS > SAMPLE_BITS) ? COUNT_BITS - SAMPLE_BITS : 1;
+
+  typedef logic [COUNT_BITS-1:0] page_t;
+
   typedef enum logic [3:0] {
     S_IDLE,
     S_COMPACT_READ,
@@ -33,32 +39,31 @@ module stamp_index #(
   } state_t;
 
   // Each entry holds the largest stamp up to the last page of its group; groups double when the table is full
-  state_t               state;
-  logic [SAMPLE_BITS:0] group;
-  logic [31:0]          group_fill;
-  logic [31:0]          group_last;
-  logic [63:0]          running_max;
-  logic [SAMPLE_BITS:0] index;
-  logic [31:0]          group_page;
-  logic [63:0]          page_max;
-  logic                 close_late;
-  logic [63:0]          stamp_late;
-  logic                 write_late;
+  state_t                 state;
+  logic [SAMPLE_BITS:0]   group;
+  logic [FILL_BITS-1:0]   group_left;
+  logic [FILL_BITS-1:0]   group_last;
+  logic [FILL_BITS:0]     group_size;
+  logic [63:0]            running_max;
+  logic                   running_valid;
+  logic [63:0]            sample_held;
+  logic [SAMPLE_BITS:0]   index;
+  page_t                  group_page;
+  page_t                  pages;
+  logic                   close_late;
+  logic [63:0]            stamp_late;
+  logic                   write_late;
   logic [SAMPLE_BITS-1:0] write_address_late;
-  logic [63:0]          write_data_late;
-  logic [63:0]          sample_held;
-  logic                 close_compared;
-  logic [63:0]          stamp_compared;
-  logic                 upper_greater;
-  logic                 upper_equal;
-  logic                 lower_greater;
-  logic                 stamp_greater;
-  logic [31:0]          next_group_page;
-  logic                 search_past_end;
+  logic                   close_compared;
+  logic                   upper_greater;
+  logic                   upper_equal;
+  logic                   lower_greater;
+  logic                   stamp_greater;
+  page_t                  next_group_page;
+  logic                   search_past_end;
 
   logic                   sample_write;
   logic [SAMPLE_BITS-1:0] sample_write_address;
-  logic [63:0]            sample_write_data;
   logic                   sample_read;
   logic [SAMPLE_BITS-1:0] sample_read_address;
   logic [63:0]            sample_read_data;
@@ -69,32 +74,27 @@ module stamp_index #(
     .clk(clk),
     .write_enable(sample_write),
     .write_address(sample_write_address),
-    .write_data(sample_write_data),
+    .write_data((state == S_COMPACT_WRITE) ? sample_held : running_max),
     .read_enable(sample_read),
     .read_address(sample_read_address),
     .read_data(sample_read_data)
   );
 
-  // A closed page is compared in halves one cycle after it is taken and written two cycles later, and no page is
-  // taken meanwhile
+  // A closed page is compared in halves one cycle after it is taken, and the running maximum is written two cycles
+  // later; no page is taken meanwhile. The first page of a recording is taken without a comparison, so that the
+  // maximum needs no clear.
   assign stamp_greater = upper_greater || (upper_equal && lower_greater);
-  assign page_max      = stamp_greater ? stamp_compared : running_max;
   assign close_ready   = (state == S_IDLE) && !group[SAMPLE_BITS] && !clear && !close_late && !close_compared
                          && !write_late;
 
   always_comb begin
     sample_write         = 1'b0;
     sample_write_address = write_address_late;
-    sample_write_data    = write_data_late;
     sample_read          = 1'b0;
     sample_read_address  = index[SAMPLE_BITS-1:0];
 
     unique case (state)
-      S_IDLE: begin
-        sample_write         = write_late;
-        sample_write_address = write_address_late;
-        sample_write_data    = write_data_late;
-      end
+      S_IDLE: sample_write = write_late;
       S_COMPACT_READ: begin
         sample_read         = 1'b1;
         sample_read_address = SAMPLE_BITS'({index[SAMPLE_BITS-2:0], 1'b1});
@@ -102,7 +102,6 @@ module stamp_index #(
       S_COMPACT_WRITE: begin
         sample_write         = 1'b1;
         sample_write_address = index[SAMPLE_BITS-1:0];
-        sample_write_data    = sample_held;
       end
       S_SEARCH_READ: sample_read = 1'b1;
       default: ;
@@ -111,51 +110,57 @@ module stamp_index #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state       <= S_IDLE;
-      group       <= '0;
-      group_fill  <= '0;
-      group_last  <= '0;
-      running_max <= '0;
-      index       <= '0;
-      group_page  <= '0;
-      search_done <= 1'b0;
-      search_page <= '0;
-      close_late  <= 1'b0;
-      stamp_late  <= '0;
-      sample_held <= '0;
-      close_compared  <= 1'b0;
-      stamp_compared  <= '0;
-      upper_greater   <= 1'b0;
-      upper_equal     <= 1'b0;
-      lower_greater   <= 1'b0;
-      next_group_page <= '0;
-      search_past_end <= 1'b0;
-      write_late  <= 1'b0;
+      state              <= S_IDLE;
+      group              <= '0;
+      group_left         <= '0;
+      group_last         <= '0;
+      group_size         <= (FILL_BITS + 1)'(1);
+      running_max        <= '0;
+      running_valid      <= 1'b0;
+      sample_held        <= '0;
+      index              <= '0;
+      group_page         <= '0;
+      pages              <= '0;
+      search_done        <= 1'b0;
+      search_page        <= '0;
+      close_late         <= 1'b0;
+      stamp_late         <= '0;
+      close_compared     <= 1'b0;
+      upper_greater      <= 1'b0;
+      upper_equal        <= 1'b0;
+      lower_greater      <= 1'b0;
+      next_group_page    <= '0;
+      search_past_end    <= 1'b0;
+      write_late         <= 1'b0;
       write_address_late <= '0;
-      write_data_late    <= '0;
     end else begin
       search_done        <= 1'b0;
       close_late         <= close_valid && close_ready;
-      stamp_late         <= close_max_stamp;
       close_compared     <= close_late;
-      stamp_compared     <= stamp_late;
-      upper_greater      <= stamp_late[63:32] > running_max[63:32];
-      upper_equal        <= stamp_late[63:32] == running_max[63:32];
-      lower_greater      <= stamp_late[31:0] > running_max[31:0];
       write_late         <= close_compared;
       write_address_late <= group[SAMPLE_BITS-1:0];
-      write_data_late    <= page_max;
+
+      // Compare a closed page's stamp with the running maximum
+      if (close_valid && close_ready)
+        stamp_late <= close_max_stamp;
+      if (close_late) begin
+        upper_greater <= stamp_late[63:32] > running_max[63:32];
+        upper_equal   <= stamp_late[63:32] == running_max[63:32];
+        lower_greater <= stamp_late[31:0] > running_max[31:0];
+      end
 
       unique case (state)
         S_IDLE: begin
           if (clear) begin
             group       <= '0;
-            group_fill  <= '0;
+            group_left  <= '0;
             group_last  <= '0;
-            running_max <= '0;
+            group_size    <= (FILL_BITS + 1)'(1);
+            running_valid <= 1'b0;
           end else if (search_start) begin
             index      <= '0;
             group_page <= '0;
+            pages      <= page_t'(search_pages);
             if (search_pages == '0) begin
               search_done <= 1'b1;
               search_page <= '0;
@@ -163,12 +168,14 @@ module stamp_index #(
               state <= S_SEARCH_READ;
             end
           end else if (close_compared) begin
-            running_max <= page_max;
-            if (group_fill == group_last) begin
+            running_valid <= 1'b1;
+            if (stamp_greater || !running_valid)
+              running_max <= stamp_late;
+            if (group_left == '0) begin
               group      <= group + 1'b1;
-              group_fill <= '0;
+              group_left <= group_last;
             end else begin
-              group_fill <= group_fill + 32'd1;
+              group_left <= group_left - 1'b1;
             end
           end else if (group[SAMPLE_BITS]) begin
             index <= '0;
@@ -188,7 +195,9 @@ module stamp_index #(
           index <= index + 1'b1;
           if (index == (SAMPLE_BITS + 1)'(SAMPLES / 2 - 1)) begin
             group      <= (SAMPLE_BITS + 1)'(SAMPLES / 2);
-            group_last <= {group_last[30:0], 1'b1};
+            group_last <= {group_last[FILL_BITS-2:0], 1'b1};
+            group_left <= {group_last[FILL_BITS-2:0], 1'b1};
+            group_size <= {group_size[FILL_BITS-1:0], 1'b0};
             state      <= S_IDLE;
           end else begin
             state <= S_COMPACT_READ;
@@ -199,7 +208,7 @@ module stamp_index #(
 
         S_SEARCH_HOLD: begin
           sample_held     <= sample_read_data;
-          next_group_page <= group_page + group_last + 32'd1;
+          next_group_page <= group_page + page_t'(group_size);
           state           <= S_SEARCH_COMPARE;
         end
 
@@ -208,18 +217,18 @@ module stamp_index #(
           upper_greater   <= sample_held[63:32] > search_time[63:32];
           upper_equal     <= sample_held[63:32] == search_time[63:32];
           lower_greater   <= sample_held[31:0] >= search_time[31:0];
-          search_past_end <= next_group_page >= search_pages;
+          search_past_end <= next_group_page >= pages;
           state           <= S_SEARCH_CHECK;
         end
 
         S_SEARCH_CHECK: begin
           if (stamp_greater) begin
             search_done <= 1'b1;
-            search_page <= group_page;
+            search_page <= 32'(group_page);
             state       <= S_IDLE;
           end else if (search_past_end) begin
             search_done <= 1'b1;
-            search_page <= search_pages;
+            search_page <= 32'(pages);
             state       <= S_IDLE;
           end else begin
             index      <= index + 1'b1;

@@ -50,6 +50,8 @@ module manager_tb;
   logic [31:0]       offload_start, offload_count;
   logic              ring_full, replay_holding_off, power_fail_seen, closing_index_written, index_valid;
   logic [31:0]       recording, pages_closed, pages_programmed, pages_read, ring_pages_used, last_page;
+  logic              channel_count_valid;
+  channel_count_t    channel_count;
   logic [31:0]       channel_programs [8], channel_fails [8], channel_erases [8], channel_reads [8];
   logic [31:0]       channel_uncorrectable [8], channel_corrected [8], channel_resets [8];
   logic              error_program_failure, error_uncorrectable, error_channel_reset;
@@ -72,8 +74,7 @@ module manager_tb;
     .replay_start_time_register, .offload_start, .offload_count,
     .ring_full, .replay_holding_off, .power_fail_seen, .closing_index_written, .index_valid,
     .recording, .pages_closed, .pages_programmed, .pages_read, .ring_pages_used, .last_page,
-    .channel_programs, .channel_fails, .channel_erases, .channel_reads,
-    .channel_uncorrectable, .channel_corrected, .channel_resets,
+    .channel_count_valid, .channel_count,
     .error_program_failure, .error_uncorrectable, .error_channel_reset,
     .power_fail, .onfi_wp_n, .sdram_ready
   );
@@ -103,8 +104,7 @@ module manager_tb;
     .replay_start_time_register('0), .offload_start('0), .offload_count('0),
     .ring_full(), .replay_holding_off(), .power_fail_seen(), .closing_index_written(), .index_valid(),
     .recording(), .pages_closed(), .pages_programmed(), .pages_read(), .ring_pages_used(), .last_page(),
-    .channel_programs(), .channel_fails(), .channel_erases(), .channel_reads(),
-    .channel_uncorrectable(), .channel_corrected(), .channel_resets(),
+    .channel_count_valid(), .channel_count(),
     .error_program_failure(), .error_uncorrectable(), .error_channel_reset(),
     .power_fail(1'b0), .onfi_wp_n(), .sdram_ready(1'b1)
   );
@@ -153,6 +153,10 @@ module manager_tb;
         collisions++;
         fail($sformatf("bad-block table read and written at %0d in one cycle", dut.engine.blocks.table_read_address));
       end
+      if (dut.engine.entry_stale) begin
+        collisions++;
+        fail($sformatf("LUN %0d used before its last write reached the LUN table", dut.engine.entry_index));
+      end
       if (dut.stamps.sample_write && dut.stamps.sample_read
           && dut.stamps.sample_write_address == dut.stamps.sample_read_address) begin
         collisions++;
@@ -161,13 +165,29 @@ module manager_tb;
     end
   end
 
-  // A counter copy is read one cycle before the previous event's write lands, so events must not follow each
-  // other in consecutive cycles
-  logic [6:0] counted_before;
+  // Sum the channel increments as the register file does, cleared when a recording starts
   always @(posedge clk) begin
-    counted_before <= dut.engine.counted;
-    if (!rst && counted_before != 0 && dut.engine.counted != 0)
-      fail("channel counter events in consecutive cycles");
+    if (rst || record_start) begin
+      for (int c = 0; c < 8; c++) begin
+        channel_programs[c] <= 0;
+        channel_fails[c] <= 0;
+        channel_erases[c] <= 0;
+        channel_reads[c] <= 0;
+        channel_uncorrectable[c] <= 0;
+        channel_corrected[c] <= 0;
+        channel_resets[c] <= 0;
+      end
+    end else if (channel_count_valid) begin
+      channel_programs[channel_count.channel]      <= channel_programs[channel_count.channel] + channel_count.programs;
+      channel_fails[channel_count.channel]         <= channel_fails[channel_count.channel] + channel_count.fails;
+      channel_erases[channel_count.channel]        <= channel_erases[channel_count.channel] + channel_count.erases;
+      channel_reads[channel_count.channel]         <= channel_reads[channel_count.channel] + channel_count.reads;
+      channel_uncorrectable[channel_count.channel] <= channel_uncorrectable[channel_count.channel]
+                                                      + channel_count.uncorrectable;
+      channel_corrected[channel_count.channel]     <= channel_corrected[channel_count.channel]
+                                                      + channel_count.corrected;
+      channel_resets[channel_count.channel]        <= channel_resets[channel_count.channel] + channel_count.resets;
+    end
   end
 
   int replay_starts;
@@ -190,6 +210,30 @@ module manager_tb;
       $fatal(1);
     end
   endtask
+
+  // Check the rate rules of the count stream: once in any 4 cycles, once per channel in any 256 cycles
+  longint last_count_any;
+  longint last_count [8];
+  int     count_words;
+  initial begin
+    last_count_any = -1000;
+    for (int c = 0; c < 8; c++) last_count[c] = -1000;
+  end
+  always @(posedge clk) begin
+    if (!rst && channel_count_valid) begin
+      count_words++;
+      if (cycle - last_count_any < 4)
+        fail($sformatf("channel counts %0d cycles apart", cycle - last_count_any));
+      if (cycle - last_count[channel_count.channel] < 256)
+        fail($sformatf("channel %0d counts %0d cycles apart", channel_count.channel,
+                       cycle - last_count[channel_count.channel]));
+      if (channel_count.programs > 2 || channel_count.uncorrectable > 16)
+        fail($sformatf("channel count out of range: programs %0d, uncorrectable %0d", channel_count.programs,
+                       channel_count.uncorrectable));
+      last_count_any = cycle;
+      last_count[channel_count.channel] = cycle;
+    end
+  end
 
   // Flash model
   typedef enum int {C_DIRTY, C_ERASED, C_GOOD, C_PARTIAL} cell_t;

@@ -1,136 +1,142 @@
 # Flash manager out of context
 
-Target: sys_clk 125 MHz, timed a third faster at 167 MHz on the LFE5U-85F-8, CABGA756. Flow as in `mk/manager.mk`
-(`ooc-manager`): yosys `read_slang` and `synth_ecp5 -nowidelut` through flow/ooc/synth.tcl, then
-`nextpnr-ecp5 --out-of-context --freq 167 --placer heap` through flow/ooc/pnr.sh on seeds 1 to 4, two at a time.
-Full-size parameters: 2,048 blocks per LUN, 256 pages per block, 4,096 ring pages, 512 stamp index entries. The ports
-are unplaced, so paths from and to the ports are not timed here.
+Target: at most 3,500 LUT positions in the image flow, and sys_clk 125 MHz timed a third faster at 167 MHz on the
+LFE5U-85F-8, CABGA756. LUT positions are LUT4 + 2 × CCU2C + 6 × TRELLIS_DPR16X4 from `synth_ecp5 -nowidelut`.
+Flow as in `mk/manager.mk` (`ooc-manager`): yosys `read_slang` and `synth_ecp5 -nowidelut` through
+flow/ooc/synth.tcl, then `nextpnr-ecp5 --out-of-context --freq 167 --placer heap` through flow/ooc/pnr.sh. Full-size
+parameters: 2,048 blocks per LUN, 256 pages per block, 4,096 ring pages, 512 stamp index entries. The ports are
+unplaced, so paths from and to the ports are not timed here.
 
 ## Figures
 
-| Item | Estimate | Before | After |
-|---|---|---|---|
-| LUT positions after packing (nextpnr TRELLIS_COMB) | 2,000, shared with the log datapath | 10,090 | 7,776 |
-| LUT positions of synthesis (LUT4 + 2 CCU2C + 4 DPR16X4) | | 10,020 (hierarchy kept) | 7,164 (flat), 7,392 (hierarchy kept) |
-| Flip-flops | | 9,170 | 5,533 |
-| Block RAMs (DP16KD) | 8, shared with the log datapath | 49 | 12 |
-| Fmax sys_clk, seed 1 / 2 / 3 / 4 | 167 | 124.5 / 120.2 / 118.1 / 119.3 | 121.2 / 131.0 / 127.7 / 130.7 MHz |
-| Hold | | no violation | no violation |
+"Before" is the working tree of 2026-12-21 20:04 UTC (the manager as committed in 6e82ef6). "After" is the working
+tree of 2026-12-21 21:27 UTC, the RTL now in rtl/manager/. The "before" Fmax is that of the previous record, on the
+same RTL.
 
-"Before" is the state at the start of this round, before the interface change (the Fmax of that run was synthesized
-without `-nowidelut`). "After" is the RTL now in rtl/manager/, from `make ooc-manager`:
+| Item | Before | After |
+|---|---|---|
+| LUT positions, flat synthesis | 7,482 | 5,360 |
+| LUT positions, hierarchy kept | 7,669 | 5,458 |
+| Flip-flops (flat) | 5,533 | 3,204 |
+| Block RAMs (DP16KD) | 12 | 16 |
+| Fmax sys_clk, seeds 1 / 2 / 3 / 4 | 121.2 / 131.0 / 127.7 / 130.7 MHz | 125.4 / 123.6 / 129.5 / 116.5 MHz |
+| Hold | no violation | no violation |
+
+`make ooc-manager` on the final RTL:
 
 ```
 run                        COMB  logic  carry   RAM     FF  BRAM  Fmax MHz  target  hold  result
-heap_seed1                 7776   4796   1800   852   5533    12    121.23   167.0     0  MISSED
-heap_seed2                 7776   4796   1800   852   5533    12    130.99   167.0     0  MISSED
-heap_seed3                 7776   4796   1800   852   5533    12    127.68   167.0     0  MISSED
-heap_seed4                 7776   4796   1800   852   5533    12    130.68   167.0     0  MISSED
+heap_seed1                 5644   3892   1396    72   3204    16    125.36   167.0     0  MISSED
+heap_seed2                 5644   3892   1396    72   3204    16    123.58   167.0     0  MISSED
+heap_seed3                 5644   3892   1396    72   3204    16    129.45   167.0     0  MISSED
+heap_seed4                 5644   3892   1396    72   3204    16    116.52   167.0     0  MISSED
 ```
 
-The unit still misses 167 MHz on every seed, by 1.6 to 2.3 ns. It now meets 125 MHz, the clock it runs on, on seeds
-2 to 4, and misses it on seed 1 by 0.25 ns.
+The area target is missed by 1,860 positions (flat synthesis), and 167 MHz is missed on every seed. The manager now
+meets 125 MHz, the clock it runs on, on seeds 1 to 3, and misses it on seed 4 by 0.58 ns. The four added block RAMs
+hold the LUN table, within the allowance of four.
 
-## Where the resources go
+## Where the positions go
 
-Synthesis with `read_slang --keep-hierarchy` and `synth_ecp5 -noflatten -nowidelut`, then `stat` per module. LUT
-positions count LUT4 + 2 × CCU2C + 4 × TRELLIS_DPR16X4. The 45 slot slices (before) and 8 (after) are summed in one
-row.
+`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten -nowidelut`, `stat` per module:
 
 | Module | LUT4 | CCU2C | DPR16X4 | Positions | Flip-flops | DP16KD |
 |---|---|---|---|---|---|---|
-| page_engine, before | 5,291 | 668 | 84 | 6,963 | 7,699 | 0 |
-| page_engine, after | 3,654 | 540 | 130 | 5,254 | 4,393 | 0 |
-| slot table (ram_sdp), before | 810 | 0 | 0 | 810 | 990 | 45 |
-| slot table (ram_sdp), after | 0 | 0 | 0 | 0 | 0 | 8 |
-| mode_control, before | 626 | 239 | 0 | 1,104 | 493 | 0 |
-| mode_control, after | 602 | 234 | 0 | 1,070 | 484 | 0 |
-| stamp_index with its RAM, before | 555 | 122 | 0 | 799 | 562 | 2 |
-| stamp_index with its RAM, after | 513 | 122 | 0 | 757 | 525 | 2 |
-| block_table with its RAM, before | 186 | 44 | 12 | 322 | 212 | 2 |
-| block_table with its RAM, after | 165 | 38 | 12 | 289 | 193 | 2 |
-| flash_manager top, before and after | 2 | 10 | 0 | 22 | 0 | 0 |
-| Total, before | 7,470 | 1,083 | 96 | 10,020 | 9,956 | 49 |
-| Total, after | 4,936 | 944 | 142 | 7,392 | 5,595 | 12 |
+| page_engine, before | 3,638 | 543 | 130 | 5,504 | 4,393 | 8 (slot table) |
+| page_engine, after | 2,956 | 407 | 0 | 3,770 | 2,237 | 12 (slot table and LUN table) |
+| block_table with its RAM, before and after | 165 | 38 | 12 | 313 | 193 | 2 |
+| stamp_index with its RAM, before | 513 | 122 | 0 | 757 | 525 | 2 |
+| stamp_index with its RAM, after | 355 | 107 | 0 | 569 | 387 | 2 |
+| mode_control, before | 605 | 234 | 0 | 1,073 | 484 | 0 |
+| mode_control, after | 450 | 177 | 0 | 804 | 421 | 0 |
+| flash_manager top, before / after | 2 | 10 / 0 | 0 | 22 / 2 | 0 | 0 |
 
-The changes, in the order in which they were measured (hierarchy kept, total positions and block RAMs):
+Two knock-out syntheses (not functional, only to size a part) give the largest remaining items of the engine: the
+8-way select of the captured completion costs 357 positions (73 bits), and the LUN table initialization costs about
+100. The write multiplexer of the LUN table (140 bits with up to five sources each) is about 470.
+
+## Changes
+
+Measured with the hierarchy kept, in the order in which they were made:
 
 | Change | Positions | DP16KD |
 |---|---|---|
-| Start of the round | 10,020 | 49 |
-| Page headers dropped from the slot table and the command registers (interface change) | 8,997 | 12 |
-| Channel counters read through a distributed-RAM copy per kind; three RAMs without the read-during-write bypass | 7,935 | 12 |
-| Page numbers and counts narrowed from 32 to 25 bits in the engine and the walk | 7,432 | 12 |
-| Timing changes below (extra pipeline registers) | 7,392 | 12 |
+| Start of the round | 7,669 | 12 |
+| Channel counters and their distributed-RAM copies replaced by the channel_count stream | 6,902 | 12 |
+| LUN table in block RAM, page field without the channel and LUN bits (140 bits) | 6,237 | 16 |
+| Read advance on four fields only, completion page on its group and plane bits, closing index given as a page count, LAST_PAGE from a page count, PAGES_PROGRAMMED used for the run length | 5,952 | 16 |
+| Stamp index narrowed and its maximum written from its own register; ring slots counted in one up/down counter; offload range in page-count width | 5,622 | 16 |
+| Entry decodes registered before the scan choice, completion applied from registers (E_COMMIT), closing-index record count without a precomputed decrement, read range in page-count width | 5,496 | 16 |
+| Completion match in two cycles (E_MATCH), live work bits registered for E_COMMIT (final) | 5,458 | 16 |
 
-The slot table keeps 29 bits per slot (record count and first-record flag in record, present bit, sector flags and a
-12-bit page tag in replay), so 8 block RAMs remain. The interface change removed about 3,100 flip-flops of page headers
-from the command registers, but only 360 LUT4 of the engine, because the headers were loaded without logic.
-The counters lost their 8-way selects (about 830 positions), and the bypass LUTs behind the RAMs went away (about 240).
-The remaining engine logic is the LUN table and its next-entry logic, the scheduler and the completion matching.
+The counters took about 770 positions: seven 32-bit adders, 56 distributed-RAM cells of copies and the selects
+around them. The LUN table in distributed RAM took 444 positions of RAM and about 110 of read select. The width of
+every narrowed counter is derived in the manager chapter of the documentation, "Page numbers".
 
-A recording cannot hold more than F = 8 × 4 × 2,048 × 256 = 2^24 pages, so page numbers and counts inside the engine
-use 25 bits and are zero-extended on the 32-bit ports. The argument is in doc/flash_manager.rst, "Page numbers".
+## Timing
 
-## Closure
+Each state was placed and routed on seeds 1 and 2 with the flow of `ooc-manager`:
 
-The read-during-write bypass of the slot table is gone (READ_WRITE_CHECK = 0 on the slot table, the bad-block table
-and the stamp index). No read and write of one address can meet in one cycle in any of them, because each is read and
-written from different states of its own sequencer. The self-check asserts this on every cycle, and
-`make manager-mutants` plants a read of the slot being written to show that the assertion fires.
-
-Each later change was measured on seeds 1 and 2 with `build/manager/flat.sh` (the flow of `ooc-manager`, two seeds):
-
-| Change | Fmax seed 1 / 2 (MHz) | Worst path |
+| State | Fmax seed 1 / 2 (MHz) | Worst path |
 |---|---|---|
-| Interface change, counter copies, RAMs without bypass | 113.3 / not finished | |
-| Page numbers narrowed | 105.7 / 114.4 | LUN entry index to the busy select and the release step, into the release pointer enable |
-| Stamp maximum compared in halves over two cycles, release decision registered, walk length and comparison registered | 125.0 / 126.2 | release count and run length of the closing index into the index command register |
-| Closing index terms registered | 128.1 / 138.1 | released page count to the mode control drain test |
-| Drain tests and completion pick registered, flush deadline counter narrowed to 21 bits | 128.5 / 131.6 | reset walk over the LUN table |
-| Reset walk in two cycles per LUN (final RTL) | 121.2 / 131.0 | engine state decode into the LUN table write data |
-| Trial, not kept: engine state forced to one-hot (`fsm_encoding`) | 131.6 / 120.5 | |
+| Previous round, final | 121.2 / 131.0 | engine state into the LUN table write data |
+| LUN table in block RAM | 127.5 / 128.1 | LAST_PAGE decrement into the offload range; entry channel bit through the index-state select into the scan choice |
+| Entry decodes registered | 121.4 / 116.8 | live done_valid select through the new count events into the hold counters |
+| Completion applied from registers (E_COMMIT) | 142.3 / 125.3 | entry channel bit into the commit decode; engine state into the LUN table write data |
+| Trial, not kept: engine state with `fsm_encoding = "one-hot"` | 142.3 / 125.3 | the attribute left the netlist unchanged |
+| Record count and read range narrowed (installed at 20:55) | 108.8 / 100.4 | entry index and page through the completion match into the match registers |
+| Completion match in two cycles | 120.4 / 116.0 | entry index through the outstanding select into the LUN table write data |
+| Live work bits registered (final) | 125.4 / 123.6 | engine state decode into the LUN table write data and the slot table write address |
 
-Runs of the same RTL on different seeds spread by about 10 MHz. In the final run the worst paths are all control
-decodes of the engine of eight to ten LUT levels, with more than 70% of the delay in routing:
+The spread between seeds and between small netlist changes is 10 to 25 MHz, and on every path more than 70% of the
+delay is routing. The final worst paths are all decodes of the engine state, six to eight LUT levels deep:
 
-    seed 1: engine state -> next-entry select -> entry_next_late    2.02 ns logic, 6.23 ns routing
-    seed 3: last_page -> replay start decode -> replay_first_page   2.02 ns logic, 5.82 ns routing
-    seed 4: entry_index -> reset walk decode -> engine register     1.84 ns logic, 5.82 ns routing
+    seed 1: state -> entry_next (LUN table write data) -> entry_next_late     2.02 ns logic, 5.96 ns routing
+    seed 2: state -> slot_write_address -> slot_write_address_late            2.02 ns logic, 6.08 ns routing
 
-The LUN table write select (entry_next, one wide multiplexer over every engine state, into the registered write of
-the distributed RAM) is the remaining limit named at the start of the round. Closing 167 MHz needs the entry decodes
-(busy, index state, spare state, attempt limits) registered one cycle after the LUN table read and before the engine
-state that uses them, and the next entry built per task instead of in one multiplexer. That was not done in this round.
+Closing 167 MHz needs the state decodes registered: the table write data built one cycle after the request's state
+from registered selects, which works because every source of that data is held for the cycle, and the slot table
+address selected the same way. That was not done in this round.
 
 ## Self-check and planted bugs
 
-`make manager-selfcheck MANAGER_SEEDS="1 2 3"`: 18 scenarios per seed, `18 passed, 0 failed` on seeds 1, 2 and 3
-(LP-11 ends the run before a page that continues a record in 2 of 4 runs on each seed).
+`make manager-selfcheck`: 20 scenarios per seed, `20 passed, 0 failed` on seeds 1, 2 and 3. The testbench now adds
+up the channel_count words as the register file does, and fails on a word within 4 cycles of another or within 256
+cycles of another of the same channel. It also fails when a request starts from a LUN entry that differs from a
+simulation copy of the table. That check failed as intended on a copy whose table write lands two cycles late:
 
-`make manager-mutants` plants ten bugs, each of which must fail the self-check with seed 1. The last three are new in
-this round. All ten were caught:
+    ERROR at cycle 2240: LUN 4 used before its last write reached the LUN table
+
+`make manager-mutants` plants eleven bugs, each of which must fail the self-check with seed 1. Mutants 2, 6 and 7
+follow their rewritten lines: the attempt and row checks of a program completion, now in the second match cycle,
+the erase-busy test of the scan choice, and the closing-index record count. Mutant 9 replaces the counter-copy
+mutant, whose line no longer exists, and shortens the hold of the count stream. Mutant 11 is new and uses a LUN
+entry one cycle before the table returns it. The first run on the final RTL reported `10 passed, 1 failed` because
+mutant 2 no longer applied after the match was split over two lines. The line was rejoined (no change to the logic),
+the mutant was pointed at it, and the whole set was run again:
 
 ```
-mutant 1 caught: page_engine.sv:   ERROR at cycle 430: page 0 released without a clean copy
-mutant 2 caught: page_engine.sv:   ERROR at cycle 2174955: read of page 64 at ch0 lun0 block 4 page 0 that holds no page
+mutant 1 caught: page_engine.sv:   ERROR at cycle 442: page 0 released without a clean copy
+mutant 2 caught: page_engine.sv:   ERROR at cycle 2327377: read of page 64 at ch0 lun0 block 4 page 0 that holds no page
 mutant 3 caught: page_engine.sv: time-out
-mutant 4 caught: page_engine.sv:   ERROR at cycle 474129: read of page 0 at ch0 lun0 block 2 page 0 that holds no page
-mutant 5 caught: block_table.sv:   ERROR at cycle 242174: read of page 16 returned page 80
-mutant 6 caught: page_engine.sv:   ERROR at cycle 1491: ch4 has 2 erases in flight
-mutant 7 caught: page_engine.sv:   ERROR at cycle 1795044: closing index on ch0 names 153 records, expected 152
-mutant 8 caught: page_engine.sv:   ERROR at cycle 34990: plane 0 page 200 has plane bit set
-mutant 9 caught: page_engine.sv:   ERROR at cycle 104558: CHANNEL_PROGRAMS(0) 36, expected 3
-mutant 10 caught: page_engine.sv:   ERROR at cycle 37663: slot table read and written at slot 0 in one cycle
-10 passed, 0 failed
+mutant 4 caught: page_engine.sv:   ERROR at cycle 510051: read of page 69 at ch5 lun0 block 0 page 1 that holds no page
+mutant 5 caught: block_table.sv:   ERROR at cycle 259354: read of page 7 returned page 199
+mutant 6 caught: page_engine.sv:   ERROR at cycle 1434: ch0 has 2 erases in flight
+mutant 7 caught: page_engine.sv:   ERROR at cycle 1904425: closing index on ch0 names 153 records, expected 152
+mutant 8 caught: page_engine.sv:   ERROR at cycle 37577: page 201 sent to channel 0
+mutant 9 caught: page_engine.sv:   ERROR at cycle 1947: channel 4 counts 118 cycles apart
+mutant 10 caught: page_engine.sv:   ERROR at cycle 40915: slot table read and written at slot 0 in one cycle
+mutant 11 caught: page_engine.sv:   ERROR at cycle 435: page 0 released without a clean copy
+11 passed, 0 failed
 ```
 
-Mutant 8 sends the closing index as OP_PROGRAM, mutant 9 reads a counter copy without its valid bit, and mutant 10
-reads a slot in the cycle of its write. Mutant 3 (reset notices never abort work) is caught only by the testbench
-time-out of 200 ms of simulated time, because the writer then waits for a ring slot that is never released.
+## Not met and not checked
 
-## Not checked
-
+* The area target of 3,500 positions is missed. The remaining engine holds the 8-way completion select, the LUN
+  table write multiplexer, the command fields of six operations, the scheduler and about twenty 25-bit page compares.
+  Halving it needs a different engine (for example the page compares and the entry updates on one shared datapath
+  in several cycles per request), which was not attempted in this round.
+* 167 MHz is missed on every seed, and 125 MHz on seed 4 (116.5 MHz), as above.
 * Paths through the ports (channel commands and completions, page close, register values) are not constrained out
   of context and are left to the top-level run.
-* The channel counters are checked against the channel model only in runs without faults (scenarios basic and odd).
+* The channel count sums are compared with the channel model only in runs without faults (scenarios basic and odd).
