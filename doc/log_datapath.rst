@@ -19,8 +19,10 @@ Module                     Job
 ``record_walker``          Page and record header checks, drop markers, hand-over to the movers, replay offset
 =========================  =========================================================================================
 
-Each staging buffer holds 1,024 words (4 KB). The writer has a burst buffer of 512 words and a hold buffer of 64 words
-for the first burst of a page, and the reader has a page buffer of 1,024 words. The parameters ``STAGE_WORDS``,
+Each staging buffer holds 1,024 words (4 KB). The writer has a completion queue of 128 entries, a burst buffer of 512
+words and a hold buffer of 64 words for the first burst of a page, and the reader has a page buffer of 1,024 words.
+These take 14 block RAMs: two per staging buffer, two for the completion queue, two for the page buffer, one for the
+burst buffer and one for the hold buffer. The parameters ``STAGE_WORDS``,
 ``BURST_BUFFER_WORDS`` and ``READ_BUFFER_WORDS`` set these sizes, and every figure on this page is for the default
 sizes. ``RING_PAGES`` sets the number of ring slots (4,096 by default, the package value). It must be a power of two
 up to 4,096 and equal to the ring size of the flash manager, because both place page g in slot g mod RING_PAGES.
@@ -68,8 +70,10 @@ records_logged                   out     32      Records written to the log in t
 pages_closed                     out     32      Page close handshakes in this recording
 ===============================  ======  ======  ==================================================================
 
-The reset clears every state, counter and buffer. In reset every ready and valid output is low, and after reset the
-datapath is idle and takes a start pulse in the first cycle.
+The reset clears every state, every output and every buffer. A few data registers of the writer (page number, record
+and burst counts, page header CRC, first record, stamp range) have no reset and are set when a recording starts or a
+page closes, before they are used. In reset every ready and valid output is low, and after reset the datapath is idle
+and takes a start pulse in the first cycle.
 
 Starting and stopping
 ---------------------
@@ -91,7 +95,9 @@ Port mover
 ~~~~~~~~~~
 
 A port mover takes a frame descriptor only while a recording runs, its staging buffer has at least 390 free words
-(the largest record with its drop marker is 388 words) and its completion queue has room for two records. It then
+(the largest record with its drop marker is 388 words) and at most 117 of the 128 entries of the writer's completion
+queue were in use two cycles before. A mover takes a frame only when it has none in progress, and a frame makes at
+most two records, so the queue never holds more than 117 + 2 + 8 = 127 entries. It then
 writes the record, at one word per cycle, from the descriptor and from exactly ceil(length / 4) words of rx_data:
 
 =======  =========================================================================================================
@@ -114,17 +120,20 @@ When rx_frame_dropped is not zero, the mover first writes a drop marker record: 
 flag, the port, and a payload word holding the dropped count in bits [15:0].
 
 A record is complete in the cycle in which its last word is taken from rx_data, and a drop marker four cycles after
-its frame descriptor is taken. The mover reports every completed record and its length to the writer one cycle
-later, so the report order is the completion order, and records of several ports that complete in the same cycle are
-reported in increasing port order.
+its frame descriptor is taken. The mover reports every completed record and the number of words after its header
+(one for a drop marker) to the writer one cycle later. The writer queues one entry per cycle in which any record is
+reported, holding the word counts of all four ports, so the report order is the completion order, and records of
+several ports that complete in the same cycle are copied in increasing port order.
 
 Log writer
 ~~~~~~~~~~
 
 The writer copies the reported records into the log stream in report order, one word per cycle, and computes the
-header check of each record over bytes 0..10 as it passes. The log stream fills the data areas of the pages one after
-the other. For page g the writer fills ring slot g mod RING_PAGES with the page exactly as it is programmed: the data area
-(bytes 64 to 16,383) and then the 64-byte page header with its CRC.
+header check of each record over bytes 0..10 as it passes. Each mover shows the staging word that the writer has
+read for one cycle and zero otherwise, and so does the header engine with the header words, so the writer takes its
+next word with an OR of these sources and of the held word when that is due. The log stream fills the data areas of
+the pages one after the other. For page g the writer fills ring slot g mod RING_PAGES with the page exactly as it is
+programmed: the data area (bytes 64 to 16,383) and then the 64-byte page header with its CRC.
 
 A record starts at the next word of the data area. When fewer than 12 bytes (3 words) of the data area remain at
 that point, the writer fills them with zero words and the record starts at byte 64 of the next page. A frame body may
@@ -169,8 +178,8 @@ Ring writes and page close
 The writer requests a burst only when all its 64 words are in the burst buffer, so the write data of a request
 follows at one word per cycle once the request is accepted. The bursts of a page are requested as bursts 1 to 63 and
 then burst 0, which carries the header, with ring_request_burst = {slot, burst index}. Pages are requested in order
-from slot 0 upwards. A burst of page g is requested only while
-(g - ring_tail_page) mod 2^32 < RING_PAGES. When the ring is full the burst buffer fills, the copy stalls, the staging
+from slot 0 upwards. A burst of page g is requested only while (g - ring_tail_page) mod (2 x RING_PAGES) is below
+RING_PAGES (see "Arithmetic widths"). When the ring is full the burst buffer fills, the copy stalls, the staging
 buffers fill, the movers stop taking descriptors, and the capture ports drop whole frames, which return as drop
 markers.
 
@@ -268,7 +277,11 @@ after the walker reaches the first record to send. Each mover sends nothing befo
 presents every record of its port with tx_frame_due = stamp + offset (modulo 2^64) and tx_frame_length = length. It
 does not wait for the descriptor to be accepted before it presents the frame's tx_data words, and it presents the next
 frame's descriptor only after the previous one has been accepted. A mover reads its staging buffer at most every other
-cycle, which is twice the port's line rate.
+cycle, which is twice the port's line rate, and the addition of the offset (see "Arithmetic widths") adds two or
+three cycles per frame.
+
+In replay the walker writes header word 2 of each record that it hands to a mover with the number of body words,
+ceil(length / 4), in bits [24:16] in place of the flags and the header check, which the mover does not need.
 
 replay_done rises when the last page has been read, the walker has finished it, and every frame handed to a mover has
 been sent into its transmit FIFO (all its tx_data words and its tx_frame descriptor accepted). It stays high until
@@ -281,6 +294,29 @@ After replay_stop the reader requests nothing more, but a request that it presen
 it discards the data of every request in flight. No reader_page_consumed pulse is given after the stop. The walker
 discards its words. Each mover completes the frame whose descriptor it has presented, sending its remaining tx_data
 words, and discards everything else. replay_done stays low, and a held start is acted on when the drain ends.
+
+Arithmetic widths
+-----------------
+
+Every width below the full 64 or 32 bits of a field follows from a bound of the specification:
+
+=================================  =======  ========================================================================
+Quantity                           Width    Reason
+=================================  =======  ========================================================================
+Due time, stamp plus offset        64       tx_frame_due has 64 bits and the offset can take any value. Each mover
+                                            adds it in two 32-bit halves with one adder, low half first
+Ring distance of the writer        13       0 <= g - ring_tail_page <= RING_PAGES <= 4,096, because the tail never
+                                            passes a closed page and the writer never runs a full ring ahead of it.
+                                            The ring is full when the top bit is set
+Records starting in a page         11       At most 16,320 / 12 = 1,360, the data area over the smallest record
+Pages written, for the page close  2        While page g waits to close, g or g + 1 pages have all their bursts
+                                            written, because the header burst of page g + 1 waits for the handover
+Stamp range checks, page min/max   64       A page can span any time, so no upper stamp bits can be dropped
+=================================  =======  ========================================================================
+
+The datapath shows the 64-bit offset to the movers one half at a time on a 32-bit bus, the low half in one cycle
+and the high half in the next, so that no mover needs a multiplexer of its own. A mover adds the low half of the
+offset to stamp bits [31:0] in a cycle that shows the low half, and the high half with the carry in the next cycle.
 
 Throughput
 ----------
@@ -324,7 +360,11 @@ the CRC word with a CRC-32 computed by the testbench in the non-reflected form, 
 value 0xCBF43926 over "123456789". The headers are also written to a file, and ``tb/log/check_page_crc.py`` checks
 every CRC again with zlib. Both programs end with ``N passed, N failed``. The testbench also asserts that no staging
 buffer and not the hold buffer is read at the address it writes in the same cycle, because these RAMs are built
-without a read-during-write bypass.
+without a read-during-write bypass. It asserts as well that at most one of the sources of the writer's last copy
+stage (the four staging words, the held word and the header word) shows a non-zero word while that stage takes a
+word, because the writer selects the word with a plain OR, that neither the completion queue nor the burst buffer
+is full at a push, that the writer never picks in the cycle in which the queue's head entry is replaced, and that a
+mover never reads an uncommitted word for transmission, although it judges the committed words a cycle late.
 
 To see the header check fail, run ``make log-selfcheck LOG_SELFCHECK_ARGS=+bad_crc``, which flips one bit of the
 stored CRC of the last page of every recording before the check. The testbench then reports one failure per

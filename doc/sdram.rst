@@ -79,25 +79,28 @@ earlier bursts are still being written or read.
 Port rates
 ~~~~~~~~~~
 
-The log writer (requester 8) and the log reader (requester 9) are full-rate ports with two buffer slots per device.
-The other nine ports have one slot per device and smaller queues, which is enough for the channel movers and the
-bridge.
+The log writer (requester 8) writes at full rate and the log reader (requester 9) reads at full rate, each with two
+buffer slots per device in its own direction. Every other direction of every port has one slot per device and
+smaller queues, which is enough for the channel movers and the bridge, and also serves the writer's reads and the
+reader's writes, which the log datapath never makes.
 
-============================  =================================  ==============================================
-Item                          Requesters 8 and 9                 Requesters 0..7 and 10
-============================  =================================  ==============================================
-Write slots per device        2 bursts                           1 burst
-Read slots per device         2 bursts                           1 burst
-Write words                   1 per cycle, skid of 4 entries     1 every 4 cycles (125 MB/s), skid of 1 entry
-Read words                    1 per cycle, 8-entry queue         1 every 7 cycles (71 MB/s), output register
-============================  =================================  ==============================================
+============================  ===========================================  ==========================================
+Item                          Full rate (writes of 8, reads of 9)          All other ports and directions
+============================  ===========================================  ==========================================
+Slots per device              2 bursts                                     1 burst
+Write words                   1 per cycle, skid of 4 entries               1 every 4 cycles (125 MB/s), skid of 1
+                                                                           entry
+Read words                    1 per cycle, 8-entry queue                   1 every 7 cycles (71 MB/s), output
+                                                                           register
+============================  ===========================================  ==========================================
 
 A full-rate port loses one cycle at the end of every burst and a little more to the other ports, which gives the
 rates measured below.
 
 All ports together deliver at most one read word and take at most one write word per cycle, because one collector
 fills both write RAMs and one distributor empties both read RAMs. Both pick the next port in round-robin order every
-cycle.
+cycle. The picked word or read address is held for one cycle in a register of its own port or lane, which shows zero
+in every other cycle, so that both select it with a plain OR of the eleven registers instead of a multiplexer.
 
 Buffers and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,17 +254,17 @@ Measured efficiency
 
 Measured in the unit's self-check with both SDRAM models, ``sdram_clk`` 3.75 ns after sys_clk, 3.4 ns from the FPGA to
 the SDRAMs and 1.5 ns back, and full-size parameters. Bursts are 256 bytes throughout. In the same runs no eligible request waited for more than 10 grants of other requesters, and
-two refreshes were at most 1,874 cycles apart.
+two refreshes were at most 1,862 cycles apart.
 
 =================================================================  ===========  ======  ==========================
 Traffic                                                            Efficiency   Load    Requester rate
 =================================================================  ===========  ======  ==========================
 Log writer alone, sequential bursts alternating the devices        96.4 %       49 %    491.7 MB/s
-Log reader alone, sequential bursts                                96.4 %       49 %    484.7 MB/s
-Writer, with 8 channel movers reading about 40 MB/s each           95.9 %       53 %    writer 474.6 MB/s
-Reader, with 8 channel movers writing about 40 MB/s each           95.9 %       54 %    reader 477.4 MB/s
-Writer and reader streaming at once                                91.6 %       92 %    458.0 MB/s each
-All 11 ports, random reads and writes on shared rows, stalls       95.4 %       83 %    829 MB/s in total
+Log reader alone, sequential bursts                                96.3 %       49 %    484.6 MB/s
+Writer, with 8 channel movers reading about 40 MB/s each           95.9 %       53 %    writer 474.4 MB/s
+Reader, with 8 channel movers writing about 40 MB/s each           95.9 %       54 %    reader 476.8 MB/s
+Writer and reader streaming at once                                91.6 %       92 %    457.9 MB/s each
+All 11 ports, random reads and writes on shared rows, stalls       95.5 %       83 %    831 MB/s in total
 =================================================================  ===========  ======  ==========================
 
 Parameters

@@ -24,7 +24,7 @@ sdram-selfcheck:
 	@test -f $(SDRAM_CHECK)/tb_sdram.sv -a -f $(SDRAM_CHECK)/sdram_model.sv || \
 		{ echo "sdram-selfcheck: no testbench in $(SDRAM_CHECK)"; exit 1; }
 	verilator --binary --timing --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-		-Wno-BLKANDNBLK -j 8 \
+		-Wno-BLKANDNBLK -j 2 \
 		--top-module tb_sdram -Mdir $(SDRAM_CHECK)/obj rtl/sdram/sdram.vlt $(SDRAM_RTL) $(SDRAM_CELLS) \
 		$(SDRAM_CHECK)/sdram_model.sv $(SDRAM_CHECK)/tb_sdram.sv > $(SDRAM_CHECK)/build.log 2>&1 || \
 		{ tail -20 $(SDRAM_CHECK)/build.log; exit 1; }

@@ -106,8 +106,8 @@ module log_datapath
   logic        record_idle [PORTS];
   logic        replay_idle [PORTS];
   logic        record_complete [PORTS];
-  logic [8:0]  record_rest_words [PORTS];
-  logic        record_take [PORTS];
+  logic [8:0]  record_words [PORTS];
+  logic        queue_room;
   logic        stage_read [PORTS];
   logic [31:0] stage_data [PORTS];
   logic        replay_write [PORTS];
@@ -230,6 +230,21 @@ module log_datapath
     end
   end
 
+  // Show the offset to the movers one half at a time, the low half while offset_phase is low. offset_half lags
+  // offset by one cycle, and a mover adds the low half at least two cycles after offset_valid rises.
+  logic        offset_phase;
+  logic [31:0] offset_half;
+
+  always_ff @(posedge sys_clk or posedge sys_rst) begin
+    if (sys_rst) begin
+      offset_phase <= 1'b0;
+      offset_half  <= '0;
+    end else begin
+      offset_phase <= !offset_phase;
+      offset_half  <= offset_phase ? offset[31:0] : offset[63:32];
+    end
+  end
+
   // Port movers
   for (genvar n = 0; n < PORTS; n++) begin : mover
     port_mover #(.PORT(n), .STAGE_WORDS(STAGE_WORDS)) port_mover (
@@ -241,7 +256,8 @@ module log_datapath
       .replay_stopping(replay_stopping),
       .replay_idle(replay_idle[n]),
       .offset_valid(offset_valid),
-      .offset(offset),
+      .offset_phase(offset_phase),
+      .offset_half(offset_half),
       .rx_frame_valid(rx_frame_valid[n]),
       .rx_frame_ready(rx_frame_ready[n]),
       .rx_frame_stamp(rx_frame_stamp[n]),
@@ -254,8 +270,8 @@ module log_datapath
       .rx_data(rx_data[n]),
       .rx_data_last(rx_data_last[n]),
       .record_complete(record_complete[n]),
-      .record_rest_words(record_rest_words[n]),
-      .record_take(record_take[n]),
+      .record_words(record_words[n]),
+      .queue_room(queue_room),
       .stage_read(stage_read[n]),
       .stage_data(stage_data[n]),
       .replay_write(replay_write[n]),
@@ -287,8 +303,8 @@ module log_datapath
     .mover_idle(record_idle),
     .frame_waiting(rx_frame_valid),
     .record_complete(record_complete),
-    .record_rest_words(record_rest_words),
-    .record_take(record_take),
+    .record_words(record_words),
+    .queue_room(queue_room),
     .stage_read(stage_read),
     .stage_data(stage_data),
     .ring_request_valid(writer_ring_request_valid),
@@ -312,6 +328,11 @@ module log_datapath
     .pages_closed(pages_closed)
   );
 
+  // Compare the replay range once for the reader and the walker
+  logic replay_range_empty;
+
+  assign replay_range_empty = replay_last_page < replay_first_page;
+
   // Log reader
   logic        read_valid;
   logic        read_ready;
@@ -332,6 +353,7 @@ module log_datapath
     .stop(replay_abandon),
     .first_page(replay_first_page),
     .last_page(replay_last_page),
+    .range_empty(replay_range_empty),
     .done(reader_done),
     .idle(reader_idle),
     .reader_page(reader_page),
@@ -366,6 +388,7 @@ module log_datapath
     .stop(replay_abandon),
     .first_page(replay_first_page),
     .last_page(replay_last_page),
+    .range_empty(replay_range_empty),
     .start_time(replay_start_time),
     .done(walker_done),
     .idle(walker_idle),

@@ -6,5 +6,5 @@ lint_off -rule UNUSEDPARAM -file "*rtl/pkg/recorder_pkg.sv"
 // Space is checked before every FIFO write, so write_ready is left open
 lint_off -rule PINCONNECTEMPTY -file "*rtl/log/*.sv" -match "*write_ready*"
 
-// The writer takes a record length only after its completion pulse, so the length queue is never empty then
-lint_off -rule PINCONNECTEMPTY -file "*rtl/log/port_mover.sv" -match "*read_valid*"
+// The writer counts the words of its burst buffer itself, from registered pushes and pops
+lint_off -rule PINCONNECTEMPTY -file "*rtl/log/log_writer.sv" -match "*count*"

@@ -7,7 +7,9 @@ package log_pkg;
   localparam int PORT_LSB   = 14;
   localparam int FLAGS_LSB  = 16;
   localparam int DROP_BIT   = FLAGS_LSB + recorder_pkg::FLAG_DROP;
-  localparam int CHECK_LSB  = 24;
+
+  // Header word 2 as the record walker stages it for replay: body words in place of the flags and check
+  localparam int REPLAY_WORDS_LSB = 16;
 
   localparam int HEADER_WORDS      = 3;
   localparam int SLOT_WORDS        = 4096;
@@ -63,6 +65,17 @@ package log_pkg;
   localparam logic [7:0][31:0] CHECK_MASKS_WORD0 = crc8_masks(4, 7);
   localparam logic [7:0][31:0] CHECK_MASKS_WORD1 = crc8_masks(4, 3);
   localparam logic [7:0][31:0] CHECK_MASKS_WORD2 = crc8_masks(3, 0);
+  localparam logic [7:0][31:0] CHECK_MASKS_STEP  = crc8_masks(4, 0);
+
+  // Advance the header check over four zero bytes. The check of a word that follows is then the XOR of this and
+  // the word's own check from state zero, and the check over all 12 header bytes is zero when byte 11 is right.
+  function automatic logic [7:0] crc8_advance(input logic [7:0] crc);
+    logic [7:0] value;
+    value = crc;
+    for (int b = 0; b < 4; b++)
+      value = crc8_byte(value, 8'h00);
+    return value;
+  endfunction
 
   // Apply one set of masks to a word
   function automatic logic [7:0] crc8_spread(input logic [31:0] word, input logic [7:0][31:0] masks);

@@ -14,6 +14,7 @@ module log_reader
   input  logic        stop,
   input  logic [31:0] first_page,
   input  logic [31:0] last_page,
+  input  logic        range_empty,
   output logic        done,
   output logic        idle,
 
@@ -48,10 +49,11 @@ module log_reader
 
   localparam int AW = $clog2(BUFFER_WORDS);
   localparam logic [AW:0] REQUEST_LIMIT = (AW + 1)'(BUFFER_WORDS - BURST_WORDS);
+  localparam int OW = $clog2(BUFFER_WORDS / BURST_WORDS) + 1;
 
   // The reader never writes the ring
   logic unused_write;
-  assign unused_write       = ring_write_ready ^ ring_write_done ^ ring_read_last;
+  assign unused_write       = ring_write_ready ^ ring_write_done;
   assign ring_request_write = 1'b0;
   assign ring_write_valid   = 1'b0;
   assign ring_write_data    = '0;
@@ -69,8 +71,8 @@ module log_reader
   reader_state_t state;
   logic [1:0]    settle;
   logic [5:0]    request_index;
-  logic [11:0]   receive_count;
-  logic [AW:0]   outstanding;
+  logic [5:0]    receive_count;
+  logic [OW-1:0] outstanding;
   logic [AW:0]   reserved;
   logic [AW:0]   buffer_count;
   logic          request_accept;
@@ -78,19 +80,16 @@ module log_reader
   logic          page_received;
   logic          credit_ok;
   logic          info_push;
-  logic          info_room;
-  logic [2:0]    info_count;
   logic          buffer_valid;
   logic          buffer_pop;
 
   assign request_accept     = ring_request_valid && ring_request_ready;
   assign ring_read_ready    = !rst;
   assign word_in            = ring_read_valid;
-  assign page_received      = word_in && (receive_count == 12'(SLOT_WORDS - 1));
+  assign page_received      = word_in && ring_read_last && (receive_count == 6'd63);
   // Count buffer words that are requested or waiting, so that a request never overruns the buffer
   assign credit_ok          = reserved <= REQUEST_LIMIT;
-  assign info_room          = info_count < 3'd4;
-  assign info_push          = (state == D_WAIT) && (settle == '0) && reader_page_present && info_room;
+  assign info_push          = (state == D_WAIT) && (settle == '0) && reader_page_present && !info_valid;
   assign ring_request_burst = {reader_page[SLOT_BITS-1:0], request_index};
 
   // Discard everything left in the buffers while draining
@@ -100,7 +99,7 @@ module log_reader
   sync_fifo #(.WIDTH(32), .DEPTH(BUFFER_WORDS)) word_buffer (
     .clk(clk),
     .rst(rst),
-    .write_valid(word_in && (state != D_DRAIN)),
+    .write_valid(word_in),
     .write_ready(),
     .write_data(ring_read_data),
     .read_valid(buffer_valid),
@@ -109,21 +108,21 @@ module log_reader
     .count(buffer_count)
   );
 
-  logic info_buffer_valid;
-
-  sync_fifo #(.WIDTH(16), .DEPTH(4)) info_buffer (
-    .clk(clk),
-    .rst(rst),
-    .write_valid(info_push),
-    .write_ready(),
-    .write_data(reader_page_uncorrectable),
-    .read_valid(info_buffer_valid),
-    .read_ready((state == D_DRAIN) ? info_buffer_valid : info_ready),
-    .read_data(info_uncorrectable),
-    .count(info_count)
-  );
-
-  assign info_valid = info_buffer_valid && (state != D_DRAIN);
+  // Keep the sector flags of one page. The walker takes them with the first word of the page, and the reader
+  // cannot have received the whole page before that, so the next page never waits for the register.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      info_valid         <= 1'b0;
+      info_uncorrectable <= '0;
+    end else begin
+      if (info_push) begin
+        info_valid         <= 1'b1;
+        info_uncorrectable <= reader_page_uncorrectable;
+      end else if (info_ready || state == D_DRAIN) begin
+        info_valid <= 1'b0;
+      end
+    end
+  end
   assign done       = (state == D_DONE);
   assign idle       = (state == D_IDLE);
 
@@ -147,12 +146,12 @@ module log_reader
       if (request_accept)
         request_index <= request_index + 6'd1;
 
-      if (word_in)
-        receive_count <= receive_count + 12'd1;
+      if (word_in && ring_read_last)
+        receive_count <= receive_count + 6'd1;
 
-      outstanding <= outstanding + (request_accept ? (AW + 1)'(BURST_WORDS) : '0) - (AW + 1)'(word_in);
-      reserved    <= reserved + (request_accept ? (AW + 1)'(BURST_WORDS) : '0) -
-                     (AW + 1)'(buffer_valid && buffer_pop) - (AW + 1)'(word_in && state == D_DRAIN);
+      // Count the bursts requested and not yet received in full, at most BUFFER_WORDS / 64
+      outstanding <= outstanding + OW'(request_accept) - OW'(word_in && ring_read_last);
+      reserved    <= reserved + (request_accept ? (AW + 1)'(BURST_WORDS) : '0) - (AW + 1)'(buffer_valid && buffer_pop);
 
       // Hold a request until it is taken, even across a stop
       if (request_accept)
@@ -167,7 +166,7 @@ module log_reader
             settle        <= 2'd2;
             request_index <= '0;
             receive_count <= '0;
-            state         <= (last_page < first_page) ? D_DONE : D_WAIT;
+            state         <= range_empty ? D_DONE : D_WAIT;
           end
         end
 
@@ -202,8 +201,7 @@ module log_reader
         D_DONE: ;
 
         default: begin
-          if (!ring_request_valid && outstanding == '0 && !buffer_valid && buffer_count == '0 &&
-              !info_buffer_valid && info_count == '0)
+          if (!ring_request_valid && outstanding == '0 && !buffer_valid && buffer_count == '0 && !info_valid)
             state <= D_IDLE;
         end
       endcase
@@ -216,7 +214,7 @@ module log_reader
         settle        <= 2'd2;
         request_index <= '0;
         receive_count <= '0;
-        state         <= (last_page < first_page) ? D_DONE : D_WAIT;
+        state         <= range_empty ? D_DONE : D_WAIT;
       end
     end
   end

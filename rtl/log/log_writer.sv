@@ -26,8 +26,8 @@ module log_writer
   input  logic         mover_idle [PORTS],
   input  logic         frame_waiting [PORTS],
   input  logic         record_complete [PORTS],
-  input  logic [8:0]   record_rest_words [PORTS],
-  output logic         record_take [PORTS],
+  input  logic [8:0]   record_words [PORTS],
+  output logic         queue_room,
   output logic         stage_read [PORTS],
   input  logic [31:0]  stage_data [PORTS],
 
@@ -63,9 +63,13 @@ module log_writer
   localparam logic [11:0] LAST_WORD = 12'(SLOT_WORDS - 1);
   localparam logic [BW:0] CREDIT_LIMIT = (BW + 1)'(BURST_BUFFER_WORDS - 12);
 
+  // The page being requested is never more than RING_PAGES ahead of ring_tail_page and never behind it, so its
+  // distance fits one bit more than the slot number, and that bit alone tells a full ring
+  localparam int DW = $clog2(RING_PAGES) + 1;
+
   // The writer never reads the ring
   logic unused_read;
-  assign unused_read        = ring_read_valid ^ ring_read_last ^ (^ring_read_data);
+  assign unused_read        = ring_read_valid ^ ring_read_last ^ (^ring_read_data) ^ (^ring_tail_page[31:DW]);
   assign ring_read_ready    = 1'b0;
   assign ring_request_write = 1'b1;
 
@@ -81,8 +85,18 @@ module log_writer
   logic          drained;
   logic          drained_seen;
 
-  // Completion order
-  logic [PORTS-1:0] complete_mask;
+  // Completion order. Each entry holds the ports whose records completed in one cycle and the body words of
+  // each record.
+  typedef struct packed {
+    logic [PORTS-1:0]      mask;
+    logic [PORTS-1:0][8:0] words;
+  } order_entry_t;
+
+  order_entry_t     complete_entry;
+  order_entry_t     queue_entry;
+  order_entry_t     order_entry;
+  logic             queue_valid;
+  logic             queue_pop;
   logic             order_valid;
   logic             order_pop;
   logic [PORTS-1:0] order_mask;
@@ -94,21 +108,47 @@ module log_writer
   logic [OW:0]      order_count;
 
   always_comb begin
-    for (int n = 0; n < PORTS; n++)
-      complete_mask[n] = record_complete[n];
+    for (int n = 0; n < PORTS; n++) begin
+      complete_entry.mask[n]  = record_complete[n];
+      complete_entry.words[n] = record_words[n];
+    end
   end
 
-  sync_fifo #(.WIDTH(PORTS), .DEPTH(ORDER_QUEUE)) order_queue (
+  sync_fifo #(.WIDTH($bits(order_entry_t)), .DEPTH(ORDER_QUEUE)) order_queue (
     .clk(clk),
     .rst(rst),
-    .write_valid(complete_mask != '0),
+    .write_valid(complete_entry.mask != '0),
     .write_ready(),
-    .write_data(complete_mask),
-    .read_valid(order_valid),
-    .read_ready(order_pop),
-    .read_data(order_mask),
+    .write_data(complete_entry),
+    .read_valid(queue_valid),
+    .read_ready(queue_pop),
+    .read_data(queue_entry),
     .count(order_count)
   );
+
+  // Take the head entry from the block RAM into a register, so that the pick starts at flip-flops. The entry
+  // is replaced one cycle after its last pick, from a registered pop, to keep the pick out of the block RAM
+  // enable. No pick can fall in that cycle, because a pick waits until the record picked before is taken.
+  logic order_popped;
+
+  assign queue_pop  = !order_valid || order_popped;
+  assign order_mask = order_entry.mask;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      order_valid  <= 1'b0;
+      order_popped <= 1'b0;
+    end else begin
+      order_popped <= order_pop;
+      if (queue_pop)
+        order_valid <= queue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop)
+      order_entry <= queue_entry;
+  end
 
   // Pick the lowest pending port of the oldest completion
   logic       next_valid;
@@ -126,20 +166,20 @@ module log_writer
     pick_onehot = PORTS'(1) << pick_port;
   end
 
-  // A mover writes its record length in the same cycle as its completion pulse, so the length is at the head
-  // of its queue whenever the completion is. The length queue is popped one cycle after the pick to keep the
-  // path short, and a port is picked again two cycles later at the earliest.
   assign pick      = (state == W_RUN) && order_valid && !next_valid;
   assign order_pop = pick && (order_pending == pick_onehot);
 
+  // Let the movers take frames while the queue has room for two more records of every mover. A mover takes a
+  // frame only when it has none in progress, and a frame makes at most two records (a drop marker and the frame).
+  // The movers see this flag two cycles late, in which at most two entries arrive, so the queue never holds more
+  // than QUEUE_LIMIT + 2 + 2 x PORTS entries.
+  localparam logic [OW:0] QUEUE_LIMIT = (OW + 1)'(ORDER_QUEUE - 2 * PORTS - 3);
+
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      for (int n = 0; n < PORTS; n++)
-        record_take[n] <= 1'b0;
-    end else begin
-      for (int n = 0; n < PORTS; n++)
-        record_take[n] <= pick && (pick_port == 2'(n));
-    end
+    if (rst)
+      queue_room <= 1'b0;
+    else
+      queue_room <= order_count <= QUEUE_LIMIT;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -152,7 +192,7 @@ module log_writer
       if (pick) begin
         next_valid <= 1'b1;
         next_port  <= pick_port;
-        next_words <= record_rest_words[pick_port];
+        next_words <= order_entry.words[pick_port];
         order_done <= order_pop ? '0 : (order_done | pick_onehot);
       end else if (take_next) begin
         next_valid <= 1'b0;
@@ -171,7 +211,8 @@ module log_writer
   logic        header_ready;
   logic        current_active;
   logic [1:0]  current_port;
-  logic [8:0]  current_left;
+  logic [8:0]  current_words;
+  logic [8:0]  current_count;
   logic        current_last;
   logic [1:0]  current_index;
   logic        credit_ok;
@@ -202,8 +243,8 @@ module log_writer
   logic        s1_valid;
   logic        s1_read;
   logic        s1_hold;
+  logic        s2_hold;
   logic        s1_to_hold;
-  logic [1:0]  s1_port;
   logic [1:0]  s1_index;
   logic        s1_page_last;
   logic        s1_close;
@@ -211,9 +252,7 @@ module log_writer
 
   logic        s2_valid;
   logic        s2_read;
-  logic        s2_hold;
   logic        s2_to_hold;
-  logic [1:0]  s2_port;
   logic [1:0]  s2_index;
   logic        s2_page_last;
   logic        s2_close;
@@ -231,6 +270,15 @@ module log_writer
   // Hold the last data word of a page until the previous page has been handed over
   assign position_after = position + 12'd1;
   assign page_end_hold  = position_last && page_pending;
+
+  // Count the words copied after the take of a record. The count has no reset and restarts with each take, so it
+  // needs no multiplexer.
+  always_ff @(posedge clk) begin
+    if (take_next)
+      current_count <= '0;
+    else if (emit_current)
+      current_count <= current_count + 9'd1;
+  end
 
   // Choose the word to emit. A page's data area is emitted from word 16 to word 4095, words 16 to 63 going to
   // the hold buffer, and then its first burst: the header from the hold buffer and the held words.
@@ -276,7 +324,7 @@ module log_writer
   // Wait for every frame already committed before the close
   always_comb begin
     drained = stopping && (state == W_RUN) && !next_valid && !current_active && (order_count == '0) &&
-              !header_phase;
+              !order_valid && !header_phase;
     for (int n = 0; n < PORTS; n++)
       if (!mover_idle[n] || frame_waiting[n])
         drained = 1'b0;
@@ -291,7 +339,6 @@ module log_writer
   logic            fifo_read_valid;
   logic            fifo_read_ready;
   logic [31:0]     fifo_read_data;
-  logic [BW:0]     fifo_count;
 
   sync_fifo #(.WIDTH(32), .DEPTH(BURST_BUFFER_WORDS)) burst_buffer (
     .clk(clk),
@@ -302,7 +349,7 @@ module log_writer
     .read_valid(fifo_read_valid),
     .read_ready(fifo_read_ready),
     .read_data(fifo_read_data),
-    .count(fifo_count)
+    .count()
   );
 
   // Page header engine
@@ -320,8 +367,9 @@ module log_writer
   logic [3:0]  header_write_index;
   logic [31:0] header_write_data;
 
-  // Hold buffer for the first burst of a page. The header engine writes only while the sequencer waits for it,
-  // so its writes never meet those of words 16 to 63.
+  // Hold buffer for the first burst of a page. The header engine's words join the copy pipeline at its last
+  // stage, which is empty while the sequencer waits for the engine, so they take the same write path as words
+  // 16 to 63.
   logic        out_hold_valid;
   logic [5:0]  out_hold_address;
   logic        hold_write;
@@ -330,9 +378,9 @@ module log_writer
   logic [31:0] hold_read_data;
   logic [31:0] hold_data;
 
-  assign hold_write         = out_hold_valid || header_write;
-  assign hold_write_address = header_write ? {2'b00, header_write_index} : out_hold_address;
-  assign hold_write_data    = header_write ? header_write_data : fifo_write_data;
+  assign hold_write         = out_hold_valid;
+  assign hold_write_address = out_hold_address;
+  assign hold_write_data    = fifo_write_data;
 
   ram_sdp #(.WIDTH(32), .DEPTH(BURST_WORDS), .READ_WRITE_CHECK(1'b0)) hold_buffer (
     .clk(clk),
@@ -344,6 +392,14 @@ module log_writer
     .read_data(hold_read_data)
   );
 
+  // Show a header word for one cycle when the engine writes it, and zero otherwise
+  always_ff @(posedge clk) begin
+    if (!header_word_write)
+      header_write_data <= '0;
+    else
+      header_write_data <= header_word;
+  end
+
   // Register the block RAM output, like the staging buffers
   always_ff @(posedge clk) begin
     hold_data <= hold_read_data;
@@ -353,13 +409,18 @@ module log_writer
   logic [31:0]  page_number;
   logic [31:0]  recording_number;
   logic [15:0]  page_first;
-  logic [15:0]  page_count;
+  // At most 16,320 / 12 = 1,360 records start in one page
+  logic [10:0]  page_count;
   logic         page_has_stamp;
   logic [63:0]  page_min;
   logic [63:0]  page_max;
-  logic [63:0]  last_stamp;
   logic [31:0]  stamp_low;
   logic         stamp_pending;
+  logic         stamp_applied;
+  logic         stamp_less;
+  logic         stamp_greater;
+  logic         close_mark;
+  logic         close_mark_early;
   logic [63:0]  pending_stamp;
   logic         close_pending;
   logic         close_pending_early;
@@ -377,27 +438,98 @@ module log_writer
       word_out = {header_check ^ crc8_spread({8'h00, s3_data[23:0]}, CHECK_MASKS_WORD2), s3_data[23:0]};
   end
 
+  // Track the first record and the stamp range of the open page. These registers have no reset of their own:
+  // a recording start clears them, and each has a single data source, so the closing header takes them without
+  // a multiplexer. At a page close the range restarts at the last stamp taken, which is the stamp of the record
+  // that continues into the next page, and the first record restarts at 0xFFFF.
+  logic recording_begins;
+  logic first_taken;
+  logic stamp_taken;
+
+  assign recording_begins = record_start && (state == W_IDLE);
+  assign first_taken      = s3_valid && s3_read && (s3_index == 2'd0) && (page_count == '0);
+  assign stamp_taken      = s3_valid && s3_read && (s3_index == 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (recording_begins || close_pending)
+      page_first <= 16'hFFFF;
+    else if (first_taken)
+      page_first <= {2'b00, s3_position, 2'b00};
+
+    if (recording_begins)
+      pending_stamp <= '0;
+    else if (stamp_taken)
+      pending_stamp <= record_stamp;
+
+    if (recording_begins)
+      page_min <= '0;
+    else if ((stamp_applied && (!page_has_stamp || stamp_less)) || close_pending)
+      page_min <= pending_stamp;
+
+    if (recording_begins)
+      page_max <= '0;
+    else if ((stamp_applied && (!page_has_stamp || stamp_greater)) || close_pending)
+      page_max <= pending_stamp;
+  end
+
   // Ring requests and write data
   logic [5:0]  fill_count;
   logic [3:0]  bursts_ready;
   logic        burst_filled;
   logic        request_accept;
-  logic [37:0] request_count;
-  logic [31:0] request_page_distance;
+  logic [DW+5:0] request_count;
+  logic [DW-1:0] request_page_distance;
   logic        tail_ok;
-  logic [9:0]  granted_words;
+  logic [3:0]  granted_bursts;
+  logic        granted_any;
+  logic [3:0]  granted_bursts_next;
+  logic [5:0]  sent_index;
+  logic [BW:0] buffer_count;
   logic        write_accept;
   logic [5:0]  done_count;
-  logic [31:0] pages_written;
+  logic [1:0]  pages_written;
   logic [5:0]  request_burst_index;
 
   assign burst_filled          = fifo_write_valid && (fill_count == 6'd63);
   assign request_accept        = ring_request_valid && ring_request_ready;
-  assign request_page_distance = request_count[37:6] - ring_tail_page;
-  assign tail_ok               = (request_page_distance < 32'(RING_PAGES));
-  assign ring_request_burst    = {request_count[17:6] & SLOT_MASK, request_burst_index};
-  assign fifo_read_ready       = (granted_words != '0) && (!ring_write_valid || ring_write_ready);
+  assign request_page_distance = request_count[DW+5:6] - ring_tail_page[DW-1:0];
+  assign tail_ok               = !request_page_distance[DW-1];
+  assign ring_request_burst    = {12'(request_count[DW+5:6]) & SLOT_MASK, request_burst_index};
+  assign fifo_read_ready       = granted_any && (!ring_write_valid || ring_write_ready);
+  assign granted_bursts_next   = granted_bursts + 4'(request_accept) - 4'(write_accept && sent_index == 6'd63);
   assign write_accept          = fifo_read_valid && fifo_read_ready;
+
+  // Count the pages, the records of the open page and the requested bursts, and run the page header CRC. These
+  // registers have no reset of their own: a recording start or a page close sets them before any use, which the
+  // flip-flops take without a LUT.
+  always_ff @(posedge clk) begin
+    if (recording_begins)
+      page_number <= '0;
+    else if (close_pending)
+      page_number <= page_number + 32'd1;
+
+    if (recording_begins || close_pending)
+      page_count <= '0;
+    else if (s3_valid && s3_read && s3_index == 2'd0)
+      page_count <= page_count + 11'd1;
+
+    if (recording_begins)
+      request_count <= '0;
+    else if (ring_request_valid && ring_request_ready)
+      request_count <= request_count + 1'b1;
+
+    if (close_pending)
+      crc <= '1;
+    else if (crc_data_valid)
+      crc <= crc32_byte(crc, crc_data);
+
+    // Keep the used bytes of a full page, and take the position when the drain is seen. No full page closes
+    // after that, because the drain waits for the header burst of the page before.
+    if (recording_begins || close_pending)
+      close_used <= 16'(PAGE_BYTES);
+    else if (drained_seen)
+      close_used <= {2'b00, position, 2'b00};
+  end
 
   assign page_close_header = closing_header;
   assign page_close_slot   = closing_header.page_number[11:0] & SLOT_MASK;
@@ -417,11 +549,10 @@ module log_writer
       header_ready     <= 1'b0;
       current_active   <= 1'b0;
       current_port     <= '0;
-      current_left     <= '0;
+      current_words    <= '0;
       current_last     <= 1'b0;
       current_index    <= '0;
       credit_ok        <= 1'b0;
-      close_used       <= '0;
       read_valid       <= 1'b0;
       read_read        <= 1'b0;
       read_hold        <= 1'b0;
@@ -434,17 +565,15 @@ module log_writer
       s1_valid         <= 1'b0;
       s1_read          <= 1'b0;
       s1_hold          <= 1'b0;
+      s2_hold          <= 1'b0;
       s1_to_hold       <= 1'b0;
-      s1_port          <= '0;
       s1_index         <= '0;
       s1_page_last     <= 1'b0;
       s1_close         <= 1'b0;
       s1_position      <= '0;
       s2_valid         <= 1'b0;
       s2_read          <= 1'b0;
-      s2_hold          <= 1'b0;
       s2_to_hold       <= 1'b0;
-      s2_port          <= '0;
       s2_index         <= '0;
       s2_page_last     <= 1'b0;
       s2_close         <= 1'b0;
@@ -470,21 +599,17 @@ module log_writer
       header_word_index <= '0;
       crc_data         <= '0;
       crc_data_valid   <= 1'b0;
-      crc              <= '1;
       header_write     <= 1'b0;
       header_write_index <= '0;
-      header_write_data <= '0;
-      page_number      <= '0;
       recording_number <= '0;
-      page_first       <= '0;
-      page_count       <= '0;
       page_has_stamp   <= 1'b0;
-      page_min         <= '0;
-      page_max         <= '0;
-      last_stamp       <= '0;
       stamp_low        <= '0;
       stamp_pending    <= 1'b0;
-      pending_stamp    <= '0;
+      stamp_applied    <= 1'b0;
+      stamp_less       <= 1'b0;
+      stamp_greater    <= 1'b0;
+      close_mark       <= 1'b0;
+      close_mark_early <= 1'b0;
       close_pending    <= 1'b0;
       close_pending_early <= 1'b0;
       header_check     <= '0;
@@ -494,10 +619,12 @@ module log_writer
       page_close_valid <= 1'b0;
       fill_count       <= '0;
       bursts_ready     <= '0;
-      request_count    <= '0;
       request_burst_index <= 6'd1;
       ring_request_valid <= 1'b0;
-      granted_words    <= '0;
+      granted_bursts   <= '0;
+      granted_any      <= 1'b0;
+      sent_index       <= '0;
+      buffer_count     <= '0;
       ring_write_valid <= 1'b0;
       ring_write_data  <= '0;
       done_count       <= '0;
@@ -505,7 +632,10 @@ module log_writer
       records_logged   <= '0;
       pages_closed     <= '0;
     end else begin
-      credit_ok <= fifo_count <= CREDIT_LIMIT;
+      // Count the buffer's words from the registered pushes and pops, and judge the credit from the count of
+      // the previous cycle, which the limit leaves room for
+      buffer_count <= buffer_count + (BW + 1)'(fifo_write_valid) - (BW + 1)'(write_accept);
+      credit_ok    <= buffer_count <= CREDIT_LIMIT;
 
       // Start and stop
       if (record_start && state == W_IDLE) begin
@@ -518,12 +648,8 @@ module log_writer
         position_last    <= 1'b0;
         header_phase     <= 1'b0;
         header_last      <= 1'b0;
-        page_number      <= '0;
         recording_number <= recording;
-        page_count       <= '0;
         page_has_stamp   <= 1'b0;
-        last_stamp       <= '0;
-        request_count    <= '0;
         request_burst_index <= 6'd1;
         done_count       <= '0;
         pages_written    <= '0;
@@ -535,10 +661,8 @@ module log_writer
 
       // Close one cycle after the drain is seen, with the movers already held
       drained_seen <= drained && !drained_seen;
-      if (drained_seen) begin
-        state      <= W_CLOSE;
-        close_used <= {2'b00, position, 2'b00};
-      end
+      if (drained_seen)
+        state <= W_CLOSE;
 
       // Sequencer
       // Keep the position flags registered to shorten the emit decision
@@ -568,16 +692,16 @@ module log_writer
         end
       end
 
+      // Copy a record of body words + 3 words: word 0 with the take, then words 1 on, the last one when the
+      // count of words after the header's second word equals the body words
       if (take_next) begin
-        // Every record has at least four words
         current_active <= 1'b1;
         current_port   <= next_port;
-        current_left   <= next_words;
+        current_words  <= next_words;
         current_last   <= 1'b0;
         current_index  <= 2'd1;
       end else if (emit_current) begin
-        current_left  <= current_left - 9'd1;
-        current_last  <= (current_left == 9'd2);
+        current_last  <= (current_count == current_words);
         current_index <= (current_index == 2'd3) ? 2'd3 : current_index + 2'd1;
         if (current_last)
           current_active <= 1'b0;
@@ -598,8 +722,8 @@ module log_writer
       s1_valid     <= read_valid;
       s1_read      <= read_read;
       s1_hold      <= read_hold;
+      s2_hold      <= s1_hold;
       s1_to_hold   <= read_to_hold;
-      s1_port      <= read_port;
       s1_index     <= read_index;
       s1_page_last <= read_page_last;
       s1_close     <= read_close;
@@ -608,23 +732,22 @@ module log_writer
       // Wait for the registered staging word
       s2_valid     <= s1_valid;
       s2_read      <= s1_read;
-      s2_hold      <= s1_hold;
       s2_to_hold   <= s1_to_hold;
-      s2_port      <= s1_port;
       s2_index     <= s1_index;
       s2_page_last <= s1_page_last;
       s2_close     <= s1_close;
       s2_position  <= s1_position;
 
       // Select the staging word
-      s3_valid     <= s2_valid;
+      s3_valid     <= s2_valid || header_write;
       s3_read      <= s2_read;
-      s3_to_hold   <= s2_to_hold;
+      s3_to_hold   <= s2_to_hold || header_write;
       s3_index     <= s2_index;
       s3_page_last <= s2_page_last;
       s3_close     <= s2_close;
-      s3_position  <= s2_position;
-      s3_data      <= s2_read ? stage_data[s2_port] : (s2_hold ? hold_data : 32'h0000_0000);
+      s3_position  <= {s2_position[11:6], header_write ? {2'b00, header_write_index} : s2_position[5:0]};
+      s3_data      <= stage_data[0] | stage_data[1] | stage_data[2] | stage_data[3] | ({32{s2_hold}} & hold_data) |
+                      header_write_data;
 
       // Write the burst buffer, or the hold buffer for words 16 to 63
       fifo_write_valid <= s3_valid && !s3_to_hold;
@@ -636,46 +759,38 @@ module log_writer
       if (s3_valid && s3_read && s3_index == 2'd0) begin
         header_check   <= crc8_spread(s3_data, CHECK_MASKS_WORD0);
         stamp_low      <= s3_data;
-        page_count     <= page_count + 16'd1;
         records_logged <= records_logged + 32'd1;
-        if (page_count == '0)
-          page_first <= {2'b00, s3_position, 2'b00};
       end
 
       if (s3_valid && s3_read && s3_index == 2'd1)
         header_check <= header_check ^ crc8_spread(s3_data, CHECK_MASKS_WORD1);
 
-      // Take a record's stamp into the page range one cycle after its second word
-      stamp_pending <= s3_valid && s3_read && s3_index == 2'd1;
-      if (s3_valid && s3_read && s3_index == 2'd1)
-        pending_stamp <= record_stamp;
-
-      if (stamp_pending) begin
-        last_stamp     <= pending_stamp;
+      // Compare a record's stamp with the page range one cycle after its second word, and take it into the
+      // range one cycle later. Records are at least four words apart, so the range is current for the next one.
+      stamp_pending <= stamp_taken;
+      stamp_applied <= stamp_pending;
+      stamp_less    <= pending_stamp < page_min;
+      stamp_greater <= pending_stamp > page_max;
+      if (stamp_applied)
         page_has_stamp <= 1'b1;
-        if (!page_has_stamp || pending_stamp < page_min)
-          page_min <= pending_stamp;
-        if (!page_has_stamp || pending_stamp > page_max)
-          page_max <= pending_stamp;
-      end
 
-      // Close the page one cycle after its last word, once the last stamp has been taken. The next page
-      // starts with its header area, so no record word arrives in that cycle.
-      close_pending       <= s3_valid && s3_page_last;
-      close_pending_early <= s3_close;
+      // Close the page two cycles after its last word, once the last stamp has been taken. The next page
+      // starts with its header area, so no record word arrives meanwhile.
+      close_mark          <= s3_valid && s3_page_last;
+      close_mark_early    <= s3_close;
+      close_pending       <= close_mark;
+      close_pending_early <= close_mark_early;
       if (close_pending) begin
         closing_full                  <= 1'b1;
         closing_header.page_number    <= page_number;
         closing_header.recording      <= recording_number;
-        closing_header.first_record   <= (page_count == '0) ? 16'hFFFF : page_first;
-        closing_header.used_bytes     <= close_pending_early ? close_used : 16'(PAGE_BYTES);
-        closing_header.record_count   <= page_count;
+        closing_header.first_record   <= page_first;
+        closing_header.used_bytes     <= close_used;
+        closing_header.record_count   <= 16'(page_count);
         closing_header.flags          <= close_pending_early ?
                                          16'((1 << PAGE_FLAG_CLOSED_EARLY) | (1 << PAGE_FLAG_LAST)) : 16'h0000;
-        closing_header.min_stamp      <= page_has_stamp ? page_min : last_stamp;
-        closing_header.max_stamp      <= page_has_stamp ? page_max : last_stamp;
-        page_number                   <= page_number + 32'd1;
-        page_count                    <= '0;
+        closing_header.min_stamp      <= page_min;
+        closing_header.max_stamp      <= page_max;
         page_has_stamp                <= 1'b0;
       end
 
@@ -704,14 +819,9 @@ module log_writer
 
       crc_data       <= header_word[8*header_byte +: 8];
       crc_data_valid <= header_byte_valid;
-      if (close_pending)
-        crc <= '1;
-      else if (crc_data_valid)
-        crc <= crc32_byte(crc, crc_data);
 
       header_write       <= header_word_write;
       header_write_index <= header_word_index;
-      header_write_data  <= header_word;
 
       // Hand the closed page over once its bursts are written
       if (page_close_valid && page_close_ready) begin
@@ -723,7 +833,8 @@ module log_writer
           state          <= W_IDLE;
           record_stopped <= 1'b1;
         end
-      end else if (closing_full && !page_close_valid && pages_written != closing_header.page_number) begin
+      end else if (closing_full && !page_close_valid &&
+                   pages_written != closing_header.page_number[1:0]) begin
         page_close_valid <= 1'b1;
       end
 
@@ -735,13 +846,16 @@ module log_writer
       // Request a burst once it is whole and its slot is free
       if (request_accept) begin
         ring_request_valid  <= 1'b0;
-        request_count       <= request_count + 38'd1;
         request_burst_index <= request_burst_index + 6'd1;
       end else if (!ring_request_valid && bursts_ready != '0 && tail_ok && state != W_IDLE) begin
         ring_request_valid <= 1'b1;
       end
 
-      granted_words <= granted_words + (request_accept ? 10'd64 : 10'd0) - 10'(write_accept);
+      // Count the granted bursts whose words are not all taken from the buffer, at most the eight it holds
+      if (write_accept)
+        sent_index <= sent_index + 6'd1;
+      granted_bursts <= granted_bursts_next;
+      granted_any    <= granted_bursts_next != '0;
 
       // Register the write data after the block RAM
       if (write_accept) begin
@@ -754,7 +868,7 @@ module log_writer
       if (ring_write_done) begin
         done_count <= done_count + 6'd1;
         if (done_count == 6'd63)
-          pages_written <= pages_written + 32'd1;
+          pages_written <= pages_written + 2'd1;
       end
     end
   end

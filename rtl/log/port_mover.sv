@@ -5,8 +5,7 @@ module port_mover
   import log_pkg::*;
 #(
   parameter int PORT         = 0,
-  parameter int STAGE_WORDS  = 1024,
-  parameter int RECORD_QUEUE = 32
+  parameter int STAGE_WORDS  = 1024
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -18,7 +17,8 @@ module port_mover
   input  logic        replay_stopping,
   output logic        replay_idle,
   input  logic        offset_valid,
-  input  logic [63:0] offset,
+  input  logic        offset_phase,
+  input  logic [31:0] offset_half,
 
   // Capture port, receive side
   input  logic        rx_frame_valid,
@@ -35,8 +35,8 @@ module port_mover
 
   // Completed records to the log writer
   output logic        record_complete,
-  output logic [8:0]  record_rest_words,
-  input  logic        record_take,
+  output logic [8:0]  record_words,
+  input  logic        queue_room,
   input  logic        stage_read,
   output logic [31:0] stage_data,
 
@@ -59,7 +59,6 @@ module port_mover
 );
 
   localparam int AW = $clog2(STAGE_WORDS);
-  localparam int QW = $clog2(RECORD_QUEUE);
   localparam logic [AW:0] RECORD_ROOM_LIMIT = (AW + 1)'(STAGE_WORDS - MAX_RECORD_WORDS - MARKER_WORDS - 2);
   localparam logic [AW:0] REPLAY_ROOM_LIMIT = (AW + 1)'(STAGE_WORDS - 4);
 
@@ -95,13 +94,10 @@ module port_mover
   logic          frame_truncated;
   logic [15:0]   frame_dropped;
   logic [8:0]    body_words;
-  logic [8:0]    record_total;   // words after the first
-  logic [8:0]    body_left;
-  logic          record_room;
-  logic          queue_room;
+  logic [8:0]    body_count;
+  logic          room;
   logic          queue_push;
   logic [8:0]    queue_words;
-  logic [QW:0]   queue_count;
   logic          record_write;
   logic [31:0]   record_write_data;
   logic          record_write_q;
@@ -113,58 +109,75 @@ module port_mover
 
   assign length_over    = rx_frame_length > 14'(MAX_FRAME_BYTES);
   assign length_clamped = length_over ? 14'(MAX_FRAME_BYTES) : rx_frame_length;
-  assign rx_frame_ready = (record_state == R_IDLE) && record_enable && record_room && queue_room;
-  assign record_idle    = (record_state == R_IDLE) && !queue_push;
+  // Register the writer's queue flag here, because it reaches all four movers
+  logic queue_room_here;
 
-  // Zero the bytes past the frame end
-  logic [31:0] tail_mask;
-
-  always_comb begin
-    unique case (frame_length[1:0])
-      2'd1:    tail_mask = 32'h0000_00FF;
-      2'd2:    tail_mask = 32'h0000_FFFF;
-      2'd3:    tail_mask = 32'h00FF_FFFF;
-      default: tail_mask = 32'hFFFF_FFFF;
-    endcase
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      queue_room_here <= 1'b0;
+    else
+      queue_room_here <= queue_room;
   end
 
-  // Build record words
-  always_comb begin
-    record_write      = 1'b0;
-    record_write_data = '0;
-    rx_data_ready     = 1'b0;
+  assign rx_frame_ready = (record_state == R_IDLE) && record_enable && room && queue_room_here;
+  assign record_idle    = (record_state == R_IDLE) && !queue_push;
 
+  // Build record words as an OR of selected sources, with the tail mask folded into the byte selects. The
+  // header words follow a one-hot phase register, which steps once per cycle because marker and header words
+  // never wait, and the last body word and the bytes kept in it are known from registers.
+  logic [6:0] header_phase;
+  logic [3:0] byte_keep;
+  logic       body_last_word;
+  logic       select_low;
+  logic       select_high;
+  logic       select_length;
+  logic       select_marker;
+  logic       select_dropped;
+  logic [3:0] select_body;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      header_phase <= '0;
+      byte_keep    <= '0;
+    end else if (rx_frame_valid && rx_frame_ready) begin
+      header_phase <= (rx_frame_dropped != '0) ? 7'b000_0001 : 7'b001_0000;
+      for (int b = 0; b < 4; b++)
+        byte_keep[b] <= (length_clamped[1:0] == 2'd0) || (2'(b) < length_clamped[1:0]);
+    end else begin
+      header_phase <= {header_phase[5:0], 1'b0};
+    end
+  end
+
+  assign select_low     = header_phase[0] || header_phase[4];
+  assign select_high    = header_phase[1] || header_phase[5];
+  assign select_marker  = header_phase[2];
+  assign select_dropped = header_phase[3];
+  assign select_length  = header_phase[6];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++)
+      select_body[b] = (record_state == R_BODY) && (!body_last_word || byte_keep[b]);
+  end
+
+  always_comb begin
+    record_write_data = ({32{select_low}} & frame_stamp[31:0]) |
+                        ({32{select_high}} & frame_stamp[63:32]) |
+                        ({32{select_length}} & header_word2(frame_length, 2'(PORT), frame_fcs_error, frame_truncated,
+                                                            1'b0)) |
+                        ({32{select_marker}} & header_word2(14'd4, 2'(PORT), 1'b0, 1'b0, 1'b1)) |
+                        ({32{select_dropped}} & {16'h0000, frame_dropped});
+    for (int b = 0; b < 4; b++)
+      record_write_data[8*b +: 8] = record_write_data[8*b +: 8] | ({8{select_body[b]}} & rx_data[8*b +: 8]);
+  end
+
+  // Write every header and pad word, and take the body words as they come
+  always_comb begin
     unique case (record_state)
-      R_MARKER: begin
-        record_write = 1'b1;
-        unique case (record_index)
-          2'd0:    record_write_data = frame_stamp[31:0];
-          2'd1:    record_write_data = frame_stamp[63:32];
-          2'd2:    record_write_data = header_word2(14'd4, 2'(PORT), 1'b0, 1'b0, 1'b1);
-          default: record_write_data = {16'h0000, frame_dropped};
-        endcase
-      end
-      R_HEADER: begin
-        record_write = 1'b1;
-        unique case (record_index)
-          2'd0:    record_write_data = frame_stamp[31:0];
-          2'd1:    record_write_data = frame_stamp[63:32];
-          default: record_write_data = header_word2(frame_length, 2'(PORT), frame_fcs_error, frame_truncated, 1'b0);
-        endcase
-      end
-      R_BODY: begin
-        rx_data_ready     = 1'b1;
-        record_write      = rx_data_valid;
-        record_write_data = (body_left == 9'd1) ? (rx_data & tail_mask) : rx_data;
-      end
-      R_PAD: begin
-        record_write = 1'b1;
-      end
-      R_FLUSH: begin
-        rx_data_ready = 1'b1;
-      end
-      default: ;
+      R_MARKER, R_HEADER, R_PAD: record_write = 1'b1;
+      R_BODY:                    record_write = rx_data_valid;
+      default:                   record_write = 1'b0;
     endcase
+    rx_data_ready = (record_state == R_BODY) || (record_state == R_FLUSH);
   end
 
   // Record state machine
@@ -178,22 +191,20 @@ module port_mover
       frame_truncated <= 1'b0;
       frame_dropped   <= '0;
       body_words      <= '0;
-      record_total    <= '0;
-      body_left       <= '0;
     end else begin
       unique case (record_state)
+        // Follow the descriptor while idle, so that its registers load without the take in their enable. The
+        // descriptor holds still while it is offered, so the registers keep the one taken.
         R_IDLE: begin
-          if (rx_frame_valid && rx_frame_ready) begin
-            frame_stamp     <= rx_frame_stamp;
-            frame_length    <= length_clamped;
-            frame_fcs_error <= rx_frame_fcs_error;
-            frame_truncated <= rx_frame_truncated || length_over;
-            frame_dropped   <= rx_frame_dropped;
-            body_words      <= 9'((length_clamped + 14'd3) >> 2);
-            record_total    <= 9'(HEADER_WORDS - 1) + 9'((length_clamped + 14'd3) >> 2);
-            record_index    <= '0;
-            record_state    <= (rx_frame_dropped != '0) ? R_MARKER : R_HEADER;
-          end
+          frame_stamp     <= rx_frame_stamp;
+          frame_length    <= length_clamped;
+          frame_fcs_error <= rx_frame_fcs_error;
+          frame_truncated <= rx_frame_truncated || length_over;
+          frame_dropped   <= rx_frame_dropped;
+          body_words      <= 9'((length_clamped + 14'd3) >> 2);
+          record_index    <= '0;
+          if (rx_frame_valid && rx_frame_ready)
+            record_state <= (rx_frame_dropped != '0) ? R_MARKER : R_HEADER;
         end
 
         R_MARKER: begin
@@ -205,15 +216,13 @@ module port_mover
         R_HEADER: begin
           record_index <= record_index + 2'd1;
           if (record_index == 2'd2) begin
-            body_left    <= body_words;
             record_state <= (body_words == '0) ? R_FLUSH : R_BODY;
           end
         end
 
         R_BODY: begin
           if (rx_data_valid) begin
-            body_left <= body_left - 9'd1;
-            if (body_left == 9'd1)
+            if (body_last_word)
               record_state <= rx_data_last ? R_IDLE : R_FLUSH;
             else if (rx_data_last)
               record_state <= R_PAD;
@@ -221,8 +230,7 @@ module port_mover
         end
 
         R_PAD: begin
-          body_left <= body_left - 9'd1;
-          if (body_left == 9'd1)
+          if (body_last_word)
             record_state <= R_IDLE;
         end
 
@@ -236,6 +244,28 @@ module port_mover
     end
   end
 
+  // Count the body words from one. The count has no reset and is set while the header is written, so neither
+  // the set nor the count needs a multiplexer. The flag of the last body word is registered alongside.
+  logic body_advance;
+
+  assign body_advance = (record_state == R_BODY && rx_data_valid) || record_state == R_PAD;
+
+  always_ff @(posedge clk) begin
+    if (record_state == R_HEADER)
+      body_count <= 9'd1;
+    else if (body_advance)
+      body_count <= body_count + 9'd1;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      body_last_word <= 1'b0;
+    else if (record_state == R_HEADER)
+      body_last_word <= (body_words == 9'd1);
+    else if (body_advance)
+      body_last_word <= (body_count + 9'd1 == body_words);
+  end
+
   // Report each completed record one cycle after its last word
   logic record_done;
   logic marker_done;
@@ -247,8 +277,8 @@ module port_mover
     unique case (record_state)
       R_MARKER: marker_done = (record_index == 2'd3);
       R_HEADER: record_done = (record_index == 2'd2) && (body_words == '0);
-      R_BODY:   record_done = rx_data_valid && (body_left == 9'd1);
-      R_PAD:    record_done = (body_left == 9'd1);
+      R_BODY:   record_done = rx_data_valid && body_last_word;
+      R_PAD:    record_done = body_last_word;
       default:  ;
     endcase
   end
@@ -262,25 +292,15 @@ module port_mover
       record_write_data_q <= '0;
     end else begin
       queue_push          <= record_done || marker_done;
-      queue_words         <= marker_done ? 9'(MARKER_WORDS - 1) : record_total;
+      queue_words         <= marker_done ? 9'(MARKER_WORDS - HEADER_WORDS) : body_words;
       record_write_q      <= record_write;
       record_write_data_q <= record_write_data;
     end
   end
 
+  assign replay_room     = room;
   assign record_complete = queue_push;
-
-  sync_fifo #(.WIDTH(9), .DEPTH(RECORD_QUEUE)) record_queue (
-    .clk(clk),
-    .rst(rst),
-    .write_valid(queue_push),
-    .write_ready(),
-    .write_data(queue_words),
-    .read_valid(),
-    .read_ready(record_take),
-    .read_data(record_rest_words),
-    .count(queue_count)
-  );
+  assign record_words    = queue_words;
 
   // Transmit side state
   typedef enum logic [1:0] {
@@ -294,16 +314,20 @@ module port_mover
   logic            out_valid;
   logic            out_take;
   logic [31:0]     out_data;
+  logic            ram_valid;
+  logic            stage_load;
   logic            transmit_read;
-  logic [1:0]      transmit_in_flight;
-  logic            transmit_room;
   logic            committed_waiting;
-  logic [AW:0]     committed_words;
-  logic [AW:0]     pending_words;
-  logic [3:0]      out_count;
-  logic [31:0]     out_stamp_low;
-  logic [31:0]     out_stamp_high;
-  logic [8:0]      transmit_left;
+  logic [31:0]     stamp_shift_high;
+  logic [31:0]     stamp_shift_low;
+  logic [1:0]      add_step;
+  logic            add_low;
+  logic            due_carry;
+  logic [31:0]     due_low;
+  logic [31:0]     due_high;
+  logic [32:0]     due_sum;
+  logic [8:0]      transmit_words;
+  logic [8:0]      transmit_count;
   logic [31:0]     stage_ram_data;
 
   // Stop a replay at a frame boundary. Headers are not taken while stopping, so the condition holds once met
@@ -319,19 +343,29 @@ module port_mover
 
   assign flush = flush_due;
 
+  // Take the length word and present the frame's descriptor, decided directly from flip-flops
+  logic frame_take;
+
+  assign frame_take = (transmit_state == T_HEADER2) && out_valid && !tx_frame_valid && !replay_stopping &&
+                      (add_step == 2'd0);
+
   always_comb begin
     out_take = 1'b0;
     unique case (transmit_state)
       T_HEADER0: out_take = out_valid && offset_valid && !replay_stopping;
       T_HEADER1: out_take = out_valid && !replay_stopping;
-      T_HEADER2: out_take = out_valid && !tx_frame_valid && !replay_stopping;
+      T_HEADER2: out_take = frame_take;
       default:   out_take = out_valid && tx_data_ready;
     endcase
   end
 
-  // Read at most every other cycle, which is twice the port's line rate. The count of committed words can
-  // then be judged a cycle late, because it cannot have dropped since.
-  assign transmit_read = replay_enable && !flush && transmit_room && committed_waiting && !transmit_in_flight[0];
+  // Read the staging buffer into a two-word pipeline, the RAM output and stage_data, which both hold their word
+  // until the next stage takes it. stage_data loads only when empty, so that its enable comes from a flip-flop,
+  // and a read waits until the RAM output has moved on. Reads are therefore at least two cycles apart, which is
+  // twice the line rate, and the flag of committed words may be judged from the pointers of the previous cycle:
+  // after a cycle without a read it can only have risen since.
+  assign stage_load    = !out_valid;
+  assign transmit_read = replay_enable && !flush && committed_waiting && !ram_valid;
 
   // Staging buffer
   assign stage_write       = record_write_q || replay_write;
@@ -350,23 +384,48 @@ module port_mover
     .read_data(stage_ram_data)
   );
 
-  // Register the block RAM output, whose clock-to-output delay leaves no room for logic
-  always_ff @(posedge clk) begin
-    stage_data <= stage_ram_data;
+  // Register the block RAM output, whose clock-to-output delay leaves no room for logic. Outside replay the
+  // register shows the word read by the log writer for one cycle and zero otherwise, so that the writer selects
+  // the word of the four movers with a plain OR. The clear is synchronous and the register has no reset.
+  logic stage_read_done;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      stage_read_done <= 1'b0;
+    else
+      stage_read_done <= stage_read;
   end
 
-  // Queue words for the transmit side; the register and the queue replace a first-word-fall-through read
-  sync_fifo #(.WIDTH(32), .DEPTH(8)) out_queue (
-    .clk(clk),
-    .rst(rst),
-    .write_valid(transmit_in_flight[1]),
-    .write_ready(),
-    .write_data(stage_data),
-    .read_valid(out_valid),
-    .read_ready(out_take || flush),
-    .read_data(out_data),
-    .count(out_count)
-  );
+  always_ff @(posedge clk) begin
+    if (!replay_enable && !stage_read_done)
+      stage_data <= '0;
+    else if (stage_load)
+      stage_data <= stage_ram_data;
+  end
+
+  assign out_data = stage_data;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ram_valid         <= 1'b0;
+      out_valid         <= 1'b0;
+      committed_waiting <= 1'b0;
+    end else if (!replay_enable || flush) begin
+      ram_valid         <= 1'b0;
+      out_valid         <= 1'b0;
+      committed_waiting <= 1'b0;
+    end else begin
+      committed_waiting <= (commit_pointer != read_pointer);
+      if (transmit_read)
+        ram_valid <= 1'b1;
+      else if (stage_load)
+        ram_valid <= 1'b0;
+      if (stage_load)
+        out_valid <= ram_valid;
+      else if (out_take)
+        out_valid <= 1'b0;
+    end
+  end
 
   // Move the pointers, with the increments computed ahead of the late enables
   logic [AW:0] write_pointer_plus;
@@ -380,57 +439,21 @@ module port_mover
     write_pointer_next  = stage_write ? write_pointer_plus : write_pointer;
     commit_pointer_next = commit_pointer;
 
-    // Keep the commit pointer with the write pointer outside replay
-    if (!replay_enable)
+    // Keep the commit pointer with the write pointer outside replay. A flush empties the buffer by moving the
+    // read pointer up to the write pointer, because the walker writes nothing once a replay is stopping.
+    if (!replay_enable || flush)
       commit_pointer_next = write_pointer;
     else if (replay_abort)
       write_pointer_next = commit_pointer;
     else if (replay_commit)
       commit_pointer_next = write_pointer_next;
 
-    if (flush) begin
-      write_pointer_next  = read_pointer;
-      commit_pointer_next = read_pointer;
-    end
+    if (flush)
+      read_pointer_next = write_pointer;
   end
 
-  // Count the committed words not yet read, and the words written since the last commit. The walker commits
-  // with the last write of a record, so that write is counted through pending_words_plus. A read is taken off
-  // the count one cycle late, which the waiting flag allows for, so that no late enable reaches the adders.
-  logic [AW:0] pending_words_plus;
-  logic [AW:0] commit_amount;
-
-  always_comb begin
-    commit_amount = '0;
-    if (replay_commit)
-      commit_amount = replay_write ? pending_words_plus : pending_words;
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      committed_words    <= '0;
-      committed_waiting  <= 1'b0;
-      pending_words      <= '0;
-      pending_words_plus <= (AW + 1)'(1);
-    end else if (!replay_enable || flush) begin
-      committed_words    <= '0;
-      committed_waiting  <= 1'b0;
-      pending_words      <= '0;
-      pending_words_plus <= (AW + 1)'(1);
-    end else begin
-      committed_words   <= committed_words + commit_amount - (AW + 1)'(transmit_in_flight[0]);
-      committed_waiting <= transmit_in_flight[0] ? (committed_words > (AW + 1)'(1)) : (committed_words != '0);
-      if (replay_commit || replay_abort) begin
-        pending_words      <= '0;
-        pending_words_plus <= (AW + 1)'(1);
-      end else if (replay_write) begin
-        pending_words      <= pending_words_plus;
-        pending_words_plus <= pending_words_plus + 1'b1;
-      end
-    end
-  end
-
-  // Judge room from the current pointers, leaving room for the writes in flight
+  // Judge room from the current pointers, leaving room for the writes in flight. Record and replay never
+  // overlap, so one comparison serves both with the limit of the running mode.
   assign used = write_pointer - read_pointer;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -438,60 +461,79 @@ module port_mover
       write_pointer      <= '0;
       commit_pointer     <= '0;
       read_pointer       <= '0;
-      record_room        <= 1'b0;
-      replay_room        <= 1'b0;
-      queue_room         <= 1'b0;
-      transmit_in_flight <= '0;
-      transmit_room      <= 1'b0;
+      room               <= 1'b0;
     end else begin
       write_pointer      <= write_pointer_next;
       commit_pointer     <= commit_pointer_next;
       read_pointer       <= read_pointer_next;
-      record_room        <= used <= RECORD_ROOM_LIMIT;
-      replay_room        <= used <= REPLAY_ROOM_LIMIT;
-      queue_room         <= queue_count <= (QW + 1)'(RECORD_QUEUE - 3);
-      transmit_in_flight <= {transmit_in_flight[0], transmit_read};
-      transmit_room      <= (out_count + 4'(transmit_in_flight[0]) + 4'(transmit_in_flight[1]) +
-                             4'(transmit_read)) <= 4'd6;
+      room               <= used <= (replay_enable ? REPLAY_ROOM_LIMIT : RECORD_ROOM_LIMIT);
     end
   end
+
+  // Add the replay offset to the stamp in two halves with one 32-bit adder. The datapath shows the low half of
+  // the offset while offset_phase is low and the high half while it is high, so the low half is added in a
+  // cycle with offset_phase low and the high half with the carry in the next. The stamp words pass through a
+  // shift register, so that the adder input needs no multiplexer either.
+  assign add_low = (add_step == 2'd1) && !offset_phase;
+  assign due_sum = {1'b0, stamp_shift_low} + {1'b0, offset_half} + 33'(add_step == 2'd2 && due_carry);
 
   // Transmit state machine
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      transmit_state  <= T_HEADER0;
-      out_stamp_low   <= '0;
-      out_stamp_high  <= '0;
-      transmit_left   <= '0;
-      tx_frame_valid  <= 1'b0;
-      tx_frame_due    <= '0;
-      tx_frame_length <= '0;
+      transmit_state   <= T_HEADER0;
+      stamp_shift_high <= '0;
+      stamp_shift_low  <= '0;
+      add_step         <= '0;
+      due_carry        <= 1'b0;
+      due_low          <= '0;
+      due_high         <= '0;
+      transmit_words   <= '0;
+      tx_frame_valid   <= 1'b0;
+      tx_frame_due     <= '0;
+      tx_frame_length  <= '0;
     end else begin
-      if (tx_frame_valid && tx_frame_ready)
+      if (frame_take) begin
+        tx_frame_valid  <= 1'b1;
+        tx_frame_due    <= {due_high, due_low};
+        tx_frame_length <= out_data[LENGTH_LSB +: 14];
+        transmit_words  <= out_data[REPLAY_WORDS_LSB +: 9];
+      end else if (tx_frame_ready) begin
         tx_frame_valid <= 1'b0;
+      end
+
+      // Shift the stamp words in, low word first
+      if (out_take && (transmit_state == T_HEADER0 || transmit_state == T_HEADER1))
+        stamp_shift_high <= out_data;
+      if ((out_take && (transmit_state == T_HEADER0 || transmit_state == T_HEADER1)) || add_low)
+        stamp_shift_low <= stamp_shift_high;
+
+      // Add the low half, then the high half
+      if (add_low) begin
+        due_low   <= due_sum[31:0];
+        due_carry <= due_sum[32];
+        add_step  <= 2'd2;
+      end else if (add_step == 2'd2) begin
+        due_high <= due_sum[31:0];
+        add_step <= 2'd0;
+      end
 
       if (flush) begin
         transmit_state <= T_HEADER0;
+        add_step       <= 2'd0;
       end else if (out_take) begin
         unique case (transmit_state)
           T_HEADER0: begin
-            out_stamp_low  <= out_data;
             transmit_state <= T_HEADER1;
           end
           T_HEADER1: begin
-            out_stamp_high <= out_data;
+            add_step       <= 2'd1;
             transmit_state <= T_HEADER2;
           end
           T_HEADER2: begin
-            tx_frame_valid  <= 1'b1;
-            tx_frame_due    <= {out_stamp_high, out_stamp_low} + offset;
-            tx_frame_length <= out_data[13:0];
-            transmit_left   <= 9'((out_data[13:0] + 14'd3) >> 2);
-            transmit_state  <= T_BODY;
+            transmit_state <= T_BODY;
           end
           default: begin
-            transmit_left <= transmit_left - 9'd1;
-            if (transmit_left == 9'd1)
+            if (tx_data_last)
               transmit_state <= T_HEADER0;
           end
         endcase
@@ -501,14 +543,23 @@ module port_mover
 
   assign tx_data_valid = (transmit_state == T_BODY) && out_valid;
   assign tx_data       = out_data;
-  assign tx_data_last  = (transmit_left == 9'd1);
+  assign tx_data_last  = (transmit_count == transmit_words);
+
+  // Count the frame's words from one, like the body words of a record
+  always_ff @(posedge clk) begin
+    if (transmit_state != T_BODY)
+      transmit_count <= 9'd1;
+    else if (out_take)
+      transmit_count <= transmit_count + 9'd1;
+  end
+
   // Report idle a cycle late; the walker's done is delayed to match
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       replay_idle <= 1'b0;
     else
-      replay_idle <= (read_pointer == write_pointer) && !out_valid && (out_count == '0) &&
-                     (transmit_in_flight == '0) && (transmit_state == T_HEADER0) && !tx_frame_valid;
+      replay_idle <= (read_pointer == write_pointer) && !ram_valid && !out_valid &&
+                     (transmit_state == T_HEADER0) && !tx_frame_valid;
   end
 
 endmodule

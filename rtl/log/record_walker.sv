@@ -12,6 +12,7 @@ module record_walker
   input  logic        stop,
   input  logic [31:0] first_page,
   input  logic [31:0] last_page,
+  input  logic        range_empty,
   input  logic [63:0] start_time,
   output logic        done,
   output logic        idle,
@@ -88,9 +89,7 @@ module record_walker
   stage_t      s4;
   logic        s0_valid;
   logic [31:0] s0_word;
-  logic [7:0]  s0_spread0;
-  logic [7:0]  s0_spread1;
-  logic [7:0]  s0_spread2;
+  logic [7:0]  s0_spread;
   logic        s0_load;
   logic        pre_valid;
   logic [31:0] pre_word;
@@ -123,7 +122,7 @@ module record_walker
   logic [15:0] page_used;
   logic [63:0] page_min;
   logic [63:0] page_max;
-  logic [15:0] page_uncorrectable;
+  logic [15:0] sector_flags;
   logic        page_ok;
   logic        page_ok_now;
   logic        page_bad;
@@ -165,7 +164,7 @@ module record_walker
     first_ok    = (page_first == 16'hFFFF) ||
                   ((page_first[1:0] == 2'b00) && (page_first >= 16'(PAGE_HEADER_BYTES)) &&
                    (page_first <= 16'(PAGE_BYTES - RECORD_HEADER_BYTES)) && (page_first < page_used));
-    page_ok_now = magic_ok && version_ok && number_ok && !page_uncorrectable[0] && used_ok && first_ok;
+    page_ok_now = magic_ok && version_ok && number_ok && !sector_flags[0] && used_ok && first_ok;
   end
 
   // Tag the word in stage 0
@@ -205,7 +204,8 @@ module record_walker
           mode_next     = M_HEADER2;
         end
         M_HEADER2: begin
-          s0_tagged.tag = TAG_HEADER2;
+          s0_tagged.tag  = TAG_HEADER2;
+          s0_tagged.word = {7'd0, s0_body_words, s0_word[15:0]};
           mode_next     = s0_length_zero ? M_EXPECT : M_BODY;
         end
         M_BODY: begin
@@ -356,9 +356,7 @@ module record_walker
       walk_done            <= 1'b0;
       s0_valid             <= 1'b0;
       s0_word              <= '0;
-      s0_spread0           <= '0;
-      s0_spread1           <= '0;
-      s0_spread2           <= '0;
+      s0_spread            <= '0;
       s0_length_zero       <= 1'b0;
       s0_fields_ok         <= 1'b0;
       s0_body_words        <= '0;
@@ -389,7 +387,7 @@ module record_walker
       page_used            <= '0;
       page_min             <= '0;
       page_max             <= '0;
-      page_uncorrectable   <= '0;
+      sector_flags         <= '0;
       page_ok              <= 1'b0;
       page_bad             <= 1'b0;
       stamp_low            <= '0;
@@ -420,11 +418,14 @@ module record_walker
     end else begin
       page_ok <= page_ok_now;
 
+      // Judge the last page a cycle after the page number changes, which is long before its last word
+      page_is_last <= (page_number == last_page);
+
       // Start and stop
       if (start && (!active || walk_done)) begin
         active            <= 1'b1;
-        tagger_done       <= (last_page < first_page);
-        walk_done         <= (last_page < first_page);
+        tagger_done       <= range_empty;
+        walk_done         <= range_empty;
         mode              <= M_SEEK;
         position          <= '0;
         in_page_header    <= 1'b1;
@@ -433,7 +434,6 @@ module record_walker
         header_fits       <= 1'b1;
         at_page_end       <= 1'b0;
         page_number       <= first_page;
-        page_is_last      <= (first_page == last_page);
         check_pending     <= 1'b0;
         fail_fresh        <= 1'b0;
         out_open          <= 1'b0;
@@ -463,9 +463,7 @@ module record_walker
         if (s0_load || step) begin
           s0_valid   <= s0_load && pre_valid;
           s0_word    <= pre_word;
-          s0_spread0 <= crc8_spread(pre_word, CHECK_MASKS_WORD0);
-          s0_spread1 <= crc8_spread(pre_word, CHECK_MASKS_WORD1);
-          s0_spread2 <= crc8_spread({8'h00, pre_word[23:0]}, CHECK_MASKS_WORD2) ^ pre_word[CHECK_LSB +: 8];
+          s0_spread  <= crc8_spread(pre_word, CHECK_MASKS_STEP);
 
           // Judge the word as a third header word ahead of its use
           s0_length_zero <= !pre_word[DROP_BIT] && (pre_word[LENGTH_LSB +: 14] == '0);
@@ -500,16 +498,18 @@ module record_walker
 
         if (at_page_end) begin
           page_number  <= page_number + 32'd1;
-          page_is_last <= (page_number + 32'd1 == last_page);
           if (page_is_last)
             tagger_done <= 1'b1;
         end
 
         // Capture the page header
         header_slot <= {header_slot[PAGE_HEADER_WORDS-2:0], at_page_end};
+        // Keep the sector flags aligned with the word, so that bit 0 belongs to its sector
         if (header_slot[0]) begin
-          magic_ok           <= (s0_word == PAGE_MAGIC);
-          page_uncorrectable <= info_valid ? info_uncorrectable : 16'hFFFF;
+          magic_ok     <= (s0_word == PAGE_MAGIC);
+          sector_flags <= info_valid ? info_uncorrectable : 16'hFFFF;
+        end else if (position[7:0] == 8'hFF) begin
+          sector_flags <= {1'b0, sector_flags[15:1]};
         end
         if (header_slot[1])
           version_ok <= (s0_word[15:0] == PAGE_FORMAT_VERSION);
@@ -534,16 +534,15 @@ module record_walker
         unique case (s0_tagged.tag)
           TAG_HEADER0: begin
             stamp_low            <= s0_word;
-            header_check         <= s0_spread0;
-            header_uncorrectable <= page_uncorrectable[position[11:8]] ||
-                                    page_uncorrectable[4'((position + 12'd2) >> 8)];
+            header_check         <= s0_spread;
+            header_uncorrectable <= sector_flags[0] || (position[7:1] == 7'h7F && sector_flags[1]);
           end
           TAG_HEADER1: begin
             stamp_high   <= s0_word;
-            header_check <= header_check ^ s0_spread1;
+            header_check <= crc8_advance(header_check) ^ s0_spread;
           end
           TAG_HEADER2: begin
-            check_difference <= header_check ^ s0_spread2;
+            check_difference <= crc8_advance(header_check) ^ s0_spread;
             fields_ok  <= s0_fields_ok;
             check_drop <= record_drop;
             check_port <= s0_word[PORT_LSB +: 2];

@@ -48,6 +48,22 @@ module sdram_arbiter #(
 
   assign visit_eligible = |(eligible & visit_onehot);
 
+  // Select the head of the visited lane with the one-hot visit register
+  logic        visit_write;
+  logic [16:0] visit_address;
+  logic        visit_slot;
+
+  always_comb begin
+    visit_write   = 1'b0;
+    visit_address = '0;
+    visit_slot    = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      visit_write   |= head_write[l] && visit_onehot[l];
+      visit_address |= head_address[l] & {17{visit_onehot[l]}};
+      visit_slot    |= read_burst_slot[l] && visit_onehot[l];
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       visit         <= '0;
@@ -65,9 +81,9 @@ module sdram_arbiter #(
 
       if (!grant_valid) begin
         grant_lane    <= visit;
-        grant_write   <= head_write[visit];
-        grant_address <= head_address[visit];
-        grant_slot    <= read_burst_slot[visit];
+        grant_write   <= visit_write;
+        grant_address <= visit_address;
+        grant_slot    <= visit_slot;
       end
 
       if (grant_take || (!grant_valid && !visit_eligible)) begin

@@ -58,7 +58,12 @@ module sdram_read_buffer #(
 
     for (genvar l = 0; l < LANES; l++) begin : lane_state
       assign granted[d][l]    = device_granted[l];
-      assign burst_room[d][l] = 2'(granted[d][l] - drained[d][l]) < (DOUBLE_SLOTS[l] ? 2'd2 : 2'd1);
+      // A one-slot lane has at most one burst granted and not drained, so the low bits decide
+      if (DOUBLE_SLOTS[l]) begin : double_room
+        assign burst_room[d][l] = 2'(granted[d][l] - drained[d][l]) < 2'd2;
+      end else begin : single_room
+        assign burst_room[d][l] = granted[d][l][0] == drained[d][l][0];
+      end
       assign burst_slot[d][l] = DOUBLE_SLOTS[l] && granted[d][l][0];
     end
 
@@ -93,14 +98,16 @@ module sdram_read_buffer #(
   logic [LANES-1:0]          issued_last;
 
   for (genvar l = 0; l < LANES; l++) begin : lane
-    localparam logic [KW-1:0] CREDITS = DOUBLE_SLOTS[l] ? KW'(OUTPUT_DEPTH) : KW'(1);
+    // A one-slot lane has one credit, so its count needs one bit
+    localparam int            CW      = DOUBLE_SLOTS[l] ? KW : 1;
+    localparam logic [CW-1:0] CREDITS = DOUBLE_SLOTS[l] ? CW'(OUTPUT_DEPTH) : CW'(1);
 
     // Read order of this lane: the device of every read request, and the credits of its ring port
     logic [ORDER_DEPTH-1:0] order_device;
     logic [OW:0]            order_head;
     logic [OW:0]            order_tail;
-    logic [KW-1:0]          credits;
-    logic [KW-1:0]          credits_left;
+    logic [CW-1:0]          credits;
+    logic [CW-1:0]          credits_left;
     logic                   pending;
     logic                   device;
     logic                   popped;
@@ -118,7 +125,16 @@ module sdram_read_buffer #(
     assign pending       = order_head != order_tail;
     assign device        = order_device[order_head[OW-1:0]];
     assign popped        = issued[l] && issued_last[l];
-    assign credits_left  = credits - KW'(issued[l]);
+    assign credits_left  = credits - CW'(issued[l]);
+
+    // Keep a credit for the word after this one, which a one-credit lane never has
+    logic credit_spare;
+
+    if (DOUBLE_SLOTS[l]) begin : spare_credit
+      assign credit_spare = credits_left > CW'(1);
+    end else begin : single_credit
+      assign credit_spare = 1'b0;
+    end
     assign slot          = DOUBLE_SLOTS[l] && lane_drained[device][0];
     assign available     = lane_started[device][slot];
     assign request[l]    = issued[l] ? eligible_after_issue : eligible;
@@ -140,9 +156,6 @@ module sdram_read_buffer #(
         eligible             <= 1'b0;
         eligible_after_issue <= 1'b0;
         issued[l]            <= 1'b0;
-        issued_address[l]    <= '0;
-        issued_device[l]     <= 1'b0;
-        issued_last[l]       <= 1'b0;
       end else begin
         if (read_push[l]) begin
           order_device[order_tail[OW-1:0]] <= read_push_device[l];
@@ -152,27 +165,40 @@ module sdram_read_buffer #(
         // keeps the pick out of these paths. The eligibility below accounts for that cycle.
         if (popped)
           order_head <= order_head + 1'b1;
-        credits <= credits + KW'(read_taken[l]) - KW'(issued[l]);
+        credits <= credits + CW'(read_taken[l]) - CW'(issued[l]);
 
         for (int d = 0; d < 2; d++)
           if (store[d] && store_lane[d] == LW'(l) && store_index[d] == '0)
             lane_started[d][store_slot[d]] <= 1'b1;
 
         eligible             <= pending && credits_left != '0 && available && !popped;
-        eligible_after_issue <= pending && credits_left > KW'(1) && available && !at_last && !popped;
+        eligible_after_issue <= pending && credit_spare && available && !at_last && !popped;
 
         issued[l] <= read_issue[l];
         if (read_issue[l]) begin
-          index             <= index + 1'b1;
-          at_last           <= index == 6'd62;
-          issued_address[l] <= {block(LW'(l), slot), index};
-          issued_device[l]  <= device;
-          issued_last[l]    <= at_last;
+          index   <= index + 1'b1;
+          at_last <= index == 6'd62;
         end
         if (popped) begin
           lane_drained[issued_device[l]]       <= lane_drained[issued_device[l]] + 1'b1;
           lane_started[issued_device[l]][slot] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Keep the address of the issued word for one cycle and zero otherwise, so that the selection below is a plain
+  // OR. These registers have a synchronous clear and no reset, so they need no gate.
+  for (genvar l = 0; l < LANES; l++) begin : issue_register
+    always_ff @(posedge clk) begin
+      if (!read_issue[l]) begin
+        issued_address[l] <= '0;
+        issued_device[l]  <= 1'b0;
+        issued_last[l]    <= 1'b0;
+      end else begin
+        issued_address[l] <= {block(LW'(l), lane[l].slot), lane[l].index};
+        issued_device[l]  <= lane[l].device;
+        issued_last[l]    <= lane[l].at_last;
       end
     end
   end
@@ -188,12 +214,12 @@ module sdram_read_buffer #(
     selected_address = '0;
     selected_lane    = '0;
     for (int l = 0; l < LANES; l++) begin
-      selected_address |= issued_address[l] & {(BW + 6){issued[l]}};
+      selected_address |= issued_address[l];
       selected_lane    |= LW'(l) & {LW{issued[l]}};
     end
     selected        = |issued;
-    selected_device = |(issued & issued_device);
-    selected_last   = |(issued & issued_last);
+    selected_device = |issued_device;
+    selected_last   = |issued_last;
   end
 
   logic [1:0]         tag_valid;
@@ -244,5 +270,14 @@ module sdram_read_buffer #(
   end
 
   assign word_data = ram_data_out[tag_device[1]];
+
+`ifndef SYNTHESIS
+  // Check that only the issued lane presents an address, because the selection is a plain OR
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++)
+      if (!rst && !issued[l] && (issued_address[l] != '0 || issued_device[l] || issued_last[l]))
+        $error("lane %0d shows an address outside its issue", l);
+  end
+`endif
 
 endmodule

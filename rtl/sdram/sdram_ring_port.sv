@@ -1,7 +1,8 @@
 // SDRAM ring port
 
 module sdram_ring_port #(
-  parameter bit FULL_RATE    = 1'b1,
+  parameter bit FULL_RATE_WRITE = 1'b1,
+  parameter bit FULL_RATE_READ  = 1'b1,
   parameter int ORDER_DEPTH  = 4,
   parameter int OUTPUT_DEPTH = 8
 ) (
@@ -29,7 +30,7 @@ module sdram_ring_port #(
   input  logic [1:0]       lane_take,
 
   // Write words towards the write buffer as {device, slot, index, data}. The buffer counts the pushed words,
-  // and a popped word is shown in the cycle in which its pop is reported back.
+  // and a popped word is shown in the cycle after its pop is reported back, with zero in every other cycle.
   output logic             word_push,
   input  logic             word_popped,
   output logic [39:0]      popped_word,
@@ -45,7 +46,7 @@ module sdram_ring_port #(
 );
 
   localparam int OW   = $clog2(ORDER_DEPTH);
-  localparam int SKID = FULL_RATE ? 4 : 1;
+  localparam int SKID = FULL_RATE_WRITE ? 4 : 1;
   localparam int SW   = (SKID > 1) ? $clog2(SKID) : 1;
 
   // Ready flags are registered from the next state, so that a requester sees them straight from flip-flops
@@ -142,7 +143,7 @@ module sdram_ring_port #(
 
     slot_next_next = slot_next;
     if (burst_end)
-      slot_next_next[write_device] = FULL_RATE && !slot_next[write_device];
+      slot_next_next[write_device] = FULL_RATE_WRITE && !slot_next[write_device];
     for (int d = 0; d < 2; d++)
       slots_used_next[d] = slots_used[d] + 2'(write_accept && write_index == '0 && write_device == 1'(d))
                          - 2'(burst_done[d]);
@@ -189,7 +190,7 @@ module sdram_ring_port #(
       // for one cycle after the last word of a burst and while no write waits for its words, so that only
       // registered device values are needed here.
       write_open <= !burst_end && write_order_data != write_order_tail && skid_count_next != (SW + 1)'(SKID) &&
-                    (write_index_next != '0 || slots_used_next[write_device] != (FULL_RATE ? 2'd2 : 2'd1));
+                    (write_index_next != '0 || slots_used_next[write_device] != (FULL_RATE_WRITE ? 2'd2 : 2'd1));
 
       // Write completions in request order
       for (int d = 0; d < 2; d++)
@@ -214,7 +215,6 @@ module sdram_ring_port #(
     return (position == SW'(SKID - 1)) ? '0 : position + 1'b1;
   endfunction
 
-  assign popped_word = skid_entry[skid_read];
 
   always_ff @(posedge clk) begin
     if (write_accept)
@@ -233,6 +233,15 @@ module sdram_ring_port #(
         skid_read <= skid_step(skid_read);
       word_push <= write_accept;
     end
+  end
+
+  // Show the popped word for one cycle and zero otherwise, so that the write buffer selects it with a plain OR.
+  // The register has a synchronous clear and no reset, so it needs no gate.
+  always_ff @(posedge clk) begin
+    if (!word_popped)
+      popped_word <= '0;
+    else
+      popped_word <= skid_entry[skid_read];
   end
 
   // Read requests and taken words, reported to the read buffer one cycle later
@@ -254,7 +263,7 @@ module sdram_ring_port #(
 
   assign output_word = {read_word_last, read_word_data};
 
-  if (FULL_RATE) begin : full_output
+  if (FULL_RATE_READ) begin : full_output
     // The credits already count the entries, so the queue's own count is not needed
     // verilator lint_off PINCONNECTEMPTY
     sync_fifo #(.WIDTH(33), .DEPTH(OUTPUT_DEPTH)) output_queue (

@@ -57,9 +57,10 @@ module sdram_subsystem #(
 
   localparam int LW = $clog2(REQUESTERS);
 
-  // The log writer and reader move one word per cycle and keep two bursts per device in the buffers
-  localparam logic [REQUESTERS-1:0] FULL_RATE = (REQUESTERS)'(1) << recorder_pkg::REQUESTER_WRITER |
-                                                (REQUESTERS)'(1) << recorder_pkg::REQUESTER_READER;
+  // The log writer writes and the log reader reads one word per cycle, so each keeps two bursts per device in
+  // the buffers of its own direction. Every other port keeps one burst per device in each direction.
+  localparam logic [REQUESTERS-1:0] FULL_RATE_WRITE = (REQUESTERS)'(1) << recorder_pkg::REQUESTER_WRITER;
+  localparam logic [REQUESTERS-1:0] FULL_RATE_READ  = (REQUESTERS)'(1) << recorder_pkg::REQUESTER_READER;
 
   // Ring port signals, with the per-device ones indexed [device][requester]
   logic [1:0][REQUESTERS-1:0]       lane_valid;
@@ -79,7 +80,7 @@ module sdram_subsystem #(
 
   // Ring ports
   for (genvar r = 0; r < REQUESTERS; r++) begin : port
-    sdram_ring_port #(.FULL_RATE(FULL_RATE[r])) ring_port (
+    sdram_ring_port #(.FULL_RATE_WRITE(FULL_RATE_WRITE[r]), .FULL_RATE_READ(FULL_RATE_READ[r])) ring_port (
       .clk(sys_clk),
       .rst(sys_rst),
       .request_valid(ring_request_valid[r]),
@@ -128,7 +129,7 @@ module sdram_subsystem #(
   logic [1:0][5:0]            store_index;
   logic [1:0][31:0]           store_data;
 
-  sdram_write_buffer #(.LANES(REQUESTERS), .DOUBLE_SLOTS(FULL_RATE)) write_buffer (
+  sdram_write_buffer #(.LANES(REQUESTERS), .DOUBLE_SLOTS(FULL_RATE_WRITE)) write_buffer (
     .clk(sys_clk),
     .rst(sys_rst),
     .word_push(word_push),
@@ -143,7 +144,7 @@ module sdram_subsystem #(
     .fetch_data(fetch_data)
   );
 
-  sdram_read_buffer #(.LANES(REQUESTERS), .DOUBLE_SLOTS(FULL_RATE)) read_buffer (
+  sdram_read_buffer #(.LANES(REQUESTERS), .DOUBLE_SLOTS(FULL_RATE_READ)) read_buffer (
     .clk(sys_clk),
     .rst(sys_rst),
     .burst_room(read_burst_room),

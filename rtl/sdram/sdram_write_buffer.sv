@@ -8,7 +8,7 @@ module sdram_write_buffer #(
   input  logic                          rst,
 
   // Words from the ring ports as {device, slot, index, data}. Each push is counted here, and each popped word is
-  // shown by its ring port in the cycle in which the pop is reported back.
+  // shown by its ring port in the cycle after the pop is reported back, while every other ring port shows zero.
   input  logic [LANES-1:0]              word_push,
   output logic [LANES-1:0]              word_popped,
   input  logic [LANES-1:0][39:0]        popped_word,
@@ -65,17 +65,18 @@ module sdram_write_buffer #(
     .grant(word_pop)
   );
 
-  // Select the popped word in the following cycle with the registered one-hot pop, so that the data path starts
-  // at flip-flops and the round-robin logic stays out of its cone
-  logic [39:0]   picked;
-  logic [LW-1:0] picked_lane;
+  // Select the popped word two cycles later with the registered one-hot pop, so that the data path starts at
+  // flip-flops and the round-robin logic stays out of its cone. Every ring port but the popped one shows zero.
+  logic [LANES-1:0] word_shown;
+  logic [39:0]      picked;
+  logic [LW-1:0]    picked_lane;
 
   always_comb begin
     picked      = '0;
     picked_lane = '0;
     for (int l = 0; l < LANES; l++) begin
-      picked      |= popped_word[l] & {40{word_popped[l]}};
-      picked_lane |= LW'(l) & {LW{word_popped[l]}};
+      picked      |= popped_word[l];
+      picked_lane |= LW'(l) & {LW{word_shown[l]}};
     end
   end
 
@@ -87,13 +88,15 @@ module sdram_write_buffer #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       word_popped <= '0;
+      word_shown  <= '0;
       store       <= '0;
       store_lane  <= '0;
       store_word  <= '0;
     end else begin
       word_popped <= word_pop;
-      store       <= {(|word_popped) && picked[39], (|word_popped) && !picked[39]};
-      if (|word_popped) begin
+      word_shown  <= word_popped;
+      store       <= {(|word_shown) && picked[39], (|word_shown) && !picked[39]};
+      if (|word_shown) begin
         store_lane <= picked_lane;
         store_word <= picked[38:0];
       end
@@ -106,8 +109,13 @@ module sdram_write_buffer #(
     logic [LANES-1:0][1:0] granted;
     logic [LANES-1:0]      fetch_slot;
 
+    // A one-slot lane has at most one burst filled and not granted, so the low bits decide
     for (genvar l = 0; l < LANES; l++) begin : lane_state
-      assign burst_ready[d][l] = filled[l] != granted[l];
+      if (DOUBLE_SLOTS[l]) begin : double_ready
+        assign burst_ready[d][l] = filled[l] != granted[l];
+      end else begin : single_ready
+        assign burst_ready[d][l] = filled[l][0] != granted[l][0];
+      end
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -144,5 +152,14 @@ module sdram_write_buffer #(
       .read_data(ram_data)
     );
   end
+
+`ifndef SYNTHESIS
+  // Check that only the ring port of the shown pop presents a word, because the selection is a plain OR
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++)
+      if (!rst && !word_shown[l] && popped_word[l] != '0)
+        $error("ring port %0d shows a word outside its pop", l);
+  end
+`endif
 
 endmodule

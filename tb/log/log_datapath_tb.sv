@@ -273,14 +273,42 @@ module log_datapath_tb
     end
   end
 
-  // The header engine and the data words never write the hold buffer in one cycle, and no write meets a read
-  // of the first burst at its address
+  // The header engine and the data words never enter the last copy stage in one cycle, at most one source of
+  // that stage shows a word, and no write meets a read of the first burst at its address
   always @(posedge clk) begin
-    if (!rst && dut.log_writer.header_write && dut.log_writer.out_hold_valid)
-      check(0, "hold buffer written by the header engine and the data words at once");
+    if (!rst && dut.log_writer.header_write && dut.log_writer.s2_valid)
+      check(0, "header word and data word enter the last copy stage at once");
+    if (!rst && (dut.log_writer.s2_valid || dut.log_writer.header_write) &&
+        ((dut.mover[0].port_mover.stage_data != 0) + (dut.mover[1].port_mover.stage_data != 0) +
+         (dut.mover[2].port_mover.stage_data != 0) + (dut.mover[3].port_mover.stage_data != 0) +
+         ((dut.log_writer.s2_hold ? dut.log_writer.hold_data : 0) != 0) + (dut.log_writer.header_write_data != 0)) > 1)
+      check(0, "more than one source of the last copy stage shows a word");
     if (!rst && dut.log_writer.hold_write && dut.log_writer.read_hold &&
         dut.log_writer.hold_write_address == dut.log_writer.read_position[5:0])
       check(0, "hold buffer read and written at one address");
+  end
+
+  // Neither the completion queue nor the burst buffer overflows, although both are judged from counts of earlier
+  // cycles
+  always @(posedge clk) begin
+    if (!rst && dut.log_writer.order_queue.write_valid && !dut.log_writer.order_queue.write_ready)
+      check(0, "completion queue full at a push");
+    if (!rst && dut.log_writer.burst_buffer.write_valid && !dut.log_writer.burst_buffer.write_ready)
+      check(0, "burst buffer full at a push");
+  end
+
+  // The writer never picks in the cycle in which its completion queue replaces the head entry
+  always @(posedge clk)
+    if (!rst && dut.log_writer.order_popped && dut.log_writer.pick)
+      check(0, "pick in the cycle after a completion queue pop");
+
+  // A mover reads its staging buffer for transmission only below the commit pointer, although it judges the
+  // committed words from the pointers of the cycle before
+  for (genvar n = 0; n < P; n++) begin : transmit_commit
+    always @(posedge clk)
+      if (!rst && dut.mover[n].port_mover.transmit_read &&
+          dut.mover[n].port_mover.read_pointer == dut.mover[n].port_mover.commit_pointer)
+        check(0, $sformatf("mover %0d reads a word that is not committed", n));
   end
 
   // No staging buffer reads the address that it writes in the same cycle

@@ -1,113 +1,119 @@
 # Out-of-context runs of the log datapath
 
-`log_datapath` at its full size (four port movers with 4 KB staging buffers, log writer with a 512-word burst buffer
-and a 64-word hold buffer, log reader with a 1,024-word page buffer, record walker), synthesized with `read_slang` and
-`synth_ecp5 -nowidelut` (the options of the image flow) and placed and routed with `nextpnr-ecp5 --85k --package
-CABGA756 --speed 8 --out-of-context --freq 167 --placer heap`. Command: `make ooc-log` (four seeds, two at a time,
-`flow/ooc/pnr.sh` and `flow/ooc/ooc_report.py`). LUT positions are LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4.
+`log_datapath` at its full size (four port movers with 4 KB staging buffers, log writer with a 128-entry completion
+queue, a 512-word burst buffer and a 64-word hold buffer, log reader with a 1,024-word page buffer, record walker),
+synthesized with `read_slang` and `synth_ecp5 -nowidelut` (the options of the image flow) and placed and routed with
+`nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 167 --placer heap`. Command: `make ooc-log
+LOG_OOC_SEEDS="1 2"` (`flow/ooc/pnr.sh` and `flow/ooc/ooc_report.py`). LUT positions are LUT4 + 2 x CCU2C +
+6 x TRELLIS_DPR16X4.
 
-## Result
+## LUT positions, working tree of 2026-12-21 21:55 UTC
 
-The target of 167 MHz (a third above sys_clk) is still not met. The worst seed rose from 140.6 to 152.5 MHz and the
-other three now lie between 159.5 and 160.9 MHz. Every seed closes sys_clk at 125 MHz with room to spare, and no
-seed has a hold violation.
+The image of 756f960 counted 6,414 positions for this unit, and its RTL is unchanged up to 6e82ef6. The image view
+below wraps `log_datapath` as the top level uses it (`records_logged` and `pages_closed` open, `replay_lead` with its
+upper 32 bits zero) and synthesizes it flattened with `synth_ecp5 -nowidelut`. It gives 6,682 for the same RTL, so
+the image figure is estimated as the view times 6,414 / 6,682.
 
-| Seed | LUT4 | CCU2C | DPR16X4 | LUT positions | FF | Block RAM | Fmax (MHz) | Target | Hold violations |
-|---|---|---|---|---|---|---|---|---|---|
-| 1 | 4,277 | 1,059 | 77 | 6,703 | 4,401 | 12 | 152.46 | 167 | 0 |
-| 2 | 4,277 | 1,059 | 77 | 6,703 | 4,401 | 12 | 160.93 | 167 | 0 |
-| 3 | 4,277 | 1,059 | 77 | 6,703 | 4,401 | 12 | 159.52 | 167 | 0 |
-| 4 | 4,277 | 1,059 | 77 | 6,703 | 4,401 | 12 | 160.59 | 167 | 0 |
-
-```
-heap_seed1                 7383   4277   2118   462   4401    12    152.46   167.0     0  MISSED
-heap_seed2                 7383   4277   2118   462   4401    12    160.93   167.0     0  MISSED
-heap_seed3                 7383   4277   2118   462   4401    12    159.52   167.0     0  MISSED
-heap_seed4                 7383   4277   2118   462   4401    12    160.59   167.0     0  MISSED
-```
-
-The twelfth block RAM is the hold buffer of the writer.
-
-## Decisive runs
-
-| Run | Change | Seeds 1 to 4, Fmax (MHz) | LUT positions | FF |
-|---|---|---|---|---|
-| First full run, as first written | `synth_ecp5` without `-nowidelut` | 89.2, 91.8, 93.5, 89.2 | | |
-| Previous final | registers after the block RAMs, linear header check | 157.4, 140.6, 153.9, 150.1 | 6,438 | 4,512 |
-| Page header in the slot | hold buffer, header engine with CRC-32, burst 0 written last | 143.9, 156.3, 152.5, 156.2 | 6,811 | 4,692 |
-| Stamp compare and staging RAMs | walker compares the stamp from registers; staging RAMs without the read-during-write bypass | 149.3, 143.4, 148.4, 149.1 | 6,671 | 4,388 |
-| Walker word checks, installed | length checks and body count judged when a word enters stage 0; drop count one cycle late | 152.5, 160.9, 159.5, 160.6 | 6,703 | 4,401 |
-
-The page header adds 373 LUT positions (375 LUT4) and one block RAM. It left the Fmax range across the seeds about
-where it was (140.6 to 157.4 MHz before, 143.9 to 156.3 MHz after). The two timing changes in the walker are these:
-
-- The walker compared the 64-bit stamp of a record header with min_stamp, max_stamp and the start time in the cycle
-  in which the stamp's second word left stage 0, so `s0_word` drove three 64-bit carry chains through a 2.4 ns route
-  (seed 1 of the page-header run). The comparisons now run from the stamp registers one cycle later, which the
-  decision allows because it comes at least two cycles after that word.
-- The length checks, the body word count and the zero-length test read `s0_word` through a 14-bit adder and
-  comparators inside the tagger's next-mode logic. They are now computed from `pre_word` when the word enters
-  stage 0, next to the header check terms. The drop counter's enable came out of the output decision
-  (`out_drop`, seven LUT levels on seed 1 of the second run) and is now registered.
-
-Between the second and third rows the bypass of the four staging RAMs was removed (`READ_WRITE_CHECK` off). A word of
-a staging buffer is read only after its record has been reported (record) or committed (replay), and the room checks
-keep the write pointer off the read pointer, so no cycle reads the address it writes. The testbench asserts this for
-every staging buffer and for the hold buffer. It saved 176 LUT4 and 304 FF. Its timing result on its own (second row)
-is within the seed spread.
-
-## What limits it now
-
-Routing is 75 to 85% of every critical path, and the nets that are slow are long rather than deep: one or two
-routes of 1.6 to 2.4 ns on paths of five or six LUT levels. The worst paths of the installed run are:
-
-- seed 1 (152.5 MHz): the writer's completion pick, from the order queue output through the port priority to the
-  length queues of the movers (`order_mask` to `pick_port` to `record_rest_words[pick_port]`), with a 1.7 ns route
-  between the writer and mover 2;
-- seed 2 (160.9 MHz): the 64-bit stamp comparison of the walker, now register to register but still one carry chain
-  of 32 CCU2C;
-- seed 3 (159.5 MHz): the transmit side of mover 3, from tx_frame_valid through the take decision into its output
-  queue;
-- seed 4 (160.6 MHz): the writer's credit check, from the burst buffer's write pointer through its count (a
-  subtraction) and the comparison into credit_ok.
-
-Further steps that were not tried for lack of time: registering the picked port one cycle before the length queue
-read, splitting the stamp comparison into 32-bit halves with the low half compared when the first stamp word
-arrives, taking the movers' take decision from registered state decodes, and keeping the writer's credit as a
-registered count instead of deriving it from the FIFO pointers. nextpnr names the nets on these paths
-after the cells that drive them, so each path was traced by hand from the netlist.
-
-## Where the LUT positions go
-
-Synthesis with hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten -nowidelut`, `stat`). The sums
-are 117 and 83 positions above the flattened runs, because no logic is shared across module boundaries.
-
-| Part | Before | Installed | Main contents |
+| View | Before (6e82ef6) | After | Target |
 |---|---|---|---|
-| Port mover, per instance (4) | 803 | 759 | pointers and counts of the staging buffer (11-bit adders and comparators), the 64-bit due-time adder, record state machine, record queue (73), transmit queue (57) |
-| Log writer | 1,495 | 1,894 | page fields with two 64-bit stamp comparators, 38-bit request counter and the 32-bit ring distance, 32-bit counters, emit decision and the four-stage copy pipeline, header engine (new), order queue (114), burst buffer control (62) |
-| Record walker | 1,437 | 1,445 | three 64-bit stamp comparisons, the 64-bit offset subtraction and addition, page field checks, tagger, header check terms, drop counter, output queue (72) |
-| Log reader | 389 | 389 | page state, request and credit counts, word and sector-flag buffers |
-| Top level | 23 | 23 | start and stop control |
-| Total | 6,555 | 6,786 | |
+| Image view, flattened | 6,682 (4,178 LUT4, 1,021 CCU2C, 77 DPR16X4) | 4,606 (3,034 LUT4, 759 CCU2C, 9 DPR16X4) | |
+| Estimate for the image | 6,414 | 4,421 | 4,500 |
+| Block RAMs | 12 | 14 | at most 16 |
 
-Block RAMs: two per staging buffer, two for the page buffer, one for the burst buffer and one for the hold buffer.
+Per module, with hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten -nowidelut`, FIFOs counted with
+their owner). No logic is shared or removed across module boundaries here, so the sums are higher.
 
-Candidates for a further cut, with estimates that were not built:
+| Part | Before | After | Main changes |
+|---|---|---|---|
+| Port mover, per instance (4) | 787 | 460 | no record queue and no transmit queue (stage_data and the RAM output hold the words); commit flag from the pointers; record words as an OR of selected sources; one 32-bit adder for the due time; counts from one instead of loaded down-counters |
+| Log writer | 1,910 | 1,291 | completion queue with the body words of all ports in block RAM; copy stage as an OR of its sources; stamp range, first record and used bytes without multiplexers; 13-bit ring distance, 2-bit count of written pages, 11-bit record count; no reset on data counters |
+| Record walker | 1,471 | 1,337 | one header check term per word; sector flags in a shift register; last-page flag from one comparison |
+| Log reader | 397 | 280 | one register for the sector flags; bursts instead of words in flight |
+| Top level | 23 | 90 | offset halves for the movers, the range comparison shared by reader and walker |
+| Total | 6,948 | 4,838 | |
 
-- The movers' due-time adders (32 CCU2C each, 256 positions in all) could become one adder shared in turn by the four
-  movers, since a mover starts a frame at most every 19 cycles. The staging buffers hold records before the offset is
-  known, so the addition cannot move into the walker.
-- The walker's three 64-bit comparisons (about 200 positions) could compare 32-bit halves in two cycles, which also
-  helps the seed 2 path above.
-- The header engine (about 400 positions) selects each header word through a 16-way multiplexer of the page fields. A
-  serial engine that shifts the closing header out, or a CRC taken 16 bits per cycle over fewer words, would trade
-  flip-flops or cycles for part of it.
-- The 38-bit request counter and the 32-bit page distance of the writer could shrink to the slot width plus a few
-  bits of page count, since ring_tail_page can only trail the writer by 4,096 pages.
+One step, which left the writer's page number, record and burst counts, page header CRC and used bytes without a
+reset of their own, took the image view from 4,724 to 4,603. A register with a synchronous set or clear and a clock
+enable needs no LUT, but one that also has the asynchronous reset needs a LUT per bit.
+
+### Widths
+
+The due time stays 64 bits wide, because `tx_frame_due` has 64 bits and the replay offset can take any value, but each
+mover now adds it in two 32-bit halves with one adder (low half, then high half with the carry). The datapath shows
+the offset one half at a time on a shared 32-bit bus, so no mover needs a multiplexer for it. The stamp range checks
+in the writer and the walker stay 64 bits wide, because a page can span any time. The writer's ring distance needs
+13 bits, since 0 <= g - ring_tail_page <= RING_PAGES <= 4,096, and its top bit alone tells a full ring. The log
+datapath chapter records these bounds.
+
+## Timing
+
+The target of 167 MHz is met on seed 2 and missed on seed 1. The installed RTL reaches 161.1 and 167.3 MHz on seeds
+1 and 2 (the previous RTL: 152.5 and 160.9 MHz), no seed has a hold violation, and sys_clk at 125 MHz closes with room
+to spare.
+
+| Seed | TRELLIS_COMB | FF | Block RAM | Fmax (MHz) | Target | Hold violations |
+|---|---|---|---|---|---|---|
+| 1 | 5,115 | 4,268 | 14 | 161.06 | 167 | 0 |
+| 2 | 5,115 | 4,268 | 14 | 167.31 | 167 | 0 |
+
+```
+run                        COMB  logic  carry   RAM     FF  BRAM  Fmax MHz  target  hold  result
+heap_seed1                 5115   3105   1582    54   4268    14    161.06   167.0     0  MISSED
+heap_seed2                 5115   3105   1582    54   4268    14    167.31   167.0     0  met
+```
+
+### Decisive runs
+
+Each row is one change on top of the row before, placed and routed on seeds 1 and 2.
+
+| Run | Change | Fmax seed 1 / 2 (MHz) | TRELLIS_COMB |
+|---|---|---|---|
+| Previous final | | 152.5 / 160.9 | 7,383 (LUT positions 6,703) |
+| Queues removed | completion queue in block RAM, transmit words held in stage_data, serial due time | 145.5 / 143.6 | 5,604 |
+| Record words as an OR | also global queue room, one header check term, sector flags | 137.7 / 149.4 | 5,182 |
+| Record selects from registers | one-hot header phase, registered last-word flag and byte keeps | 140.9 / 156.8 | 5,274 |
+| Writer credit from a registered count | granted bursts instead of granted words | 154.3 / 148.9 | 5,254 |
+| stage_data loads only when empty | writer range compared a cycle ahead of its update, page close two cycles after the last word | 147.5 / 164.6 | 5,260 |
+| Completion queue pop registered | | 156.4 / 148.6 | 5,247 |
+| Frame descriptor from flip-flops | take of the length word decided apart from the state machine, registered granted flag | 161.8 / 148.4 | 5,253 |
+| Queue room registered in each mover | | 156.9 / 160.0 | 5,262 |
+| Narrow counters | reader bursts in flight, ring-full bit, 11-bit record count, count-up record copy | 154.3 / 165.5 | 5,177 |
+| Held word plain, own buffer count | hold buffer output register kept plain, burst buffer count kept by the writer | 159.7 / 160.4 | 5,180 |
+| Writer counters without reset | | 155.6 / 159.1 | 5,140 |
+| Installed | a mover's descriptor registers follow the input while idle, so the take is not in their enable | 161.1 / 167.3 | 5,115 |
+
+Routing is 70 to 85% of every critical path, with one or two routes of 1 to 2 ns on paths of five to seven LUT
+levels, and the worst path moves between seeds and runs. The paths that remain at the top are:
+
+- the writer's header check, from the copy stage's word through the check terms of header word 2 into the burst
+  buffer's write data (161.1 MHz on seed 1 of the installed run, with a 1.75 ns route);
+- a block RAM output into a fabric register 2 ns away: the burst buffer into the ring write data (167.3 MHz on seed 2),
+  or a staging RAM into `stage_data` (159.1 MHz in the run before), which has a clock enable and a synchronous clear
+  and so is not taken into the block RAM output register;
+- the transmit side of a mover, from its state and `replay_stopping` through the take of a header word into the
+  enables of the stamp shift register (about 160 MHz);
+- the walker's tagger, from the page header flags through the header tag into the enable of the stamp registers
+  (about 160 MHz);
+- the burst buffer's block RAM enable inside `sync_fifo`, from its pointers through the empty comparison (154 MHz on
+  one run). This path is in the shared FIFO, so the writer only keeps its own part of the enable registered.
+
+## Checks
+
+`make log-lint` and `make log-selfcheck` pass (seed 1; seeds 2 and 3 were also run on intermediate states). The
+self-check measures the same rates as before: 0.973 ring words per cycle in record and 6.48 million records per second
+in replay. Its new assertions were each seen to fail on a copy of the RTL, taken at an intermediate state of this
+work, with one fault:
+
+| Fault | Assertion that failed |
+|---|---|
+| staging word register not cleared outside replay | more than one source of the last copy stage shows a word |
+| writer picks while the picked record is being taken | pick in the cycle after a completion queue pop |
+| mover reads without the commit flag | mover n reads a word that is not committed |
+| queue room limit at the full queue | completion queue full at a push |
+| writer credit limit at the full burst buffer (on the installed RTL) | burst buffer full at a push |
 
 ## Not run
 
-The unit was not placed inside the full image, so routes between the movers and the capture ports, and between the
-writer and reader and the SDRAM subsystem, are not timed here. Input and output ports are unconstrained out of
-context. The SA placer was not run again.
+The unit was not placed inside the full image, so the image figure is an estimate from the image view, and routes
+between the movers and the capture ports, and between the writer and reader and the SDRAM subsystem, are not timed
+here. Input and output ports are unconstrained out of context. Seeds 3 and 4 and the SA placer were not run.
