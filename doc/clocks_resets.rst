@@ -239,10 +239,16 @@ Resets
 The onfi_capture_clk registers hold data only and have no reset. The testbench can drive each domain's reset request on
 its own.
 
+Each unit takes its domain reset through a copy of its own (``reset_copy``), one register that asserts with the domain
+reset and releases one cycle after it. Every unit of a domain therefore still leaves reset in the same cycle, and no
+reset net spans the die from one driver: with a single sys_clk reset driving 17,478 flip-flops, the routing around
+its driver could not be resolved. Synthesis keeps every copy and every synchronizer as a cell of its own.
+
 No port accepts a transfer while the logic behind it is in reset, so every ready and valid output of that logic is low.
 The first transfer offered after the reset ends is accepted normally, in the first cycle if there is room or data. While
-its domain is in reset, a pin holds its idle level: SDRAM CS# high, RGMII TX_CTL low, ONFI CE#, WE# and RE# high,
-onfi_wp_n low, and the bridge's RD#, WR#, OE# and SIWU# high with its data bus not driven.
+its domain is in reset, a pin holds its idle level: SDRAM CS# high, RGMII TX_CTL low, onfi_wp_n low, and the bridge's
+RD#, WR#, OE# and SIWU# high with its data bus not driven. An ONFI bus cycle in progress at a reset runs in full, and
+the bus is parked (CE#, WE# and RE# high, DQ released) at most 130 ns after the reset asserts (see the ONFI chapter).
 
 Dual-clock FIFOs
 ^^^^^^^^^^^^^^^^

@@ -2,7 +2,7 @@
 
 FLASH_BUILD       := build/flash
 FLASH_COMMON      := rtl/pkg/recorder_pkg.sv rtl/common/ram_sdp.sv rtl/common/ram_sdp_dc.sv rtl/common/sync_bits.sv \
-	rtl/common/reset_sync.sv rtl/common/sync_fifo.sv rtl/common/async_fifo.sv
+	rtl/common/reset_sync.sv rtl/common/reset_copy.sv rtl/common/sync_fifo.sv rtl/common/async_fifo.sv
 FLASH_BCH         := rtl/bch/generated/bch_code_pkg.sv \
 	$(filter-out rtl/bch/generated/bch_code_pkg.sv,$(wildcard rtl/bch/generated/*.sv)) $(wildcard rtl/bch/*.sv)
 FLASH_RTL         := rtl/flash/flash_pkg.sv rtl/flash/onfi_io.sv rtl/flash/onfi_bus.sv rtl/flash/onfi_controller.sv \

@@ -10,6 +10,8 @@ module reset_sync #(
 
   (* async_reg = "true" *) logic [STAGES-1:0] chain;
 
+  // Keep each synchronizer, so that synthesis does not merge those of different units into one driver
+  (* keep *)
   always_ff @(posedge clk or posedge async_rst) begin
     if (async_rst)
       chain <= '1;

@@ -29,12 +29,16 @@ module decoder_pool
     logic       out_uncorrectable;
     logic [5:0] out_error_count;
 
+    logic       decoder_rst;
+
+    reset_copy ecc_reset_copy (.clk(ecc_clk), .source_rst(ecc_rst), .rst(decoder_rst));
+
     assign in_valid  = decode_in_valid[2*k +: 2];
     assign out_ready = decode_out_ready[2*k +: 2];
     assign in_data   = decode_in_data[2*k : 2*k+1];
 
     decoder_share share (
-      .clk(ecc_clk), .rst(ecc_rst),
+      .clk(ecc_clk), .rst(decoder_rst),
       .in_valid, .in_ready, .in_data,
       .out_valid, .out_ready, .out_data, .out_last, .out_uncorrectable, .out_error_count
     );

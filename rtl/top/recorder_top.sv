@@ -85,11 +85,30 @@ module recorder_top
     .sys_rst, .ecc_rst, .onfi_rst, .plls_locked
   );
 
+  // Domain reset copies, one per unit
+  // Each copy releases one cycle after its domain reset, so every unit of a domain still leaves reset in the same
+  // cycle. Copies keep the reset nets local, because one driver for a whole domain congests the routing around it.
+  logic timer_rst;
+  logic sdram_rst;
+  logic log_rst;
+  logic manager_rst;
+  logic bridge_rst;
+  logic registers_rst;
+  logic top_rst;
+
+  reset_copy timer_reset_copy     (.clk(sys_clk), .source_rst(sys_rst), .rst(timer_rst));
+  reset_copy sdram_reset_copy     (.clk(sys_clk), .source_rst(sys_rst), .rst(sdram_rst));
+  reset_copy log_reset_copy       (.clk(sys_clk), .source_rst(sys_rst), .rst(log_rst));
+  reset_copy manager_reset_copy   (.clk(sys_clk), .source_rst(sys_rst), .rst(manager_rst));
+  reset_copy bridge_reset_copy    (.clk(sys_clk), .source_rst(sys_rst), .rst(bridge_rst));
+  reset_copy registers_reset_copy (.clk(sys_clk), .source_rst(sys_rst), .rst(registers_rst));
+  reset_copy top_reset_copy       (.clk(sys_clk), .source_rst(sys_rst), .rst(top_rst));
+
   // Board inputs
   logic power_fail;
 
   sync_bits #(.WIDTH(1), .STAGES(2)) power_fail_sync (
-    .clk(sys_clk), .rst(sys_rst), .async_in(!power_fail_n), .sync_out(power_fail)
+    .clk(sys_clk), .rst(top_rst), .async_in(!power_fail_n), .sync_out(power_fail)
   );
 
   // PHY management released after power-up
@@ -112,7 +131,7 @@ module recorder_top
   logic        busy;
 
   time_base timer (
-    .sys_clk, .sys_rst,
+    .sys_clk, .sys_rst(timer_rst),
     .set_valid(time_set_valid), .set_value(time_set_value),
     .set_enable(mode == MODE_IDLE && !busy),
     .set_refused(time_set_refused),
@@ -148,10 +167,14 @@ module recorder_top
   logic [1:0]  port_link          [PORTS];
 
   for (genvar port = 0; port < PORTS; port++) begin : ports
+    logic port_rst;
+
+    reset_copy sys_reset_copy (.clk(sys_clk), .source_rst(sys_rst), .rst(port_rst));
+
     capture_port capture (
       .rgmii_rxc(rgmii_rxc[port]), .rgmii_rx_ctl(rgmii_rx_ctl[port]), .rgmii_rxd(rgmii_rxd[4*port +: 4]),
       .rgmii_txc(rgmii_txc[port]), .rgmii_tx_ctl(rgmii_tx_ctl[port]), .rgmii_txd(rgmii_txd[4*port +: 4]),
-      .sys_clk, .sys_rst, .txc_clk,
+      .sys_clk, .sys_rst(port_rst), .txc_clk,
       .time_gray, .time_epoch_delayed, .time_now,
       .record_enable,
       .rx_frame_valid(rx_frame_valid[port]), .rx_frame_ready(rx_frame_ready[port]),
@@ -187,7 +210,7 @@ module recorder_top
   logic                  sdram_init_done;
 
   sdram_subsystem sdram (
-    .sys_clk, .sys_rst, .sdram_clk,
+    .sys_clk, .sys_rst(sdram_rst), .sdram_clk,
     .sdram_a_clk, .sdram_a_cke, .sdram_a_cs_n, .sdram_a_ras_n, .sdram_a_cas_n, .sdram_a_we_n,
     .sdram_a_ba, .sdram_a_addr, .sdram_a_dqm, .sdram_a_dq,
     .sdram_b_clk, .sdram_b_cke, .sdram_b_cs_n, .sdram_b_ras_n, .sdram_b_cas_n, .sdram_b_we_n,
@@ -226,7 +249,7 @@ module recorder_top
   logic [31:0]  pages_closed_by_writer;
 
   log_datapath #(.RING_PAGES(RING_PAGES_CONFIG)) log (
-    .sys_clk, .sys_rst,
+    .sys_clk, .sys_rst(log_rst),
     .rx_frame_valid, .rx_frame_ready, .rx_frame_stamp, .rx_frame_length, .rx_frame_fcs_error,
     .rx_frame_truncated, .rx_frame_dropped,
     .rx_data_valid, .rx_data_ready, .rx_data, .rx_data_last,
@@ -306,7 +329,7 @@ module recorder_top
     .RING_PAGES(RING_PAGES_CONFIG),
     .HOLDOFF_PAGES(HOLDOFF_PAGES_CONFIG)
   ) manager (
-    .sys_clk, .sys_rst,
+    .sys_clk, .sys_rst(manager_rst),
     .command_valid, .command_ready, .command,
     .done_valid, .done_ready, .done,
     .channel_reset,
@@ -346,8 +369,17 @@ module recorder_top
   logic [31:0]         flash_corrected     [CHANNELS];
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : channels
+    logic channel_sys_rst;
+    logic channel_ecc_rst;
+    logic channel_onfi_rst;
+
+    reset_copy sys_reset_copy  (.clk(sys_clk),  .source_rst(sys_rst),  .rst(channel_sys_rst));
+    reset_copy ecc_reset_copy  (.clk(ecc_clk),  .source_rst(ecc_rst),  .rst(channel_ecc_rst));
+    reset_copy onfi_reset_copy (.clk(onfi_clk), .source_rst(onfi_rst), .rst(channel_onfi_rst));
+
     flash_channel #(.CHANNEL(channel)) flash (
-      .sys_clk, .sys_rst, .ecc_clk, .ecc_rst, .onfi_clk, .onfi_strobe_clk, .onfi_capture_clk, .onfi_rst,
+      .sys_clk, .sys_rst(channel_sys_rst), .ecc_clk, .ecc_rst(channel_ecc_rst), .onfi_clk, .onfi_strobe_clk,
+      .onfi_capture_clk, .onfi_rst(channel_onfi_rst),
       .command_valid(command_valid[channel]), .command_ready(command_ready[channel]), .command(command[channel]),
       .done_valid(done_valid[channel]), .done_ready(done_ready[channel]), .done(done[channel]),
       .channel_reset(channel_reset[channel]),
@@ -384,8 +416,8 @@ module recorder_top
   logic        dropped_frame;
   logic        walker_drop;
 
-  always_ff @(posedge sys_clk or posedge sys_rst) begin
-    if (sys_rst) begin
+  always_ff @(posedge sys_clk or posedge top_rst) begin
+    if (top_rst) begin
       dropped_frame     <= 1'b0;
       walker_drop       <= 1'b0;
       walker_drops_seen <= '0;
@@ -412,7 +444,7 @@ module recorder_top
 
   host_bridge bridge (
     .usb_clk, .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
-    .sys_clk, .sys_rst,
+    .sys_clk, .sys_rst(bridge_rst),
     .register_request_valid, .register_request_ready, .register_request_write,
     .register_request_address, .register_request_data,
     .register_response_valid, .register_response_data, .register_response_refused,
@@ -434,7 +466,7 @@ module recorder_top
   );
 
   register_file registers (
-    .sys_clk, .sys_rst,
+    .sys_clk, .sys_rst(registers_rst),
     .register_request_valid, .register_request_ready, .register_request_write,
     .register_request_address, .register_request_data,
     .register_response_valid, .register_response_data, .register_response_refused,
