@@ -63,8 +63,9 @@ Unit and model tests
        every sector; in_ready low in reset; a reset mid-sector drops the codeword in flight, and a codeword starting in
        the first cycle after the reset is decoded correctly
      - CI
-     - exists and passes. 6,431 passed, 0 failed (``make bch-tb``), at most 1,071 cycles per codeword with 24 errors in
-       every sector
+     - exists and passes. 6,439 passed, 0 failed (``make bch-tb``). ``make bch-throughput`` feeds 64 codewords back
+       to back with 24 errors each and measures 1,427 cycles per codeword in steady state (133 passed, 0 failed);
+       ``make bch-throughput-bad`` shows it failing on a corrupted byte and on a 1,400-cycle limit
    * - FIFO-TB
      - the generic dual-clock FIFO and the receive FIFO, clock ratios from 60 to 125 MHz with ±100 ppm drift, random
        resets on either side
@@ -106,6 +107,16 @@ Unit and model tests
      - not built yet as an independent test. The bridge's designer self-check (``make bridge-check``) passes 226 checks
        with usb_clk from the ball and 7 through the PLL model, and ``make bridge-check-fail`` shows it failing on one
        changed byte
+   * - COUNTER-TB
+     - the register file's counter RAM alone, from the interface chapter: port events at the maximum rates and below,
+       channel increments of every field, clears in mid-traffic, resets in mid-traffic with a read in the first cycle
+       after each, 32-bit wrap
+     - every read shows each event raised at least 512 cycles before it and only events since the last clear; exact
+       values after each phase
+     - CI
+     - exists and passes. 144,672 passed, 0 failed (``make test-counters``, seeds 1 to 6 pass); the wrap run
+       (``make test-counters-wrap``, outside CI, 13 minutes) passes 144,829; ``make test-counters-fault`` shows the
+       bench catching a planted accumulator fault
    * - LOG-SELF
      - the log datapath's designer self-check with a ring of 128 slots: records, padding, page headers with their CRC-32
        written into the ring slots, a full ring and the replay walk

@@ -23,7 +23,7 @@ define verif_top_build
 	  || { grep -E '%Error' -A3 $(1)/build.log | head -40; tail -5 $(1)/build.log; rm -f $(1)/recorder_tb; exit 1; }
 endef
 
-VERIF_TOP_DEPS := $(RTL_FILES) rtl/filelist.f $(VERIF_TOP_MODELS) $(VERIF_TOP_TB) $(VERIF_TOP_CPP)
+VERIF_TOP_DEPS := $(RTL_FILES) rtl/filelist.f $(wildcard sim/ecp5/*.sv) $(VERIF_TOP_MODELS) $(VERIF_TOP_TB) $(VERIF_TOP_CPP)
 
 # Full ring of 4,096 pages with reduced flash geometry and hold-off
 $(VERIF_TOP_BUILD)/ring4096/recorder_tb: $(VERIF_TOP_DEPS)

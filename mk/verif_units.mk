@@ -101,3 +101,84 @@ test-verif-units-bad:
 	    echo "FAIL $$bench stopped without its result line"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Counter bank of the register file, tested alone from the event counter rules of the interface chapter
+
+COUNTER_TB_DIR     := $(VERIF_BUILD)/counter_bank_tb
+COUNTER_TB_SOURCES := rtl/pkg/recorder_pkg.sv rtl/common/ram_sdp.sv rtl/common/ram_sdp_dc.sv
+COUNTER_TB_EXIT    := $(abspath tb/top/recorder_tb_exit.cpp)
+COUNTER_TB_BUILD   := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
+	-MAKEFLAGS "OPT_FAST=-O2" --top-module counter_bank_tb
+# Channel counters wrap after 4,198,405 increments of 1,023 corrected bits, one per channel every 256 cycles
+COUNTER_WRAP_INCREMENTS := 4200000
+# Planted fault: an event raised in the cycle in which its row is taken is lost
+COUNTER_FAULT_EDIT := s/port_accumulators\[n\]\[k\] <= ACCUMULATOR_BITS'(port_events\[n\]\[k\]);/port_accumulators[n][k] <= '0;/
+
+.PHONY: test-counters test-counters-wrap test-counters-fault
+
+$(COUNTER_TB_DIR)/counter_bank_tb: $(COUNTER_TB_SOURCES) rtl/bridge/counter_bank.sv tb/counters/counter_bank_tb.sv \
+		tb/top/recorder_tb_exit.cpp
+	@mkdir -p $(@D)
+	@echo "== counter_bank_tb: build"
+	$(COUNTER_TB_BUILD) -Mdir $(@D) -o counter_bank_tb $(COUNTER_TB_SOURCES) rtl/bridge/counter_bank.sv \
+	  tb/counters/counter_bank_tb.sv $(COUNTER_TB_EXIT) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+test-counters: $(COUNTER_TB_DIR)/counter_bank_tb
+	@echo "== counter_bank_tb: run"
+	$< +seed=1 2>&1 | tee $(COUNTER_TB_DIR)/run.log; exit $${PIPESTATUS[0]}
+
+# About 13 minutes on one core
+test-counters-wrap: $(COUNTER_TB_DIR)/counter_bank_tb
+	@echo "== counter_bank_tb: run with the 32-bit wrap of every channel counter of corrected bits"
+	$< +seed=2 +wrap_increments=$(COUNTER_WRAP_INCREMENTS) 2>&1 | tee $(COUNTER_TB_DIR)/run-wrap.log; \
+	  exit $${PIPESTATUS[0]}
+
+# The testbench must fail on a wrong expected value and on a copy of counter_bank with a planted fault
+test-counters-fault: $(COUNTER_TB_DIR)/counter_bank_tb
+	@mkdir -p $(COUNTER_TB_DIR)-fault
+	@sed "$(COUNTER_FAULT_EDIT)" rtl/bridge/counter_bank.sv > $(COUNTER_TB_DIR)-fault/counter_bank.sv
+	@passed=0; failed=0; \
+	if cmp -s rtl/bridge/counter_bank.sv $(COUNTER_TB_DIR)-fault/counter_bank.sv; then \
+	  echo "FAIL the planted fault did not apply"; failed=$$((failed + 1)); \
+	elif ! $(COUNTER_TB_BUILD) -Mdir $(COUNTER_TB_DIR)-fault -o counter_bank_tb $(COUNTER_TB_SOURCES) \
+	    $(COUNTER_TB_DIR)-fault/counter_bank.sv tb/counters/counter_bank_tb.sv $(COUNTER_TB_EXIT) > $(COUNTER_TB_DIR)-fault/build.log 2>&1; then \
+	  echo "FAIL the copy with the planted fault does not build"; failed=$$((failed + 1)); \
+	elif $(COUNTER_TB_DIR)-fault/counter_bank_tb +seed=1 > $(COUNTER_TB_DIR)-fault/run.log 2>&1; then \
+	  echo "FAIL counter_bank_tb passed with an event lost at the take"; failed=$$((failed + 1)); \
+	else \
+	  echo "PASS event lost at the take: $$(grep -m 1 '^FAIL' $(COUNTER_TB_DIR)-fault/run.log)"; passed=$$((passed + 1)); fi; \
+	if $< +seed=1 +corrupt_expected > $(COUNTER_TB_DIR)/bad.log 2>&1; then \
+	  echo "FAIL counter_bank_tb passed with a wrong expected value"; failed=$$((failed + 1)); \
+	else \
+	  echo "PASS wrong expected value: $$(grep -m 1 '^FAIL' $(COUNTER_TB_DIR)/bad.log)"; passed=$$((passed + 1)); fi; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Steady-state throughput of one BCH decoder with 24 errors in every sector
+
+BCH_THROUGHPUT_DIR := $(VERIF_BUILD)/bch_throughput
+BCH_THROUGHPUT_TB  := $(BCH_THROUGHPUT_DIR)/bch_throughput_tb
+
+.PHONY: bch-throughput bch-throughput-bad
+
+$(BCH_THROUGHPUT_TB): $(BCH_RTL_SOURCES) $(BCH_TB_SUPPORT) tb/bch/bch_throughput_tb.sv tb/bch/bch_tb_dpi.cpp \
+		$(BCH_MODEL_SRC) $(BCH_MODEL_HDR)
+	@mkdir -p $(@D)
+	@echo "== bch_throughput_tb: build"
+	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -O2 -CFLAGS "-std=c++17 -O2 -I$(abspath model/bch)" \
+	  --top-module bch_throughput_tb -Mdir $(@D) -o bch_throughput_tb $(BCH_RTL_SOURCES) $(BCH_TB_SUPPORT) \
+	  tb/bch/bch_throughput_tb.sv $(BCH_TB_CPP) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+bch-throughput: $(BCH_THROUGHPUT_TB)
+	@echo "== bch_throughput_tb: run"
+	$< +verilator+quiet +seed=1 2>&1 | tee $(BCH_THROUGHPUT_DIR)/run.log; exit $${PIPESTATUS[0]}
+
+# The testbench must fail when one expected byte is wrong, and when the limit is below the measured rate
+bch-throughput-bad: $(BCH_THROUGHPUT_TB)
+	@passed=0; failed=0; \
+	for case in "+corrupt_expected" "+cycle_limit=1400"; do \
+	  if $< +verilator+quiet +seed=1 $$case > $(BCH_THROUGHPUT_DIR)/bad.log 2>&1; then \
+	    echo "FAIL bch_throughput_tb passed with $$case"; failed=$$((failed + 1)); \
+	  else \
+	    echo "PASS $$case: $$(grep -m 1 '^FAIL' $(BCH_THROUGHPUT_DIR)/bad.log)"; passed=$$((passed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

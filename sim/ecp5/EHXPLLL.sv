@@ -71,6 +71,13 @@ module EHXPLLL #(
     edges_seen = edges_seen + 1;
   end
 
+  // Take the reference as lost after four of its periods without an edge
+  // The outputs then stop and lock drops. When the reference returns they restart aligned to it, as a real PLL
+  // re-acquires its phase, so that a restarted reference gets the same phase relation as at power-up.
+  function automatic bit reference_lost();
+    return input_period > 0 && ($realtime - last_edge) > 4 * input_period;
+  endfunction
+
   // Derive the VCO period from the feedback output
   function automatic real vco_period();
     real output_period;
@@ -88,32 +95,43 @@ module EHXPLLL #(
 
   initial begin
     LOCK = 1'b0;
-    wait (edges_seen > 20);
-    LOCK = 1'b1;
+    forever begin
+      wait (edges_seen > 20);
+      LOCK = 1'b1;
+      wait (edges_seen == 0);
+      LOCK = 1'b0;
+    end
   end
 
   logic run;
   assign run = (edges_seen > 4) && !RST;
 
-
   initial begin
     CLKOP = 1'b0;
-    wait (run);
-    #(phase_delay(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE) + 1ns);
     forever begin
-      CLKOP = ~CLKOP;
-      #(vco_period() * CLKOP_DIV / 2.0);
+      wait (run);
+      #(phase_delay(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE) + 1ns);
+      while (run) begin
+        CLKOP = ~CLKOP;
+        #(vco_period() * CLKOP_DIV / 2.0);
+        if (reference_lost())
+          edges_seen = 0;
+      end
+      CLKOP = 1'b0;
     end
   end
 
   initial begin
     CLKOS = 1'b0;
     if (CLKOS_ENABLE == "ENABLED") begin
-      wait (run);
-      #(phase_delay(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE) + 1ns);
       forever begin
-        CLKOS = ~CLKOS;
-        #(vco_period() * CLKOS_DIV / 2.0);
+        wait (run);
+        #(phase_delay(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE) + 1ns);
+        while (run) begin
+          CLKOS = ~CLKOS;
+          #(vco_period() * CLKOS_DIV / 2.0);
+        end
+        CLKOS = 1'b0;
       end
     end
   end
@@ -121,11 +139,14 @@ module EHXPLLL #(
   initial begin
     CLKOS2 = 1'b0;
     if (CLKOS2_ENABLE == "ENABLED") begin
-      wait (run);
-      #(phase_delay(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE) + 1ns);
       forever begin
-        CLKOS2 = ~CLKOS2;
-        #(vco_period() * CLKOS2_DIV / 2.0);
+        wait (run);
+        #(phase_delay(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE) + 1ns);
+        while (run) begin
+          CLKOS2 = ~CLKOS2;
+          #(vco_period() * CLKOS2_DIV / 2.0);
+        end
+        CLKOS2 = 1'b0;
       end
     end
   end
@@ -133,11 +154,14 @@ module EHXPLLL #(
   initial begin
     CLKOS3 = 1'b0;
     if (CLKOS3_ENABLE == "ENABLED") begin
-      wait (run);
-      #(phase_delay(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE) + 1ns);
       forever begin
-        CLKOS3 = ~CLKOS3;
-        #(vco_period() * CLKOS3_DIV / 2.0);
+        wait (run);
+        #(phase_delay(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE) + 1ns);
+        while (run) begin
+          CLKOS3 = ~CLKOS3;
+          #(vco_period() * CLKOS3_DIV / 2.0);
+        end
+        CLKOS3 = 1'b0;
       end
     end
   end

@@ -618,7 +618,7 @@ module recorder_tb
   // Scenario
   initial begin
     recorder_tb_env env;
-    env = new(BLOCKS_PER_LUN_TB, PAGES_PER_BLOCK_TB, RING_PAGES_TB);
+    env = new(BLOCKS_PER_LUN_TB, PAGES_PER_BLOCK_TB, RING_PAGES_TB, FLASH_TIME_SCALE);
     env.run();
   end
 

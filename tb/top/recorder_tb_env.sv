@@ -70,13 +70,18 @@ package recorder_tb_env_pkg;
     int              stamp_set_ids [$];
     bit              partial_tail;
     int              ring_closed;
+    real             flash_time_scale;
     replay_frame_t   replay_expected [PORTS][$];
     int              replay_first [PORTS];
 
-    function new(input int blocks, input int pages, input int ring);
-      blocks_per_lun  = blocks;
-      pages_per_block = pages;
-      ring_pages      = ring;
+    function new(input int blocks, input int pages, input int ring, input real time_scale);
+      real scale;
+      blocks_per_lun   = blocks;
+      pages_per_block  = pages;
+      ring_pages       = ring;
+      flash_time_scale = time_scale;
+      if ($value$plusargs("onfi_time_scale=%f", scale))
+        flash_time_scale = scale;
     endfunction
 
     // Progress
@@ -141,6 +146,11 @@ package recorder_tb_env_pkg;
     function logic [15:0] channel_register(input int channel, input int which);
       return REG_CHANNEL_BASE + 16'(32 * channel + 4 * which);
     endfunction
+
+    // Wait before reading event counters, because a read need not show events of its last 512 sys_clk cycles
+    task settle_counters();
+      #5000;
+    endtask
 
     // Mode changes, waiting for BUSY to clear
     task wait_mode(input int mode, input realtime timeout, output bit reached);
@@ -718,6 +728,7 @@ package recorder_tb_env_pkg;
       check_index(recording, last + 1);
 
       // Counters of the recording
+      settle_counters();
       for (int port = 0; port < PORTS; port++) begin
         reg_read(port_register(port, PORT_FRAMES), value);
         check(CHECK_COUNTERS, value == 32'(logged_frames[port]),
@@ -796,6 +807,7 @@ package recorder_tb_env_pkg;
       bit            reached;
       realtime       give_up;
       logic [31:0]   value;
+      logic [31:0]   frames_before [PORTS];
 
       export_models();
       predict_replay(recorded, expected_image, start_time, last_page < 0 ? recorded_pages - 1 : last_page, masks,
@@ -809,24 +821,21 @@ package recorder_tb_env_pkg;
         replay_expected[frames[i].port].push_back(frames[i]);
       check(CHECK_SCENARIO, frames.size() != 0, "no frame to replay");
 
-      // Lengthen the lead when the recording outruns the page reads after the reduced hold-off
-      // The CI build holds off for 8 pages, not 3,072, so a recording made near line rate needs the lead to cover the
-      // reads that the hold-off would have covered. Pages are taken to arrive at 300 MB/s, below the decoders' 346 MB/s.
+      // Lengthen the lead so that page reads at 250 MB/s keep ahead of the recorded log
+      // A reduced build holds off for a few page reads instead of 48 MB, so the lead must cover what the hold-off would.
+      // Four decoders at 1,474 ecc_clk cycles per codeword deliver 250 MB/s, which is all that replay is sized for.
       if (frames.size() != 0) begin
-        longint unsigned first_stamp = frames[0].stamp;
-        longint unsigned last_stamp = frames[0].stamp;
-        longint          reads_ns = longint'(recorded_pages) * PAGE_BYTES * 10 / 3;
-        foreach (frames[i]) begin
-          if (frames[i].stamp < first_stamp)
-            first_stamp = frames[i].stamp;
-          if (frames[i].stamp > last_stamp)
-            last_stamp = frames[i].stamp;
-        end
-        if (reads_ns - longint'(last_stamp - first_stamp) + 20000 > longint'(lead))
-          lead = int'(reads_ns - longint'(last_stamp - first_stamp) + 20000);
+        longint needed = replay_lead_needed(frames);
+        if (needed > longint'(lead))
+          lead = int'(needed);
       end
       step($sformatf("replay from %0d: %0d frames expected, %0d walker drops, lead %0d ns", start_time, frames.size(),
                      walker_drops, lead));
+
+      // Replay start clears only PORT_SENT and PORT_LATE, and nothing is logged outside record mode
+      settle_counters();
+      for (int port = 0; port < PORTS; port++)
+        reg_read(port_register(port, PORT_FRAMES), frames_before[port]);
 
       reg_write(REG_REPLAY_START_LOW, start_time[31:0], 0, CHECK_REGISTER_VALUE, "REPLAY_START_LOW");
       reg_write(REG_REPLAY_START_HIGH, start_time[63:32], 0, CHECK_REGISTER_VALUE, "REPLAY_START_HIGH");
@@ -853,6 +862,9 @@ package recorder_tb_env_pkg;
               $sformatf("PORT_SENT(%0d) %0d, expected %0d", port, value, replay_expected[port].size()));
         reg_read(port_register(port, PORT_LATE), value);
         check(CHECK_COUNTERS, value == 0, $sformatf("PORT_LATE(%0d) %0d, expected 0", port, value));
+        reg_read(port_register(port, PORT_FRAMES), value);
+        check(CHECK_COUNTERS, value == frames_before[port],
+              $sformatf("PORT_FRAMES(%0d) %0d after the replay, %0d before it", port, value, frames_before[port]));
       end
       reg_read(REG_WALKER_DROPS, value);
       check(CHECK_COUNTERS, value == 32'(walker_drops), $sformatf("WALKER_DROPS %0d, expected %0d", value,
@@ -861,6 +873,53 @@ package recorder_tb_env_pkg;
       export_models();
       check_replay();
     endtask
+
+    // Lead that page reads at 250 MB/s need, from the first record that reads each page
+    // Page p is taken to be present one flash read and (p + 1) page times of 65,536 ns after replay starts.
+    function longint replay_lead_needed(input replay_frame_t frames [$]);
+      longint unsigned first_stamp = frames[0].stamp;
+      longint unsigned needed [int];
+      longint          offsets [$];
+      longint          first_read;
+      longint          worst = 0;
+      longint          tightest = -1;
+      int              worst_page = 0;
+      foreach (frames[i])
+        if (frames[i].stamp < first_stamp)
+          first_stamp = frames[i].stamp;
+      foreach (recorded[i])
+        if (!recorded[i].drop && recorded[i].stamp >= first_stamp)
+          for (int p = recorded[i].page; p <= recorded[i].end_page; p++)
+            if (!needed.exists(p) || recorded[i].stamp < needed[p])
+              needed[p] = recorded[i].stamp;
+      foreach (needed[p]) begin
+        longint offset = longint'(needed[p] - first_stamp);
+        if (longint'(p + 1) * 65536 - offset > worst) begin
+          worst = longint'(p + 1) * 65536 - offset;
+          worst_page = p;
+        end
+        offsets.push_back(offset);
+      end
+
+      // tR, 17,056 bytes at 20 ns and two codewords of 1,474 cycles at 90 MHz
+      first_read = longint'(90000.0 * flash_time_scale) + 341120 + 32756;
+      for (int i = ring_pages - 1; i < offsets.size(); i++)
+        if (tightest < 0 || offsets[i] - offsets[i - ring_pages + 1] < tightest)
+          tightest = offsets[i] - offsets[i - ring_pages + 1];
+      step($sformatf("lead: %0d pages over %0d ns of stamps need %0d ns at 250 MB/s (page %0d) and %0d ns of flash read",
+                     needed.size(), offsets.size() == 0 ? 0 : offsets[offsets.size() - 1], worst, worst_page,
+                     first_read));
+
+      // A page is read only after the page a ring earlier is consumed, which is no later than its records are due
+      if (tightest >= 0) begin
+        string relation = "less than";
+        if (tightest >= first_read)
+          relation = "at least";
+        step($sformatf("lead: the tightest %0d pages in a row span %0d ns of stamps, %s one flash read", ring_pages,
+                       tightest, relation));
+      end
+      return first_read + worst + 20000;
+    endfunction
 
     function void check_replay();
       realtime first_start = 0;
@@ -1269,6 +1328,7 @@ package recorder_tb_env_pkg;
       domain_reset(domain, width);
       wait_phys_idle(10000000.0);
       stop_recording(20000000.0);
+      settle_counters();
       export_models();
       for (int channel = 0; channel < CHANNELS; channel++) begin
         check(CHECK_SCENARIO, channel_resets_seen[channel] - notices_before[channel] == 1,
@@ -1386,6 +1446,7 @@ package recorder_tb_env_pkg;
                        location_text(where)));
       end
       run_replay(0, masks, 20000, 20000000.0);
+      settle_counters();
       for (int channel = 0; channel < CHANNELS; channel++) begin
         reg_read(channel_register(channel, CHANNEL_UNCORR), value);
         sum += int'(value);
@@ -1554,6 +1615,15 @@ package recorder_tb_env_pkg;
       reg_write(REG_OFFLOAD_START, 32'd0, 0, CHECK_REGISTER_VALUE, "OFFLOAD_START");
       reg_write(REG_OFFLOAD_COUNT, 32'd2, 0, CHECK_REGISTER_VALUE, "OFFLOAD_COUNT");
       change_mode(MODE_OFFLOAD, 2000000.0, reached);
+
+      // Offload start clears the counts of the replay before it
+      settle_counters();
+      for (int port = 0; port < PORTS; port++) begin
+        reg_read(port_register(port, PORT_SENT), value);
+        check(CHECK_COUNTERS, value == 0, $sformatf("PORT_SENT(%0d) %0d after offload started", port, value));
+        reg_read(port_register(port, PORT_LATE), value);
+        check(CHECK_COUNTERS, value == 0, $sformatf("PORT_LATE(%0d) %0d after offload started", port, value));
+      end
       step("offload page 0");
       host_page(0, result, data);
       check(CHECK_HOST, result == 0, $sformatf("page request 0 answered with status %0d", result));
