@@ -34,6 +34,7 @@ The machine was shared with other jobs, and the runs on commit 5e2576b ran side 
 | clean export of commit 5e2576b | 228 | 226 passed, 2 failed | 113 s | 674 s for 27.7 µs | 13 min 41 s |
 | the same with usb_rd_n forced unknown | 228 | 225 passed, 3 failed | | 682 s | 13 min 39 s |
 | `make synth` output of a clean clone of commit 756f960 (MDC and MDIO through OBZ and BB) | 228 | 228 passed, 0 failed | | 620 s for 27.7 µs | |
+| `make synth` output of a snapshot of commit 6bcb828 (reset copies, ONFI bus engine without reset) | 228 | 228 passed, 0 failed | | 590 s for 27.7 µs | 11 min 17 s |
 | small image with the recorder's pins (`make netlist-4state-selftest`) | 228 | 228 passed | | 7 s | |
 | the same with onfi_ce_n[0] or sdram_b_dq[3] forced unknown | 228 | 227 passed, 1 failed each | | | |
 
@@ -51,6 +52,9 @@ both a constant `1'bz`, and synthesis turned each into an output pad with no ena
 released as specified (its pad has an enable). Every other control output was 0 or 1 at every sample, every bus pad
 enable was known, and DQ was driven and known at every WE# rise with CE# low (56 in the newer netlist, 48 in the
 older one).
+
+The run of 6bcb828 checks that the ONFI bus engine and pin registers, which now start from their initial values and
+take no reset, drive every ONFI control pin known from the first sample; DQ was driven and known at all 56 WE# rises.
 
 ## Not covered by the run
 
