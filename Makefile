@@ -61,12 +61,13 @@ utilization: $(BUILD)/synth/pack.json
 
 # Place and route the image with one seed
 # nextpnr exits non-zero when a clock is missed, so its status is kept and the timing summary judges the run.
+# router1 is used because router2's overuse stops falling in the decoders' Chien networks (runs/image-third.md).
 $(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/recorder_top.json $(PINS_LPF) $(TIMING_LPF) flow/dump_delays.py
 	@mkdir -p $(@D)
 	@echo "== pnr: seed $*"
 	DUMP_DRIVERS='$(DUMP_DRIVERS)' DUMP_OUT=$(@D)/delays.json \
 	$(NEXTPNR) $(DEVICE_FLAGS) --json $< --lpf $(PINS_LPF) --lpf $(TIMING_LPF) --seed $* \
-	  --placer static --router router2 --textcfg $(@D)/recorder_top.config --report $@ --log $(@D)/nextpnr.log \
+	  --placer static --router router1 --textcfg $(@D)/recorder_top.config --report $@ --log $(@D)/nextpnr.log \
 	  --post-route flow/dump_delays.py --placed-svg $(@D)/placement.svg >/dev/null 2>&1; \
 	  echo $$? > $(@D)/status
 	@test -s $@ || { tail -30 $(@D)/nextpnr.log; rm -f $@; exit 1; }

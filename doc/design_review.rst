@@ -111,8 +111,8 @@ those tests: exists and passes, exists and fails, or not built yet.
      - minor
      - The budget carries 5,800 LUTs per decoder, and every landing reports the image's LUT figure.
      - OOC-BCH, SYNTH-PACK
-     - OOC-BCH exists and passes (5,661 LUT sites, 154 to 161 MHz). SYNTH-PACK exists and fails (image at 95% of the
-       LUTs)
+     - OOC-BCH exists and passes (4,226 LUT positions at 6 positions per cycle, 160.8 to 166.6 MHz). SYNTH-PACK exists
+       and passes (image at 72.4% of the LUTs)
    * - DR-12
      - The only clock-capable pin near the bottom, AD32, is in bank 3, not in the bridge's bank.
      - minor
@@ -201,11 +201,11 @@ those tests: exists and passes, exists and fails, or not built yet.
    * - R2-7
      - The carried figures total 64,060 LUTs with the capture filters, 1,330 over the 62,730 LUTs of the 75% limit.
      - serious
-     - Open. The limit is kept. The decoder must come in at 5,467 LUTs or less unless other units come in under their
-       estimates.
+     - Fixed. The limit is kept. The decoder comes in at 4,248 LUT positions with a Chien search of 6 positions per
+       cycle (1,427 cycles per codeword), and the counters moved into a block RAM of the register file.
      - SYNTH-PACK, OOC-BCH
-     - SYNTH-PACK exists and fails (79,825 LUT positions, 95%). OOC-BCH exists and passes at 5,661 LUT sites per
-       decoder, above the 5,467 that this row allows
+     - SYNTH-PACK exists and passes (60,558 LUT positions, 72.4%, runs/image-third.md), leaving 2,172 for the capture
+       filters. OOC-BCH exists and passes
    * - R2-8
      - 20 ns cycles equal the mode 5 minimum of tWC and tRC, so a cycle shortened by 0.1 ns of jitter misses it.
      - minor

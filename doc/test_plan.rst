@@ -186,11 +186,12 @@ the log protocol cases, run with ``make test-top-long`` outside CI.
      - log and replay equal to the reference model, frame by frame; dropped frames counted with one drop marker; every
        page header correct; every frame released within 1 µs of its recorded spacing
      - CI
-     - exists and fails. rec_replay passes in the CI run of 756f960 (1,868 checks): record from a time base of 1,000 s
+     - exists and passes in the clean CI run of ad77a09. rec_replay (1,878 checks): record from a time base of 1,000 s
        with FCS errors and runts, flash contents, ring slots, closing index, replay at 5,000 s with a 0.0 ns worst
-       start error and an 8 ns SFD spread, with the PHY clocks at −90 to +95 ppm. The full ring (backpressure) fails,
-       because replay from a 16-page ring with real flash timing falls behind line rate and the scenario runs past
-       its time-out. Stalls on the SDRAM and ONFI ready signals are not built yet
+       start error and an 8 ns SFD spread, with the PHY clocks at −90 to +95 ppm. backpressure (8,913 checks) fills
+       the 16-page ring, replays 817 frames with a lead sized page by page at 250 MB/s and a 0.0 ns worst start
+       error, with the flash at a fifth of the assumed times; at the assumed times it is in the long list. Stalls on
+       the SDRAM and ONFI ready signals are not built yet
    * - TOP-RXC-LOSS
      - for each port in turn, with all four ports at line rate: RXC stopped mid-frame for 2 µs and restored; the port's
        reset forced with RXC running; a 25 MHz RXC
@@ -207,16 +208,16 @@ the log protocol cases, run with ``make test-top-long`` outside CI.
        exactly the frames whose bytes lie in programmed pages; a PPS edge in the first cycle is captured; the first
        register request is answered
      - CI
-     - exists and fails. sys_reset fails because MODE reads idle before the SDRAMs are initialised, the ONFI DQ drive is
-       released in mid-strobe (a violation on four ONFI models) and the power-up index read is not built, so the
-       recording is not rebuilt and its replay does not run
+     - exists and fails. sys_reset passes 479 checks and fails 2 in the clean CI run of ad77a09, because the power-up
+       index read is not built, so the recording is not rebuilt (LAST_PAGE reads 0xFFFFFFFF) and its replay does not
+       run
    * - TOP-ECC-RESET
      - ecc_clk reset alone, mid-sector and at a sector boundary, during recording and during replay
      - every frame replayed equal to the reference, none lost or repeated; every unacknowledged page reissued to a fresh
        page; every outstanding read reissued; replay releases within 1 µs; a sector offered in the first cycle is taken
      - CI
-     - exists and fails. ecc_reset fails one check, a tDH violation at one ONFI model, because the DQ drive is released
-       in mid-strobe. Its recording, its replay of every frame and the 0.0 ns worst start error pass
+     - exists and passes (ecc_reset, 5,496 checks in the clean CI run of ad77a09), since a reset lets a strobe and its
+       DQ hold end normally
    * - TOP-ONFI-RESET
      - onfi_clk reset alone with a page in transfer and another in tPROG, during an erase, during replay with reads
        outstanding, and with a completion on its way to the manager
@@ -224,16 +225,16 @@ the log protocol cases, run with ``make test-top-long`` outside CI.
        block whose erase was cut short erased again before reuse; a completion of an earlier attempt ignored; RESET
        (FFh) and SET FEATURES before the first descriptor; a descriptor written in the first cycle accepted
      - CI
-     - exists and fails. onfi_reset passed (5,393 checks) in a run whose reset fell between strobes, and failed in the
-       CI run of 756f960 (5,511 passed, 8 failed): the reset cut an RE# pulse to 9.1 ns on all eight channels and a
-       DQ hold short, which the ONFI models report. Recovery itself passed. A reset during an erase is not built yet
+     - exists and passes (onfi_reset, 5,527 checks in the clean CI run of ad77a09), since a reset lets a strobe and its
+       DQ hold end normally. A reset during an erase is not built yet
    * - TOP-USB-RESET
      - usb_clk stopped for 2 µs and restored during an offload and during a register access; the domain's reset forced
        with the clock running
      - recording and replay unaffected; the host's repeated request answered once; offload data equal to the reference
        log; a byte offered in the first usb_clk cycle after release is read
      - CI
-     - exists and passes (usb_reset, 2,452 checks)
+     - exists and passes (usb_reset, 2,600 checks in the clean CI run of ad77a09). It passed or failed by the phase at
+       which CLKOUT restarted until the PLL model realigned to a returning reference
    * - TOP-UNCORR
      - replay with uncorrectable sectors under a record header, inside a payload, in sector 0 and in the last sector of
        a page
@@ -249,8 +250,8 @@ the log protocol cases, run with ``make test-top-long`` outside CI.
        last frame whose bytes all lie in programmed pages; after restart, replay returns every frame up to it and no
        later one; WP# asserted at the end
      - CI
-     - exists and fails. power_fail passes the flush, WP#, the closing index on channels 0 and 1 and the replay of the
-       run, and fails after the power cycle because the power-up index read is not built. The erase on every channel,
+     - exists and fails. power_fail passes 3,870 checks, among them the flush, WP#, the closing index on channels 0 and
+       1 and the replay of the run, and fails 3 after the power cycle because the power-up index read is not built. The erase on every channel,
        the failed program and the page without a partner are not built yet
    * - TOP-REPLAY-MID
      - replay started mid-recording, where long frames precede shorter, later-stamped ones across a page boundary
@@ -299,8 +300,7 @@ Synthesis, place and route, routed checks
      - ``read_slang`` and ``synth_ecp5`` of recorder_top, then packing for the LFE5U-85F, CABGA756, speed grade 8
      - both complete; LUTs at most 62,730, reported with the block RAM count on every landing
      - CI
-     - exists and fails. Synthesis and pack complete, and ``make utilization`` fails at 79,825 LUT positions (95%)
-       against 62,730, with 109 block RAMs (runs/image-second.md)
+     - exists and passes. 60,558 LUT positions (72.4%) against 62,730, with 153 block RAMs (runs/image-third.md)
    * - LPF-CHECK
      - the constraints against the port list, the frozen ball list and the package database (``make pins-check``, as the
        pin and bank plan describes)
