@@ -19,7 +19,7 @@ PINS_LPF     := constraints/recorder_pins.lpf
 TIMING_LPF   := constraints/recorder_timing.lpf
 SEED         ?= $(shell cat flow/seed)
 LUT_LIMIT    := 62730
-DUMP_DRIVERS := ^timer\.time_(gray|epoch_delayed)|io\.(we_toggle|re_toggle)|dq_capture_register|^onfi_dq\[\d+\]\$$tr_io\$$IOL
+DUMP_DRIVERS := ^timer\.time_(gray|now|epoch_delayed)|io\.(we_toggle|re_toggle)|dq_capture_register|^onfi_dq\S*\$$IOL$$
 
 RTL_FILES    := $(shell sed -e 's/\#.*//' rtl/filelist.f)
 
@@ -107,7 +107,9 @@ routed-checks-selftest:
 	  || { cat $(BUILD)/skew_selftest.log; echo "skew check accepted a 9 ns epoch route"; exit 1; }
 	@! python3 scripts/check_stamp_skew.py tests/cases/skew/gray_9ns.json > $(BUILD)/skew_selftest.log 2>&1 \
 	  || { cat $(BUILD)/skew_selftest.log; echo "skew check accepted 9 ns Gray routes"; exit 1; }
-	@echo "routed-checks-selftest: the skew check passes a good dump and rejects a 5 ns spread, 9 ns Gray routes and a 9 ns epoch route"
+	@! python3 scripts/check_stamp_skew.py tests/cases/skew/no_unit.json > $(BUILD)/skew_selftest.log 2>&1 \
+	  || { cat $(BUILD)/skew_selftest.log; echo "skew check accepted a dump without its delay unit"; exit 1; }
+	@echo "routed-checks-selftest: the skew check passes a good dump and rejects a 5 ns spread, 9 ns Gray routes, a 9 ns epoch route and a dump without its unit"
 	@python3 scripts/check_onfi_phase.py tests/cases/onfi_phase/good_dump.json tests/cases/onfi_phase/report.json \
 	  > $(BUILD)/onfi_phase_selftest.log 2>&1 || { cat $(BUILD)/onfi_phase_selftest.log; echo "phase check refused a good dump"; exit 1; }
 	@! python3 scripts/check_onfi_phase.py tests/cases/onfi_phase/late_capture_dump.json tests/cases/onfi_phase/report.json \

@@ -1,8 +1,8 @@
 # Routed delay dump for the crossing checks, run by nextpnr-ecp5 with --post-route
 #
 # Selects the nets driven by cells whose names match DUMP_DRIVERS, and writes for every sink cell of those nets the
-# routed delay of the data net and of the clock net into that cell. A clock that comes through a global buffer also
-# gets the delay of the net into that buffer. scripts/check_*.py judge the result outside nextpnr.
+# routed delay in ns of the data net and of the clock net into that cell. A clock that comes through a global buffer
+# also gets the delay of the net into that buffer. scripts/check_*.py judge the result outside nextpnr.
 
 import json
 import os
@@ -15,7 +15,7 @@ output = os.environ["DUMP_OUT"]
 def sink_delay(net, cell_name, port_name):
     for user in net.users:
         if user.cell is not None and user.cell.name == cell_name and user.port == port_name:
-            return ctx.getNetinfoRouteDelay(net, user)
+            return ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
     return None
 
 
@@ -50,11 +50,11 @@ for net_name, net in ctx.nets:
             "cell": user.cell.name,
             "port": user.port,
             "bel": str(user.cell.bel),
-            "delay": ctx.getNetinfoRouteDelay(net, user),
+            "delay": ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user)),
             "clock": clock_path(user.cell),
         })
     records.append({"net": net_name, "driver": net.driver.cell.name, "sinks": sinks})
 
 with open(output, "w") as handle:
-    json.dump({"drivers": os.environ["DUMP_DRIVERS"], "nets": records}, handle, indent=1)
+    json.dump({"drivers": os.environ["DUMP_DRIVERS"], "delay_unit": "ns", "nets": records}, handle, indent=1)
 print(f"dump_delays: {len(records)} nets written to {output}")

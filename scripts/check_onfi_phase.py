@@ -12,7 +12,7 @@ DQ_BITS = 8
 # Crossings: source register, destination register, the clock pair of the nextpnr report, maximum path in ns
 CROSSINGS = {
     "strobe": (r"io\.(we|re)_toggle", r"_pull", ("onfi_clk", "onfi_strobe_clk"), 8.1),
-    "capture": (r"dq_capture_register|onfi_dq\[\d+\]\$tr_io\$IOL", r"dq_sampled", ("onfi_capture_clk", "onfi_clk"), 4.6),
+    "capture": (r"dq_capture_register|^onfi_dq\S*\$IOL$", r"dq_sampled", ("onfi_capture_clk", "onfi_clk"), 4.6),
 }
 EXPECTED_NETS = {"strobe": 2, "capture": DQ_BITS}
 
@@ -39,7 +39,10 @@ def main():
 
     try:
         with open(args.dump) as handle:
-            nets = json.load(handle)["nets"]
+            dump = json.load(handle)
+            if dump.get("delay_unit") != "ns":
+                raise ValueError("the dump does not give its delays in ns")
+            nets = dump["nets"]
         with open(args.report) as handle:
             cells = cell_delays(json.load(handle))
     except (OSError, ValueError, KeyError) as error:

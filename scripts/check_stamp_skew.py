@@ -28,7 +28,10 @@ def main():
 
     try:
         with open(args.dump) as handle:
-            nets = json.load(handle)["nets"]
+            dump = json.load(handle)
+            if dump.get("delay_unit") != "ns":
+                raise ValueError("the dump does not give its delays in ns")
+            nets = dump["nets"]
     except (OSError, ValueError, KeyError) as error:
         print(f"skew: cannot read {args.dump}: {error}")
         print("0 passed, 1 failed")
@@ -40,17 +43,21 @@ def main():
     instants = {port: [] for port in range(PORTS)}
     epochs = {port: [] for port in range(PORTS)}
     problems = []
+    # Synthesis may merge the Gray register of bit 3 with time_now[6], which holds the same value, so a Gray sampling
+    # flip-flop is recognised by its own name on any net of the time base.
     for net in nets:
-        gray = re.search(r"time_gray", net["driver"]) is not None
-        epoch = re.search(r"time_epoch_delayed", net["driver"]) is not None
-        if not gray and not epoch:
+        if not net["driver"].startswith("timer."):
             continue
+        epoch = re.search(r"time_epoch_delayed", net["driver"]) is not None
         for sink in net["sinks"]:
             match = re.search(r"ports\[(\d)\]", sink["cell"])
             if not match:
                 continue
             port = int(match.group(1))
+            gray = "gray_synchronizer" in sink["cell"] and sink["port"] in ("DI", "M")
             if epoch and (sink["port"] not in ("DI", "M") or "epoch" not in sink["cell"]):
+                continue
+            if not epoch and not gray:
                 continue
             if sink["delay"] is None:
                 problems.append(f"no routed delay for {sink['cell']}")

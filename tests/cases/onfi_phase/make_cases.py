@@ -21,9 +21,9 @@ def dump(late_channel=None):
         for bit in range(8):
             # Make one capture route of the late channel miss its limit
             delay = 4.5 if channel == late_channel and bit == 5 else 1.0
-            nets.append({"net": f"{base}.dq_capture[{bit}]", "driver": f"onfi_dq[{8 * channel + bit}]$tr_io$IOL",
+            nets.append({"net": f"{base}.dq_capture[{bit}]", "driver": f"onfi_dq_TRELLIS_IO_B_{8 * channel + bit}$IOL",
                          "sinks": [sink(f"{base}.dq_sampled_TRELLIS_FF_Q_{bit}", "M", delay)]})
-    return {"drivers": "self-test", "nets": nets}
+    return {"drivers": "self-test", "delay_unit": "ns", "nets": nets}
 
 
 def step(kind, delay):
