@@ -95,7 +95,8 @@ those tests: exists and passes, exists and fails, or not built yet.
        design.
      - TOP-STAMP-SKEW, SKEW-ROUTED
      - TOP-STAMP-SKEW exists and passes with 40 sets (8 ns worst spread), and the 1,000 sets have not been run.
-       SKEW-ROUTED exists, not run on the image, and is seen to fail on a bad dump
+       SKEW-ROUTED exists and is seen to fail on a bad dump; it has not yet passed on the routed image, whose seed 1
+       read by hand gives a 0.955 ns spread over three of the four Gray bits (runs/image-third.md)
    * - DR-10
      - With 10 ns halves of onfi_clk, tWP and tRP sit exactly at the mode 5 minimum, and the 9 ns read window is
        narrower than the 10 ns edge spacing.
@@ -103,7 +104,8 @@ those tests: exists and passes, exists and fails, or not built yet.
      - PLL C gives a strobe phase and a capture phase, so WE# and RE# are low for 11.5 ns and high for 8.5 ns, and read
        data is captured at a phase set by the budget.
      - ONFI-TB, ONFI-PHASE-ROUTED
-     - ONFI-TB exists and passes as part of FLASH-TB. ONFI-PHASE-ROUTED exists, not run on the image, and out of context
+     - ONFI-TB exists and passes as part of FLASH-TB. ONFI-PHASE-ROUTED exists, not yet passed on the routed image (seed
+       1 read by hand is within its limits, runs/image-third.md), and out of context
        one channel's phase paths are within the limits on four seeds
    * - DR-11
      - An 8-way Chien search over 337 register bits needs about 5,200 XOR2 after sharing, so a decoder is about 5,800
@@ -186,7 +188,8 @@ those tests: exists and passes, exists and fails, or not built yet.
      - A script reads the routed delays of every path between the ONFI clocks on all eight channels and checks them
        against the budget's limits.
      - ONFI-PHASE-ROUTED
-     - ONFI-PHASE-ROUTED exists, not run on the image, and its self-test rejects a late capture route. Out of context
+     - ONFI-PHASE-ROUTED exists, not yet passed on the routed image (seed 1 read by hand is within its limits), and its
+       self-test rejects a late capture route. Out of context
        the worst paths are 1.17 ns against 8.1 ns and 1.39 ns against 4.6 ns on four seeds
    * - R2-6
      - With usb_clk on the primary network through general routing, its insertion is expected between 4 and 7 ns. At 5
@@ -251,11 +254,12 @@ those tests: exists and passes, exists and fails, or not built yet.
      - PORT-SELF (pause step), SKEW-ROUTED
      - PORT-SELF (designer's self-check) has a pause step of 40 to 960 ns at 16 epoch phases with delimiters at restart
        edges 0 to 8; it fails on the tracking copy (83 of 7,765 checks) and passes on the fix. SKEW-ROUTED bounds the
-       epoch routes at 8 ns, not run on the image
+       epoch routes at 8 ns; on the routed seed 1, read by hand, the longest is 2.509 ns
    * - R4-2
      - The routed time-stamp check bounds only the spread of the four ports' Gray sampling instants. Every Gray route at
        9 ns passes it, and then 10 to 15% of stamps are two counts below the time base at the sampling edge.
      - minor
      - Fixed. SKEW-ROUTED also bounds every Gray route at 7 ns.
      - SKEW-ROUTED
-     - SKEW-ROUTED exists, its self-test rejects 9 ns Gray routes, not run on the image
+     - SKEW-ROUTED exists, its self-test rejects 9 ns Gray routes; on the routed seed 1, read by hand, the longest
+       Gray route is 1.243 ns

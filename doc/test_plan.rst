@@ -16,7 +16,8 @@ crash, a time-out or an undecided proof never counts as a pass.
 
 The status of every test below is one of exists and passes, exists and fails, or not built yet, and it names the run
 it comes from. A status that rests only on a designer's self-check or on an out-of-context run says so. A routed check
-that exists but has not yet read a routed image of the recorder is shown as exists, not run on the image.
+that exists but has not yet passed as a make target on a routed image of the recorder is shown as exists, not yet
+passed on the image, with the figures read by hand where they exist.
 
 Top-level testbench
 -------------------
@@ -335,25 +336,28 @@ Synthesis, place and route, routed checks
        allow-fail or allow-unconstrained option
      - every clock met, setup and hold, on the committed seed and on at least one other; all four results reported
      - release
-     - exists, not run on the image. ``make pnr`` and ``make pnr-seeds`` exist, and no routing of the image has finished
-       yet (runs/image-second.md)
+     - exists and fails. ``make pnr-seeds`` with router1 routes 6bcb828 on all four seeds; sys_clk reaches 89.65 to
+       96.60 MHz against 125 on every seed, one receive clock misses on seeds 2 and 3, hold is met (runs/image-third.md)
    * - SKEW-ROUTED
      - a script that reads the routed delays of each port's Gray-coded time base bits, its RXC insertion and the
        routes of the epoch bits into each port's epoch register
      - spread of the four ports' sampling instants over the 4 Gray bits at most 4.0 ns; every Gray route at most
        7.0 ns; every epoch route at most 8.0 ns
      - release
-     - exists, not run on the image. ``make skew-check`` exists, and its self-test passes a good dump and rejects a
-       5 ns spread, 9 ns Gray routes and a 9 ns epoch route (``make routed-checks-selftest``)
+     - exists, not yet passed on the image. The dumps of the routed runs of 6bcb828 predate the fix of the dump's units
+       and left out the Gray register of bit 3, merged with time_now[6]; read by hand, seed 1 gives a 0.955 ns spread
+       over bits 0 to 2, Gray routes up to 1.243 ns and epoch routes up to 2.509 ns. The self-test passes a good dump
+       and rejects a 5 ns spread, 9 ns Gray routes, a 9 ns epoch route and a dump without its unit (``make
+       routed-checks-selftest``)
    * - ONFI-PHASE-ROUTED
      - a script that reads the routed delays of all eight channels' strobe paths and of every path between the ONFI
        clocks
      - strobe path 3.0 to 6.8 ns; the two strobe paths of a channel within ±0.7 ns; onfi_clk to onfi_strobe_clk at most
        8.1 ns; onfi_capture_clk to onfi_clk at most 4.6 ns; no other path between those clocks
      - release
-     - exists, not run on the image. ``make phase-check`` reads all eight channels, and its self-test rejects a late
-       capture route. Out of context one channel's worst paths are 1.17 ns (limit 8.1 ns) and 1.39 ns (limit 4.6 ns) on
-       four seeds (runs/ooc-flash.md)
+     - exists, not yet passed on the image. The dumps of the routed runs of 6bcb828 left out the packed ONFI input
+       cells; read by hand, seed 1's strobe paths are 0.78 to 1.46 ns (limit 8.1 ns) and nextpnr reports 2.03 ns from
+       onfi_capture_clk to onfi_clk (limit 4.6 ns). Its self-test rejects a late capture route
    * - CDC-ROUTED
      - a script that reads every path between two asynchronous clocks in the routed design
      - every path starts at a register, ends at a synchronizer's first stage or a dual-clock RAM, is listed in the
@@ -370,7 +374,7 @@ Synthesis, place and route, routed checks
      - ecppack of the routed design of the committed seed
      - the bitstream packs (it is not committed)
      - release
-     - exists, not run on the image. ``make bitstream`` waits for a routed image
+     - exists and passes. ecppack packs the routed seed 1 of 6bcb828 into 2,282,379 bytes (runs/image-third.md)
 
 Release runs in simulation
 --------------------------

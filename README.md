@@ -44,8 +44,8 @@ link to a folder outside the checkout if you want results to survive a new check
 
 ## Targets
 
-Image figures come from the synthesis of commit 6bcb828 (runs/image-third.md); the commits after it change tests,
-documents and simulation models only, apart from those named in the known issues.
+Image figures come from the synthesis and place and route of commit 6bcb828 (runs/image-third.md); the commits
+after it change tests, documents, simulation models and flow scripts only, not the RTL.
 
 | Target | Status | Figure and run |
 |---|---|---|
@@ -57,8 +57,9 @@ documents and simulation models only, apart from those named in the known issues
 | SDRAM efficiency at least 70% | met in the unit | 92% with writer and reader together (runs/ooc-sdram.md, designer's self-check) |
 | Image within 75% of 83,640 LUTs | met | 60,558 LUT positions, 72.4% at 6bcb828 (runs/image-third.md); was 95% at 5d1047c and 106% at 97483b0 |
 | Block RAMs about 140 (estimate) | figure | 153 of 208; FIFOs and tables moved from LUT RAM and flip-flops into block RAM (runs/image-third.md) |
-| Every clock met on the committed seed and one of three others | open | the image places but has not routed: router2 stalls at 7,000 to 12,000 overused wires in the decoders' Chien networks, and router1 was still routing after 37 minutes (runs/image-third.md), so no clock is measured |
-| Stamps of the four ports within 16 ns | met in simulation | 8 ns worst spread of simultaneous SFDs (`make test-top`, rec_replay and stamp_skew); routed check not run, the image does not route |
+| Every clock met on the committed seed and one of three others | open | routed with router1 on all four seeds: sys_clk 89.65, 96.60, 92.29 and 94.12 MHz against 125; every other clock met on seeds 1 and 4 (ecc_clk 92.70 and 96.72 MHz against 90), one receive clock missed on seeds 2 and 3; hold met on all (runs/image-third.md) |
+| The bitstream packs | met | 2,282,379 bytes from the routed seed 1 of 6bcb828 (runs/image-third.md) |
+| Stamps of the four ports within 16 ns | met in simulation | 8 ns worst spread of simultaneous SFDs (`make test-top`, rec_replay and stamp_skew); routed seed 1 read by hand: Gray sampling spread 0.955 ns over three of four bits (limit 4 ns), epoch routes at most 2.5 ns (limit 8 ns); `make skew-check` not yet passed on a fixed dump |
 | Replay within 1 µs of recorded spacing | met in simulation | 0.0 ns worst start error in rec_replay and backpressure, on time in replay_mid (`make test-top`) |
 | Power-fail flush of 4 MB and closing index within 20 ms | budget and reduced simulation | 19.05 ms worst case on assumed figures (doc/budgets.rst, scripts/power_fail_budget.py); flush and closing index pass the power_fail scenario at reduced geometry |
 | No unknown control output after reset (four-state Icarus run of the netlist) | met | 228 passed, 0 failed on the netlist of 6bcb828 (runs/netlist-4state.md), with the ONFI bus engine starting from initial values instead of a reset |
@@ -80,12 +81,12 @@ image of 6bcb828:
 
 ## Known issues
 
-- The image does not route yet, so no routed clock, hold, crossing or bitstream figure exists. At 72.4% it places,
-  but router2 stops converging at 7,000 to 12,000 overused wires on five runs, 80% of them on the nets of the four
-  decoders' Chien stages, which the placer packs at the left edge of the die. Router1 makes progress on the same
-  placement but had not finished when the session's runs ended (runs/image-third.md); `make pnr` now uses router1.
-  The next attempts are a Chien evaluation network with more local structure and a placement that keeps the
-  decoders apart from the capture ports and the SDRAM on the left side.
+- sys_clk misses 125 MHz in the routed image: 89.65 MHz on the committed seed of 6bcb828 and 92.29 to 96.60 MHz on
+  the other three, where one receive clock also misses on seeds 2 and 3. On seed 1 the worst path runs from SDRAM B's
+  initialisation flag at the left edge through the manager's busy logic into the time base's set enable, nine tenths
+  of it routing, and at least 356 endpoints fail by more than 0.29 ns (runs/image-third.md); ecc_clk meets 90 MHz
+  there with 3% to spare. Router2 does not converge on this design (five runs stalled at 7,000 to 12,000 overused wires,
+  80% of them on the decoders' Chien nets), so `make pnr` uses router1, which took 43 minutes to route seed 1.
 - The top-level testbench passes 9 of its 11 CI scenarios and is a known miss. sys_reset and power_fail fail because
   the power-up index read and rebuild from page headers are not built. backpressure runs its flash at a fifth of the
   assumed times in CI so that it ends within the 900 s scenario time-out; the same scenario at the assumed times is
@@ -110,9 +111,9 @@ image of 6bcb828:
 - Offload is tested through the bridge self-check and the usb_reset scenario (two pages), not under load.
 - MDC and MDIO are left released; the PHYs are assumed to strap their RGMII mode and delays. MDIO becomes an output
   in synthesis because nothing reads it.
-- The routed ONFI phase check of all eight channels (`make phase-check`) and the time-stamp check (`make
-  skew-check`, Gray spread and routes, epoch routes) exist with self-tests but have not run on an image, because the
-  image does not route. The ONFI phase crossings are checked out of context on one channel (runs/ooc-flash.md).
+- The routed crossing checks (`make skew-check`, `make phase-check`) have not passed as make targets on the routed
+  image: the dumps of its runs gave delays in ps, left out the packed ONFI input cells and the merged Gray register of
+  bit 3, and the fix (575f70b) came after the runs. Read by hand, seed 1 is within every limit (runs/image-third.md).
 - The four-state Icarus run of the synthesized image (`make netlist-4state`, runs/netlist-4state.md) covers only
   27.7 us after power-up, which ends before the SDRAM initialisation, offers no RGMII or USB traffic and applies no
   reset of one domain alone. It is outside CI (about 11 minutes); CI runs its self-test on a small stand-in.

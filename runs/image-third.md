@@ -75,43 +75,96 @@ flip-flop of a decoder after 10,001 attempts, and the static placer with each de
 central column (a `--pre-place` script with one region per decoder) did not finish strict legalisation in 35
 minutes.
 
-### Router1
+### Router1 routes it
 
-Router1 (`--router router1`), which routes arc by arc and rips up only where it meets congestion, makes progress on
-the static placement of 6bcb828 where it made almost none at 95% (runs/image-second.md):
+Router1 (`--router router1`), which routes arc by arc and rips up only where it meets congestion, routed the static
+placement of seed 1 of 6bcb828 completely, where at 95% it had made almost no progress (runs/image-second.md). The
+placement took 705 s and the routing 2,600 s:
 
 ```
 Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) total(sec)|
 Info:      90000 |     8170      81814 |  103   897 |    201433|       1.14     133.21|
 Info:     279000 |    57501     220222 |  287   713 |    101024|       5.17     888.51|
 Info:     468000 |   121421     342579 |  508   492 |     30333|      14.24    2203.87|
+Info:     529781 |   139675     384544 |  134   584 |         0|       5.48    2600.12|
+Info: Routing complete.
 ```
 
-Of about 290,000 arcs, 30,333 were left after 37 minutes, and each thousand iterations then took 10 to 14 s and
-routed only about 100 more arcs. The run did not finish before the session's runs had to end. `make pnr` now
-runs router1. Seeds 1 to 4 of `make pnr-seeds` with router1 were started later and had 89,000 to 114,000 arcs left
-when the runs ended.
+That run was started by hand without the delay dump. `make pnr` now runs router1, and the four seeds of `make
+pnr-seeds` were then run with it side by side on the same netlist:
+
+| Seed | Placement | Routing | sys_clk | ecc_clk | onfi_clk | rx_clk ports 0 to 3 | bridge_clk | Hold |
+|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 513 s | 2,555 s | 89.65 | 92.70 | 125.23 | 162.1, 151.2, 134.3, 160.1 | 117.16 | met |
+| 2 | 470 s | 2,110 s | 96.60 | 95.09 | 115.31 | 181.1, 134.8, 145.6, 113.2 (missed) | 123.52 | met |
+| 3 | 512 s | 1,855 s | 92.29 | 104.85 | 118.89 | 159.2, 139.2, 118.6 (missed), 145.9 | 121.51 | met |
+| 4 | 426 s | 3,376 s | 94.12 | 96.72 | 125.94 | 172.6, 169.4, 162.0, 147.5 | 119.01 | met |
+
+Figures in MHz against 125 (sys_clk, rx_clk), 90 (ecc_clk), 100 (onfi_clk) and 60 (bridge_clk); usb_clk is above
+560 MHz on every seed. Seed 1 of `make pnr` routed exactly as the hand-started run. No seed meets every clock:
+sys_clk misses on all of them (89.65 to 96.60 MHz), and one receive clock misses on seeds 2 and 3. Every other clock
+is met on seeds 1 and 4.
+
+`ecppack` packed its configuration into a bitstream of 2,282,379 bytes in 5 s.
 
 ## What limits each clock
 
-Only the placer's estimates exist (seed 1 of 6bcb828). They are pessimistic against routed figures, but they show
-where the margins are:
+Routed figures of seed 1 (`scripts/timing_summary.py`):
 
-| Clock | Target | Placer estimate | What limits it |
-|---|---|---|---|
-| sys_clk | 125 MHz | 60.9 MHz | routes stretched across the die between the manager, log datapath and SDRAM subsystem on the left and centre and the channel movers on the right; the manager reaches only 116.5 to 129.5 MHz even out of context |
-| ecc_clk | 90 MHz | 68.1 MHz | the decoders' Chien and Berlekamp-Massey stages, packed at the left edge, far from the channels' encoders and decode paths on the right |
-| onfi_clk | 100 MHz | 106.6 MHz | met in the estimate |
-| rx_clk of ports 0 to 3 | 125 MHz | 135.4, 117.6, 102.6 and 169.1 MHz | ports 1 and 2 share the left edge with the decoders |
-| bridge_clk, usb_clk | 60 MHz | 99.9 and 882.6 MHz | met in the estimate |
+```
+clock                                    target MHz achieved MHz  result
+$glbnet$ecc_clk                               90.00        92.70  met
+$glbnet$onfi_clk                             100.00       125.23  met
+$glbnet$ports[0].capture.rgmii_rxc           125.00       162.07  met
+$glbnet$ports[1].capture.rgmii_rxc           125.00       151.17  met
+$glbnet$ports[2].capture.rgmii_rxc           125.00       134.34  met
+$glbnet$ports[3].capture.rgmii_rxc           125.00       160.13  met
+$glbnet$sys_clk                              125.00        89.65  MISSED
+bridge.bridge_clk                             60.00       117.16  met
+bridge.usb_clk                                60.00       765.70  met
+hold: 0 violations after routing
+9 passed, 1 failed
+```
 
-The earlier estimate at 95% (runs/image-second.md) was 75.7 MHz for sys_clk and 70.1 MHz for ecc_clk; the placer
-now has room but still places the decoders away from the channels they serve.
+txc_clk and sdram_clk have no register-to-register path of their own. Every clock but sys_clk is met, ecc_clk with
+only 3% to spare. sys_clk misses by 3.15 ns. Its worst path runs from the initialisation flag of SDRAM B's controller
+at the left edge (tile 3,67) through the manager's busy logic (76,24) into the time base's set enable (27,24):
+
+```
+Info:   clk-to-q  0.40  0.40 Source sdram.device_b.controller.running_TRELLIS_FF_Q.Q
+Info:    routing  4.99  5.39 Net sdram.device_init_done[1] (3,67) -> (76,24)
+Info:      logic  0.18  6.06 Source manager.control.offload_empty_..._LUT4_Z.F
+Info:    routing  2.17  8.23 Net manager.control.offload_empty_..._LUT4_Z_D[3] (76,24) -> (27,24)
+Info:    routing  0.68  11.15 Net timer.time_epoch_delayed_TRELLIS_FF_Q_CE (27,24) -> (32,24)
+Info: 1.29 ns logic, 9.86 ns routing
+```
+
+Nine tenths of it is routing between units that sit far apart. In the slack histogram at least 356 endpoints (of
+all clocks, most of them on sys_clk) fail by more than 0.29 ns, so registering this one flag and the set enable of the
+time base is needed but will not be enough; the manager, which misses 167 MHz even alone, and the long routes between the manager on the right, the log
+datapath and SDRAM subsystem on the left and the channel movers are next. ecc_clk has the decoders at the left edge,
+far from the channels' encoders and decode paths on the right.
+
+## Routed crossing checks
+
+The delay dumps of these runs showed three faults in the checks' input, fixed in commit 575f70b after the runs:
+nextpnr 0.11 returns route delays in ps where the scripts expected ns, the packed ONFI input cells are named
+`onfi_dq_TRELLIS_IO_B_<n>$IOL` so that the capture routes were not dumped, and synthesis merged the Gray register of
+bit 3 with time_now[6], whose net was not dumped. `make skew-check` and `make phase-check` therefore fail on these
+dumps, as a check that cannot read its input must. Read by hand after converting the delays to ns, the dump of seed 1
+gives:
+
+| Crossing | Routed figure (seed 1) | Limit |
+|---|---|---|
+| Gray sampling spread over bits 0 to 2 of the four ports (bit 3 not dumped) | 0.955 ns | 4.0 ns |
+| Longest Gray route | 1.243 ns | 7.0 ns |
+| Longest epoch route (57 bits, four ports) | 2.509 ns | 8.0 ns |
+| ONFI strobe paths, onfi_clk to onfi_strobe_clk, eight channels | 0.78 to 1.46 ns | 8.1 ns |
+| onfi_capture_clk to onfi_clk, worst path in the nextpnr report | 2.03 ns | 4.6 ns |
 
 ## What failed or was not checked
 
-No routed timing, hold figure, delay dump or bitstream exists for this image, so `make skew-check`, `make
-phase-check` and `make bitstream` did not run on it. The region-constrained placement was stopped before it
-legalised, so whether keeping the decoders apart from the left edge lets router2 converge is not known. The heatmap
-was read for 8df6cd5 only; the reset copies of 6bcb828 removed the 17,478-pin sys_clk reset net but did not change
-router2's outcome, as expected from the heatmap.
+Router2 did not converge on any of five runs, the heap placer did not legalise, and the region-constrained placement
+was stopped before it legalised. The routed time-stamp and ONFI phase checks have not passed as `make` targets on a
+dump written with the fixed script; the figures above were read by hand. The RXC insertion part of the stamp spread
+rests on nextpnr's global clock delays.
