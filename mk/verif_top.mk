@@ -3,6 +3,7 @@
 VERIF_TOP_BUILD    := build/verif_top
 VERIF_TOP_MODELS   := sim/models/rgmii_phy_model.sv sim/models/ft245_host_model.sv sim/models/power_fail_model.sv \
 	sim/models/sdram_model.sv sim/models/onfi_target_model.sv
+VERIF_TOP_INCLUDES := tb/top/scenarios_mode.svh tb/top/scenarios_power.svh
 VERIF_TOP_TB       := tb/top/recorder_tb_pkg.sv tb/top/recorder_tb_io.sv tb/top/recorder_tb_env.sv \
 	tb/top/fifo_reset_checker.sv tb/top/recorder_tb.sv
 VERIF_TOP_CPP      := tb/top/recorder_tb_exit.cpp model/bch/bch_model.cpp
@@ -16,14 +17,14 @@ define verif_top_build
 	@mkdir -p $(1)
 	@echo "== verif-top: verilate and compile into $(1)"
 	verilator --binary --timing --timescale 1ns/1ps --x-initial-edge -j 2 -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module recorder_tb -Mdir $(1) -o recorder_tb -f rtl/filelist.f -y sim/ecp5 \
+	  --top-module recorder_tb -Mdir $(1) -o recorder_tb -f rtl/filelist.f -y sim/ecp5 +incdir+tb/top \
 	  $(VERIF_TOP_MODELS) $(VERIF_TOP_TB) $(abspath $(VERIF_TOP_CPP)) $(2) \
 	  -CFLAGS "-std=c++17 -I$(abspath model/bch)" -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
 	  > $(1)/build.log 2>&1 \
 	  || { grep -E '%Error' -A3 $(1)/build.log | head -40; tail -5 $(1)/build.log; rm -f $(1)/recorder_tb; exit 1; }
 endef
 
-VERIF_TOP_DEPS := $(RTL_FILES) rtl/filelist.f $(wildcard sim/ecp5/*.sv) $(VERIF_TOP_MODELS) $(VERIF_TOP_TB) $(VERIF_TOP_CPP)
+VERIF_TOP_DEPS := $(RTL_FILES) rtl/filelist.f $(wildcard sim/ecp5/*.sv) $(VERIF_TOP_MODELS) $(VERIF_TOP_TB) $(VERIF_TOP_INCLUDES) $(VERIF_TOP_CPP)
 
 # Full ring of 4,096 pages with reduced flash geometry and hold-off
 $(VERIF_TOP_BUILD)/ring4096/recorder_tb: $(VERIF_TOP_DEPS)

@@ -2121,7 +2121,11 @@ package recorder_tb_env_pkg;
       finish();
     endtask
 
+    `include "scenarios_mode.svh"
+    `include "scenarios_power.svh"
+
     task run();
+      bit handled;
       if (!$value$plusargs("scenario=%s", scenario_name))
         scenario_name = "rec_replay";
       plus_seed   = plus_int("seed", 1);
@@ -2154,7 +2158,12 @@ package recorder_tb_env_pkg;
         "lp08":          scenario_lp08();
         "lp09":          scenario_lp_completion(1'b1);
         "lp10":          scenario_lp10();
-        default:         check(CHECK_SCENARIO, 1'b0, {"unknown scenario ", scenario_name});
+        default: begin
+          run_mode_scenario(scenario_name, handled);
+          if (!handled)
+            run_power_scenario(scenario_name, handled);
+          check(CHECK_SCENARIO, handled, {"unknown scenario ", scenario_name});
+        end
       endcase
       finish();
     endtask
