@@ -257,21 +257,26 @@ When power_fail_n asserts, the recorder flushes up to 4 MB and programs the clos
 (requirements). The flush covers the 256 pages (4 MiB) after the first page not yet dispatched, which is 32 pages or 16
 two-plane pairs per channel, on top of the work already in flight (Log protocol). 32 × 17,056 bytes take 10.9 ms of bus
 time on each channel. A pair takes 2 × 0.342 + 0.001 = 0.684 ms on the bus, including commands and tDBSY, followed by
-1.6 ms of tPROG.
+1.6 ms of tPROG. scripts/power_fail_budget.py computes the worst cases below, in steady state and at the start of a
+recording, and exits with an error when one of them does not fit the hold-up.
 
-The worst state of a channel at that moment is as follows. One LUN has just started an erase and is busy for 6 ms (at
-most one erase is in flight per channel, and none starts after power fail). A pair has just started its transfer to a
-second LUN, so the bus is busy for 0.684 ms and that LUN until 2.28 ms. The other two LUNs are in tPROG until 1.6 ms and
-0.92 ms, because transfers follow each other on the bus. No descriptor waits in the channel's FIFO, because a channel
-takes a command only when it can start it (interface specification). Each further waiting pair would add 0.68 ms.
+Steady state
+~~~~~~~~~~~~
+
+Once every LUN of a channel has opened its first block pair, the worst state of the channel at power fail is as
+follows. One LUN has just started an erase ahead and is busy for 6 ms (at most one erase ahead is in flight per
+channel, and none starts after power fail). A pair has just started its transfer to a second LUN, so the bus is busy
+for 0.684 ms and that LUN until 2.28 ms. The other two LUNs are in tPROG until 1.6 ms and 0.92 ms, because transfers
+follow each other on the bus. No descriptor waits in the channel's FIFO, because a channel takes a command only when
+it can start it (interface specification). Each further waiting pair would add 0.68 ms.
 
 Pairs keep their fixed rotation, pair k of a channel on LUN k mod 4, so that every page's flash address follows from
-its page number and the block tables. The running erase is aborted with RESET LUN (FAh) when power fail is seen, and
-the LUN is free after tRST of an erase, assumed 0.5 ms. The channel sends FAh as its next bus sequence, so it can wait
-up to 0.684 ms behind the pair transfer in progress. The aborted block pair stays out of the erased pool until its
-erase has been repeated. Over every assignment of the four LUN states to the rotation, the last tPROG then ends at
-most 14.83 ms after the start, whether FAh goes out at once or after the transfer in progress, because the flush is
-then limited by the bus (scripts/power_fail_budget.py).
+its page number and the block tables. The running erase ahead is aborted with RESET LUN (FAh) when power fail is seen,
+and the LUN is free after tRST of an erase, assumed 0.5 ms. The channel sends FAh as its next bus sequence, so it can
+wait up to 0.684 ms behind the pair transfer in progress. The aborted block pair stays out of the erased pool until
+its erase has been repeated. Over every assignment of the four LUN states to the rotation, the last tPROG then ends
+at most 14.83 ms after the flush starts, whether FAh goes out at once or after the transfer in progress, because the
+flush is then limited by the bus.
 
 .. list-table:: Worst case with two-plane programs
    :header-rows: 1
@@ -283,25 +288,26 @@ then limited by the bus (scripts/power_fail_budget.py).
    * - Glitch filter, closing the open page, first sector through SDRAM and encoder (allowance)
      - 0.05 ms
      - 0.05 ms
-   * - Work in flight and 16 new pairs in fixed rotation, the erase aborted, up to the last tPROG
-     - 14.78 ms
+   * - Work in flight and 16 new pairs in fixed rotation, the erase ahead aborted, up to the last tPROG
      - 14.83 ms
+     - 14.88 ms
    * - One failed program of the last pair, retried as a pair on a fresh block (0.684 + 1.6)
      - 2.28 ms
-     - 17.11 ms
+     - 17.16 ms
    * - Closing index, one single-plane page on each of two channels (0.342 + 1.6)
      - 1.94 ms
-     - 19.05 ms
+     - 19.10 ms
    * - Margin to the 20 ms hold-up
      -
-     - 0.95 ms
+     - 0.90 ms
 
 The closing index waits for the retry, because it names the last record whose bytes all lie in programmed pages with
-every earlier page programmed. The budget needs an erased block in reserve on each LUN for the retry and an erased page
-in the index blocks. Working back from 20 ms gives the flush deadline. The last pair, a retry and the closing index need
-2.28 + 2.28 + 1.94 = 6.51 ms, so no flush transfer starts later than 13.49 ms, rounded down to 13.4 ms, after
-power_fail_n asserts. If the pages in flight were counted inside the 4 MB, all three idle LUNs would start free and the
-sequence would end at 17.29 ms.
+every earlier page programmed. A retry needs an erased spare on the LUN of the failed pair. A LUN whose erase ahead was
+aborted at power fail has none, so a program that fails there ends the flushed run before the failed pair (the flush
+end moves down to it), and the closing index names the pages before it. Working back from 20 ms gives the flush
+deadline. The allowance, the last pair, a retry and the closing index need 0.05 + 2.28 + 2.28 + 1.94 = 6.55 ms, so no
+flush transfer starts later than 13.45 ms, rounded down to 13.4 ms, after power_fail_n asserts. If the pages in
+flight were counted inside the 4 MB, all three idle LUNs would start free and the sequence would end at 17.29 ms.
 
 The choice of LUN matters. The interface specification puts pair k of a channel on LUN k mod 4, and a channel takes its
 commands in order, so a pair due on a busy LUN holds up every later pair.
@@ -324,11 +330,11 @@ commands in order, so a pair due on a busy LUN holds up every later pair.
      - 22.83 ms
    * - Fixed rotation with the running erase aborted by RESET LUN (tRST 0.5 ms, assumed)
      - 14.83 ms
-     - 19.05 ms
+     - 19.10 ms
 
 The fixed rotation alone does not fit the hold-up. Choosing the LUN that can start first fits best, but then a page's
 flash address is no longer a function of its page number, and replay would need a location table. The recorder
-therefore keeps the fixed rotation and aborts the running erase, which fits with 0.95 ms to spare.
+therefore keeps the fixed rotation and aborts the running erase ahead, which fits with 0.90 ms to spare.
 
 With single-plane programs, one LUN per page, the flush does not fit even when the three idle LUNs start free. A LUN
 needs 0.342 + 1.6 = 1.94 ms per page. Without bus contention those LUNs take 9, 9 and 8 pages, the erasing LUN takes 6,
@@ -336,6 +342,60 @@ and the last page ends at 0.34 + 9 × 1.94 = 17.8 ms. One retry and the closing 
 flush ends at 21.7 ms, or 21.75 ms with the start allowance, against 20 ms. When each page goes to the LUN that can
 start it first, bus contention delays the last page to 18.16 ms and the total to 22.09 ms. This is why the recorder
 programs two planes at a time.
+
+Start of a recording
+~~~~~~~~~~~~~~~~~~~~
+
+A recording starts with no erased block pair, because the previous recording stays readable until the record request,
+and frames are logged from the request on. Every LUN therefore erases its first spare at once, side by side with the
+other LUNs of its channel, and on channels 0 and 1 LUN 0 erases the index block pair first and its first spare after
+it. These first erases are never aborted. The index block pair, and the first spare of a LUN with a page to flush,
+are still erased after power fail. The steady-state rule applies to every later erase.
+
+The worst case comes from channels 0 and 1. Their LUN 0 erases for 12 ms before its first program, and then holds
+pairs 0, 4, 8 and 12 of the flush, each 2.28 ms long, and the closing index, on the same LUN. The other LUNs start
+programming after 6 ms. The script simulates the start of a recording with the log arriving at line rate and the
+manager's dispatch rules, for a power fail every 10 µs and just after every page closes, up to 40 ms after the record
+request. The log at line rate is 4 × 125 MB/s × 1,536 / 1,541 = 498.4 MB/s for frames of 1,521 bytes, the largest
+share of log bytes on the wire, and a page takes 16,309 bytes of it at least (16,320 bytes of log less up to 11 that
+cannot take a record header), so a page closes every 32.7 µs.
+
+.. list-table:: Closing index after power fail at the start of a recording, log at line rate
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Power fail after the record request
+     - Pages named by the closing index
+     - Closing index written after power fail
+   * - 0 ms
+     - 1
+     - 15.93 ms
+   * - 5 ms
+     - 153
+     - 15.84 ms
+   * - 6.54 ms (worst)
+     - 201
+     - 17.20 ms
+   * - 10 ms
+     - 256
+     - 13.78 ms
+   * - 20 ms
+     - 320
+     - 11.78 ms
+   * - 40 ms
+     - 832
+     - 12.28 ms
+
+The worst case, 17.20 ms with the allowance, leaves 2.80 ms to the hold-up, and every flush transfer starts before
+the flush deadline. Note that page 0 cannot be dispatched before 2 × tBERS = 12 ms after the record request, so a
+power fail at the request leaves 1.4 ms to the 13.4 ms deadline. A part whose tBERS exceeds 6.7 ms would miss it, and
+the closing index would then name no page.
+
+The first erases take every erased block pair a LUN has, and the erases ahead that follow run one per channel at a
+time, so at line rate not every LUN holds an erased spare until 33.25 ms after the record request. A program that
+fails during a flush before then cannot be retried, and the flushed run ends before the failed pair. From 33.25 ms
+on, a retry fits with the closing index within 16.60 ms, and later in a recording the steady-state case applies. The
+worst case of the recorder is therefore the steady state's 19.10 ms.
 
 Time stamps
 -----------

@@ -63,7 +63,7 @@ record_stopped                     in     The writer closed its last page after 
 replay_start                       out    One-cycle pulse with replay_first_page, replay_last_page and
                                           replay_start_time valid
 replay_go                          out    Level, high from the end of the hold-off to the end of replay
-replay_stop                        out    One-cycle pulse when idle is written during replay
+replay_stop                        out    One-cycle pulse when replay ends, by replay_done or a write of idle
 replay_done                        in     The walker has finished the recording (pulse or level)
 reader_page                        in     Page the log reader waits for
 reader_page_present                out    reader_page is present in its slot
@@ -176,13 +176,15 @@ Erase-ahead
 
 Each LUN has an open block pair, which takes the next pairs, and a spare block pair, which is erased ahead. When a LUN
 has no spare, the manager searches the next block pair after the last one it took that is neither bad nor reserved,
-and erases it. At most one erase is in flight per channel, counting an erase command that the channel has not taken
-yet. A spare enters use only after the completion of its current erase attempt reports success. When the open block
-pair is full or closed early, the next pair opens the spare at page 0, and a new spare is searched.
+and erases it. A spare enters use only after the completion of its current erase attempt reports success. When the
+open block pair is full or closed early, the next pair opens the spare at page 0, and a new spare is searched.
 
-A recording starts with no erased block pair. On channels 0 and 1 the first erase goes to the index block pair, and
-then every LUN erases its first spare. When writing has ended (record_stopped seen), a LUN
-erases only a spare it needs for a waiting pair.
+A recording starts with no erased block pair, because the previous recording stays readable until the record
+request. Its first erases run side by side: every LUN erases its first spare at once, and on channels 0 and 1 LUN 0
+erases the index block pair first and its first spare after it. A LUN makes first erases as long as its current pair
+is pair 0 and has never been dispatched. Every other erase is an erase ahead. At most one erase ahead is in flight
+per channel, counting an erase command that the channel has not taken yet, and first erases do not count against
+it. When writing has ended (record_stopped seen), a LUN erases only a spare it needs for a waiting pair.
 
 Dispatch
 --------
@@ -285,7 +287,8 @@ Program pair      Waits with its attempt. If the completion of that attempt arri
                   the pair is not dispatched again. Otherwise the pair is dispatched again with the next attempt to
                   page 0 of the spare, and its block pair gets an early-close entry at the interrupted page.
 Erase             The spare waits with its attempt. If the completion of that attempt arrives first, it is taken.
-                  Otherwise the same block pair is erased again with the next attempt, except after power fail.
+                  Otherwise the same block pair is erased again with the next attempt, except an erase ahead
+                  after power fail.
 Read              Waits with its attempt. If the completion of that attempt arrives first, it is taken. Otherwise the
                   page is read again from the same address into the same slot with the next attempt.
 Index operation   As an erase, or as a program that is repeated on the next page of the index block pair
@@ -307,6 +310,13 @@ grows by one each time the recording would need more than STAMP_SAMPLES groups, 
 smallest value with (P - 1) / 2^s below STAMP_SAMPLES. A recording of up to STAMP_SAMPLES pages therefore starts exactly
 at that page, and a longer one starts up to 2^s - 1 pages earlier. The walker skips the records stamped before the
 start time. If no page reaches the start time, replay ends at once and MODE reads idle.
+
+Stamps are compared modulo 2^64, as "Page format" in the interface chapter defines, so the search also holds for a
+recording during which the time base passed 2^64. A maximum stamp m reaches REPLAY_START when (m - REPLAY_START)
+modulo 2^64 is below 2^63, and the largest maximum stamp is the latest in the same order. Within the 2^63 ns window
+of that definition, a REPLAY_START before the first stamp of the recording starts at page 0, and one after its last
+stamp reaches no page. The stamp index forms the sign bit of each 64-bit difference from the two top bits and a
+compare of bits [62:0] in 31-bit and 32-bit halves, one cycle for the halves and one for the result.
 
 The stamp index describes only the recording made since the last reset. The page headers cannot be read by the manager
 (a read returns its data only to the ring), so a search by reading page headers is not possible with the present
@@ -342,9 +352,10 @@ the number of pages to replay, whichever is smaller. Then replay_go rises and st
 End of replay
 ~~~~~~~~~~~~~
 
-When replay_done is seen, or when idle is written (which also pulses replay_stop and lowers replay_go), the manager
-issues no more reads, waits until every read in flight has completed, discards the ring contents and then reads idle.
-After replay_stop the manager does not wait for replay_done.
+When replay_done is seen, or when idle is written, the manager pulses replay_stop, lowers replay_go, issues no more
+reads, waits until every read in flight has completed, discards the ring contents and then reads idle. The
+replay_stop after replay_done returns the log datapath to idle, so that the next replay or recording starts from
+there. After a write of idle the manager does not wait for replay_done.
 
 Offload
 -------
@@ -370,11 +381,14 @@ Record                             RECORDING increments, PAGES_CLOSED and PAGES_
                                    and WP# is released.
 Idle during record                 record_enable falls, record_stop pulses, BUSY is set and MODE reads record until
                                    record_stopped has been seen, every closed page is released, no command is in flight and the
-                                   closing index is written. Then MODE reads idle.
-Replay                             With no recording since reset, or an empty one, nothing happens and MODE stays idle. Otherwise
+                                   closing index is written. Then MODE reads idle. The log writer closes its last page only
+                                   after every frame that the ports took has been logged.
+Replay                             With no recording since reset, or one with no programmed page (LAST_PAGE all ones), nothing
+                                   happens and MODE stays idle. Otherwise
                                    BUSY is set while the start page is found and the present bits are cleared, then replay_start
                                    pulses, MODE reads replay and BUSY clears.
-Offload                            As replay, without the start search, and MODE reads offload.
+Offload                            As replay, without the start search, and MODE reads offload. With no recording since reset
+                                   the range is empty.
 Idle during replay or offload      See "End of replay". BUSY is set until the reads in flight have completed. A write of idle
                                    while replay or offload is starting (BUSY set) ends the start without replay_start.
 =================================  ==========================================================================================
@@ -394,10 +408,12 @@ Power fail
 
 When power_fail rises the manager does the following:
 
-1. In record mode, record_enable falls and record_stop pulses. No erase is sent from then on. An erase command that no
-   channel has taken is withdrawn (its valid falls without a transfer) and handled as an erase cut short. An erase in
-   flight is aborted with OP_RESET_LUN to its LUN. Its block pair stays out of use, and any completion of it is
-   ignored. An index erase aborted this way means no closing index on that channel.
+1. In record mode, record_enable falls and record_stop pulses. No erase ahead is sent from then on. An erase-ahead
+   command that no channel has taken is withdrawn (its valid falls without a transfer) and handled as an erase cut
+   short. An erase ahead in flight is aborted with OP_RESET_LUN to its LUN. Its block pair stays out of use, and any
+   completion of it is ignored. First erases are never withdrawn or aborted. An index erase still waiting is sent,
+   and so is the first spare erase of a LUN with a closed page of pair 0 before the flush end, also again after a
+   channel reset. The budgets chapter ("Power fail") gives the time this takes at the start of a recording.
 2. The flush end is set FLUSH_PAGES after the first page that has not been dispatched yet, found by a scan of the 32
    LUNs. Pages before the flush end are dispatched as usual, a pair whose plane 1 page is at or after it goes out as a
    single program, and pages at or after it are not programmed. A pair that must be dispatched again when its LUN has
@@ -417,8 +433,9 @@ Closing index
 
 The closing index is written at the end of every recording, by a normal stop or by power fail, unless no page was
 programmed. It is one OP_PROGRAM_INDEX command on each of channels 0 and 1, at page r of block pair 0 of LUN 0 (r = 0,
-or the next page after a program cut short by a reset). The channel builds the page from the command (see "Closing
-index page" in the interface chapter). The manager supplies:
+or the next page after a program cut short by a reset). A channel whose index pair failed to erase writes no closing
+index. The channel builds the page from the command (see "Closing index page" in the interface chapter). The manager
+supplies:
 
 ==============  =====================================================================================================
 Field           Content
@@ -490,17 +507,21 @@ Self-check
 ----------
 
 ``make manager-selfcheck`` builds tb/manager/manager_tb.sv with Verilator and runs it once per seed in MANAGER_SEEDS.
-The testbench drives the unit at a reduced size (16 blocks per LUN, 4 pages per block, a ring of 64 slots, a flush
-limit of 24 pages) against throw-away models of the eight channels, the log writer, the log reader and the bridge.
-Its flash model fails on a program of a page that is not erased or that follows a later page of its block, on a
-second erase in flight on a channel, and on an erase after power fail. It checks the command fields of every
+The testbench drives the unit at a reduced size (16 blocks per LUN, 4 pages per block, a ring of 64 slots, a flush limit
+of 24 pages) against throw-away models of the eight channels, the log writer, the log reader and the bridge. Its flash
+model fails on a program of a page that is not erased or that follows a later page of its block, on a second erase ahead
+in flight on a channel, on an erase ahead after power fail, and on a RESET LUN that aborts a first erase. It takes an
+erase as a first erase when its LUN has programmed no pair in the recording. It checks the command fields of every
 program, the layout rule for every page of a recording, the closing index, and that no RAM built without the
 read-during-write bypass is read and written at one address in one cycle. It adds up the channel event counts as the
 register file does, compares the sums with its channel model in runs without faults, and fails on a count word sent
 within 4 cycles of another or within 256 cycles of another of the same channel.
 Scenario sdram_init holds sdram_ready low after a reset and checks that BUSY stays set and every start is refused
 until it rises. Scenario small_flash elaborates a second manager with 512 flash pages behind a ring of 1,024 slots and
-checks that its read window lies RING_PAGES pages past the oldest unconsumed page.
+checks that its read window lies RING_PAGES pages past the oldest unconsumed page. Scenario first_erases fails power
+at eight instants while the first erases of a recording run (erases of 1,500 to 1,650 cycles, so channels 0 and 1
+erase their index block pair and then their first spare) and checks that the programmed run reaches the flush end or
+the last closed page and that the closing index names it.
 ``make manager-mutants`` plants one bug at a time in a copy of the RTL and fails unless the self-check catches each.
 
 The directed scenarios of the log protocol that the manager alone can show run as these testbench scenarios:

@@ -20,20 +20,22 @@ The recorder is in exactly one mode at a time.
 =======  =====  ================================================================================
 Mode     Value  Behaviour
 =======  =====  ================================================================================
-Idle     0      Ports discard received frames and send nothing. The time base can be set.
+Idle     0      Ports discard received frames and send nothing new. The time base can be set.
 Record   1      A new recording starts. Frames are logged, pages are programmed.
 Replay   2      The recording is read back and every frame is sent on its port at its due time.
 Offload  3      The recording is read back and streamed to the host through the bridge.
 =======  =====  ================================================================================
 
-A mode change is requested by writing MODE. The recorder changes only between idle and another mode. A request to
-leave idle is refused (the write returns an error and MODE is unchanged) unless MODE reads idle with BUSY clear. A write
-of idle during record stops the ports from accepting frames at the next frame boundary (a frame already in reception
-is completed), pads and closes the open page, and waits until every page has programmed, after which MODE reads idle.
-A write of idle during replay or offload stops issuing page reads, discards the ring contents after the reads in flight
-have completed, and then reads idle. While a mode change is in progress STATUS.BUSY is set and MODE reads the mode being
-left. After a sys_clk reset MODE reads idle with BUSY set until both SDRAMs are initialised and the bad-block table is
-cleared, about 300 us at full size, and every request to leave idle is refused until then.
+A mode change is requested by writing MODE. The recorder changes only between idle and another mode. A request to leave
+idle is refused (the write returns an error and MODE is unchanged) unless MODE reads idle with BUSY clear. A write of
+idle during record stops the ports from accepting frames at the next frame boundary (a frame already in reception is
+completed and logged in this recording), pads and closes the open page, and waits until every page has programmed, after
+which MODE reads idle. A write of idle during replay or offload stops issuing page reads, discards the ring contents
+after the reads in flight have completed, and then reads idle. A replay whose last frame has been handed to its port
+ends in the same way. Frames of a replay that are already in a port's transmit FIFO when MODE reads idle, also after a
+write of idle, are sent at their due times. While a mode change is in progress STATUS.BUSY is set and MODE reads the
+mode being left. After a sys_clk reset MODE reads idle with BUSY set until both SDRAMs are initialised and the bad-block
+table is cleared, about 300 us at full size, and every request to leave idle is refused until then.
 
 Record format
 -------------
@@ -88,6 +90,11 @@ Offset   Size   Field
 
 A page in which no record starts has minimum and maximum stamp equal to those of the record that continues into it.
 Drop markers take part in the stamp range.
+
+Stamps, due times, REPLAY_START and the time base are compared modulo 2^64. A time s is earlier than a time t when
+(s - t) modulo 2^64 is at least 2^63. Minimum and maximum stamp are the earliest and latest stamp in this order. A
+recording and its replay can therefore run while the time base passes 2^64, as long as the stamps of the recording
+and REPLAY_START lie within a span of less than 2^63 ns (about 292 years).
 
 The log stream is the concatenation of the data areas (bytes 64..16,383) of pages 0, 1, 2 and so on. The ring slot of
 page g is g mod 4,096, at ring byte address slot x 16,384. A slot always holds its page exactly as it is stored in
@@ -147,7 +154,11 @@ rgmii_tx_ctl            out    4       7       TX_CTL of port n
 rgmii_txd               out    16      7       TXD of port n in bits [4n+3:4n]
 phy_mdc                 out    1       6       Management clock, open drain
 phy_mdio                inout  1       6       Management data, open drain
-phy_reset_n             out    1       6       PHY reset, open drain
+phy_reset_n             out    1       6       PHY reset, open drain. Low while the sys_clk domain is in reset (from
+                                               configuration until PLL A locks, and whenever its lock drops), released
+                                               otherwise. That pulse can be far shorter than a gigabit PHY's reset, so
+                                               the board must hold the PHYs in reset for their own minimum reset width
+                                               after power-up.
 power_fail_n            in     1       6       Power-fail warning, asserted low
 pps                     in     1       6       Pulse per second
 sdram_a_*, sdram_b_*    mixed  56 each 0/1, 6  clk, cke, cs_n, ras_n, cas_n, we_n, ba[1:0], addr[11:0], dqm[3:0], dq[31:0]
@@ -200,6 +211,7 @@ Signal                Dir    Meaning
 rx_frame_*            out    One descriptor per committed frame: stamp[63:0], length[13:0], fcs_error, truncated,
                              dropped[15:0] (frames of this port dropped since the previous committed frame)
 rx_data_*             out    The frame's bytes in 32-bit words, byte 0 in bits [7:0], rx_data_last on the last word
+rx_stopped            out    The port takes no frame, and every frame it took has been presented (see the port chapter)
 tx_frame_*            in     One descriptor per frame to send: due[63:0], length[13:0]
 tx_data_*             in     The frame's bytes in 32-bit words, tx_data_last on the last word
 ====================  =====  ==================================================================================
@@ -307,7 +319,7 @@ under the header. A record that fails becomes a drop marker, which is counted an
 first-record offset of the next page. A record whose frame body lies in an uncorrectable sector is sent as read,
 counted, and flagged in the replay counters. Records stamped before the replay start time are skipped.
 
-When replay starts, the first record's due time is set to the time base plus REPLAY_LEAD, and every later record is due
+When the hold-off ends, the first record's due time is set to the time base plus REPLAY_LEAD, and every later record is due
 at its stamp plus the same offset.
 
 Event counters
@@ -355,7 +367,8 @@ Address   Name                 Type  Meaning
 0x001C    PPS_TIME_HIGH        RO    High half
 0x0020    REPLAY_START_LOW     RW    Replay start time, low half
 0x0024    REPLAY_START_HIGH    RW    High half; 0 starts at the first page
-0x0028    REPLAY_LEAD          RW    Lead from replay start to the first frame, ns (reset value 1,000,000)
+0x0028    REPLAY_LEAD          RW    Lead from the end of the hold-off (STATUS bit 3 falling), or from the walker reaching
+                                     the first record if later, to the first record's due time, ns (reset value 1,000,000)
 0x002C    RECORDING            RO    Current recording number
 0x0030    PAGES_CLOSED         RO    Pages closed in this recording
 0x0034    PAGES_PROGRAMMED     RO    Pages programmed and released

@@ -38,6 +38,8 @@ Signal                           Dir     Width   Use
 ===============================  ======  ======  ==================================================================
 sys_clk, sys_rst                 in      1       Clock and active-high reset, asserted asynchronously
 rx_frame_*, rx_data_*            mixed   [4]     Receive side of capture port n
+rx_stopped                       in      [4]     Level: capture port n takes no frame and has presented every frame
+                                                 it took (see "Stop and close")
 tx_frame_*, tx_data_*            mixed   [4]     Transmit side of capture port n
 writer_ring_*                    mixed           Ring port of requester 8. Only writes are requested, and
                                                  writer_ring_read_ready is held low
@@ -46,8 +48,8 @@ reader_ring_*                    mixed           Ring port of requester 9. Only 
 record_start                     in      1       Pulse: start a recording
 recording                        in      32      Recording number, sampled when the recording starts
 record_stop                      in      1       Pulse: drain, close the open page and stop
-record_stopped                   out     1       High from the close of the last page until the next recording
-                                                 starts
+record_stopped                   out     1       High from the close of the last page until the cycle after the
+                                                 next record_start pulse
 page_close_valid, _ready         out/in  1       One closed page, in page order
 page_close_header                out     256     ``page_header_t`` of the closed page
 page_close_slot                  out     12      Ring slot of the closed page (page number mod RING_PAGES)
@@ -59,7 +61,8 @@ replay_start_time                in      64      Records stamped earlier are ski
 replay_lead                      in      64      Lead from the offset load to the first frame's due time, ns
 replay_go                        in      1       Level: the hold-off has ended
 time_now                         in      64      Time base
-replay_done                      out     1       Level: every record of the replay has been sent
+replay_done                      out     1       Level: every record of the replay has been sent, until the
+                                                 cycle after replay_stop or the next replay_start pulse
 replay_stop                      in      1       Pulse: abandon the replay
 reader_page                      out     32      Page the reader wants next
 reader_page_present              in      1       Level: reader_page is present in its slot
@@ -78,12 +81,13 @@ and takes a start pulse in the first cycle.
 Starting and stopping
 ---------------------
 
-The datapath is idle after reset, after record_stopped has risen, after replay_done has risen, and after the drain
-that follows replay_stop. A record_start or replay_start pulse is held until the datapath is idle and is then acted
-on, so you can pulse a start while a stop is still draining. When both are held, the recording starts first. A
-recording starts at most four cycles after its pulse when the datapath is idle, and a replay likewise. A record_stop
-that arrives while its recording is still being started is kept and acted on once the recording runs. Pulses of
-record_stop outside a recording, and of replay_stop outside a replay, are ignored.
+The datapath is idle after reset, after record_stopped has risen, and after the drain that follows replay_stop. A
+record_start or replay_start pulse is held until the datapath is idle and is then acted on, so you can pulse a start
+while a stop is still draining. A start that is held while replay_done is high ends that replay as replay_stop would,
+and is acted on once the drain is over. When both are held, the recording starts first. A recording starts at most
+four cycles after its pulse when the datapath is idle, and a replay likewise. A record_stop that arrives while its
+recording is still being started is kept and acted on once the recording runs. Pulses of record_stop outside a
+recording, and of replay_stop outside a replay, are ignored.
 
 A new recording starts at page 0 with records_logged and pages_closed cleared and record_stopped low. A new replay
 clears walker_drop_count and lowers replay_done.
@@ -151,8 +155,8 @@ used_bytes         16,384 for a page that was filled, including one whose last 4
                    page closed by a stop, the byte offset of the end of its last record, or 64 if it holds none
 record_count       Records that start in the page, drop markers included
 flags              0, or 0x0005 (closed early and last page) for the page closed by a stop
-min_stamp          Smallest stamp of the records that start in the page
-max_stamp          Largest stamp of the records that start in the page
+min_stamp          Earliest stamp of the records that start in the page, modulo 2^64
+max_stamp          Latest stamp of the records that start in the page, modulo 2^64
 =================  ==================================================================================================
 
 When no record starts in a page, min_stamp and max_stamp both equal the stamp of the last record that started before
@@ -191,10 +195,11 @@ page until the waiting page has been taken.
 Stop and close
 ~~~~~~~~~~~~~~
 
-You must pulse record_stop only after the capture ports have stopped and every frame to be logged is presented on
-rx_frame_valid, because the datapath cannot see frames that are still crossing from rx_clk. After record_stop the
-movers keep taking frames. The drain ends in the first cycle in which every mover is idle, rx_frame_valid is low on
-all ports, every reported record has been copied, and the writer is not busy with the first burst of a page. The
+You can pulse record_stop in the cycle in which the capture ports' record_enable falls. After record_stop the movers
+keep taking frames. The drain ends in the first cycle in which rx_stopped is high and rx_frame_valid is low on all
+ports, every mover is idle, every reported record has been copied, and the writer is not busy with the first burst of
+a page. Every frame that a port took before record_enable fell is therefore logged in this recording, including a
+frame that was still arriving or crossing from rx_clk at the stop, and none is left for the next recording. The
 writer then stops the movers, fills the rest of the open page with zero words, writes all its bursts, and closes it
 with the closed-early and last-page flags. If the previous page had just been filled, the open page holds no data and
 is closed with used_bytes 64, first_record 0xFFFF and record_count 0. A recording without any frame likewise closes
@@ -234,17 +239,18 @@ header at byte offset o passes when all of these hold:
 - the header check over bytes 0..10 matches byte 11;
 - bits 7:3 of the flags byte are zero;
 - a drop marker has length 4, and any other record a length from 64 to 1,522;
-- the stamp lies within min_stamp and max_stamp of the page header;
+- the stamp is neither earlier than min_stamp nor later than max_stamp of the page header;
 - neither sector o / 1,024 nor sector (o + 8) / 1,024 of the page is flagged uncorrectable.
 
-The port field is two bits wide, so every port value is valid. The walker then treats the record as follows:
+The port field is two bits wide, so every port value is valid. Stamps are compared modulo 2^64, as "Page format" in
+the interface chapter defines. The walker then treats the record as follows:
 
 ==================================  ==========================================================================
 Record                              Outcome
 ==================================  ==========================================================================
 Header fails a check                Not sent, counted. The walk resumes at the next page's first-record offset
 Drop marker                         Not sent, counted. The walk continues after its payload
-Stamp below replay_start_time       Not sent, not counted. The walk continues after it (only when
+Stamped before replay_start_time    Not sent, not counted. The walk continues after it (only when
                                     replay_start_time is not zero)
 Any other record                    Handed to the mover of its port. The walk continues after it
 ==================================  ==========================================================================
@@ -284,8 +290,9 @@ In replay the walker writes header word 2 of each record that it hands to a move
 ceil(length / 4), in bits [24:16] in place of the flags and the header check, which the mover does not need.
 
 replay_done rises when the last page has been read, the walker has finished it, and every frame handed to a mover has
-been sent into its transmit FIFO (all its tx_data words and its tx_frame descriptor accepted). It stays high until
-the next start is acted on or until replay_stop.
+been sent into its transmit FIFO (all its tx_data words and its tx_frame descriptor accepted). The datapath then stays
+in the replay, with words after the log end possibly left in the reader's buffer, until replay_stop or a held start
+drains it (see "Starting and stopping").
 
 Replay stop
 ~~~~~~~~~~~
@@ -350,10 +357,12 @@ Self-check
 
 ``make log-selfcheck`` builds the testbench with Verilator and runs it with ``+seed=LOG_SEED``. The testbench builds
 the datapath with a ring of 128 slots (its parameter RING_PAGES_TB), which holds every recording of the test but the
-last. It records with stalls on every port, checks each record and each page_close_header against the frames given,
-replays the log that the writer left in the ring (with corrupted headers, uncorrectable sectors, a start time and a
-stop), and measures the two rates above. Every ring request and page close is checked for slot g mod 128 and for a
-distance below 128 pages from ring_tail_page. The last recording fills about 180 pages, so it wraps the ring, while
+last. Each of its frame sources raises rx_stopped once it has presented its last frame. It records with stalls on
+every port, checks each record and each page_close_header against the frames given, replays the log that the writer
+left in the ring (with corrupted headers, uncorrectable sectors, a start time and a stop), and measures the two rates
+above. Most replays start while the previous replay is done, so they also run the drain that a held start causes.
+Every ring request and page close is checked for slot g mod 128 and for a distance below 128 pages from
+ring_tail_page. The last recording fills about 180 pages, so it wraps the ring, while
 ring_tail_page follows 126 pages behind the closed pages. Its last 64 pages are then replayed from the ring. After
 every recording the testbench compares the 16 header words in each slot with the page_close_header of that page, and
 the CRC word with a CRC-32 computed by the testbench in the non-reflected form, which first has to give the catalogue

@@ -15,7 +15,8 @@ Item                                   Value
 Ring                                   64 MB, 4,096 log pages of 16 KB, ring slot = g mod 4,096
 Channels                               8, page g goes to channel g mod 8
 Two-plane pair                         pages g and g + 8, where (g div 8) is even
-Erases in flight                       at most one per channel
+Erases in flight                       one per LUN for the first erases of a recording, then at most
+                                       one erase ahead per channel
 Attempt number                         4 bits, 1 to 15, kept per page and per block
 Power-fail flush limit                 256 pages (4 MB) after the first page not yet dispatched
 =====================================  ============================================================
@@ -58,10 +59,15 @@ Erase-ahead
 -----------
 
 The manager erases blocks ahead of the write point so that each LUN has one erased block in the pool beside its open
-block. At most one erase is in flight per channel, counting an erase descriptor that is still in the descriptor FIFO.
-A block enters the pool only when the completion of its current erase attempt reports success. A failed erase
+block. A block enters the pool only when the completion of its current erase attempt reports success. A failed erase
 retires the block. A block that is in the pool never holds data, and a block that holds data is never erased while the
 recording lasts.
+
+A recording starts with an empty pool, because the previous recording stays readable until the record request. The first
+erases of a recording therefore run side by side, one per LUN. Every LUN erases its first block, and on the two channels
+that hold the index blocks, the LUN that holds them erases the index blocks before its first block. A LUN makes first
+erases until it dispatches its first page. Every later erase is an erase ahead, and at most one erase ahead is in flight
+per channel, counting an erase descriptor that is still in the descriptor FIFO.
 
 Program failure
 ---------------
@@ -128,7 +134,8 @@ the following for that channel:
 * Every page that is Issued goes back to Waiting. It is dispatched again to a fresh flash page with a new attempt
   number, as a pair if its partner is also waiting.
 * Every block whose erase was in flight becomes dirty again. It is erased again, with a new attempt number, before
-  it can enter the pool. After a power fail it is not erased again, because no erase starts after a power fail.
+  it can enter the pool. After a power fail only a first erase is repeated, because no erase ahead starts after a
+  power fail.
 * Every page read that was in flight is issued again from the same flash address into the same ring slot, with a
   new attempt number.
 
@@ -177,16 +184,18 @@ Power fail
 
 When the power-fail input asserts, the manager does the following:
 
-1. The ports stop accepting frames, and no new erase starts. An erase already in flight is aborted with RESET LUN
-   (FAh) to its LUN, so that the fixed LUN rotation is not held up for up to 6 ms (Budgets, Power fail). The
-   aborted block pair stays out of the erased pool. It is erased again before use in a later recording.
+1. The ports stop accepting frames, and no erase ahead starts. An erase ahead already in flight is aborted with
+   RESET LUN (FAh) to its LUN, so that the fixed LUN rotation is not held up for up to 6 ms (Budgets, Power fail).
+   The aborted block pair stays out of the erased pool. It is erased again before use in a later recording. First
+   erases run to their end, and the index blocks and the first block of a LUN with a page before the flush end are
+   still erased, so that the flush and the closing index have erased pages from the first frame of a recording on.
 2. The log writer finishes the record that it is writing, pads the open page and closes it. If the ring is full
    there is no open page.
 3. The flush end is set 256 pages after the first page that has not been dispatched yet. Every closed page before
    the flush end is dispatched as usual. A page whose partner is at or after the flush end goes out alone as a
    single-plane program. A page at or after the flush end is neither dispatched nor retried.
 4. A failed program and a reset during the flush are handled as above. If a page must be programmed again and its
-   channel has no erased page left, the flush end moves down to that page, because no erase may start and the
+   LUN has no erased page left, the flush end moves down to that page, because no erase ahead may start and the
    closing index cannot pass the page anyway.
 5. When every page before the flush end is Done, or the deadline passes, the closing index is programmed to the
    index blocks on two channels, and WP# is asserted.
@@ -250,8 +259,8 @@ The models check these properties. Those marked (messages) are checked by the me
 
 * Ownership: a ring slot is never rewritten while a program or read of its page is in flight, a flash page is never
   programmed twice without an erase, nor after a later page of its block (messages), and a block is never in the
-  pool while it holds data (messages). At most one erase is in flight per channel, counting descriptors in the
-  FIFO (messages).
+  pool while it holds data (messages). At most one erase is in flight per channel, which has one LUN in the model,
+  counting descriptors in the FIFO (messages).
 * Data: every clean flash page holds the data of the page named in its header, an acknowledged page has a clean copy
   at its flash address, and the closing index never names a record whose last page has no clean copy (messages).
 * Order: pages are released and consumed in page order, and replay ends at the record that the index names
@@ -259,10 +268,10 @@ The models check these properties. Those marked (messages) are checked by the me
 * Deadlock: from every reachable state, including every state after a reset, a failure or a power fail, the end of the
   recording or of the replay can still be reached, and no state other than the end has no way out.
 
-Each model also names situations that its run must reach, as covers: for example a stale completion that is
-ignored, a repeated read that sets the present bit, a flush that ends at a page it cannot program, and a closing
-index after a page that holds no record end. A cover that is never reached fails the run, so a model cannot pass by
-never getting to the case it is meant to check. The counts are recorded in runs/murphi.md.
+Each model also names situations that its run must reach, as covers: for example a stale completion that is ignored, a
+repeated read that sets the present bit, a flush that ends at a page it cannot program, a first erase started after
+power fail, and a closing index after a page that holds no record end. A cover that is never reached fails the run, so a
+model cannot pass by never getting to the case it is meant to check. The counts are recorded in runs/murphi.md.
 
 Results
 ~~~~~~~
@@ -270,8 +279,8 @@ Results
 ===================  ============  ==========  ======
 Run                  States        Rules       Time
 ===================  ============  ==========  ======
-log_messages         2,243,536     7,496,335   65 s
-log_dispatch         3,390,805     9,587,696   94 s
+log_messages         2,174,665     7,332,465   60 s
+log_dispatch         3,390,805     9,587,696   78 s
 ===================  ============  ==========  ======
 
 Both runs end with no error, no deadlock and every liveness constraint proved. Each rule that the models found or

@@ -195,8 +195,9 @@ visible. A runt is discarded the same way.
 
 The pending drop count holds the frames of this port dropped since the previous committed frame, saturating at
 65,535. It is written into the header of the next committed frame, which presents it as ``rx_frame_dropped``,
-and it is then cleared. It is also cleared while the synchronized ``record_enable`` is low, so drops at the end
-of one recording are never reported in the next.
+and it is then cleared. It is also cleared in the last cycle of the 32-cycle wait after the synchronized
+``record_enable`` rises. A frame that was taken before ``record_enable`` fell therefore still carries the drops
+before it, and drops at the end of one recording are never reported in the next.
 
 Read side
 ~~~~~~~~~
@@ -214,6 +215,23 @@ frames follow each other in frame order. The read side can deliver one data word
 
 With the read side idle and 125 MHz clocks, a descriptor appears about 160 ns after RX_DV falls at the pins (at
 most 8 RXC cycles and 14 sys_clk cycles).
+
+Stop
+~~~~
+
+``rx_stopped`` tells the log datapath when a recording's last frame of this port has been presented. On rx_clk
+the write side sets a stopped flag while the synchronized ``record_enable`` is low, the port takes no delimiter,
+and no frame is in reception, writing its header or committing. The flag crosses to sys_clk through two
+flip-flops and is delayed by two more cycles, so that the count of committed frames it follows has arrived
+first. ``rx_stopped`` is high while that flag is set and the read side has started every committed frame and
+presented its descriptor. The port completes a frame in reception first, so with a frame of 1,522 bytes
+arriving it rises about 12.5 us after ``record_enable`` falls, and later for a longer frame, which ends only when
+RX_DV falls.
+
+The flag falls as soon as the synchronized ``record_enable`` is high, 32 RXC cycles before a frame can be taken,
+so a flag that sys_clk still sees high from before a short recording never belongs to a port that has taken a
+frame. A receive clock loss sets the flag through the hold (see "Resets"), because the staging logic then holds
+no frame, so a stop never waits for a port without a clock for longer than the hold takes to set.
 
 Clock monitor
 -------------
@@ -256,7 +274,8 @@ rx_rst          sys_rst                               The committed state of the
                                                       commit count, pending drop count), the clock divider, the
                                                       event crossings, the record_enable synchronizer and its
                                                       32-cycle wait, and the time stamp logic
-rx_stage_rst    the hold (clock loss, or sys_rst)     The I/O cells, the MAC and the FIFO's staging logic
+rx_stage_rst    the hold (clock loss, or sys_rst)     The I/O cells, the MAC and the FIFO's staging logic, and it
+                                                      sets the stopped flag
 ==============  ====================================  ==========================================================
 
 A reset of the receive side alone (a clock loss) therefore discards only the frame that was being received or
@@ -282,14 +301,19 @@ back the descriptor until a data word has been taken. A frame must fit in the FI
 Start time
 ~~~~~~~~~~
 
-A frame's first preamble nibble leaves the ODDRX1F at the sys_clk rising edge at which ``time_now`` first takes
-a value of at least due - 64 (the preamble and delimiter take 64 ns, so the first byte after the delimiter
-starts at about ``due``). The frame must be ready by then: all its words must be in the FIFO, and TX_CTL must
-have been low for eight cycles after the previous frame. When the transmitter is idle, the earliest edge for
-the first nibble is the eighth sys_clk edge after the edge at which the frame's last data word is taken. If the
-frame is not ready by its edge, it starts at the first edge at which it is ready, and it is late. In terms of
-the value E that ``time_now`` takes at the edge of the first preamble nibble, a frame is on time if
-E - 8 < due - 64 <= E and late if E - 8 >= due - 64. A due time below 88 ns counts as past.
+A frame's first preamble nibble leaves the ODDRX1F at the sys_clk rising edge at which ``time_now`` first reaches
+due - 64 (the preamble and delimiter take 64 ns, so the first byte after the delimiter starts at about ``due``). The
+frame must be ready by then: all its words must be in the FIFO, and TX_CTL must have been low for eight cycles after
+the previous frame. When the transmitter is idle, the earliest edge for the first nibble is the eighth sys_clk edge
+after the edge at which the frame's last data word is taken. If the frame is not ready by its edge, it starts at the
+first edge at which it is ready, and it is late. In terms of the value E that ``time_now`` takes at the edge of the
+first preamble nibble, a frame is on time if (E - (due - 64)) modulo 2^64 is below 8, and late otherwise.
+
+Times are compared modulo 2^64, so a replay can run while the time base passes 2^64. ``time_now`` has reached a
+time t when (time_now - t) modulo 2^64 is below 2^63. The port therefore waits for a due time that lies up to
+2^63 ns (about 292 years) ahead and sends a frame with any other due time at once, as a late frame. The compare
+uses all 64 bits of the difference, because a recording can hold a gap of any length between two frames, so a
+queued frame can be due any time ahead.
 
 Frame and gap
 ~~~~~~~~~~~~~
@@ -376,6 +400,7 @@ time_epoch_delayed                 sys_clk        rx_clk         Loaded once per
                                                                  from the stamp's synchronized low count
 record_enable                      sys_clk        rx_clk         Two flip-flops
 Committed frame count              rx_clk         sys_clk        Gray code, two flip-flops
+Stopped flag                       rx_clk         sys_clk        Two flip-flops, level, read two cycles after the count
 Read pointer                       sys_clk        rx_clk         Gray code, two flip-flops
 Frame words                        rx_clk         sys_clk        Dual-clock block RAM, read only after the commit count
 Runt and drop events               rx_clk         sys_clk        Toggle and two flip-flops (pulse_sync)
@@ -393,8 +418,9 @@ Self-check
 byte-level PHY model. It checks every frame's bytes, flags and stamp, and counts the event pulses as the register
 file does, with a check that no bit is raised twice within 16 cycles. Its steps are the time base set and PPS
 capture, normal, errored, runt, oversize and disabled frames, the 32-cycle wait after ``record_enable`` rises,
-FIFO-full drops with large frames and with 120 frames of 64 bytes, a clock loss in mid-frame with committed frames
-waiting, line rate with 12-byte gaps, stamps at all 16 low counts across a carry into time_now bit 40, RXC pauses
+FIFO-full drops with large frames and with 120 frames of 64 bytes, a fall of ``record_enable`` in mid-frame with
+drops pending (the frame must carry them, and ``rx_stopped`` must wait for its descriptor), a clock loss in mid-frame
+with committed frames waiting, line rate with 12-byte gaps, stamps at all 16 low counts across a carry into time_now bit 40, RXC pauses
 ahead of a delimiter, a reset in mid-traffic, and transmit timing, gaps and late frames. The pause step delays one
 RXC edge by 40, 100, 250, 500, 750 or 960 ns, lets the clock restart at each of the 16 low counts, and puts the
 delimiter after a two-byte preamble at restart edges 0 to 8 (864 frames). It checks every stamp against time_now

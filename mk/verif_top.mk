@@ -38,16 +38,29 @@ VERIF_TOP_BINARIES := --binary $(VERIF_TOP_BUILD)/ring4096/recorder_tb --binary 
 
 .PHONY: test-top test-top-long
 
-# The two builds run one after the other, because each already uses two cores. A build that fails leaves no
-# binary, and the runner then fails every scenario that needs it.
+# The two builds run one after the other, because each already uses two cores. A build that fails stops the step.
 test-top:
-	-$(MAKE) --no-print-directory $(VERIF_TOP_BUILD)/ring4096/recorder_tb
-	-$(MAKE) --no-print-directory $(VERIF_TOP_BUILD)/ring16/recorder_tb
+	$(MAKE) --no-print-directory $(VERIF_TOP_BUILD)/ring4096/recorder_tb
+	$(MAKE) --no-print-directory $(VERIF_TOP_BUILD)/ring16/recorder_tb
 	python3 tb/top/run_scenarios.py $(VERIF_TOP_BINARIES) --list tests/cases/top/ci.txt --logs $(VERIF_TOP_BUILD)/ci \
-	  --jobs $(VERIF_TOP_JOBS) --timeout 900
+	  --known tests/cases/top/known_failures.txt --jobs $(VERIF_TOP_JOBS) --timeout 900
 
 test-top-long:
 	-$(MAKE) --no-print-directory $(VERIF_TOP_BUILD)/ring4096/recorder_tb
 	-$(MAKE) --no-print-directory $(VERIF_TOP_BUILD)/ring16/recorder_tb
 	python3 tb/top/run_scenarios.py $(VERIF_TOP_BINARIES) --list tests/cases/top/long.txt --logs $(VERIF_TOP_BUILD)/long \
 	  --jobs $(VERIF_TOP_JOBS) --timeout 3600
+
+# The scenario runner must pass only when every failure is a listed one
+.PHONY: test-top-runner
+test-top-runner:
+	@mkdir -p $(VERIF_TOP_BUILD)/runner
+	@python3 tb/top/run_scenarios.py --binary tests/cases/top_runner/fake_tb.sh --list tests/cases/top_runner/listed_fail.txt \
+	  --known tests/cases/top_runner/known.txt --logs $(VERIF_TOP_BUILD)/runner --jobs 2 > $(VERIF_TOP_BUILD)/runner/run.log \
+	  || { cat $(VERIF_TOP_BUILD)/runner/run.log; echo "runner failed a run whose only failure is listed"; exit 1; }
+	@for case in other_fail listed_pass listed_crash; do \
+	  ! python3 tb/top/run_scenarios.py --binary tests/cases/top_runner/fake_tb.sh --list tests/cases/top_runner/$$case.txt \
+	    --known tests/cases/top_runner/known.txt --logs $(VERIF_TOP_BUILD)/runner --jobs 2 > $(VERIF_TOP_BUILD)/runner/run.log \
+	  || { cat $(VERIF_TOP_BUILD)/runner/run.log; echo "runner passed the case $$case"; exit 1; }; \
+	  echo "test-top-runner: $$case rejected"; done
+	@echo "test-top-runner: a listed failure passes; an unlisted failure, a listed pass and a listed crash fail"

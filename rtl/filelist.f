@@ -2,6 +2,7 @@ rtl/pkg/recorder_pkg.sv
 rtl/common/ram_sdp.sv
 rtl/common/ram_sdp_dc.sv
 rtl/common/sync_bits.sv
+rtl/common/level_filter.sv
 rtl/common/reset_sync.sv
 rtl/common/reset_copy.sv
 rtl/common/pulse_sync.sv

@@ -1,17 +1,37 @@
 #!/usr/bin/env python3
-"""Last tPROG of a channel's power-fail flush over every assignment of the worst LUN states to the rotation."""
+"""Power-fail flush budget on the assumed flash figures, in steady state and over the start of a recording."""
 
 import itertools
+import math
+import sys
 
 # Assumed flash figures of the Budgets chapter, in ms
 BUS_PAIR = 0.684
+BUS_PAGE = 0.342
 T_PROG = 1.6
 T_RST = 0.5
+T_BERS = 6.0
 PAIRS = 16
+
+# Flush rules of the flash manager, in ms and pages
+ALLOWANCE = 0.05
+RETRY = BUS_PAIR + T_PROG
+INDEX = BUS_PAGE + T_PROG
+HOLD_UP = 20.0
+FLUSH_PAGES = 256
+DEADLINE = 13.4
+CHANNELS = 8
+LUNS = 4
+
+# Log at the ports' line rate: four ports, 125 MB/s each on the wire, a record is a 12-byte header and the frame
+# padded to 4 bytes, and a page carries 16,320 bytes of log less up to 11 bytes that cannot hold a record header
+PAGE_LOG_BYTES = 16320 - 11
+LOG_RATIO = max((12 + size + 3) // 4 * 4 / (size + 20) for size in range(64, 1523))
+PAGES_PER_MS = 4 * 125e6 * LOG_RATIO / PAGE_LOG_BYTES / 1000.0
 
 
 def last_program(states, reset_waits_for_bus):
-    # States at power fail: E erasing, A transferring a pair, B and C in tPROG
+    # States at power fail: E erasing ahead, A transferring a pair, B and C in tPROG
     free = {}
     bus = 0.0
     for lun, state in enumerate(states):
@@ -36,12 +56,189 @@ def last_program(states, reset_waits_for_bus):
     return last
 
 
+class Channel:
+    """One channel from the record request on, as the manager drives it."""
+
+    def __init__(self, channel, fail_at, pages_closed):
+        self.channel = channel
+        self.fail_at = fail_at
+        self.pages_closed = pages_closed
+        self.limit = None
+        self.bus = 0.0
+        self.free = [0.0] * LUNS
+        self.pair = [0] * LUNS
+        self.first_done = [None] * LUNS
+        self.index_done = None if channel < 2 else 0.0
+        self.spare_done = [None] * LUNS
+        self.ahead_until = 0.0
+        self.aheads = []
+        self.opened = [False] * LUNS
+        self.program_ends = []
+        self.cut = None
+
+    def page(self, lun):
+        return 16 * (4 * self.pair[lun] + lun) + self.channel
+
+    def closed_at(self, page):
+        if page >= self.pages_closed:
+            return None
+        return min((page + 1) / PAGES_PER_MS, self.fail_at)
+
+    def candidates(self, flushing):
+        found = []
+        for lun in range(LUNS):
+            page = self.page(lun)
+
+            # Index pair, then the LUN's first pair; both run to their end and start after power fail too
+            if self.channel < 2 and lun == 0 and self.index_done is None:
+                found.append((self.free[lun], 1, page, "index", lun))
+                continue
+            if self.first_done[lun] is None:
+                if not flushing or self.wanted(lun):
+                    found.append((self.free[lun], 1, page, "first", lun))
+                continue
+
+            # One erase ahead per channel, never after power fail
+            if not flushing and self.opened[lun] and self.spare_done[lun] is None:
+                start = max(self.free[lun], self.ahead_until)
+                if start < self.fail_at:
+                    found.append((start, 3, page, "ahead", lun))
+
+            ready = self.ready(lun, flushing)
+            if ready is not None:
+                size, data = ready
+                start = max(self.bus, self.free[lun], data, self.first_done[lun])
+                found.append((start, 4, page, size, lun))
+        return found
+
+    def wanted(self, lun):
+        return self.page(lun) < min(self.limit, self.pages_closed)
+
+    def ready(self, lun, flushing):
+        page = self.page(lun)
+        partner = page + 8
+        if flushing:
+            if page >= min(self.limit, self.pages_closed):
+                return None
+            if partner < min(self.limit, self.pages_closed):
+                return "pair", self.closed_at(partner)
+            return "page", max(self.closed_at(page), self.fail_at)
+        if self.closed_at(partner) is None:
+            return None
+        return "pair", self.closed_at(partner)
+
+    def run(self, flushing, until):
+        while True:
+            found = [c for c in self.candidates(flushing) if c[0] < until]
+            if not found:
+                return
+            start, _, page, kind, lun = min(found)
+            if kind == "index":
+                self.free[lun] = start + T_BERS
+                self.index_done = self.free[lun]
+            elif kind == "first":
+                self.free[lun] = start + T_BERS
+                self.first_done[lun] = self.free[lun]
+            elif kind == "ahead":
+                self.free[lun] = start + T_BERS
+                self.ahead_until = self.free[lun]
+                self.aheads.append((lun, start, self.free[lun]))
+                self.spare_done[lun] = self.free[lun]
+            else:
+                if flushing and start > self.fail_at + DEADLINE:
+                    self.cut = page
+                    return
+                self.bus = start + (BUS_PAIR if kind == "pair" else BUS_PAGE)
+                self.free[lun] = self.bus + T_PROG
+                self.program_ends.append(self.free[lun])
+                self.opened[lun] = True
+                self.pair[lun] += 1
+
+    def power_fail(self):
+        # Abort the erase ahead in flight with RESET LUN, behind the transfer in progress
+        for lun, start, end in self.aheads:
+            if start < self.fail_at < end:
+                reset_at = max(self.fail_at, self.bus)
+                self.free[lun] = reset_at + T_RST
+                self.spare_done[lun] = None
+
+    def undispatched(self):
+        return min(self.page(lun) for lun in range(LUNS))
+
+    def reserve_missing(self):
+        # A LUN holds an erased block pair in reserve for a retry only once its erase ahead has passed
+        return any(done is None or done > self.fail_at for done in self.spare_done)
+
+
+def start_flush(fail_at):
+    # Pages closed by power fail, the open one padded and closed then
+    pages_closed = math.floor(fail_at * PAGES_PER_MS) + 1
+    channels = [Channel(c, fail_at, pages_closed) for c in range(CHANNELS)]
+    for channel in channels:
+        channel.limit = pages_closed
+        channel.run(False, fail_at)
+    limit = min(channel.undispatched() for channel in channels) + FLUSH_PAGES
+    for channel in channels:
+        channel.limit = limit
+        channel.power_fail()
+        channel.run(True, math.inf)
+
+    # The closing index follows the last program and the last first erase, on LUN 0 of channels 0 and 1
+    last = max([fail_at] + [end for channel in channels for end in channel.program_ends if end > fail_at]
+               + [free for channel in channels for free in channel.free])
+    total = last + INDEX - fail_at + ALLOWANCE
+    cut = [channel.cut for channel in channels if channel.cut is not None]
+    reserve = not any(channel.reserve_missing() for channel in channels)
+    return total, min(pages_closed, limit), cut, reserve
+
+
 def main():
+    print("Steady state, one erase ahead per channel aborted at power fail:")
     orders = sorted(set(itertools.permutations("EABC")))
+    steady = 0.0
     for waits, name in ((False, "RESET LUN at power fail"), (True, "RESET LUN after the transfer in progress")):
         worst = max(orders, key=lambda order: last_program(order, waits))
-        print(f"{name}: last tPROG {last_program(worst, waits):.2f} ms (LUN states {''.join(worst)})")
+        steady = max(steady, last_program(worst, waits))
+        print(f"  {name}: last tPROG {last_program(worst, waits):.2f} ms (LUN states {''.join(worst)})")
+    steady_total = ALLOWANCE + steady + RETRY + INDEX
+    print(f"  with the allowance, one retry and the closing index: {steady_total:.2f} ms")
+
+    print(f"Start of a recording, log at line rate {PAGES_PER_MS:.2f} pages per ms, power fail swept to 40 ms:")
+    worst = None
+    retry_worst = None
+    reserve_from = None
+    cut_runs = []
+    # Sample every 10 us, and just after every page closes, where the backlog steps up
+    instants = sorted({step * 0.01 for step in range(0, 4001)}
+                      | {page / PAGES_PER_MS + 1e-6 for page in range(1, math.floor(40.0 * PAGES_PER_MS) + 1)})
+    for fail_at in instants:
+        total, pages, cut, reserve = start_flush(fail_at)
+        if reserve and reserve_from is None:
+            reserve_from = fail_at
+        if cut:
+            cut_runs.append((fail_at, min(cut)))
+        if worst is None or total > worst[0]:
+            worst = (total, fail_at, pages)
+        if reserve and (retry_worst is None or total + RETRY > retry_worst[0]):
+            retry_worst = (total + RETRY, fail_at)
+        if round(fail_at * 100) % 500 == 0 and abs(fail_at * 100 - round(fail_at * 100)) < 1e-9:
+            print(f"  power fail at {fail_at:5.2f} ms: {pages:3d} pages in the run, closing index after {total:.2f} ms")
+    print(f"  worst: power fail {worst[1]:.2f} ms after the record request, {worst[2]} pages in the run, "
+          f"closing index after {worst[0]:.2f} ms")
+    if reserve_from is None:
+        print("  some LUN holds no erased reserve within 40 ms, so the sweep does not reach the steady state")
+    else:
+        print(f"  every LUN holds an erased reserve from {reserve_from:.2f} ms; before that a failed program ends the run")
+    if retry_worst is not None:
+        print(f"  with one retry once the reserve is there: {retry_worst[0]:.2f} ms (power fail at {retry_worst[1]:.2f} ms)")
+    for fail_at, page in cut_runs[:5]:
+        print(f"  power fail at {fail_at:.2f} ms: page {page} misses the flush deadline")
+
+    worst_total = max(steady_total, worst[0], retry_worst[0] if retry_worst else 0.0)
+    status = "fits" if worst_total <= HOLD_UP and not cut_runs and reserve_from is not None else "does not fit"
+    print(f"Worst case {worst_total:.2f} ms against the {HOLD_UP:.0f} ms hold-up: {status}")
+    return 0 if status == "fits" else 1
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

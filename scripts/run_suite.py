@@ -45,7 +45,9 @@ def run_step(name, command, args, known, lock):
             status = "time-out"
     seconds = time.time() - start
     with open(log_path) as log:
-        tail = log.read().splitlines()[-12:]
+        lines = log.read().splitlines()
+    tail = lines[-12:]
+    listed = [line for line in lines if "known failure (" in line]
     ok = status == 0
     verdict = "pass" if ok else f"FAIL ({status})"
     if name in known:
@@ -55,6 +57,9 @@ def run_step(name, command, args, known, lock):
         if not ok or name in known:
             for line in tail:
                 print(f"    {line}")
+        elif listed:
+            for line in listed:
+                print(f"    {line.strip()}")
     return ok
 
 

@@ -484,6 +484,16 @@ begin
   return !power_fail | g < flush_end;
 end;
 
+-- A channel that has dispatched no page of the recording erases its first block even after power fail,
+-- when a page to flush waits for it and a dirty block is left.
+function first_erase_wanted(c : channel_t) : boolean;
+begin
+  return pool_count(c) = 0
+       & (forall g : page_t do channel_of(g) != c | page_attempt[g] = 0 end)
+       & (exists g : page_t do channel_of(g) = c & page_state[g] = WAITING & flushable(g) end)
+       & (exists b : block_t do block_state[c][b] = B_DIRTY end);
+end;
+
 -- Page dispatch
 
 -- Page lo waits for its partner lo+CHANNELS only while the partner is still to be written.
@@ -551,7 +561,7 @@ end;
 
 ruleset c : channel_t do
   rule "erase ahead"
-    mode = RECORDING & phase = RUNNING & !power_fail
+    mode = RECORDING & phase = RUNNING & (!power_fail | first_erase_wanted(c))
     & !erase_in_flight(c) & pool_count(c) < POOL_TARGET
     & command_queue[c].count < QUEUE
     & (!notice[c] | !HOLD_UNTIL_NOTICE)
@@ -560,6 +570,7 @@ ruleset c : channel_t do
   var e : op_t;
       done : boolean;
   begin
+    cover power_fail "first erase started after power fail";
     done := false;
     for b : block_t do
       if !done & block_state[c][b] = B_DIRTY then
@@ -915,13 +926,13 @@ begin
   end;
 end;
 
--- A power-fail flush ends at the first page that has no erased page left on its channel,
--- because no erase starts after power fail and the index cannot pass that page anyway.
+-- A power-fail flush ends at the first page that has no erased page left on its channel, because only a
+-- channel's first erase starts after power fail and the index cannot pass that page anyway.
 ruleset g : page_t do
   rule "flush ends at a page it cannot program"
     mode = RECORDING & phase = RUNNING & power_fail
     & page_state[g] = WAITING & flushable(g)
-    & !fresh_row(channel_of(g)) & !erase_in_flight(channel_of(g))
+    & !fresh_row(channel_of(g)) & !erase_in_flight(channel_of(g)) & !first_erase_wanted(channel_of(g))
   ==>
   begin
     cover true "flush ended at a page it could not program";

@@ -53,6 +53,7 @@ module register_file
   input  logic        error_dropped_frame,
   input  logic        error_walker_drop,
   input  logic        error_channel_reset,
+  output logic        error_indicator,
 
   // Port link state
   input  logic [1:0]  port_link [PORTS],
@@ -165,6 +166,9 @@ module register_file
     else
       errors <= (errors_read ? 6'd0 : errors) | errors_events;
   end
+
+  // Light the error LED for a program failure, an uncorrectable sector or a dropped frame
+  assign error_indicator = |errors[2:0];
 
   // Event counters
   // The counter word is used in B_READ, the fixed cycle in which it arrives, so its valid flag is not needed.

@@ -26,6 +26,7 @@ module log_datapath
   output logic         rx_data_ready [PORTS],
   input  logic [31:0]  rx_data [PORTS],
   input  logic         rx_data_last [PORTS],
+  input  logic         rx_stopped [PORTS],
 
   // Capture ports, transmit side
   output logic         tx_frame_valid [PORTS],
@@ -144,6 +145,7 @@ module log_datapath
   logic          replay_stopping;
   logic          replay_abandon;
   logic          replay_stop_held;
+  logic          replay_finished;
   logic          record_stop_held;
 
   always_comb begin
@@ -153,7 +155,7 @@ module log_datapath
         movers_replay_idle = 1'b0;
   end
 
-  assign replay_side_idle = (replay_state == REPLAY_IDLE) || (replay_state == REPLAY_RUN && replay_done);
+  assign replay_side_idle = (replay_state == REPLAY_IDLE);
   assign record_go        = record_start_pending && !record_active && replay_side_idle && !record_begin &&
                             !replay_begin;
   assign replay_go_start  = replay_start_pending && !record_start_pending && !record_active && replay_side_idle &&
@@ -174,7 +176,7 @@ module log_datapath
       record_stop_seen     <= 1'b0;
       record_start_pending <= 1'b0;
       replay_start_pending <= 1'b0;
-      replay_done          <= 1'b0;
+      replay_finished      <= 1'b0;
       walker_done_delay    <= '0;
     end else begin
       // Register the start pulses, which fan out widely
@@ -182,7 +184,10 @@ module log_datapath
       replay_begin <= replay_go_start;
 
       // Register the stop pulses, which fan out widely
-      replay_abandon   <= (replay_stop || replay_stop_held) && (replay_state == REPLAY_RUN) && !replay_abandon;
+      // A start held after replay_done ends that replay like a stop, and is acted on once the drain is over.
+      replay_abandon   <= (replay_stop || replay_stop_held ||
+                           (replay_finished && (record_start_pending || replay_start_pending))) &&
+                          (replay_state == REPLAY_RUN) && !replay_abandon;
       record_stop_seen <= record_stop || record_stop_held;
 
       // Keep a stop that arrives while a recording or a replay is being started
@@ -208,8 +213,8 @@ module log_datapath
 
       // Delay the walker's done to meet the movers' registered idle after its last write
       walker_done_delay <= {walker_done_delay[0], walker_done};
-      replay_done <= (replay_state == REPLAY_RUN) && !replay_begin && !replay_abandon &&
-                     reader_done && walker_done && walker_done_delay[1] && movers_replay_idle;
+      replay_finished <= (replay_state == REPLAY_RUN) && !replay_begin && !replay_abandon && !replay_stop &&
+                         reader_done && walker_done && walker_done_delay[1] && movers_replay_idle;
 
       unique case (replay_state)
         REPLAY_IDLE: begin
@@ -219,8 +224,6 @@ module log_datapath
         REPLAY_RUN: begin
           if (replay_abandon)
             replay_state <= REPLAY_DRAIN;
-          else if (record_begin)
-            replay_state <= REPLAY_IDLE;
         end
         default: begin
           if (reader_idle && walker_idle && movers_replay_idle)
@@ -290,6 +293,19 @@ module log_datapath
     );
   end
 
+  // Hold the drain of a stop until every port has presented the frames it took
+  logic frame_waiting [PORTS];
+  logic writer_stopped;
+
+  always_comb begin
+    for (int n = 0; n < PORTS; n++)
+      frame_waiting[n] = rx_frame_valid[n] || !rx_stopped[n];
+  end
+
+  // Lower the end flags as soon as the next start is held, so that no run takes the flag of the run before
+  assign record_stopped = writer_stopped && !record_start_pending && !record_begin;
+  assign replay_done    = replay_finished && !replay_start_pending;
+
   // Log writer
   log_writer #(.BURST_BUFFER_WORDS(BURST_BUFFER_WORDS), .RING_PAGES(RING_PAGES)) log_writer (
     .clk(sys_clk),
@@ -298,10 +314,10 @@ module log_datapath
     .recording(recording),
     .record_stop(record_stop_seen),
     .record_active(record_active),
-    .record_stopped(record_stopped),
+    .record_stopped(writer_stopped),
     .record_enable(record_enable),
     .mover_idle(record_idle),
-    .frame_waiting(rx_frame_valid),
+    .frame_waiting(frame_waiting),
     .record_complete(record_complete),
     .record_words(record_words),
     .queue_room(queue_room),

@@ -208,14 +208,6 @@ module log_reader
 
       if (stop && state != D_IDLE)
         state <= D_DRAIN;
-
-      if (start && state == D_DONE) begin
-        reader_page   <= first_page;
-        settle        <= 2'd2;
-        request_index <= '0;
-        receive_count <= '0;
-        state         <= range_empty ? D_DONE : D_WAIT;
-      end
     end
   end
 

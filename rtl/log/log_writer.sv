@@ -431,6 +431,11 @@ module log_writer
 
   assign record_stamp = {s3_data, stamp_low};
 
+  // Order stamps modulo 2^64 by the sign bit of first - second
+  function automatic logic time_before(input logic [63:0] first, input logic [63:0] second);
+    return first[63] ^ second[63] ^ (first[62:0] < second[62:0]);
+  endfunction
+
   // Insert the header check into header word 2
   always_comb begin
     word_out = s3_data;
@@ -769,8 +774,8 @@ module log_writer
       // range one cycle later. Records are at least four words apart, so the range is current for the next one.
       stamp_pending <= stamp_taken;
       stamp_applied <= stamp_pending;
-      stamp_less    <= pending_stamp < page_min;
-      stamp_greater <= pending_stamp > page_max;
+      stamp_less    <= time_before(pending_stamp, page_min);
+      stamp_greater <= time_before(page_max, pending_stamp);
       if (stamp_applied)
         page_has_stamp <= 1'b1;
 

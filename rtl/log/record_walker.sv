@@ -155,6 +155,11 @@ module record_walker
   assign record_drop    = s0_word[DROP_BIT];
   assign check_ok       = (check_difference == '0);
 
+  // Order times modulo 2^64 by the sign bit of first - second
+  function automatic logic time_before(input logic [63:0] first, input logic [63:0] second);
+    return first[63] ^ second[63] ^ (first[62:0] < second[62:0]);
+  endfunction
+
   // Check the page header fields, which are stable from word 10 on
   always_comb begin
     logic used_ok;
@@ -559,8 +564,9 @@ module record_walker
 
       // Compare the stamp from its registers. The decision comes at least two cycles after the stamp's second
       // word, and the stamp and the page range do not change before it.
-      stamp_in_range     <= ({stamp_high, stamp_low} >= page_min) && ({stamp_high, stamp_low} <= page_max);
-      stamp_before_start <= (start_time != '0) && ({stamp_high, stamp_low} < start_time);
+      stamp_in_range     <= !time_before({stamp_high, stamp_low}, page_min)
+                            && !time_before(page_max, {stamp_high, stamp_low});
+      stamp_before_start <= (start_time != '0) && time_before({stamp_high, stamp_low}, start_time);
 
       // Decide on the header one step after its last word, then skip the next word on if it failed
       if (step) begin

@@ -398,6 +398,7 @@ module mode_control
           end
         end
 
+        // End every replay with replay_stop, which drains the log datapath back to idle
         M_REPLAY: begin
           if (replay_holding_off && (reads_done >= 32'(HOLDOFF_PAGES) || reads_done >= 32'(read_pages))) begin
             replay_holding_off <= 1'b0;
@@ -410,6 +411,7 @@ module mode_control
             hold_reads         <= 1'b1;
             state              <= M_READ_STOP;
           end else if (replay_done && !replay_start) begin
+            replay_stop        <= 1'b1;
             replay_go          <= 1'b0;
             replay_holding_off <= 1'b0;
             hold_reads         <= 1'b1;

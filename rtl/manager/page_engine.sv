@@ -148,7 +148,6 @@ module page_engine
     A_LOCATE,
     A_LOST,
     A_ABANDON,
-    A_INDEX_GIVE_UP,
     A_INDEX_ERASE,
     A_INDEX_PROGRAM,
     A_ERASE,
@@ -320,6 +319,7 @@ module page_engine
   logic [2:0]            best_rank;
   page_t                 best_key;
   logic [1:0]            best_lun;
+  logic                  best_first;
   logic                  flush_seen;
   logic                  start_record_pending;
   logic                  start_read_pending;
@@ -338,6 +338,11 @@ module page_engine
   logic [3:0]            index_attempt [2];
   logic [PAGE_BITS-1:0]  index_row     [2];
 
+  // Let a first erase out after power fail, but never an erase ahead
+  logic erase_go;
+
+  assign erase_go = !flush || best_first;
+
   // Command registers
   channel_op_t           command_op        [CHANNELS];
   logic [3:0]            command_attempt   [CHANNELS];
@@ -346,6 +351,7 @@ module page_engine
   logic [SLOT_BITS-1:0]  command_slot_pair [CHANNELS];
   page_t                 command_page      [CHANNELS];
   logic [1:0]            command_lun       [CHANNELS];
+  logic                  command_first     [CHANNELS];
   logic [31:0]           command_records   [2];
 
   // LUN table in block RAM. A task sees the entry that lun_index named two cycles earlier, and writes it back at
@@ -595,6 +601,11 @@ module page_engine
   assign pair_available = page_pair < dispatch_limit;
   assign partner_never  = (page_pair >= limit) || (writing_ended && page_pair >= closed);
 
+  // A LUN still at its first pair has never opened a block pair in this recording, so its erases are first erases
+  logic entry_first_pair;
+
+  assign entry_first_pair = (entry.page[COUNT_BITS-1:6] == '0) && (entry.attempt == '0);
+
   // Register the page comparisons and the state decodes of a LUN before its work is chosen. A decode one cycle old
   // is safe, because outside the engine's own tasks a LUN or a channel only becomes free (a RESET LUN is taken),
   // which at worst leaves work for the next scan.
@@ -602,7 +613,8 @@ module page_engine
   logic scan_page_available;
   logic scan_partner_never;
   logic scan_read_in_range;
-  logic scan_erase_running;
+  logic scan_ahead_running;
+  logic scan_first_pair;
   logic scan_busy;
   logic scan_index_erase_wait;
   logic scan_index_ready;
@@ -626,7 +638,8 @@ module page_engine
       scan_page_available   <= 1'b0;
       scan_partner_never    <= 1'b0;
       scan_read_in_range    <= 1'b0;
-      scan_erase_running    <= 1'b0;
+      scan_ahead_running    <= 1'b0;
+      scan_first_pair       <= 1'b0;
       scan_busy             <= 1'b0;
       scan_index_erase_wait <= 1'b0;
       scan_index_ready      <= 1'b0;
@@ -648,11 +661,12 @@ module page_engine
       scan_page_available   <= entry.page < dispatch_limit;
       scan_partner_never    <= partner_never;
       scan_read_in_range    <= (entry.page <= last_page) && (entry.page < read_window);
-      scan_erase_running    <= outstanding[entry_index] && (entry.kind == K_ERASE || entry.kind == K_INDEX_ERASE);
+      scan_ahead_running    <= outstanding[entry_index] && entry.kind == K_ERASE && !entry_first_pair;
+      scan_first_pair       <= entry_first_pair;
       scan_busy             <= entry_busy;
       scan_index_erase_wait <= index_lun && index_state[index_select] == IDX_ERASE_WAIT;
       scan_index_ready      <= index_lun && index_state[index_select] == IDX_READY;
-      scan_erase_free       <= !erase_busy[entry_channel];
+      scan_erase_free       <= !erase_busy[entry_channel] || entry_first_pair;
       scan_spare_none       <= entry.spare_state == SPARE_NONE;
       scan_spare_wait       <= entry.spare_state == SPARE_WAIT;
       scan_spare_ready      <= entry.spare_state == SPARE_READY;
@@ -670,7 +684,7 @@ module page_engine
   assign want_program   = (!flush_halt || !scan_attempt_first)
                           && (scan_pair_available || (scan_page_available && scan_partner_never));
   assign urgent         = want_program && !scan_block_room && !scan_spare_ready;
-  assign erase_allowed  = !flush && (urgent || !writing_ended);
+  assign erase_allowed  = (urgent && (scan_first_pair || !flush)) || (!flush && !writing_ended);
 
   // Choose the work of one LUN
   action_t     evaluate_action;
@@ -680,16 +694,13 @@ module page_engine
     evaluate_action = A_NONE;
     evaluate_rank   = 3'd7;
 
-    if (engine_mode == ENGINE_RECORD && flush && scan_erase_running) begin
+    if (engine_mode == ENGINE_RECORD && flush && scan_ahead_running) begin
       evaluate_action = A_ABORT_ERASE;
       evaluate_rank   = 3'd0;
     end else if (scan_busy) begin
       evaluate_action = A_NONE;
     end else if (engine_mode == ENGINE_RECORD) begin
-      if (scan_index_erase_wait && flush) begin
-        evaluate_action = A_INDEX_GIVE_UP;
-        evaluate_rank   = 3'd0;
-      end else if (scan_index_erase_wait && scan_erase_free) begin
+      if (scan_index_erase_wait) begin
         evaluate_action = A_INDEX_ERASE;
         evaluate_rank   = 3'd1;
       end else if (scan_index_ready && index_request) begin
@@ -701,7 +712,7 @@ module page_engine
       end else if (want_program && (scan_attempt_last || (scan_cut_needed && cut_full))) begin
         evaluate_action = A_ABANDON;
         evaluate_rank   = 3'd0;
-      end else if (urgent && (scan_spare_none || (scan_spare_wait && flush))) begin
+      end else if (urgent && (scan_spare_none || (scan_spare_wait && flush && !scan_first_pair))) begin
         evaluate_action = A_ABANDON;
         evaluate_rank   = 3'd0;
       end else if (scan_spare_wait && erase_allowed && scan_erase_free) begin
@@ -1218,8 +1229,7 @@ module page_engine
             entry_write              = 1'b1;
             entry_next.kind          = K_NONE;
             entry_next.erase_aborted = 1'b0;
-            if (entry.kind == K_ERASE)
-              entry_next.spare_state = SPARE_NONE;
+            entry_next.spare_state   = SPARE_NONE;
           end
           A_LOST: begin
             slot_write         = 1'b1;
@@ -1227,7 +1237,7 @@ module page_engine
             slot_write_data    = read_word(16'hFFFF, entry.page);
           end
           A_INDEX_ERASE: begin
-            entry_write     = !flush;
+            entry_write     = 1'b1;
             entry_next.kind = K_INDEX_ERASE;
           end
           A_INDEX_PROGRAM: begin
@@ -1238,11 +1248,11 @@ module page_engine
           end
           // A block pair that would need a sixteenth erase is retired instead
           A_ERASE: begin
-            entry_write              = !flush;
+            entry_write              = erase_go;
             entry_next.erase_aborted = 1'b0;
             if (entry.erase_attempt == 4'd15) begin
               entry_next.spare_state = SPARE_NONE;
-              retire_valid           = !flush;
+              retire_valid           = erase_go;
               retire_pair            = entry.spare_pair;
             end else begin
               entry_next.kind          = K_ERASE;
@@ -1442,6 +1452,7 @@ module page_engine
   logic [2:0] chosen_rank;
   page_t       chosen_key;
   logic [1:0] chosen_lun;
+  logic       chosen_first;
 
   logic chosen_better;
 
@@ -1470,6 +1481,7 @@ module page_engine
   logic [SLOT_BITS-1:0] new_slot;
   page_t                new_page;
   logic [1:0]           new_lun;
+  logic                 new_first;
   logic                 load_command;
   logic [PAIR_BITS-1:0] program_pair;
   logic [PAGE_BITS-1:0] program_page;
@@ -1484,6 +1496,7 @@ module page_engine
     new_slot     = SLOT_BITS'(entry.page[SLOT_WIDTH-1:0]);
     new_page     = entry.page;
     new_lun      = entry_lun;
+    new_first    = 1'b0;
     load_command = 1'b0;
 
     if (state == E_ACT) begin
@@ -1503,7 +1516,8 @@ module page_engine
                            page: 8'(entry.cursor_skip[PAGE_BITS-1:0])};
         end
         A_ERASE: begin
-          load_command = !flush;
+          load_command = erase_go;
+          new_first    = best_first;
           new_op       = OP_ERASE_PAIR;
           new_attempt  = entry.erase_attempt + 4'd1;
           new_row      = '{lun: entry_lun, block: 11'({entry.spare_pair, 1'b0}), page: '0};
@@ -1511,7 +1525,8 @@ module page_engine
           new_page     = '0;
         end
         A_INDEX_ERASE: begin
-          load_command = !flush;
+          load_command = 1'b1;
+          new_first    = 1'b1;
           new_op       = OP_ERASE_PAIR;
           new_attempt  = index_attempt[index_select] + 4'd1;
           new_row      = '0;
@@ -1550,6 +1565,7 @@ module page_engine
   logic [SLOT_BITS-1:0] late_slot_pair;
   page_t                late_page;
   logic [1:0]           late_lun;
+  logic                 late_first;
 
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
@@ -1561,6 +1577,7 @@ module page_engine
       late_slot_pair <= '0;
       late_page      <= '0;
       late_lun       <= '0;
+      late_first     <= 1'b0;
     end else begin
       load_late      <= load_command;
       late_op        <= new_op;
@@ -1570,6 +1587,7 @@ module page_engine
       late_slot_pair <= SLOT_BITS'(page_pair[SLOT_WIDTH-1:0]);
       late_page      <= new_page;
       late_lun       <= new_lun;
+      late_first     <= new_first;
     end
   end
 
@@ -1583,6 +1601,7 @@ module page_engine
         command_slot_pair[c]   <= '0;
         command_page[c]        <= '0;
         command_lun[c]         <= '0;
+        command_first[c]       <= 1'b0;
       end else begin
         if (load_late && scan_channel == 3'(c)) begin
           command_op[c]        <= late_op;
@@ -1592,6 +1611,7 @@ module page_engine
           command_slot_pair[c] <= late_slot_pair;
           command_page[c]      <= late_page;
           command_lun[c]       <= late_lun;
+          command_first[c]     <= late_first;
         end
       end
     end
@@ -1713,11 +1733,13 @@ module page_engine
       best_rank            <= '0;
       best_key             <= '0;
       best_lun             <= '0;
+      best_first           <= 1'b0;
       chosen_valid         <= 1'b0;
       chosen_action        <= A_NONE;
       chosen_rank          <= '0;
       chosen_key           <= '0;
       chosen_lun           <= '0;
+      chosen_first         <= 1'b0;
       flush_seen           <= 1'b0;
       flush_scan_pending   <= 1'b0;
       flush_first          <= '0;
@@ -1975,9 +1997,11 @@ module page_engine
           if (reset_hit) begin
             outstanding[entry_index] <= 1'b0;
             unique case (entry.kind)
-              K_ERASE: erase_busy[reset_channel] <= 1'b0;
+              K_ERASE: begin
+                if (!scan_first_pair)
+                  erase_busy[reset_channel] <= 1'b0;
+              end
               K_INDEX_ERASE: begin
-                erase_busy[reset_channel]       <= 1'b0;
                 index_state[reset_channel[0]]   <= IDX_ERASE_WAIT;
                 index_aborted[reset_channel[0]] <= 1'b1;
               end
@@ -2037,7 +2061,8 @@ module page_engine
             end else if (done_erase) begin
               if (commit_erase_live) begin
                 outstanding[entry_index] <= 1'b0;
-                erase_busy[done_channel] <= 1'b0;
+                if (!scan_first_pair)
+                  erase_busy[done_channel] <= 1'b0;
               end
             end else if (done_read) begin
               if (commit_read_live)
@@ -2045,10 +2070,8 @@ module page_engine
               read_counted        <= 1'b1;
               error_uncorrectable <= (done_entry.uncorrectable != '0);
             end else if (done_index_erase) begin
-              if (commit_index_live) begin
+              if (commit_index_live)
                 outstanding[entry_index] <= 1'b0;
-                erase_busy[done_channel] <= 1'b0;
-              end
               index_aborted[index_select] <= 1'b0;
               index_state[index_select]   <= done_entry.failed ? IDX_FAILED : IDX_READY;
             end else if (done_index_program) begin
@@ -2109,6 +2132,7 @@ module page_engine
             best_rank   <= chosen_rank;
             best_key    <= chosen_key;
             best_lun    <= chosen_lun;
+            best_first  <= chosen_first;
           end
           chosen_valid <= 1'b0;
           lun_index    <= lun_index + 1'b1;
@@ -2121,6 +2145,7 @@ module page_engine
           chosen_rank   <= evaluate_rank;
           chosen_key    <= entry.page;
           chosen_lun    <= entry_lun;
+          chosen_first  <= scan_first_pair;
           state         <= E_COMPARE;
         end
 
@@ -2133,6 +2158,7 @@ module page_engine
             best_rank   <= chosen_rank;
             best_key    <= chosen_key;
             best_lun    <= chosen_lun;
+            best_first  <= chosen_first;
           end
           chosen_valid <= 1'b0;
           state        <= E_DECIDE;
@@ -2153,8 +2179,6 @@ module page_engine
             A_ABORT_ERASE: begin
               command_abort[scan_channel] <= 1'b1;
               state                       <= E_ISSUE;
-              if (entry.kind == K_INDEX_ERASE)
-                index_state[index_select] <= IDX_FAILED;
             end
 
             A_LOST: begin
@@ -2172,24 +2196,22 @@ module page_engine
                 limit <= entry.page;
             end
 
-            A_INDEX_GIVE_UP: index_state[index_select] <= IDX_FAILED;
-
             A_INDEX_ERASE: begin
               if (index_give_up) begin
                 index_state[index_select] <= IDX_FAILED;
-              end else if (!flush) begin
+              end else begin
                 index_attempt[index_select] <= index_attempt[index_select] + 4'd1;
                 index_aborted[index_select] <= 1'b0;
                 index_state[index_select]   <= IDX_ERASING;
-                erase_busy[scan_channel]    <= 1'b1;
                 pending[entry_index]        <= 1'b1;
                 state                       <= E_ISSUE;
               end
             end
 
             A_ERASE: begin
-              if (!flush && entry.erase_attempt != 4'd15) begin
-                erase_busy[scan_channel]    <= 1'b1;
+              if (erase_go && entry.erase_attempt != 4'd15) begin
+                if (!best_first)
+                  erase_busy[scan_channel] <= 1'b1;
                 pending[entry_index]        <= 1'b1;
                 state                       <= E_ISSUE;
               end
@@ -2278,10 +2300,10 @@ module page_engine
           reset_mask[4*c +: 4] <= outstanding[4*c +: 4];
         end
 
-      // Withdraw an erase that no channel has taken when power fails, and recover it as an aborted erase
+      // Withdraw an erase ahead that no channel has taken when power fails, and recover it as an aborted erase
       if (flush)
         for (int c = 0; c < CHANNELS; c++)
-          if (command_valid[c] && !command_ready[c] && command_op[c] == OP_ERASE_PAIR) begin
+          if (command_valid[c] && !command_ready[c] && command_op[c] == OP_ERASE_PAIR && !command_first[c]) begin
             command_valid[c]                     <= 1'b0;
             pending[{3'(c), command_lun[c]}]     <= 1'b0;
             outstanding[{3'(c), command_lun[c]}] <= 1'b1;

@@ -55,10 +55,11 @@ module stamp_index #(
   logic                   write_late;
   logic [SAMPLE_BITS-1:0] write_address_late;
   logic                   close_compared;
-  logic                   upper_greater;
+  logic                   sign_differs;
+  logic                   upper_less;
   logic                   upper_equal;
-  logic                   lower_greater;
-  logic                   stamp_greater;
+  logic                   lower_less;
+  logic                   first_behind;
   page_t                  next_group_page;
   logic                   search_past_end;
 
@@ -83,7 +84,9 @@ module stamp_index #(
   // A closed page is compared in halves one cycle after it is taken, and the running maximum is written two cycles
   // later; no page is taken meanwhile. The first page of a recording is taken without a comparison, so that the
   // maximum needs no clear.
-  assign stamp_greater = upper_greater || (upper_equal && lower_greater);
+  // Compare stamps modulo 2^64. first_behind is the sign bit of the pair's difference (running maximum less closed
+  // stamp, or sample less search time), formed from bit 63 and the borrow of bits [62:0], compared in halves.
+  assign first_behind = sign_differs ^ (upper_less || (upper_equal && lower_less));
   assign close_ready   = (state == S_IDLE) && !group[SAMPLE_BITS] && !clear && !close_late && !close_compared
                          && !write_late;
 
@@ -126,9 +129,10 @@ module stamp_index #(
       close_late         <= 1'b0;
       stamp_late         <= '0;
       close_compared     <= 1'b0;
-      upper_greater      <= 1'b0;
+      sign_differs       <= 1'b0;
+      upper_less         <= 1'b0;
       upper_equal        <= 1'b0;
-      lower_greater      <= 1'b0;
+      lower_less         <= 1'b0;
       next_group_page    <= '0;
       search_past_end    <= 1'b0;
       write_late         <= 1'b0;
@@ -144,9 +148,10 @@ module stamp_index #(
       if (close_valid && close_ready)
         stamp_late <= close_max_stamp;
       if (close_late) begin
-        upper_greater <= stamp_late[63:32] > running_max[63:32];
-        upper_equal   <= stamp_late[63:32] == running_max[63:32];
-        lower_greater <= stamp_late[31:0] > running_max[31:0];
+        sign_differs <= running_max[63] ^ stamp_late[63];
+        upper_less   <= running_max[62:32] < stamp_late[62:32];
+        upper_equal  <= running_max[62:32] == stamp_late[62:32];
+        lower_less   <= running_max[31:0] < stamp_late[31:0];
       end
 
       unique case (state)
@@ -169,7 +174,7 @@ module stamp_index #(
             end
           end else if (close_compared) begin
             running_valid <= 1'b1;
-            if (stamp_greater || !running_valid)
+            if (first_behind || !running_valid)
               running_max <= stamp_late;
             if (group_left == '0) begin
               group      <= group + 1'b1;
@@ -214,15 +219,16 @@ module stamp_index #(
 
         // Compare the sample in halves and the next group with the end, then decide
         S_SEARCH_COMPARE: begin
-          upper_greater   <= sample_held[63:32] > search_time[63:32];
-          upper_equal     <= sample_held[63:32] == search_time[63:32];
-          lower_greater   <= sample_held[31:0] >= search_time[31:0];
+          sign_differs    <= sample_held[63] ^ search_time[63];
+          upper_less      <= sample_held[62:32] < search_time[62:32];
+          upper_equal     <= sample_held[62:32] == search_time[62:32];
+          lower_less      <= sample_held[31:0] < search_time[31:0];
           search_past_end <= next_group_page >= pages;
           state           <= S_SEARCH_CHECK;
         end
 
         S_SEARCH_CHECK: begin
-          if (stamp_greater) begin
+          if (!first_behind) begin
             search_done <= 1'b1;
             search_page <= 32'(group_page);
             state       <= S_IDLE;

@@ -34,6 +34,7 @@ module capture_port
   input  logic        rx_data_ready,
   output logic [31:0] rx_data,
   output logic        rx_data_last,
+  output logic        rx_stopped,
   input  logic        tx_frame_valid,
   output logic        tx_frame_ready,
   input  logic [63:0] tx_frame_due,
@@ -159,7 +160,17 @@ module capture_port
   );
 
   // Receive FIFO
+  // Clear the pending drop count in the last cycle of the enable wait. Drops at the end of a recording then
+  // reach a frame of that recording that commits after record_enable fell, and never a frame of the next one.
   logic drop_event;
+  logic drops_clear;
+  logic accepting;
+
+  assign drops_clear = record_enable_rx && enable_age == 6'd31;
+
+  // Count the enable wait as accepting. The stopped flag then falls 32 cycles before the first frame can be
+  // taken, so a flag still high from before a short recording never hides a frame of it.
+  assign accepting = record_enable_rx || record_active;
 
   rx_frame_fifo #(.DEPTH(RX_FIFO_WORDS)) rx_fifo (
     .write_clk(rx_clk),
@@ -174,7 +185,8 @@ module capture_port
     .frame_length(frame_length),
     .frame_fcs_error(frame_fcs_error),
     .frame_truncated(frame_truncated),
-    .drops_clear(!record_active),
+    .drops_clear(drops_clear),
+    .accepting(accepting),
     .drop_event(drop_event),
     .read_clk(sys_clk),
     .read_rst(sys_rst),
@@ -188,7 +200,8 @@ module capture_port
     .rx_data_valid(rx_data_valid),
     .rx_data_ready(rx_data_ready),
     .rx_data(rx_data),
-    .rx_data_last(rx_data_last)
+    .rx_data_last(rx_data_last),
+    .rx_stopped(rx_stopped)
   );
 
   // Bring receive events to sys_clk

@@ -16,6 +16,7 @@ module rx_frame_fifo #(
   input  logic        frame_fcs_error,
   input  logic        frame_truncated,
   input  logic        drops_clear,
+  input  logic        accepting,
   output logic        drop_event,
 
   input  logic        read_clk,
@@ -30,7 +31,8 @@ module rx_frame_fifo #(
   output logic        rx_data_valid,
   input  logic        rx_data_ready,
   output logic [31:0] rx_data,
-  output logic        rx_data_last
+  output logic        rx_data_last,
+  output logic        rx_stopped
 );
 
   localparam int AW = $clog2(DEPTH);
@@ -200,6 +202,18 @@ module rx_frame_fifo #(
     end
   end
 
+  // Flag the write side stopped: no frame can be taken, and the last one has committed
+  // A frame runs from frame_start through in_frame and header_busy to its commit without a gap. The flag rises
+  // two cycles after the commit count has changed, so the read side sees the count first.
+  logic write_stopped;
+
+  always_ff @(posedge write_clk or posedge write_stage_rst) begin
+    if (write_stage_rst)
+      write_stopped <= 1'b1;
+    else
+      write_stopped <= !accepting && !frame_start && !in_frame && !header_busy && !commit_done;
+  end
+
   // Storage
   logic          memory_write;
   logic [AW-1:0] memory_write_address;
@@ -273,6 +287,27 @@ module rx_frame_fifo #(
   sync_bits #(.WIDTH(CW)) commit_count_sync (
     .clk(read_clk), .rst(read_rst), .async_in(commit_count_gray), .sync_out(commit_count_gray_sync)
   );
+
+  // Report the port stopped once the write side has stopped and every committed frame has been presented
+  // Delay the synchronized flag by two cycles, so that the commit count it follows has reached
+  // commit_count_at_read even if its synchronizer resolved a cycle late.
+  logic       write_stopped_sync;
+  logic [1:0] write_stopped_delay;
+
+  sync_bits #(.WIDTH(1)) write_stopped_crossing (
+    .clk(read_clk), .rst(read_rst), .async_in(write_stopped), .sync_out(write_stopped_sync)
+  );
+
+  always_ff @(posedge read_clk or posedge read_rst) begin
+    if (read_rst) begin
+      write_stopped_delay <= '0;
+      rx_stopped          <= 1'b0;
+    end else begin
+      write_stopped_delay <= {write_stopped_delay[0], write_stopped_sync};
+      rx_stopped          <= write_stopped_delay[1] && read_state == READ_IDLE
+                             && commit_count_at_read == frames_started;
+    end
+  end
 
   // Start the next header once the previous descriptor has been taken
   // frame_waiting is one cycle old. That is safe, because after a header starts the read side spends at least

@@ -185,8 +185,13 @@ module tx_mac #(
 
   // Compare due with a count kept ahead of time_now
   // ahead_count is loaded with time_now + 96, so it shows time_now + 88 of its own cycle whenever the count
-  // advances by one per cycle, which holds outside idle. A due time below 88 ns needs no clamp, because it is
-  // always reached.
+  // advances by one per cycle, which holds outside idle. Due is reached when the sign bit of the 64-bit
+  // difference is clear, so the compare holds across the wrap of the time base. A due time up to 2^63 ns ahead is
+  // waited for and any other counts as past.
+  logic ahead_before_due;
+
+  assign ahead_before_due = ahead_count[60] ^ due[63] ^ ({ahead_count[59:0], 3'b000} < due[62:0]);
+
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
       ahead_count   <= '0;
@@ -194,7 +199,7 @@ module tx_mac #(
       late_reached  <= 1'b0;
     end else begin
       ahead_count   <= time_now + AHEAD_COUNTS;
-      start_reached <= {ahead_count, 3'b000} >= due;
+      start_reached <= !ahead_before_due;
       late_reached  <= start_reached;
     end
   end

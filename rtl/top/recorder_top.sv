@@ -105,10 +105,16 @@ module recorder_top
   reset_copy top_reset_copy       (.clk(sys_clk), .source_rst(sys_rst), .rst(top_rst));
 
   // Board inputs
+  logic power_fail_sampled;
   logic power_fail;
 
   sync_bits #(.WIDTH(1), .STAGES(2)) power_fail_sync (
-    .clk(sys_clk), .rst(top_rst), .async_in(!power_fail_n), .sync_out(power_fail)
+    .clk(sys_clk), .rst(top_rst), .async_in(!power_fail_n), .sync_out(power_fail_sampled)
+  );
+
+  // Filter power-fail glitches
+  level_filter #(.SAMPLES(64)) power_fail_filter (
+    .clk(sys_clk), .rst(top_rst), .level_in(power_fail_sampled), .level_out(power_fail)
   );
 
   // PHY management released after power-up
@@ -153,6 +159,7 @@ module recorder_top
   logic        rx_data_ready [PORTS];
   logic [31:0] rx_data            [PORTS];
   logic        rx_data_last [PORTS];
+  logic        rx_stopped [PORTS];
   logic        tx_frame_valid [PORTS];
   logic        tx_frame_ready [PORTS];
   logic [63:0] tx_frame_due       [PORTS];
@@ -182,7 +189,7 @@ module recorder_top
       .rx_frame_fcs_error(rx_frame_fcs_error[port]), .rx_frame_truncated(rx_frame_truncated[port]),
       .rx_frame_dropped(rx_frame_dropped[port]),
       .rx_data_valid(rx_data_valid[port]), .rx_data_ready(rx_data_ready[port]),
-      .rx_data(rx_data[port]), .rx_data_last(rx_data_last[port]),
+      .rx_data(rx_data[port]), .rx_data_last(rx_data_last[port]), .rx_stopped(rx_stopped[port]),
       .tx_frame_valid(tx_frame_valid[port]), .tx_frame_ready(tx_frame_ready[port]),
       .tx_frame_due(tx_frame_due[port]), .tx_frame_length(tx_frame_length[port]),
       .tx_data_valid(tx_data_valid[port]), .tx_data_ready(tx_data_ready[port]),
@@ -252,7 +259,7 @@ module recorder_top
     .sys_clk, .sys_rst(log_rst),
     .rx_frame_valid, .rx_frame_ready, .rx_frame_stamp, .rx_frame_length, .rx_frame_fcs_error,
     .rx_frame_truncated, .rx_frame_dropped,
-    .rx_data_valid, .rx_data_ready, .rx_data, .rx_data_last,
+    .rx_data_valid, .rx_data_ready, .rx_data, .rx_data_last, .rx_stopped,
     .tx_frame_valid, .tx_frame_ready, .tx_frame_due, .tx_frame_length,
     .tx_data_valid, .tx_data_ready, .tx_data, .tx_data_last,
     .writer_ring_request_valid(ring_request_valid[REQUESTER_WRITER]),
@@ -322,6 +329,7 @@ module recorder_top
   logic        error_program_failure;
   logic        error_uncorrectable;
   logic        error_channel_reset;
+  logic        error_indicator;
 
   flash_manager #(
     .BLOCKS_PER_LUN(BLOCKS_PER_LUN_CONFIG),
@@ -477,7 +485,7 @@ module recorder_top
     .plls_locked, .ring_full, .replay_holding_off, .power_fail_seen, .closing_index_written, .index_valid,
     .offload_active(offload_page_request),
     .error_program_failure, .error_uncorrectable,
-    .error_dropped_frame(dropped_frame), .error_walker_drop(walker_drop), .error_channel_reset,
+    .error_dropped_frame(dropped_frame), .error_walker_drop(walker_drop), .error_channel_reset, .error_indicator,
     .port_events, .port_link,
     .channel_count_valid, .channel_count,
     .walker_drops, .pages_closed, .pages_programmed, .pages_read, .ring_pages_used, .recording, .last_page,
@@ -488,6 +496,6 @@ module recorder_top
   assign led[0] = plls_locked;
   assign led[1] = (mode == MODE_RECORD);
   assign led[2] = (mode == MODE_REPLAY) || (mode == MODE_OFFLOAD);
-  assign led[3] = ring_full || power_fail_seen;
+  assign led[3] = error_indicator;
 
 endmodule

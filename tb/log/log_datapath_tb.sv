@@ -16,6 +16,7 @@ module log_datapath_tb
 
   // DUT signals
   logic         rx_frame_valid [P];
+  logic         rx_stopped [P];
   logic         rx_frame_ready [P];
   logic [63:0]  rx_frame_stamp [P];
   logic [13:0]  rx_frame_length [P];
@@ -60,7 +61,7 @@ module log_datapath_tb
   log_datapath #(.RING_PAGES(RING_PAGES_TB)) dut (
     .sys_clk(clk), .sys_rst(rst),
     .rx_frame_valid, .rx_frame_ready, .rx_frame_stamp, .rx_frame_length, .rx_frame_fcs_error,
-    .rx_frame_truncated, .rx_frame_dropped, .rx_data_valid, .rx_data_ready, .rx_data, .rx_data_last,
+    .rx_frame_truncated, .rx_frame_dropped, .rx_data_valid, .rx_data_ready, .rx_data, .rx_data_last, .rx_stopped,
     .tx_frame_valid, .tx_frame_ready, .tx_frame_due, .tx_frame_length, .tx_data_valid, .tx_data_ready,
     .tx_data, .tx_data_last,
     .writer_ring_request_valid(w_req_valid), .writer_ring_request_ready(w_req_ready),
@@ -184,6 +185,12 @@ module log_datapath_tb
     frames.push_back(f);
     port_frames[port].push_back(frames.size() - 1);
   endfunction
+
+  // Report a source stopped once it has presented its last frame
+  always @(negedge clk) begin
+    for (int n = 0; n < P; n++)
+      rx_stopped[n] = desc_next[n] >= port_frames[n].size();
+  end
 
   // Capture source
   always @(negedge clk) begin
@@ -1003,6 +1010,33 @@ module log_datapath_tb
     tx_ready_percent = 100; r_ready_percent = 70; r_gap_percent = 5; r_latency = 30;
     run_replay(closed.size() - RING_PAGES_TB / 2, closed.size() - 1, 0, 10, "ring wrap replay");
     ring_tail_page = 0;
+
+    // 11. A recording whose stamps pass 2^64, replayed in full and from a start time after the wrap. Signed
+    // longint compares of stamps near zero order them modulo 2^64, as the writer and the walker must.
+    $display("test stamps across the time base wrap");
+    reset_sources();
+    w_ready_percent = 60; w_data_percent = 80; close_ready_percent = 50; w_done_latency = 20;
+    data_gap_percent = 10; frame_gap_percent = 10;
+    stamp_clock = -64'sd300_000;
+    random_frames(600, 64, 1522, 5);
+    start_recording(13);
+    stop_recording("time wrap");
+    check_recording(-1, -1);
+    check_page_headers("time wrap");
+    check(closed.size() > 2 && longint'(closed[0].min_stamp) < 0 && longint'(closed[closed.size() - 1].max_stamp) > 0,
+          "time wrap: the recording passes 2^64");
+    present_limit = closed.size() - 1;
+    tx_ready_percent = 70; r_ready_percent = 70; r_gap_percent = 5; r_latency = 30;
+    run_replay(0, closed.size() - 1, 0, 10, "time wrap replay");
+    begin
+      longint st;
+      int first_page;
+      st = 64'sd1000;
+      first_page = 0;
+      for (int g = 0; g < closed.size(); g++) if (longint'(closed[g].max_stamp) - st >= 0) begin first_page = g; break; end
+      $display("  replay from a start time after the wrap (page %0d)", first_page);
+      run_replay(first_page, closed.size() - 1, st, 10, "time wrap start time");
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1);

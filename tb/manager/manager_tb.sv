@@ -246,6 +246,7 @@ module manager_tb;
   int     page_programs [int];
   int     reset_luns;
   int     aborted_erases;
+  int     first_erases_after_power;
 
   // Directed hooks: reset a channel when an erase is presented, or when a completion enters its queue
   int     hook_erase_channel;
@@ -292,6 +293,7 @@ module manager_tb;
     longint           end_time;
     int               tag0;
     int               tag1;
+    bit               ahead;
   } op_t;
 
   op_t           lun_op [8][4];
@@ -302,6 +304,9 @@ module manager_tb;
   logic [7:0]    ready_enable;
   bit            lun_busy [8][4];
   int            erases_in_flight [8];
+
+  // A LUN that has programmed no pair in this recording may erase beside others and after power fail
+  bit            lun_programmed [8][4];
 
   always_comb begin
     for (int c = 0; c < 8; c++)
@@ -372,6 +377,8 @@ module manager_tb;
   always @(posedge clk)
     if (record_start)
       for (int c = 0; c < 8; c++) begin
+        for (int l = 0; l < 4; l++)
+          lun_programmed[c][l] = 1'b0;
         model_programs[c] = 0;
         model_erases[c] = 0;
         model_reads[c] = 0;
@@ -442,6 +449,7 @@ module manager_tb;
         if (!power_fail_seen) fail("RESET LUN before power fail");
         if (lun_op[c][l].active) begin
           if (lun_op[c][l].cmd.op != OP_ERASE_PAIR) fail("RESET LUN aborts a program or read");
+          else if (!lun_op[c][l].ahead) fail($sformatf("RESET LUN aborts the first erase of ch%0d lun%0d", c, l));
           else begin
             erases_in_flight[c]--;
             aborted_erases++;
@@ -456,6 +464,7 @@ module manager_tb;
         OP_PROGRAM, OP_PROGRAM_PAIR, OP_PROGRAM_INDEX: begin
           check_program(c, cmd);
           if (!onfi_wp_n) fail("program while WP# is asserted");
+          if (cmd.op != OP_PROGRAM_INDEX) lun_programmed[c][l] = 1'b1;
           lun_op[c][l].tag0 = (cmd.op == OP_PROGRAM_INDEX) ? -6 : slot_tag[cmd.slot];
           lun_op[c][l].tag1 = (cmd.op == OP_PROGRAM_PAIR) ? slot_tag[cmd.slot_pair] : -2;
           lun_op[c][l].end_time = cycle + (slow_flash ? 400 : 40) + $urandom_range(0, slow_flash ? 400 : 80);
@@ -465,9 +474,15 @@ module manager_tb;
         end
         OP_ERASE_PAIR: begin
           if (!onfi_wp_n) fail("erase while WP# is asserted");
-          if (check_no_erase) fail($sformatf("erase started on ch%0d after power fail", c));
-          erases_in_flight[c]++;
-          if (erases_in_flight[c] > 1) fail($sformatf("ch%0d has %0d erases in flight", c, erases_in_flight[c]));
+          lun_op[c][l].ahead = lun_programmed[c][l];
+          if (lun_op[c][l].ahead) begin
+            if (check_no_erase) fail($sformatf("erase ahead started on ch%0d after power fail", c));
+            erases_in_flight[c]++;
+            if (erases_in_flight[c] > 1)
+              fail($sformatf("ch%0d has %0d erases ahead in flight", c, erases_in_flight[c]));
+          end else if (power_fail_seen) begin
+            first_erases_after_power++;
+          end
           if (cmd.row.block[0] != 1'b0 || cmd.row.page != 0) fail("erase row not a block pair start");
           lun_op[c][l].end_time = cycle + (slow_flash ? 1500 : 150) + $urandom_range(0, 150);
           for (int b = 0; b < 2; b++)
@@ -534,7 +549,7 @@ module manager_tb;
             end
           end
           OP_ERASE_PAIR: begin
-            erases_in_flight[c]--;
+            if (lun_op[c][l].ahead) erases_in_flight[c]--;
             entry.failed = erase_fails[c][l][cmd.row.block] || erase_fail_next[c];
             erase_fail_next[c] = 1'b0;
             for (int b = 0; b < 2; b++)
@@ -618,7 +633,7 @@ module manager_tb;
       if (lun_op[c][l].active) begin
         channel_command_t cmd;
         cmd = lun_op[c][l].cmd;
-        if (cmd.op == OP_ERASE_PAIR) erases_in_flight[c]--;
+        if (cmd.op == OP_ERASE_PAIR && lun_op[c][l].ahead) erases_in_flight[c]--;
         lun_op[c][l].active = 1'b0;
       end
     end
@@ -657,16 +672,19 @@ module manager_tb;
   int  writer_gap_max;
   bit  index_clean_end;
 
+  // Stamp of page 0, moved to put the wrap of the time base inside a recording
+  longint stamp_base = 0;
+
   function automatic page_header_t make_header(input int g);
     page_header_t header;
     header = '0;
     header.page_number  = 32'(g);
     header.recording    = recording;
-    header.first_record = (g % 3 == 0) ? 16'd64 : ((g % 7 == 0) ? 16'hFFFF : 16'(100 + g % 500));
+    header.first_record = (g % 5 == 0) ? 16'd64 : ((g % 7 == 0) ? 16'hFFFF : 16'(100 + g % 500));
     header.used_bytes   = 16'd16384;
     header.record_count = 16'(g % 50 + 1);
-    header.min_stamp    = 64'(g) * 64'd1000;
-    header.max_stamp    = 64'(g) * 64'd1000 + 64'd500;
+    header.min_stamp    = 64'(stamp_base) + 64'(g) * 64'd1000;
+    header.max_stamp    = 64'(stamp_base) + 64'(g) * 64'd1000 + 64'd500;
     return header;
   endfunction
 
@@ -959,6 +977,7 @@ module manager_tb;
     hook_fired = 0;
     reset_luns = 0;
     aborted_erases = 0;
+    first_erases_after_power = 0;
     page_programs.delete();
     for (int c = 0; c < 8; c++) begin
       program_fail_after_power[c] = 1'b0;
@@ -1179,6 +1198,15 @@ module manager_tb;
     record(12, 12);
     replay(64'd7400, 7, int'(last_page));
     replay(64'd7501, 8, int'(last_page));
+
+    // Stamps pass 2^64 between pages 59 and 60
+    stamp_base = -64'sd60000;
+    record(120, 120);
+    replay(-64'sd3000, group_start(57, int'(last_page) + 1), int'(last_page));
+    replay(64'sd1, group_start(60, int'(last_page) + 1), int'(last_page));
+    replay(-64'sd70000, 0, int'(last_page));
+    replay(64'sd100000, 999999, int'(last_page));
+    stamp_base = 0;
     finish_scenario("start_time");
   endtask
 
@@ -1535,6 +1563,62 @@ module manager_tb;
     finish_scenario("lp11");
   endtask
 
+  // Power fail while the first erases of a recording run: channels 0 and 1 erase the index pair, then LUN 0's
+  // first pair; the flush must still program every closed page up to the flush end and write the closing index
+  task automatic scenario_first_erases();
+    int offsets [8] = '{30, 300, 900, 1500, 1800, 2400, 3100, 3600};
+    int index_running;
+    int erase_started;
+    $display("scenario first_erases: power fail while the first erases of a recording run, swept over 8 times");
+    index_running = 0;
+    erase_started = 0;
+    foreach (offsets[i]) begin
+      int run_pages;
+      restart();
+      writer_gap_max = 1;
+      slow_flash = 1;
+      writer_stop_request = 1'b0;
+      begin
+        bit refused;
+        write_mode(MODE_RECORD, refused);
+      end
+      writer_done = 1'b0;
+      fork writer(100000); join_none
+      repeat (offsets[i]) @(negedge clk);
+      if (lun_op[0][0].active && lun_op[0][0].cmd.op == OP_ERASE_PAIR && lun_op[0][0].cmd.row.block == 0)
+        index_running++;
+      power_fail <= 1'b1;
+      repeat (4) @(negedge clk);
+      check_no_erase = 1;
+      while (!(mode == MODE_IDLE && !busy)) @(negedge clk);
+      check_no_erase = 0;
+      while (!writer_done) @(negedge clk);
+      if (first_erases_after_power != 0) erase_started++;
+      run_pages = (int'(pages_closed) < int'(dut.engine.program_limit)) ? int'(pages_closed)
+                                                                          : int'(dut.engine.program_limit);
+      $display("  run %0d: power fail %0d cycles after record, %0d pages closed, flush end %0d, last page %0d, %0d first erases after power fail",
+               i, offsets[i], pages_closed, dut.engine.program_limit, $signed(last_page), first_erases_after_power);
+      if (!power_fail_seen) fail("power fail not seen");
+      if (onfi_wp_n) fail("WP# not asserted");
+      if (pages_closed == 0) fail("no page closed");
+      if (int'(last_page) + 1 != run_pages)
+        fail($sformatf("run %0d: the run holds %0d pages, expected %0d", i, int'(last_page) + 1, run_pages));
+      if (!closing_index_written) fail($sformatf("run %0d: closing index not written", i));
+      for (int g = 0; g <= int'(last_page) && last_page != '1; g++)
+        if (!page_has_copy(g)) fail($sformatf("page %0d named by the closing index has no clean copy", g));
+      if (last_page != '1) check_index(int'(last_page));
+      power_fail <= 1'b0;
+      slow_flash = 0;
+      repeat (10) @(negedge clk);
+      if (last_page != '1) replay(0, 0, int'(last_page));
+    end
+    $display("  %0d of 8 runs failed power while an index pair erased, %0d started a first erase after it",
+             index_running, erase_started);
+    if (index_running == 0) fail("no run failed power while an index pair erased");
+    if (erase_started == 0) fail("no run started a first erase after power fail");
+    finish_scenario("first_erases");
+  endtask
+
   // BUSY before the SDRAMs are initialized: set after the table clear, every start refused, then a recording
   task automatic scenario_sdram_init();
     bit refused;
@@ -1611,6 +1695,7 @@ module manager_tb;
     if (only == "all" || only == "lp07")          scenario_lp07();
     if (only == "all" || only == "lp10")          scenario_lp10();
     if (only == "all" || only == "lp11")          scenario_lp11();
+    if (only == "all" || only == "first_erases")  scenario_first_erases();
     if (only == "all" || only == "sdram_init")    scenario_sdram_init();
     if (only == "all" || only == "small_flash")   scenario_small_flash();
 

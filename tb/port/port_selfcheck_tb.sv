@@ -73,6 +73,7 @@ module port_selfcheck_tb;
   logic        rx_data_ready;
   logic [31:0] rx_data;
   logic        rx_data_last;
+  logic        rx_stopped;
   logic        tx_frame_valid = 1'b0;
   logic        tx_frame_ready;
   logic [63:0] tx_frame_due = '0;
@@ -597,6 +598,48 @@ module port_selfcheck_tb;
     phy_drain();
     wait_reader_idle();
 
+    // Idle during a frame: the frame keeps the drops before it, and rx_stopped waits for its descriptor
+    step("record_enable falls in mid-frame with drops pending");
+    clear_counts();
+    check(!rx_stopped, "rx_stopped low while recording");
+    reader_stall = 1'b1;
+    for (int i = 0; i < 10; i++) begin
+      expected_t entry;
+      make_frame(id, 1000, frame);
+      entry.frame          = frame;
+      entry.fcs_error      = 1'b0;
+      entry.dropped_before = -1;
+      expected[id]         = entry;
+      phy_send(id, frame);
+      id++;
+    end
+    phy_drain();
+    reader_stall = 1'b0;
+    repeat (3000) @(posedge sys_clk);
+    check(drop_count == 2, $sformatf("drop_count %0d before the last frame", drop_count));
+    expected.delete();
+    send_expected(id++, 1500, 1'b0, 2);
+    repeat (400) @(posedge rgmii_rxc);
+    record_enable = 1'b0;
+    repeat (40) @(posedge sys_clk);
+    check(!rx_stopped, "rx_stopped low while a taken frame arrives");
+    begin
+      bit presented = 1'b0;
+      int cycles    = 0;
+      while (!rx_stopped && cycles < 20000) begin
+        @(posedge sys_clk);
+        presented |= rx_frame_valid;
+        cycles++;
+      end
+      check(rx_stopped, "rx_stopped never rose after the last frame");
+      check(presented, "rx_stopped rose before the last frame was presented");
+    end
+    wait_reader_idle();
+    check(rx_stopped, "rx_stopped after the last frame");
+    record_enable = 1'b1;
+    repeat (40) @(posedge sys_clk);
+    check(!rx_stopped, "rx_stopped low again once recording");
+
     // Clock loss in mid-frame with committed frames waiting
     step("clock loss in mid-frame");
     reader_stall = 1'b1;
@@ -623,6 +666,7 @@ module port_selfcheck_tb;
       wait_reader_idle();
       #1000;
       check(!rx_frame_valid, "cut frame never presented");
+      check(rx_stopped, "rx_stopped while the port is held without a clock");
       rx_half_period = 3.9995;
       rx_running = 1'b1;
       @(posedge rgmii_rxc);
@@ -633,6 +677,8 @@ module port_selfcheck_tb;
       check(($realtime - restarted_at) / (2 * rx_half_period) >= 1000 &&
             ($realtime - restarted_at) / (2 * rx_half_period) < 1012, "released after 1,000 clean cycles");
       check(link_up, "link up after release");
+      repeat (20) @(posedge sys_clk);
+      check(!rx_stopped, "rx_stopped low once released while recording");
     end
     send_expected(id++, 500);
     send_expected(id++, 64);
@@ -773,6 +819,37 @@ module port_selfcheck_tb;
       wait (tx_start_time.size() == 4);
       wait (tx_idle_cycles > 2);
       check(late_count == 2 && sent_count == 4, $sformatf("frame due at 0 sent late: late_count %0d", late_count));
+    end
+
+    // Transmit across the wrap of the time base
+    step("transmit across the time base wrap");
+    begin
+      longint due;
+      byte    frame[$];
+      record_enable = 1'b0;
+      repeat (10) @(posedge sys_clk);
+      #1;
+      set_value = 64'hFFFF_FFFF_FFFF_F000;
+      set_valid = 1'b1;
+      @(posedge sys_clk);
+      #1;
+      set_valid = 1'b0;
+      due = longint'(time_now) + 6000 + 5;
+      make_frame(903, 64, frame);
+      tx_push(due, frame);
+      wait (tx_start_time.size() == 5);
+      wait (tx_idle_cycles > 2);
+      check(tx_start_time[4] - (due - 64) >= 0 && tx_start_time[4] - (due - 64) < 8,
+            $sformatf("preamble at %0d for due %0d past the wrap", tx_start_time[4], due));
+      check(late_count == 2 && sent_count == 5, $sformatf("on time past the wrap: late_count %0d", late_count));
+
+      // Send at once a due time more than 2^63 ns ahead, which counts as past
+      due = longint'(time_now) + 64'h8000_0000_0000_1000;
+      tx_push(due, frame);
+      wait (tx_start_time.size() == 6);
+      wait (tx_idle_cycles > 2);
+      check(late_count == 3 && sent_count == 6,
+            $sformatf("due 2^63 + 4096 ns ahead sent late: late_count %0d", late_count));
     end
 
     $display("%0d passed, %0d failed", passed, failed);

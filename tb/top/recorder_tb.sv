@@ -197,6 +197,7 @@ module recorder_tb
 
   // Mirror the state that the scenarios poll
   always @(posedge ref_clk) recorder_tb_io::plls_locked <= dut.plls_locked;
+  always @(posedge dut.sys_clk) recorder_tb_io::led_pins <= led;
   always @(posedge dut.sys_clk) recorder_tb_io::sdram_ready <= dut.sdram_init_done;
 
   for (genvar p = 0; p < PORTS; p++) begin : mirrors
@@ -423,6 +424,19 @@ module recorder_tb
           power.fail();
         REQ_POWER_RESTORE:
           power.restore();
+        REQ_POWER_PULSE: begin
+          // Center the pulse on a sys_clk rising edge when asked, one measured period after the last one
+          if (r.arguments[0] == 1) begin
+            realtime last_rise;
+            @(posedge dut.sys_clk);
+            last_rise = $realtime;
+            @(posedge dut.sys_clk);
+            #(($realtime - last_rise) - r.values[0] / 2.0);
+          end
+          time_result[r.ticket] = $realtime;
+          power.glitch(r.values[0]);
+          count_result[r.ticket] = longint'(dut.power_fail_sync.stage[0]);
+        end
         REQ_RING_PAGE: begin
           // Ring byte address bit 8 selects the device, and the device word is {address[25:9], address[7:2]}
           ring_page = {};
@@ -445,7 +459,13 @@ module recorder_tb
   end
 
   // Channel commands and completions at the manager's ports
-  int erases_open [CHANNELS];
+  // Erase rule of the flash manager chapter: a first erase goes to a LUN that has had no program in the recording, and
+  // any number of them can run on a channel; at most one erase ahead runs per channel, none starts after power fail,
+  // and a RESET LUN never aborts a first erase
+  localparam int LUNS_TB = 4;
+  bit lun_programmed [CHANNELS][LUNS_TB];
+  bit first_erase_open [CHANNELS][LUNS_TB];
+  bit ahead_erase_open [CHANNELS][LUNS_TB];
   bit power_fail_taken;
   bit notice_pending [CHANNELS];
 
@@ -459,7 +479,8 @@ module recorder_tb
   always @(posedge dut.sys_rst)
     for (int c = 0; c < CHANNELS; c++) begin
       notice_pending[c] = 1'b0;
-      erases_open[c]    = 0;
+      first_erase_open[c] = '{default: 1'b0};
+      ahead_erase_open[c] = '{default: 1'b0};
     end
 
   // Fire an armed domain reset at its event
@@ -509,15 +530,30 @@ module recorder_tb
         e.row         = dut.command[c].row;
         command_log.push_back(e);
         if (e.op == OP_ERASE_PAIR) begin
-          if (erases_open[c] != 0) begin
+          automatic int lun = int'(e.row.lun);
+          automatic bit first = !lun_programmed[c][lun];
+          if (first_erase_open[c][lun] || ahead_erase_open[c][lun]) begin
             erase_rule_errors++;
-            $display("%t ERROR channel %0d: erase issued with %0d erases open", $realtime, c, erases_open[c]);
+            $display("%t ERROR channel %0d: erase issued to LUN %0d with an erase open", $realtime, c, lun);
           end
-          if (power_fail_taken) begin
+          if (!first && ahead_erase_open[c].or() != 0) begin
+            erase_rule_errors++;
+            $display("%t ERROR channel %0d: second erase ahead issued", $realtime, c);
+          end
+          if (!first && power_fail_taken) begin
             erase_after_power_fail++;
-            $display("%t ERROR channel %0d: erase issued after the power-fail warning", $realtime, c);
+            $display("%t ERROR channel %0d: erase ahead issued after the power-fail warning", $realtime, c);
           end
-          erases_open[c]++;
+          if (first)
+            first_erase_open[c][lun] = 1'b1;
+          else
+            ahead_erase_open[c][lun] = 1'b1;
+        end
+        if (e.op == OP_PROGRAM || e.op == OP_PROGRAM_PAIR)
+          lun_programmed[c][int'(e.row.lun)] = 1'b1;
+        if (e.op == OP_RESET_LUN && first_erase_open[c][int'(e.row.lun)]) begin
+          erase_rule_errors++;
+          $display("%t ERROR channel %0d: RESET LUN aborts the first erase of LUN %0d", $realtime, c, e.row.lun);
         end
       end
       if (dut.done_valid[c] && dut.done_ready[c]) begin
@@ -531,17 +567,28 @@ module recorder_tb
         d.failed        = dut.done[c].failed;
         d.uncorrectable = dut.done[c].uncorrectable;
         done_log.push_back(d);
-        if (d.op == OP_ERASE_PAIR && erases_open[c] > 0)
-          erases_open[c]--;
+        // Close the erase of the LUN, also when a RESET LUN aborted it
+        if (d.op == OP_ERASE_PAIR || d.op == OP_RESET_LUN) begin
+          first_erase_open[c][int'(d.row.lun)] = 1'b0;
+          ahead_erase_open[c][int'(d.row.lun)] = 1'b0;
+        end
       end
       if (dut.channel_reset[c]) begin
         channel_resets_seen[c]++;
-        erases_open[c] = 0;
+        first_erase_open[c] = '{default: 1'b0};
+        ahead_erase_open[c] = '{default: 1'b0};
         notice_pending[c] = 1'b0;
       end
     end
     if (dut.power_fail)
       power_fail_taken = 1'b1;
+
+    // Start the rule afresh with every recording
+    if (dut.record_start) begin
+      power_fail_taken = 1'b0;
+      for (int c = 0; c < CHANNELS; c++)
+        lun_programmed[c] = '{default: 1'b0};
+    end
   end
 
   // Handshake counts at the main internal interfaces, printed with +probe_us=<period>

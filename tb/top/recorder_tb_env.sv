@@ -2072,7 +2072,8 @@ package recorder_tb_env_pkg;
         check(CHECK_PIN_TIMING, tx_timing_errors[port] == 0,
               $sformatf("port %0d: %0d transmit setup or hold errors", port, tx_timing_errors[port]));
       check(CHECK_SCENARIO, erase_rule_errors == 0,
-            $sformatf("%0d erases issued to a channel with an erase open", erase_rule_errors));
+            $sformatf("%0d erase rule errors (a second erase on a LUN or a second erase ahead on a channel, or a first erase aborted)",
+                      erase_rule_errors));
       check(CHECK_SCENARIO, notice_rule_errors == 0,
             $sformatf("%0d commands taken between a domain reset and its reset notice", notice_rule_errors));
       print_checks();

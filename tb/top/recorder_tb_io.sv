@@ -11,7 +11,7 @@ package recorder_tb_io;
     REQ_PHY_STOP_MID_FRAME, REQ_PHY_START,
     REQ_PHY_EXPORT, REQ_FLASH_SCAN, REQ_FLASH_READ, REQ_FLASH_INJECT, REQ_FLASH_FAIL_ERASE, REQ_FLASH_EXPORT, REQ_EXPORT,
     REQ_DOMAIN_RESET, REQ_PPS, REQ_POWER_FAIL, REQ_POWER_RESTORE, REQ_SDRAM_LAPSE, REQ_RING_PAGE,
-    REQ_HOST_CLOCK_GAP, REQ_HOST_EXPECT_LOSS, REQ_HOST_PAGE, REQ_USB_RESET
+    REQ_HOST_CLOCK_GAP, REQ_HOST_EXPECT_LOSS, REQ_HOST_PAGE, REQ_USB_RESET, REQ_POWER_PULSE
   } request_kind_t;
 
   typedef struct {
@@ -76,6 +76,7 @@ package recorder_tb_io;
   bit      power_protected;
   real     power_hold_up;
   bit      power_within_hold_up;
+  logic [3:0] led_pins;
 
   // Exported by the module on request
   wire_frame_t wire_frames [PORTS][$];

@@ -34,6 +34,15 @@ def read_list(path):
     return scenarios
 
 
+def read_known(path):
+    known = {}
+    if path is None:
+        return known
+    for name, reason in read_list(path):
+        known[name] = reason
+    return known
+
+
 def run_one(binaries, name, arguments, logs, timeout):
     log_path = os.path.join(logs, f"{name}.log")
     if arguments.startswith("not built"):
@@ -80,13 +89,20 @@ def main():
     parser.add_argument("--logs", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900, help="wall-clock limit of one scenario, s")
+    parser.add_argument("--known", help="list of scenarios expected to fail, each with its reason")
     parser.add_argument("only", nargs="*")
     args = parser.parse_args()
 
     try:
         scenarios = [s for s in read_list(args.list) if not args.only or s[0] in args.only]
+        known = read_known(args.known)
     except (OSError, ValueError) as error:
         print(f"top: cannot read the scenario list: {error}")
+        print("0 passed, 1 failed")
+        return 1
+    stray = sorted(set(known) - {name for name, _ in read_list(args.list)})
+    if stray:
+        print(f"top: known failures not in the scenario list: {' '.join(stray)}")
         print("0 passed, 1 failed")
         return 1
     missing = [name for name in args.only if name not in [s[0] for s in scenarios]]
@@ -115,11 +131,24 @@ def main():
 
     order = [name for name, _ in scenarios]
     results.sort(key=lambda item: order.index(item[0]))
+    # Judge each result against the known failures
+    # A known failure counts only when the scenario ran to its result line; a crash, a time-out or a missing binary
+    # of a listed scenario is an unexpected failure, and so is a listed scenario that passes.
     print("top: summary")
+    passed = failed = known_missed = 0
     for name, verdict in results:
+        if name in known and verdict == "pass":
+            verdict = f"FAIL (listed as a known failure but passed: {known[name]})"
+            failed += 1
+        elif name in known and verdict.startswith("FAIL (exit status"):
+            verdict = f"known failure ({known[name]})"
+            known_missed += 1
+        elif verdict == "pass":
+            passed += 1
+        else:
+            failed += 1
         print(f"  {name:<16} {verdict}")
-    passed = sum(1 for _, verdict in results if verdict == "pass")
-    failed = len(results) - passed
+    print(f"top: {known_missed} known failures")
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 and passed > 0 else 1
 

@@ -90,6 +90,7 @@ module capture_port_ooc (
   logic        rx_data_valid;
   logic [31:0] rx_data;
   logic        rx_data_last;
+  logic        rx_stopped;
   logic        tx_frame_ready;
   logic        tx_data_ready;
   logic        link_up;
@@ -99,14 +100,14 @@ module capture_port_ooc (
   capture_port port (.*);
 
   // Load every output into a second chain and shift it out
-  localparam int OUTPUT_BITS = 1 + 64 + 14 + 1 + 1 + 16 + 1 + 32 + 1 + 1 + 1 + 1 + 1 + 6 + 1 + 64;
+  localparam int OUTPUT_BITS = 1 + 64 + 14 + 1 + 1 + 16 + 1 + 32 + 1 + 1 + 1 + 1 + 1 + 1 + 6 + 1 + 64;
 
   logic [OUTPUT_BITS-1:0] output_chain;
 
   always_ff @(posedge sys_clk) begin
     if (scan_load)
       output_chain <= {rx_frame_valid, rx_frame_stamp, rx_frame_length, rx_frame_fcs_error, rx_frame_truncated,
-                       rx_frame_dropped, rx_data_valid, rx_data, rx_data_last, tx_frame_ready, tx_data_ready,
+                       rx_frame_dropped, rx_data_valid, rx_data, rx_data_last, rx_stopped, tx_frame_ready, tx_data_ready,
                        link_up, port_in_reset, port_events, set_refused, pps_time};
     else
       output_chain <= output_chain >> 1;
