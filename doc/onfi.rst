@@ -234,13 +234,23 @@ with fast figures of 0.6 times the slow ones.
 
 The two DQ lines follow from the budget's tDS and tDH rows with X in place of the I/O-cell figure A1: tDS is
 (20 + 0.6 S) − (10 + X) − 0.6 and tDH is (30 + 0.6 X) − (20 + S) − 0.6, where 0.6 ns covers board skew, the skew
-between the two output cells and jitter. For S = 5.0 ns, X must lie between 1.0 and 5.4 ns.
+between the two output cells and jitter. For S = 5.0 ns, X must lie between 1.0 and 5.4 ns. S in the two DQ lines
+is the path of the WE# release register, because tDS and tDH are measured to the WE# rising edge, which that register
+alone makes.
 
 The registers keep their names through synthesis. In the image, the cells of channel c are
 ``channels[c].flash.controller.io.<register>_TRELLIS_FF_Q`` (``_Q_1`` to ``_Q_7`` for the other bits of a bus, whose
 bit is found from the pad that the register drives), and the capture cells are
 ``channels[c].flash.controller.io.dq_inputs[i].dq_capture_register``. The registers are ``we_toggle``,
 ``re_toggle``, ``we_release``, ``re_release``, ``we_pull``, ``re_pull``, ``dq_launch`` and ``dq_sampled``.
+
+``make phase-check`` sums each pin path of the routed image from the delay dump of the run. A path is the slice
+register's clock-to-output, the routed delay of each net, the input-to-output delay of the gate LUT for S, and the
+output buffer of the pad. The register and LUT figures are nextpnr's own, taken from steps of the run's timing
+report (0.395 ns and 0.180 ns at speed grade 8). nextpnr adds nothing at a pad, so the buffer is the slow LVCMOS33
+figure of the Trellis timing database (PADDO to PAD, 2.193 ns). The gate must be the only cell on its register's
+output and must drive the channel's own WE# or RE# pad, and the launch registers of a channel must drive its eight
+DQ pads.
 
 Resets
 ------

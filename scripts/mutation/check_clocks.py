@@ -21,6 +21,7 @@ BOARD_CLOCKS = {
 }
 
 STATEMENT = re.compile(r'^\s*(FREQUENCY|PERIOD)\s+PORT\s+"([^"]+)"\s+(\d+(?:\.\d+)?)\s*(MHZ|NS)\s*;\s*(#.*)?$')
+PLL_SITE = re.compile(r'^\s*LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"(EHXPLL_(?:UL|UR|LL|LR))"\s*;\s*(#.*)?$')
 
 
 def read_clock_table(path):
@@ -71,10 +72,14 @@ def main():
         report.result("inputs", [f"{type(error).__name__}: {error}"], "")
         return report.finish()
 
-    # Every line is a comment or a FREQUENCY or PERIOD on a port
-    constrained, failures = {}, []
+    # Every line is a comment, a FREQUENCY or PERIOD on a port, or the site of a PLL
+    constrained, failures, sites = {}, [], []
     for number, line in enumerate(lines, 1):
         if check_lpf.COMMENT.match(line):
+            continue
+        match = PLL_SITE.match(line)
+        if match:
+            sites.append((number, match.group(1), match.group(2)))
             continue
         match = STATEMENT.match(line)
         if not match:
@@ -87,6 +92,14 @@ def main():
         megahertz = value if unit == "MHZ" else 1000.0 / value
         constrained.setdefault(port, []).append((number, megahertz))
     report.result("syntax", failures, f"{sum(len(entries) for entries in constrained.values())} clock statements")
+
+    # Each PLL on its own site
+    failures = []
+    for index, (number, cell, site) in enumerate(sites):
+        for other_number, other_cell, other_site in sites[:index]:
+            if cell == other_cell or site == other_site:
+                failures.append(f"lines {other_number} and {number}: {other_cell} at {other_site}, {cell} at {site}")
+    report.result("PLL sites", failures, f"{len(sites)} PLLs on distinct sites")
 
     # Constrained ports are board clock inputs
     failures = []

@@ -74,7 +74,8 @@ def check_nextpnr(words, name, seed):
     else:
         run = f"build/pnr/seed{seed}"
         expected = {"--seed": seed, "--textcfg": f"{run}/recorder_top.config", "--report": f"{run}/report.json",
-                    "--log": f"{run}/nextpnr.log", "--post-route": "flow/dump_delays.py"}
+                    "--log": f"{run}/nextpnr.log", "--pre-pack": "flow/pll_sites.py",
+                    "--post-route": "flow/image_post_route.py"}
         for option, value in expected.items():
             if values(words, option) != [value]:
                 failures.append(f"pnr: {option} is {values(words, option)}, expected {value}")
