@@ -52,7 +52,8 @@ those tests: exists and passes, exists and fails, or not built yet.
      - The four LUNs of a channel reach their block ends together, so four erases run at power fail and the flush ends
        at 20.5 ms.
      - serious
-     - At most one erase in flight per channel, and none started after power fail.
+     - At most one erase ahead in flight per channel and none after power fail. The first erases of a recording run
+       one per LUN, are never aborted, and start after power fail when the flush needs them.
      - PFAIL-FULL, TOP-PFAIL
      - TOP-PFAIL exists and fails (no power-up index read) and has no erase running at power fail yet. PFAIL-FULL not
        built yet. MANAGER-SELF checks at most one erase in flight per channel and passes

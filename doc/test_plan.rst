@@ -130,11 +130,12 @@ Unit and model tests
      - the flash manager's designer self-check against channel models, seeds 1 to 3: the log protocol scenarios LP-01 to
        LP-07, LP-10 and LP-11 (swept), mode rules, WP#, the closing index and the counters. LP-08 and LP-09 hold by
        construction, because the manager has one request in flight at a time
-     - no program of a page that is not erased, no read of a page that holds no page, at most one erase in flight per
-       channel, closing index and counters as predicted
+     - no program of a page that is not erased, no read of a page that holds no page, at most one erase ahead in flight
+       per channel, no first erase aborted, closing index and counters as predicted
      - CI
-     - exists and passes (designer's self-check). 18 passed, 0 failed on each of seeds 1 to 3 (``make
-       manager-selfcheck``)
+     - exists and passes (designer's self-check). 21 passed, 0 failed on each of seeds 1 to 3 (``make
+       manager-selfcheck`` at d21370b), among them first_erases, a power fail at eight instants of a recording's
+       first erases
    * - FLASH-SELF
      - the flash channel's designer self-check against its own ONFI target model: power-up bus cycles, the address
        cycles of every command, RESET LUN during an erase, a two-plane program and a read
@@ -247,13 +248,58 @@ the log protocol cases, run with ``make test-top-long`` outside CI.
    * - TOP-PFAIL
      - power fail with an erase running on every channel on the LUN due for the next pair, one failed program, a page
        without a partner, and a frame that straddles the last page flushed; reduced to 3 pages per channel
-     - no erase starts after power fail and never more than one per channel; the closing index on two channels names the
+     - no erase ahead starts after power fail and never more than one erase ahead per channel; no first erase aborted;
+       the closing index on two channels names the
        last frame whose bytes all lie in programmed pages; after restart, replay returns every frame up to it and no
        later one; WP# asserted at the end
      - CI
-     - exists and fails. power_fail passes 3,870 checks, among them the flush, WP#, the closing index on channels 0 and
-       1 and the replay of the run, and fails 3 after the power cycle because the power-up index read is not built. The erase on every channel,
-       the failed program and the page without a partner are not built yet
+     - exists and fails, a listed known failure. power_fail passes 3,877 checks in the top-level run of d21370b, among
+       them the flush, WP#, the closing index on channels 0 and 1 and the replay of the run, and fails 3 after the power
+       cycle because the power-up index read is not built. The erase on every channel, the failed program and the page
+       without a partner are not built yet
+   * - TOP-PFAIL-EARLY
+     - power fail at 60, 150 and 230 µs into a line-rate recording whose flash erases a block pair in 100 µs, so that
+       the index pair and the first pairs of the LUNs are still being erased
+     - every closed page programmed and named by the closing index (PAGES_CLOSED = PAGES_PROGRAMMED = the run), WP#
+       within 20 ms, and the replay of the run equal to the reference
+     - CI
+     - exists and passes (pfail_early, 3,518 checks in the top-level run of d21370b); failed 15 checks on 2785394
+   * - TOP-PFAIL-GLITCH
+     - power_fail_n low for 4 ns around one sys_clk edge during a recording, then a 1 µs pulse in a second one
+     - the 4 ns pulse ignored (MODE record, no power fail in STATUS, the recording correct after a normal stop); the
+       1 µs pulse taken as a power fail with its flush and closing index
+     - CI
+     - exists and passes (pfail_glitch, 4,637 checks in the top-level run of d21370b); failed 9 checks on 2785394
+   * - TOP-LED-ERRORS
+     - a failed program of page 0, dropped frames with a full ring, an uncorrectable sector under a record header, a
+       20 µs power-fail pulse in idle
+     - LED 3 lit before ERRORS is read for the first three, dark after the read, and dark after the power-fail pulse
+       once ERRORS is read
+     - CI
+     - exists and passes (led_errors, 4,040 checks in the top-level run of d21370b); failed 4 checks on 2785394
+   * - TOP-REPLAY-AGAIN
+     - replay after a replay that ended by itself, requested at 0, 25 and 300 µs after MODE reads idle; offload after
+       a replay; a replay after the offload; a recording at once after that replay
+     - every replay equal to the reference model; the recording logged, programmed and closed with its index
+     - CI
+     - exists and passes (replay_again, 2,490 checks in the top-level run of d21370b); failed 11 checks on 2785394
+   * - TOP-STOP-MID-FRAME
+     - a write of idle taken 1 to 9 µs after the SFDs of a 1,522-byte frame on every port, then a second recording
+     - the four frames in the first recording and in PORT_FRAMES; none in the second; every frame of the second stamped
+       after its record request
+     - CI
+     - exists and passes (stop_mid_frame, 1,686 checks in the top-level run of d21370b); failed 28 checks on 2785394
+   * - TOP-STOP-DROPS
+     - a write of idle 4 µs after the SFD of a port's first frame after its drops, with the other ports at line rate
+     - a drop marker with the frame's stamp and the port's uncounted drops just before that frame
+     - CI
+     - exists and passes (stop_drops, 6,779 checks in the top-level run of d21370b); failed 3 checks on 2785394
+   * - TOP-REPLAY-WRAP
+     - a replay with the time base set 0.7 to 0.9 ms before 2^64 and a REPLAY_LEAD of 1 ms
+     - the first frame REPLAY_LEAD after the hold-off ends, within 1 µs of a replay away from the wrap, and every frame
+       at its recorded spacing
+     - CI
+     - exists and passes (replay_wrap, 2,778 checks in the top-level run of d21370b); failed 34 checks on 2785394
    * - TOP-REPLAY-MID
      - replay started mid-recording, where long frames precede shorter, later-stamped ones across a page boundary
      - the first frame sent is the first whose stamp reaches the start time; none earlier; none missing after it
@@ -336,28 +382,39 @@ Synthesis, place and route, routed checks
        allow-fail or allow-unconstrained option
      - every clock met, setup and hold, on the committed seed and on at least one other; all four results reported
      - release
-     - exists and fails. ``make pnr-seeds`` with router1 routes 6bcb828 on all four seeds; sys_clk reaches 89.65 to
-       96.60 MHz against 125 on every seed, one receive clock misses on seeds 2 and 3, hold is met (runs/image-third.md)
+     - exists and fails. ``make pnr-seeds`` with router1 routes d21370b on all four seeds; sys_clk reaches 90.91 to
+       107.70 MHz against 125 on every seed (107.70 on the committed seed 3), one receive clock misses on seed 1, every
+       other clock and hold are met (runs/image-fourth.md)
    * - SKEW-ROUTED
      - a script that reads the routed delays of each port's Gray-coded time base bits, its RXC insertion and the
        routes of the epoch bits into each port's epoch register
      - spread of the four ports' sampling instants over the 4 Gray bits at most 4.0 ns; every Gray route at most
        7.0 ns; every epoch route at most 8.0 ns
      - release
-     - exists, not yet passed on the image. The dumps of the routed runs of 6bcb828 predate the fix of the dump's units
-       and left out the Gray register of bit 3, merged with time_now[6]; read by hand, seed 1 gives a 0.955 ns spread
-       over bits 0 to 2, Gray routes up to 1.243 ns and epoch routes up to 2.509 ns. The self-test passes a good dump
-       and rejects a 5 ns spread, 9 ns Gray routes, a 9 ns epoch route and a dump without its unit (``make
-       routed-checks-selftest``)
+     - exists and passes on all four seeds of d21370b (``make skew-check``, 3 passed on each). On the committed seed 3
+       the spread is 1.133 ns over the 4 Gray bits, the longest Gray route 1.882 ns and the longest epoch route
+       2.097 ns (runs/image-fourth.md). The self-test passes a good dump and rejects a 5 ns spread, 9 ns Gray routes, a
+       9 ns epoch route and a dump without its unit (``make routed-checks-selftest``)
    * - ONFI-PHASE-ROUTED
      - a script that reads the routed delays of all eight channels' strobe paths and of every path between the ONFI
        clocks
-     - strobe path 3.0 to 6.8 ns; the two strobe paths of a channel within ±0.7 ns; onfi_clk to onfi_strobe_clk at most
-       8.1 ns; onfi_capture_clk to onfi_clk at most 4.6 ns; no other path between those clocks
+     - strobe path S (pull or release register through the gate to the WE# or RE# pad) 3.0 to 6.8 ns; the pull and
+       release paths of one strobe within ±0.7 ns; every dq_launch path X within X ≤ 2.4 + 0.6 S and
+       X ≥ (S − 4.4) / 0.6; onfi_clk to onfi_strobe_clk at most 8.1 ns; onfi_capture_clk to onfi_clk at most 4.6 ns
      - release
-     - exists, not yet passed on the image. The dumps of the routed runs of 6bcb828 left out the packed ONFI input
-       cells; read by hand, seed 1's strobe paths are 0.78 to 1.46 ns (limit 8.1 ns) and nextpnr reports 2.03 ns from
-       onfi_capture_clk to onfi_clk (limit 4.6 ns). Its self-test rejects a late capture route
+     - exists; passes on seeds 3 and 4 of d21370b (80 passed each) and fails on seeds 1 and 2 on the pull and
+       release match (channel 1 RE# +0.81 ns on seed 1; channel 2 and channel 4 RE# +0.74 ns on seed 2). On the
+       committed seed 3, S is 4.02 to 4.82 ns, the match within −0.36 to +0.49 ns, X at most 4.80 ns, toggle to pull at
+       most 1.60 ns and capture at most 2.29 ns (runs/image-fourth.md). Minimum paths between the ONFI clocks are not
+       checked. The self-test rejects each bad dump of "Checks seen to fail"
+   * - BRIDGE-ROUTED
+     - the bridge's post-route check run on the image: I/O-cell packing of every bridge pin register, PLL sites and
+       feedback, the half-cycle paths from the RXF# and TXE# samples, and the PLL phase against the window left by B3
+     - every line passes; half-cycle paths at most 8.33 ns
+     - release
+     - exists and passes on all four seeds of d21370b (26 passed each). On seed 3 the half-cycle paths reach 5.81 ns,
+       B3 is 1.437 ns and the phase of CPHASE 18 and FPHASE 7 (−0.208 ns) is the step nearest the middle of its
+       −0.842 to +0.433 ns window (runs/image-fourth.md)
    * - CDC-ROUTED
      - a script that reads every path between two asynchronous clocks in the routed design
      - every path starts at a register, ends at a synchronizer's first stage or a dual-clock RAM, is listed in the
@@ -374,7 +431,7 @@ Synthesis, place and route, routed checks
      - ecppack of the routed design of the committed seed
      - the bitstream packs (it is not committed)
      - release
-     - exists and passes. ecppack packs the routed seed 1 of 6bcb828 into 2,282,379 bytes (runs/image-third.md)
+     - exists and passes. ecppack packs the routed seed 3 of d21370b into 2,282,379 bytes (runs/image-fourth.md)
 
 Release runs in simulation
 --------------------------
@@ -523,7 +580,10 @@ Every check that the project writes is run once on a bad input and must fail on 
      - one Gray bit routed 5 ns longer; every Gray bit routed 9 ns; one epoch bit routed 9 ns; a report without a
        port's paths
    * - ONFI-PHASE-ROUTED
-     - a 9 ns path from onfi_clk to onfi_strobe_clk; a report without a channel
+     - a late capture route; a strobe path S below 3.0 ns; pull and release paths 0.7 ns apart; a late and an early DQ
+       path; a dump without a channel
+   * - BRIDGE-ROUTED
+     - a failed line; a result without its phase line; no result file
    * - CDC-ROUTED
      - a register path from sys_clk straight into ecc_clk logic
    * - IO-ROUTED

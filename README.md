@@ -44,8 +44,8 @@ link to a folder outside the checkout if you want results to survive a new check
 
 ## Targets
 
-Image figures come from the synthesis and place and route of commit 6bcb828 (runs/image-third.md); the commits
-after it change tests, documents, simulation models and flow scripts only, not the RTL.
+Image figures come from the synthesis of commit d21370b and its place and route with the flow of commit 0149c15
+(runs/image-fourth.md); the commits after them change documents only.
 
 | Target | Status | Figure and run |
 |---|---|---|
@@ -54,43 +54,55 @@ after it change tests, documents, simulation models and flow scripts only, not t
 | Decoder at most 1,474 ecc_clk cycles per codeword | met | 1,427 cycles with every sector at 24 errors (`make bch-throughput`, `make bch-tb`) |
 | Encoder and decoder a third faster than 90 MHz out of context | met | encoder 248.6 to 266.1 MHz, decoder 160.8 to 166.6 MHz on 4 seeds, no hold violation (runs/ooc-bch.md) |
 | Log protocol model-checked | met | two Murphi models, no error or deadlock (runs/murphi.md) |
+| 250 MB/s sustained to flash and 350 MB/s bursts for 250 ms, shown by full-length runs | open | derived in doc/budgets.rst (Rates): 680.8 MB/s of SDRAM load against 700 MB/s, 45.4 MB backlog in the 64 MiB ring; the full-length run FULL-RATE is not built, so no run shows the rates |
 | SDRAM efficiency at least 70% | met in the unit | 92% with writer and reader together (runs/ooc-sdram.md, designer's self-check) |
-| Image within 75% of 83,640 LUTs | met | 60,558 LUT positions, 72.4% at 6bcb828 (runs/image-third.md); was 95% at 5d1047c and 106% at 97483b0 |
-| Block RAMs about 140 (estimate) | figure | 153 of 208; FIFOs and tables moved from LUT RAM and flip-flops into block RAM (runs/image-third.md) |
-| Every clock met on the committed seed and one of three others | open | routed with router1 on all four seeds: sys_clk 89.65, 96.60, 92.29 and 94.12 MHz against 125; every other clock met on seeds 1 and 4 (ecc_clk 92.70 and 96.72 MHz against 90), one receive clock missed on seeds 2 and 3; hold met on all (runs/image-third.md) |
-| The bitstream packs | met | 2,282,379 bytes from the routed seed 1 of 6bcb828 (runs/image-third.md) |
-| Stamps of the four ports within 16 ns | met in simulation | 8 ns worst spread of simultaneous SFDs (`make test-top`, rec_replay and stamp_skew); routed seed 1 read by hand: Gray sampling spread 0.955 ns over three of four bits (limit 4 ns), epoch routes at most 2.5 ns (limit 8 ns); `make skew-check` not yet passed on a fixed dump |
-| Replay within 1 µs of recorded spacing | met in simulation | 0.0 ns worst start error in rec_replay and backpressure, on time in replay_mid (`make test-top`) |
-| Power-fail flush of 4 MB and closing index within 20 ms | budget and reduced simulation | 19.05 ms worst case on assumed figures (doc/budgets.rst, scripts/power_fail_budget.py); flush and closing index pass the power_fail scenario at reduced geometry |
+| Image within 75% of 83,640 LUTs | met | 60,562 LUT positions, 72.4% at d21370b (runs/image-fourth.md); was 95% at 5d1047c and 106% at 97483b0 |
+| Block RAMs about 140 (estimate) | figure | 153 of 208; FIFOs and tables moved from LUT RAM and flip-flops into block RAM (runs/image-fourth.md) |
+| Every clock met on the committed seed and one of three others | open | routed with router1 on all four seeds of d21370b: sys_clk 98.03, 90.91, 107.70 and 92.80 MHz against 125 on seeds 1 to 4; every other clock met on seeds 2, 3 (committed) and 4, one receive clock missed on seed 1 (115.06 MHz); hold met on all (runs/image-fourth.md) |
+| The bitstream packs | met | 2,282,379 bytes from the routed seed 3 of d21370b (runs/image-fourth.md) |
+| Stamps of the four ports within 16 ns | met in simulation and in the routed delays | 8 ns worst spread of simultaneous SFDs (`make test-top`, rec_replay and stamp_skew); `make skew-check` passes on all four seeds of d21370b, spread 1.133 ns on seed 3 (limit 4 ns), Gray routes at most 1.882 ns, epoch routes at most 2.097 ns (runs/image-fourth.md) |
+| Replay within 1 µs of recorded spacing | met in simulation | 0.0 ns worst start error in rec_replay and backpressure, on time in replay_mid, replay_again and replay_wrap (top-level run of d21370b) |
+| ONFI strobe and DQ pin paths, ONFI clock crossings within their limits on every channel | met on the committed seed | `make phase-check` passes 80 checks on seeds 3 and 4 of d21370b; seeds 1 and 2 miss the 0.7 ns pull and release match on one and two RE# strobes by 0.04 to 0.11 ns (runs/image-fourth.md) |
+| Bridge routed check on the image (PLL sites, I/O cells, half-cycle paths, phase from B3) | met | `make bridge-routed-check` passes 26 checks on all four seeds of d21370b; B3 1.437 ns keeps CPHASE 18 and FPHASE 7; half-cycle paths at most 5.81 ns on seed 3 (limit 8.33 ns) |
+| Power-fail flush of 4 MB and closing index within 20 ms | budget and reduced simulation | 19.10 ms worst case in steady state and 17.20 ms at the start of a recording, on assumed figures (doc/budgets.rst, scripts/power_fail_budget.py at d21370b); flush and closing index pass the power_fail and pfail_early scenarios at reduced geometry |
 | No unknown control output after reset (four-state Icarus run of the netlist) | met | 228 passed, 0 failed on the netlist of 6bcb828 (runs/netlist-4state.md), with the ONFI bus engine starting from initial values instead of a reset |
 | Every planted fault caught by CI | met | 6 of 6 active rows caught, m03 equivalent (`make mutation-check`, doc/mutation.rst) |
 
 Units out of context, a third above their clocks (each unit's run record in runs/), and their LUT positions in the
-image of 6bcb828:
+image of 6bcb828 (the image of d21370b has 4 more in all):
 
 | Unit | Goal | Result | LUT positions in the image |
 |---|---|---|---|
-| Capture port | 167 MHz rx_clk and sys_clk | met on 4 seeds, rx_clk 208 to 234 MHz, sys_clk 179 to 193 MHz | 4,478 for four |
+| Capture port | 167 MHz rx_clk and sys_clk | met on 2 seeds at d21370b, 180.1 and 191.4 MHz for the slower clock (on 4 seeds at 6bcb828, rx_clk 208 to 234 MHz, sys_clk 179 to 193 MHz) | 4,478 for four |
 | SDRAM subsystem | 167 MHz | met on 2 seeds, 171.4 and 173.3 MHz | 3,552 |
-| Log datapath | 167 MHz | missed on 1 of 2 seeds, 161.1 and 167.3 MHz (125 MHz met) | 3,810 |
+| Log datapath | 167 MHz | missed on 2 of 4 seeds at d21370b, 161.9 to 176.5 MHz (125 MHz met) | 3,810 |
 | Bridge and register file | 80 MHz usb_clk, 167 MHz sys_clk | met on 4 seeds (register file 184.6 to 193.1 MHz) | 1,802 with the time base and others |
 | BCH encoder | 120 MHz | met, 248.6 to 266.1 MHz | in the flash channels |
 | BCH decoder | 120 MHz | met, 160.8 to 166.6 MHz | 17,170 for four |
-| Flash manager | 167 MHz | missed, 116.5 to 129.5 MHz; seed 4 also misses 125 MHz by 0.58 ns | 5,552 |
+| Flash manager | 167 MHz | missed, 120.8 to 129.9 MHz on 4 seeds at d21370b (116.5 to 129.5 MHz at 6bcb828); seeds 1 and 4 also miss 125 MHz | 5,552 |
 | Flash channel | 167 MHz sys_clk, 133 MHz onfi_clk, 120 MHz ecc_clk | met on 2 seeds (sys_clk 177.0 and 177.5 MHz) | 21,464 for eight |
 
 ## Known issues
 
-- sys_clk misses 125 MHz in the routed image: 89.65 MHz on the committed seed of 6bcb828 and 92.29 to 96.60 MHz on
-  the other three, where one receive clock also misses on seeds 2 and 3. On seed 1 the worst path runs from SDRAM B's
-  initialisation flag at the left edge through the manager's busy logic into the time base's set enable, nine tenths
-  of it routing, and at least 356 endpoints fail by more than 0.29 ns (runs/image-third.md); ecc_clk meets 90 MHz
-  there with 3% to spare. Router2 does not converge on this design (five runs stalled at 7,000 to 12,000 overused wires,
-  80% of them on the decoders' Chien nets), so `make pnr` uses router1, which took 43 minutes to route seed 1.
-- The top-level testbench passes 9 of its 11 CI scenarios and is a known miss. sys_reset and power_fail fail because
-  the power-up index read and rebuild from page headers are not built. backpressure runs its flash at a fifth of the
-  assumed times in CI so that it ends within the 900 s scenario time-out; the same scenario at the assumed times is
-  in `tests/cases/top/long.txt` (it passed once, in about 25 minutes).
+- sys_clk misses 125 MHz in the routed image: 107.70 MHz on the committed seed 3 of d21370b and 90.91 to 98.03 MHz
+  on the other three, where one receive clock also misses on seed 1. The worst paths run between the flash manager
+  and the channels' movers, four fifths of them routing (runs/image-fourth.md). Router2 does not converge on this
+  design (five runs stalled at 7,000 to 12,000 overused wires, 80% of them on the decoders' Chien nets,
+  runs/image-third.md), so `make pnr` uses router1, which took 33 to 49 minutes per seed.
+- The ONFI phase check passes on the committed seed but fails the 0.7 ns pull and release match of one RE# strobe on
+  seed 1 (+0.81 ns) and two on seed 2 (+0.74 ns): the two registers run on different clocks, so they sit in
+  different tiles, and no constraint places them, so the match depends on the seed. A placement script tried on the
+  dcfcac3 netlist still failed three strobes (runs/image-fourth.md).
+- Two top-level scenarios are known failures (tests/cases/top/known_failures.txt): sys_reset and power_fail fail
+  because the power-up index read and rebuild from page headers are not built. Every other scenario failing fails
+  CI. backpressure runs its flash at a fifth of the assumed times in CI so that it ends within the 900 s scenario
+  time-out; the same scenario at the assumed times is in `tests/cases/top/long.txt` (it passed once, in about 25
+  minutes).
+- Two scenarios of the long list (`make test-top-long`, outside CI) fail: lp07 (a reset of the ONFI domain at a
+  page's decode) times out in its replay after 20 ms of simulated time, and lp10 finds one pair of channel 0
+  dispatched again to the same page instead of two distinct pages. Both fail as well with the RTL of 2785394, before
+  the mends of d21370b (lp10 with three failed checks there), and are not yet traced. lp01, lp02, lp05, lp06, lp08
+  and lp09 pass at d21370b.
 - The top-level testbench does not yet check stalls on ready signals, a port reset with RXC running, resets during
   an erase, the full power-fail case (an erase on every channel, a failed program, a page without a partner), replay
   with drifting clocks, time-base writes refused in replay and offload, or the log protocol scenarios LP-03, LP-04
@@ -99,30 +111,63 @@ image of 6bcb828:
   positions against 2,300 (the closing index page builder, the four block-RAM FIFOs and the encoder remain,
   runs/ooc-flash.md), and the flash manager 5,360 against 3,500 (the completion select, the LUN table write and
   twenty 25-bit page compares, runs/ooc-manager.md).
-- The flash manager misses its out-of-context goal of 167 MHz (116.5 to 129.5 MHz) and seed 4 also misses 125 MHz by
-  0.58 ns; the worst paths run from the engine state decode into the LUN table write. The log datapath misses
-  167 MHz on one of two seeds (161.1 MHz) and meets 125 MHz.
+- The flash manager misses its out-of-context goal of 167 MHz: 120.8 to 129.9 MHz on four seeds at d21370b, and
+  seeds 1 and 4 also miss 125 MHz; the worst paths run from the engine state decode into the LUN table write and
+  through the scan decode into the work choice. The log datapath misses 167 MHz on two of four seeds at d21370b
+  (161.9 and 165.3 MHz; 169.1 and 176.5 MHz on the others), with its worst path in the port mover's due-time sum.
 - The closing index carries the record count in 32 bits (index_records). A full flash of minimum frames alternating
   with drop markers holds about 6 × 10^9 records, so the count could wrap; its width or wrap is not yet specified.
 - A receive clock pause inside the first 12 bytes of a frame can give that frame a wrong stamp (doc/port.rst); the
   frame itself is then broken as well. No test covers it.
 - The decoder pool's wiring of decoders 1 to 3 is exercised only at the top level; the flash channel unit test uses
   one decoder. No reset is applied during a read in the flash channel unit test.
-- Offload is tested through the bridge self-check and the usb_reset scenario (two pages), not under load.
+- Offload is tested through the bridge self-check, the usb_reset scenario (two pages) and replay_again (offload of a
+  whole short recording after a replay), not under load.
+- A write of idle during record (and a power fail) waits for the frame each port is receiving, up to about 12.5 µs
+  for a 1,522-byte frame, within the 0.05 ms allowance of the power-fail budget. A PHY that holds RX_DV high with its
+  clock running, or an oversize frame, holds the stop until RX_DV falls; the wait is not bounded.
+- Until every LUN has an erased spare, which takes about 33 ms of a recording at line rate on the assumed 6 ms
+  erase, a program that fails during a power-fail flush ends the flushed run before the failed pair; the budget's
+  retry step assumes a spare (doc/budgets.rst, Power fail). The first erases also lengthen a normal stop of a very
+  short recording by up to 12 ms.
+- Times are ordered modulo 2^64 within a window of 2^63 ns, which is not enforced: a REPLAY_START 2^63 ns or more
+  from the recording's stamps gives an arbitrary start. The page header's minimum and maximum stamp are the earliest
+  and latest in that order, which host software reading offloaded pages must also use.
+- The new rx_clk to sys_clk flag that ends a stop (rx_stopped) relies on its synchronizer and two further cycles to
+  follow the commit count; its routed delay is not bounded, because CDC-ROUTED is not built.
 - MDC and MDIO are left released; the PHYs are assumed to strap their RGMII mode and delays. MDIO becomes an output
   in synthesis because nothing reads it.
-- The routed crossing checks (`make skew-check`, `make phase-check`) have not passed as make targets on the routed
-  image: the dumps of its runs gave delays in ps, left out the packed ONFI input cells and the merged Gray register of
-  bit 3, and the fix (575f70b) came after the runs. Read by hand, seed 1 is within every limit (runs/image-third.md).
+- The routed phase check does not check minimum (hold) paths between the ONFI clocks. Its pad delay is the slow
+  LVCMOS33 figure of the Trellis timing database for every pad, without drive strength or slew rate, and the bridge
+  check's cell delays are assumed figures, not read from nextpnr.
 - The four-state Icarus run of the synthesized image (`make netlist-4state`, runs/netlist-4state.md) covers only
   27.7 us after power-up, which ends before the SDRAM initialisation, offers no RGMII or USB traffic and applies no
   reset of one domain alone. It is outside CI (about 11 minutes); CI runs its self-test on a small stand-in.
-- Line coverage of the top-level testbench and the smoke test on the synthesized netlist are not built.
+- Release checks not built (doc/test_plan.rst), so their targets are unproven:
+  - FULL-RATE, the full-length Verilator run of a 350 MB/s burst for 250 ms and its replay, which is the only run
+    that would show the 250 MB/s sustained and 350 MB/s burst rates. Not built yet, because the image's area, place
+    and route and the faults found at the top level came first; no 250 ms run of the top level has been tried.
+  - PFAIL-FULL, the power-fail flush of 4 MiB and the closing index within 20 ms on the assumed flash times, with an
+    erase just started on every channel and a failed program. Only the budget (doc/budgets.rst, Power fail) and the
+    reduced-geometry power_fail scenario exist.
+  - CDC-ROUTED, the script that would read every routed path between asynchronous clocks and bound it by the
+    period of the faster clock. Only the stamp crossing (`make skew-check`) and the ONFI phase crossings
+    (`make phase-check`) are checked on routed delays.
+  - IO-ROUTED, the SDRAM, RGMII and bridge budgets recomputed with the routed clock insertions and I/O-cell figures.
+    The budgets in doc/budgets.rst use assumed insertions.
+  - Line coverage of the top-level testbench (COVERAGE) and the smoke test on the synthesized netlist
+    (NETLIST-SMOKE).
+- The ONFI write and read cycles (tWC, tRC) are 20 ns, the mode 5 minimum, so their margin is −0.1 ns: a cycle
+  shortened by 0.1 ns of clock jitter misses the minimum (doc/budgets.rst, ONFI interface timing). The 20 ns cycle is
+  the requirements' figure and is kept.
 - `make lint` fails only on errors; the image has about 200 Verilator warnings, most without a waiver.
 - Repeated code found by a duplicate scan and not yet merged: the receive clock monitor of the port and the bridge's
   usb_clk monitor share their logic, the flash channel's designer self-check carries its own ONFI target model
   beside the one in sim/models/, and the decoder rate bench repeats the signal declarations and scoreboard of the
-  decoder bench.
+  decoder bench. The new wrap and first-erase cases repeat steps of the port self-check and the manager self-check,
+  and the ONFI phase check repeats the dump reader of the skew check.
+- doc/interface.rst has three simple tables that docutils reports as malformed (text in a column margin), in the
+  top-level ports, the capture port and the register tables.
 - Design choices reported by the unit engineers are written in the unit chapters but not yet folded into the
   interface chapter (bridge opcode lengths and page status 2, ring port request spacing, reader sampling delay, walker
   counter definitions, the channel's reset notice, the manager's protocol-error counter and 25-bit page numbers, the

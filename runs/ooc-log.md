@@ -117,3 +117,24 @@ work, with one fault:
 The unit was not placed inside the full image, so the image figure is an estimate from the image view, and routes
 between the movers and the capture ports, and between the writer and reader and the SDRAM subsystem, are not timed
 here. Input and output ports are unconstrained out of context. Seeds 3 and 4 and the SA placer were not run.
+
+## Commit d21370b (stop drain, replay restart, time compares modulo 2^64)
+
+`make ooc-log` on the RTL of d21370b:
+
+```
+  flow/ooc/pnr.sh build/log/ooc/log_datapath.json build/log/ooc/heap_seedSEED \
+pnr: seed 1, placer heap, 167 MHz -> build/log/ooc/heap_seed1
+pnr: seed 2, placer heap, 167 MHz -> build/log/ooc/heap_seed2
+pnr: seed 3, placer heap, 167 MHz -> build/log/ooc/heap_seed3
+pnr: seed 4, placer heap, 167 MHz -> build/log/ooc/heap_seed4
+python3 flow/ooc/ooc_report.py build/log/ooc/heap_seed1 build/log/ooc/heap_seed2 build/log/ooc/heap_seed3 build/log/ooc/heap_seed4
+run                        COMB  logic  carry   RAM     FF  BRAM  Fmax MHz  target  hold  result
+heap_seed1                 5050   3050   1572    54   4268    14    165.26   167.0     0  MISSED
+heap_seed2                 5050   3050   1572    54   4268    14    176.49   167.0     0  met
+heap_seed3                 5050   3050   1572    54   4268    14    169.09   167.0     0  met
+heap_seed4                 5050   3050   1572    54   4268    14    161.86   167.0     0  MISSED
+```
+
+Seeds 1 and 4 miss 167 MHz. The worst path of the time-compare change alone (seed 2, 163.3 MHz in a run of that change
+on its own) ran in the port mover's due-time sum, which the change did not touch.

@@ -140,3 +140,24 @@ mutant 11 caught: page_engine.sv:   ERROR at cycle 435: page 0 released without 
 * Paths through the ports (channel commands and completions, page close, register values) are not constrained out
   of context and are left to the top-level run.
 * The channel count sums are compared with the channel model only in runs without faults (scenarios basic and odd).
+
+## Commit d21370b (first erases of a recording)
+
+`make ooc-manager` on the RTL of d21370b, where the page engine lets a recording's first erases run side by side and
+keeps them through a power fail:
+
+```
+  flow/ooc/pnr.sh build/manager/ooc/flash_manager.json build/manager/ooc/heap_seedSEED \
+pnr: seed 1, placer heap, 167 MHz -> build/manager/ooc/heap_seed1
+pnr: seed 2, placer heap, 167 MHz -> build/manager/ooc/heap_seed2
+pnr: seed 3, placer heap, 167 MHz -> build/manager/ooc/heap_seed3
+pnr: seed 4, placer heap, 167 MHz -> build/manager/ooc/heap_seed4
+python3 flow/ooc/ooc_report.py build/manager/ooc/heap_seed1 build/manager/ooc/heap_seed2 build/manager/ooc/heap_seed3 build/manager/ooc/heap_seed4
+run                        COMB  logic  carry   RAM     FF  BRAM  Fmax MHz  target  hold  result
+heap_seed1                 5524   3766   1398    72   3217    16    120.83   167.0     0  MISSED
+heap_seed2                 5524   3766   1398    72   3217    16    129.85   167.0     0  MISSED
+heap_seed3                 5524   3766   1398    72   3217    16    125.72   167.0     0  MISSED
+heap_seed4                 5524   3766   1398    72   3217    16    121.82   167.0     0  MISSED
+```
+
+The range moves from 116.5 to 129.5 MHz to 120.8 to 129.9 MHz, still short of 167 MHz.

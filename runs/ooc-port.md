@@ -194,3 +194,13 @@ the logic the same, and seed 3 failed, which shows how little margin that versio
   The port chapter states this limit, and no test covers it.
 - The harness places one port on port 0's balls. The four-port spread of sampling instants that the time stamp
   agreement needs is a top-level measurement.
+
+## Commit d21370b (rx_stopped, drop count clear, transmit start modulo 2^64)
+
+`make ooc-port` on the RTL of d21370b:
+
+```
+run                        COMB  logic  carry   RAM     FF  BRAM  Fmax MHz  target  hold  result
+seed1                      1626    996    474    54   1646     8    191.42   166.7     0  met
+seed2                      1626    996    474    54   1646     8    180.05   166.7     0  met
+```

@@ -1,0 +1,52 @@
+# Top-level scenarios for the mode-change and power-fail faults
+
+Seven scenarios were added to the top-level testbench (tb/top/scenarios_mode.svh and scenarios_power.svh) and run
+with `tb/top/run_scenarios.py` on the Verilator builds of the testbench, first on the RTL of 2785394 and then on the
+tree of d21370b (ring4096 and ring16 builds, arguments from tests/cases/top/ci.txt).
+
+| Scenario | Fault | 2785394 | d21370b |
+|---|---|---|---|
+| replay_again | replay after a completed replay lost, later recordings empty | 11 failed | 2,490 passed |
+| stop_mid_frame | frame in reception at the stop logged in the next recording | 28 failed | 1,686 passed |
+| stop_drops | drop marker lost for a frame that commits after the stop | 3 failed | 6,779 passed |
+| replay_wrap | every frame sent at once when the time base passes 2^64 | 34 failed | 2,778 passed |
+| pfail_early | power fail during the first erases: no page programmed, no index | 15 failed | 3,518 passed |
+| pfail_glitch | a 4 ns glitch on power_fail_n ends the recording | 9 failed | 4,637 passed |
+| led_errors | LED 3 shows ring full and power fail instead of ERRORS | 4 failed | 4,040 passed |
+
+Lines from the runs on 2785394:
+
+```
+replay 2, 0 ns after idle: PORT_SENT(0) 0, expected 10
+frame 17, in reception at the stop, is not in recording 1
+no drop marker before frame 3841, PORT_DROPS(0) 75
+PORT_LATE(0) 6, expected 0
+STATUS 0x12 after the flush; PAGES_PROGRAMMED 0
+STATUS 0x13 after a 4 ns pulse
+program failure: led reads 0x1 before ERRORS is read, LED 3 dark
+```
+
+The whole CI list on d21370b: 16 passed, 0 failed, 2 known failures (sys_reset and power_fail, on the unbuilt
+power-up index read). The testbench's erase rule was rewritten for the first erases: with the old rule every
+scenario failed one check ("erases issued to a channel with an erase open").
+
+## The top-level step fails CI
+
+A copy of the CI list with rec_replay's time-out cut to 300 µs was run with the known-failure list:
+
+```
+top: rec_replay: FAIL (exit status 1), 192 checks passed, 1 failed, 19 s
+    300001000 FAIL T52 scenario step: time-out after 300 us of simulated time
+  sys_reset        known failure (the power-up index read and rebuild from page headers are not built)
+0 passed, 1 failed
+exit 1
+```
+
+`make test-top-runner` repeats the rule on a stand-in binary in CI: a listed failure passes, and an unlisted
+failure, a listed scenario that passes and a listed scenario that crashes each fail.
+
+## Long list
+
+lp01, lp02, lp05, lp06, lp08 and lp09 pass on d21370b. lp07 times out in its replay after 20 ms of simulated time and
+lp10 fails one check (a pair of channel 0 dispatched again to the same page); both also fail with the RTL of 2785394,
+and are listed in the README.
