@@ -15,11 +15,12 @@ make ci
 `.ci/run` checks the installed tools (yosys with read_slang, nextpnr-ecp5 with the Trellis database, Verilator,
 Icarus), installs make, g++ and python3 where they are missing, and runs this command. The steps are listed in
 `tests/ci_suite.txt`, each with its log in `build/ci/`. Steps of one lane run in order and the lanes run side by side,
-so the synthesis of the image (about 16 minutes, runs/image-third.md), the top-level scenarios and the unit tests
-overlap. A clean run of commit ad77a09 took 19 minutes 30 seconds on a 15-processor machine that was also running
-place and route. A step listed in `tests/known_failures.txt` is a known miss: it runs and is reported, and it is
-also in the known issues below. The run ends with `N passed, N failed`, where the failed count is the unexpected
-failures.
+so the synthesis of the image (about 16 minutes, 942 s in the run of 39be3d5), the top-level scenarios and the unit tests
+overlap. A clean run of commit 39be3d5 took 20 minutes 34 seconds on a 15-processor machine (39 passed, 0 failed),
+slightly over the 20-minute aim; the top-level lane with its 18 scenarios is the longest. A step listed in
+`tests/known_failures.txt` is a known miss: it runs and is reported, and it is also in the known issues below. The
+top-level step names its own expected failures in `tests/cases/top/known_failures.txt`. The run ends with `N passed,
+N failed`, where the failed count is the unexpected failures.
 
 Other targets: `make model` runs the Murphi models (needs the Debian package rumur), `make bch-montecarlo` the
 correction-rate run, `make ooc-<unit>` the out-of-context timing of a unit, `make pnr` the full place and route with
@@ -65,7 +66,7 @@ Image figures come from the synthesis of commit d21370b and its place and route 
 | ONFI strobe and DQ pin paths, ONFI clock crossings within their limits on every channel | met on the committed seed | `make phase-check` passes 80 checks on seeds 3 and 4 of d21370b; seeds 1 and 2 miss the 0.7 ns pull and release match on one and two RE# strobes by 0.04 to 0.11 ns (runs/image-fourth.md) |
 | Bridge routed check on the image (PLL sites, I/O cells, half-cycle paths, phase from B3) | met | `make bridge-routed-check` passes 26 checks on all four seeds of d21370b; B3 1.437 ns keeps CPHASE 18 and FPHASE 7; half-cycle paths at most 5.81 ns on seed 3 (limit 8.33 ns) |
 | Power-fail flush of 4 MB and closing index within 20 ms | budget and reduced simulation | 19.10 ms worst case in steady state and 17.20 ms at the start of a recording, on assumed figures (doc/budgets.rst, scripts/power_fail_budget.py at d21370b); flush and closing index pass the power_fail and pfail_early scenarios at reduced geometry |
-| No unknown control output after reset (four-state Icarus run of the netlist) | met | 228 passed, 0 failed on the netlist of 6bcb828 (runs/netlist-4state.md), with the ONFI bus engine starting from initial values instead of a reset |
+| No unknown control output after reset (four-state Icarus run of the netlist) | met | 228 passed, 0 failed on the netlist of d21370b (runs/netlist-4state.md), with the ONFI bus engine starting from initial values instead of a reset |
 | Every planted fault caught by CI | met | 6 of 6 active rows caught, m03 equivalent (`make mutation-check`, doc/mutation.rst) |
 
 Units out of context, a third above their clocks (each unit's run record in runs/), and their LUT positions in the
@@ -91,8 +92,11 @@ image of 6bcb828 (the image of d21370b has 4 more in all):
   runs/image-third.md), so `make pnr` uses router1, which took 33 to 49 minutes per seed.
 - The ONFI phase check passes on the committed seed but fails the 0.7 ns pull and release match of one RE# strobe on
   seed 1 (+0.81 ns) and two on seed 2 (+0.74 ns): the two registers run on different clocks, so they sit in
-  different tiles, and no constraint places them, so the match depends on the seed. A placement script tried on the
-  dcfcac3 netlist still failed three strobes (runs/image-fourth.md).
+  different tiles, and no constraint places them, so the match depends on the seed. flow/pin_places.py, which
+  places each release register in the tile next to its gate, passes the phase check on seed 1 (80 passed, match
+  −0.67 to +0.29 ns) when added to the `make pnr` command of 0149c15 as `--pre-place flow/pin_places.py` on the
+  netlist of d21370b, but that run misses one receive clock (123.59 MHz), so it is not part of the flow yet
+  (runs/image-fourth.md).
 - Two top-level scenarios are known failures (tests/cases/top/known_failures.txt): sys_reset and power_fail fail
   because the power-up index read and rebuild from page headers are not built. Every other scenario failing fails
   CI. backpressure runs its flash at a fifth of the assumed times in CI so that it ends within the 900 s scenario
@@ -123,9 +127,18 @@ image of 6bcb828 (the image of d21370b has 4 more in all):
   one decoder. No reset is applied during a read in the flash channel unit test.
 - Offload is tested through the bridge self-check, the usb_reset scenario (two pages) and replay_again (offload of a
   whole short recording after a replay), not under load.
-- A write of idle during record (and a power fail) waits for the frame each port is receiving, up to about 12.5 µs
-  for a 1,522-byte frame, within the 0.05 ms allowance of the power-fail budget. A PHY that holds RX_DV high with its
-  clock running, or an oversize frame, holds the stop until RX_DV falls; the wait is not bounded.
+- A stop can hang (serious, found by a design review of d21370b and shown in a port-level simulation): the log
+  writer closes its last page only when every port reports rx_stopped, and a port reports it only after RX_DV falls,
+  because the receive MAC has no length cut-off. A PHY that holds RX_DV high with its clock running therefore keeps
+  MODE at record with BUSY set and writes no closing index; under power fail the flush leaves at its deadline but the
+  last open page is never closed, so up to 8 closed pages whose partners never close are not programmed. A frame of
+  normal length delays the stop by at most about 12.5 µs, within the power-fail budget's 0.05 ms allowance. The
+  mend (ending a frame, or the wait, at the longest frame time plus a margin) is not built.
+- A failed erase of a first spare on LUN 0 of channel 0 or 1 delays page 0 by a further 6 ms (index erase, failed
+  erase, retry), past the 13.4 ms flush deadline, so a power fail in the first 4.6 ms of a recording then programs no
+  run and writes no closing index (design review of d21370b, traced in a manager simulation and the budget model; not
+  in a top-level scenario). First-erase retries allowed up to the flush deadline can also push the closing index past
+  20 ms. The budget covers neither case.
 - Until every LUN has an erased spare, which takes about 33 ms of a recording at line rate on the assumed 6 ms
   erase, a program that fails during a power-fail flush ends the flushed run before the failed pair; the budget's
   retry step assumes a spare (doc/budgets.rst, Power fail). The first erases also lengthen a normal stop of a very

@@ -65,8 +65,19 @@ seed 2: FAIL channel 4 RE# pull minus release +0.74 ns, limit 0.7 ns
 
 The pull register runs on onfi_strobe_clk and the release register on onfi_clk, so the placer cannot put them in
 one tile, and the gate lands next to one of them. Nothing in the flow places these cells, so the match depends on the
-seed. A placement script that put each register and gate next to its pad (tried on the dcfcac3 netlist) still
+seed. A first placement script that put each register and gate next to its pad (tried on the dcfcac3 netlist) still
 failed three strobes by 0.04 to 0.23 ns, because the release register landed two or more tiles from the gate.
+
+flow/pin_places.py places each release register in the tile nearest its gate instead. Run on the d21370b netlist
+with seed 1 and the command of `make pnr` plus `--pre-place flow/pin_places.py`, it passes the phase check:
+
+```
+pin_places: 112 cells placed next to their pads
+80 passed, 0 failed   (pull minus release -0.67 to +0.29 ns, S 3.40 to 4.51 ns)
+```
+
+The same run reaches sys_clk 91.47 MHz and misses rx_clk 3 (123.59 MHz), so the script is kept outside the flow
+until a run shows it with every receive clock met.
 
 The bitstream of seed 3 packs into 2,282,379 bytes (`make bitstream`).
 
