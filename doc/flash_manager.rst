@@ -39,6 +39,7 @@ RING_PAGES                4,096       Ring slots; must be a power of two
 HOLDOFF_PAGES             3,072       Pages read before replay_go (48 MB)
 FLUSH_PAGES               256         Power-fail flush limit (4 MB)
 FLUSH_DEADLINE            1,675,000   sys_clk cycles from power fail to the last first dispatch (13.4 ms)
+ERASE_CUTOFF              750,000     sys_clk cycles before the flush deadline from which no erase starts (6 ms)
 CUT_ENTRIES               32          Early-close entries per recording
 STAMP_SAMPLES             512         Entries of the stamp index
 ========================  ==========  ==================================================================================
@@ -413,14 +414,19 @@ When power_fail rises the manager does the following:
    short. An erase ahead in flight is aborted with OP_RESET_LUN to its LUN. Its block pair stays out of use, and any
    completion of it is ignored. First erases are never withdrawn or aborted. An index erase still waiting is sent,
    and so is the first spare erase of a LUN with a closed page of pair 0 before the flush end, also again after a
-   channel reset. The budgets chapter ("Power fail") gives the time this takes at the start of a recording.
-2. The flush end is set FLUSH_PAGES after the first page that has not been dispatched yet, found by a scan of the 32
+   channel reset or a failed erase. The budgets chapter ("Power fail") gives the time this takes at the start of a
+   recording.
+2. FLUSH_DEADLINE - ERASE_CUTOFF cycles (7.4 ms) after power fail, no erase of any kind starts, because it would end
+   after the flush deadline and could only hold up its LUN. From then on a LUN that needs an erased pair for a waiting
+   pair lowers the flush end to that pair's plane 0 page, and a channel whose index pair is not yet erased writes no
+   closing index.
+3. The flush end is set FLUSH_PAGES after the first page that has not been dispatched yet, found by a scan of the 32
    LUNs. Pages before the flush end are dispatched as usual, a pair whose plane 1 page is at or after it goes out as a
    single program, and pages at or after it are not programmed. A pair that must be dispatched again when its LUN has
    no erased page left lowers the flush end to its plane 0 page.
-3. FLUSH_DEADLINE cycles after power fail, no page is dispatched for the first time. Pairs already dispatched are still
+4. FLUSH_DEADLINE cycles after power fail, no page is dispatched for the first time. Pairs already dispatched are still
    retried.
-4. When every closed page is released, no command is in flight and either record_stopped was seen or the closed pages
+5. When every closed page is released, no command is in flight and either record_stopped was seen or the closed pages
    reach the flush end, or after the deadline when no command is in flight, the manager waits until the release
    pointer has not moved for 64 cycles and writes the closing index. Then WP# is asserted and MODE reads idle.
    power_fail_seen stays set until reset.

@@ -49,7 +49,7 @@ Byte   Bits   Field
 0..7   63:0   Stamp: time base value in nanoseconds at the start frame delimiter
 8..9   13:0   Length: frame bytes from the destination address to the FCS inclusive
 8..9   15:14  Port (0..3)
-10     0      FCS error: the frame's FCS did not match
+10     0      FCS error: the FCS did not match, or the frame was cut at 16,383 bytes
 10     1      Truncated: the frame was longer than 1,522 bytes and only 1,522 bytes were kept
 10     2      Drop marker: no frame follows, the 4-byte payload counts frames dropped on the port
 10     7:3    Zero

@@ -43,7 +43,9 @@ The MAC waits for RX_DV low before it looks for a frame, so a frame that is alre
 receive side leaves reset is ignored. While RX_DV is high it skips bytes equal to 0x55 and takes the first 0xD5
 as the start frame delimiter. Any other byte before the delimiter makes it ignore the rest of that RX_DV
 period. The frame is the bytes after the delimiter up to the cycle in which RX_DV falls, and its length counts
-them, FCS included.
+them, FCS included. A frame is at most 16,383 bytes long: when RX_DV is still high after the 16,383rd byte, the
+frame ends there (131 us after its delimiter), and the MAC ignores the rest of that RX_DV period, so that a PHY
+that holds RX_DV high can neither hold a stop nor fill the log.
 
 ``record_enable`` reaches rx_clk through two flip-flops. The port takes frames once the synchronized level has
 been high for 32 RXC cycles, and stops as soon as it is low. A frame is taken only if its delimiter comes in
@@ -65,6 +67,7 @@ Shorter than 64 bytes                  Discarded, EVENT_RUNTS raised
 64 to 1,522 bytes, fits in the FIFO    Committed with its length, FCS error flag as checked
 Longer than 1,522 bytes, fits          Committed with length 1,522 and the truncated flag; the bytes after 1,522
                                        are not stored, but the FCS check covers the whole frame
+Cut at 16,383 bytes, fits              Committed with length 1,522, the truncated flag and the FCS error flag
 Does not fit in the FIFO               Dropped whole, EVENT_DROPS raised and the pending drop count + 1
 Cut by a receive clock loss            Lost without any event (see "Resets")
 =====================================  ==========================================================================
@@ -225,8 +228,8 @@ and no frame is in reception, writing its header or committing. The flag crosses
 flip-flops and is delayed by two more cycles, so that the count of committed frames it follows has arrived
 first. ``rx_stopped`` is high while that flag is set and the read side has started every committed frame and
 presented its descriptor. The port completes a frame in reception first, so with a frame of 1,522 bytes
-arriving it rises about 12.5 us after ``record_enable`` falls, and later for a longer frame, which ends only when
-RX_DV falls.
+arriving it rises about 12.5 us after ``record_enable`` falls, and for a longer frame at most about 132 us after,
+because a frame ends at the latest 16,383 bytes after its delimiter (see "Frame reception").
 
 The flag falls as soon as the synchronized ``record_enable`` is high, 32 RXC cycles before a frame can be taken,
 so a flag that sys_clk still sees high from before a short recording never belongs to a port that has taken a

@@ -9,6 +9,7 @@ module flash_manager
   parameter int HOLDOFF_PAGES   = 3072,
   parameter int FLUSH_PAGES     = 256,
   parameter int FLUSH_DEADLINE  = 1675000,
+  parameter int ERASE_CUTOFF    = 750000,
   parameter int CUT_ENTRIES     = 32,
   parameter int STAMP_SAMPLES   = 512
 ) (
@@ -104,6 +105,7 @@ module flash_manager
   logic        writing_ended;
   logic        flush;
   logic        flush_halt;
+  logic        erase_halt;
   logic        hold_reads;
   logic        index_start;
   logic [31:0] index_pages;
@@ -128,6 +130,7 @@ module flash_manager
   mode_control #(
     .HOLDOFF_PAGES(HOLDOFF_PAGES),
     .FLUSH_DEADLINE(FLUSH_DEADLINE),
+    .ERASE_CUTOFF(ERASE_CUTOFF),
     .COUNT_BITS(COUNT_BITS)
   ) control (
     .sys_clk, .sys_rst,
@@ -139,7 +142,7 @@ module flash_manager
     .replay_go, .replay_stop, .replay_done, .replay_holding_off,
     .engine_ready, .engine_active, .engine_idle, .index_done, .index_written, .flash_full,
     .pages_closed, .pages_released, .pages_programmed, .program_limit, .reads_done,
-    .start_record, .start_read, .finish, .writing_ended, .flush, .flush_halt, .hold_reads,
+    .start_record, .start_read, .finish, .writing_ended, .flush, .flush_halt, .erase_halt, .hold_reads,
     .index_start, .index_pages, .reads_clear,
     .stamp_clear, .search_start, .search_pages, .search_done, .search_page,
     .recording, .last_page
@@ -161,7 +164,7 @@ module flash_manager
     .offload_page, .offload_page_request, .offload_page_present, .offload_page_consumed,
     .engine_ready, .engine_active, .start_record, .start_read, .finish,
     .read_first(replay_first_page), .read_last(replay_last_page), .recording,
-    .writing_ended, .flush, .flush_halt, .hold_reads, .index_start, .index_pages,
+    .writing_ended, .flush, .flush_halt, .erase_halt, .hold_reads, .index_start, .index_pages,
     .engine_idle, .index_done, .index_written, .flash_full,
     .pages_closed, .pages_released, .pages_programmed, .program_limit, .reads_done, .slots_used,
     .reads_clear, .channel_count_valid, .channel_count,

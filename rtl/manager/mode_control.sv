@@ -5,6 +5,7 @@ module mode_control
 #(
   parameter int HOLDOFF_PAGES   = 3072,
   parameter int FLUSH_DEADLINE  = 1675000,
+  parameter int ERASE_CUTOFF    = 750000,
   parameter int COUNT_BITS      = 25
 ) (
   input  logic        sys_clk,
@@ -61,6 +62,7 @@ module mode_control
   output logic        writing_ended,
   output logic        flush,
   output logic        flush_halt,
+  output logic        erase_halt,
   output logic        hold_reads,
   output logic        index_start,
   output logic [31:0] index_pages,
@@ -102,6 +104,9 @@ module mode_control
   logic [6:0]  settle_count;
   logic [31:0] settle_released;
   localparam int DEADLINE_BITS = $clog2(FLUSH_DEADLINE + 1);
+  // No erase starts after the deadline count has fallen to ERASE_CUTOFF, the assumed erase time, because an
+  // erase started later ends after the flush deadline
+  localparam int ERASE_AT      = (ERASE_CUTOFF < FLUSH_DEADLINE) ? ERASE_CUTOFF : FLUSH_DEADLINE;
 
   logic [DEADLINE_BITS-1:0] deadline;
   logic [COUNT_BITS:0] read_pages;
@@ -191,6 +196,7 @@ module mode_control
       settle_released       <= '0;
       flush                 <= 1'b0;
       flush_halt            <= 1'b0;
+      erase_halt            <= 1'b0;
       hold_reads            <= 1'b0;
       index_start           <= 1'b0;
       index_pages           <= '0;
@@ -228,6 +234,7 @@ module mode_control
           mode           <= MODE_IDLE;
           hold_reads     <= 1'b0;
           flush_halt     <= 1'b0;
+          erase_halt     <= 1'b0;
           stop_requested <= 1'b0;
           if (mode_write && may_start) begin
             unique case (mode_write_value)
@@ -315,6 +322,8 @@ module mode_control
             stop_seen <= 1'b1;
           if (deadline != '0)
             deadline <= deadline - 1'b1;
+          if (deadline <= DEADLINE_BITS'(ERASE_AT))
+            erase_halt <= 1'b1;
           if ((stop_seen || limit_reached) && all_released && engine_idle) begin
             settle_count <= '0;
             state        <= M_SETTLE;

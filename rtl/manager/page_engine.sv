@@ -49,6 +49,7 @@ module page_engine
   input  logic                writing_ended,
   input  logic                flush,
   input  logic                flush_halt,
+  input  logic                erase_halt,
   input  logic                hold_reads,
   input  logic                index_start,
   input  logic [31:0]         index_pages,
@@ -684,7 +685,7 @@ module page_engine
   assign want_program   = (!flush_halt || !scan_attempt_first)
                           && (scan_pair_available || (scan_page_available && scan_partner_never));
   assign urgent         = want_program && !scan_block_room && !scan_spare_ready;
-  assign erase_allowed  = (urgent && (scan_first_pair || !flush)) || (!flush && !writing_ended);
+  assign erase_allowed  = (urgent && (scan_first_pair || !flush) && !erase_halt) || (!flush && !writing_ended);
 
   // Choose the work of one LUN
   action_t     evaluate_action;
@@ -712,7 +713,7 @@ module page_engine
       end else if (want_program && (scan_attempt_last || (scan_cut_needed && cut_full))) begin
         evaluate_action = A_ABANDON;
         evaluate_rank   = 3'd0;
-      end else if (urgent && (scan_spare_none || (scan_spare_wait && flush && !scan_first_pair))) begin
+      end else if (urgent && (scan_spare_none || (scan_spare_wait && flush && (!scan_first_pair || erase_halt)))) begin
         evaluate_action = A_ABANDON;
         evaluate_rank   = 3'd0;
       end else if (scan_spare_wait && erase_allowed && scan_erase_free) begin
@@ -1026,10 +1027,13 @@ module page_engine
   // An index program cut short by a reset is repeated on the next page of the index block pair
   logic [PAGE_BITS-1:0] index_next_row;
   logic                 index_give_up;
+  logic                 index_erase_give_up;
 
   assign index_next_row = index_aborted[index_select] ? index_row[index_select] + 1'b1 : index_row[index_select];
   assign index_give_up  = (index_attempt[index_select] == 4'd15)
                           || (index_aborted[index_select] && index_row[index_select] == PAGE_BITS'(PAGES_PER_BLOCK - 1));
+  // After erase_halt an index erase would end after the flush deadline, so the channel writes no closing index
+  assign index_erase_give_up = index_give_up || erase_halt;
 
   // The next pair of a LUN is 64 pages on, so only the group above the LUN's own bits is incremented
   logic [GROUP_BITS-1:0] entry_group_next;
@@ -1237,7 +1241,7 @@ module page_engine
             slot_write_data    = read_word(16'hFFFF, entry.page);
           end
           A_INDEX_ERASE: begin
-            entry_write     = 1'b1;
+            entry_write     = !index_erase_give_up;
             entry_next.kind = K_INDEX_ERASE;
           end
           A_INDEX_PROGRAM: begin
@@ -2197,7 +2201,7 @@ module page_engine
             end
 
             A_INDEX_ERASE: begin
-              if (index_give_up) begin
+              if (index_erase_give_up) begin
                 index_state[index_select] <= IDX_FAILED;
               end else begin
                 index_attempt[index_select] <= index_attempt[index_select] + 4'd1;

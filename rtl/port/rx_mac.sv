@@ -27,6 +27,7 @@ module rx_mac (
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
   localparam logic [13:0] MAX_STORED  = 14'(MAX_FRAME_BYTES);
   localparam logic [13:0] MIN_LENGTH  = 14'(MIN_FRAME_BYTES);
+  localparam logic [13:0] LONGEST     = 14'h3FFF;
 
   function automatic logic [31:0] crc_update(input logic [31:0] crc, input logic [7:0] data);
     logic [31:0] value;
@@ -106,15 +107,28 @@ module rx_mac (
         end
 
         RECEIVE: begin
-          if (rx_dv) begin
+          if (rx_dv && byte_count == LONGEST) begin
+            // Cut a frame that is still in reception after LONGEST bytes, so that a PHY holding RX_DV high
+            // cannot hold a stop; the rest of the RX_DV period is ignored
+            state           <= WAIT_IDLE;
+            frame_end       <= 1'b1;
+            frame_keep      <= 1'b1;
+            frame_length    <= MAX_STORED;
+            frame_fcs_error <= 1'b1;
+            frame_truncated <= 1'b1;
+
+            if (MAX_STORED[1:0] != 2'd0) begin
+              word_valid <= 1'b1;
+              word_data  <= assembly;
+            end
+          end else if (rx_dv) begin
             // Take the byte
             crc <= crc_update(crc, rx_byte);
 
             if (rx_er)
               receive_error <= 1'b1;
 
-            if (byte_count != '1)
-              byte_count <= byte_count + 1'b1;
+            byte_count <= byte_count + 1'b1;
 
             // Keep storing equal to byte_count < MAX_STORED, one byte ahead
             storing <= byte_count < MAX_STORED - 14'd1;

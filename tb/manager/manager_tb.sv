@@ -12,6 +12,8 @@ module manager_tb;
   localparam int HOLDOFF = 48;
   localparam int FLUSH   = 24;
   localparam int DEADLINE = 60000;
+  // The erase cut-off in the same proportion to the deadline as 6 ms to 13.4 ms at full size
+  localparam int ERASE_CUTOFF = 26866;
   localparam int SAMPLES  = 16;
 
   logic clk = 0;
@@ -60,7 +62,7 @@ module manager_tb;
 
   flash_manager #(
     .BLOCKS_PER_LUN(BLOCKS), .PAGES_PER_BLOCK(PPB), .RING_PAGES(RING), .HOLDOFF_PAGES(HOLDOFF),
-    .FLUSH_PAGES(FLUSH), .FLUSH_DEADLINE(DEADLINE), .CUT_ENTRIES(32), .STAMP_SAMPLES(SAMPLES)
+    .FLUSH_PAGES(FLUSH), .FLUSH_DEADLINE(DEADLINE), .ERASE_CUTOFF(ERASE_CUTOFF), .CUT_ENTRIES(32), .STAMP_SAMPLES(SAMPLES)
   ) dut (
     .sys_clk(clk), .sys_rst(rst),
     .command_valid, .command_ready, .command, .done_valid, .done_ready, .done, .channel_reset,
@@ -87,7 +89,7 @@ module manager_tb;
 
   flash_manager #(
     .BLOCKS_PER_LUN(SMALL_BLOCKS), .PAGES_PER_BLOCK(PPB), .RING_PAGES(SMALL_RING), .HOLDOFF_PAGES(HOLDOFF),
-    .FLUSH_PAGES(FLUSH), .FLUSH_DEADLINE(DEADLINE), .CUT_ENTRIES(32), .STAMP_SAMPLES(SAMPLES)
+    .FLUSH_PAGES(FLUSH), .FLUSH_DEADLINE(DEADLINE), .ERASE_CUTOFF(ERASE_CUTOFF), .CUT_ENTRIES(32), .STAMP_SAMPLES(SAMPLES)
   ) small_flash (
     .sys_clk(clk), .sys_rst(rst),
     .command_valid(), .command_ready('0), .command(), .done_valid('0), .done_ready(), .done('{default: '0}),
