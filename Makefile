@@ -24,7 +24,7 @@ DUMP_DRIVERS := ^timer\.time_(gray|now|epoch_delayed)|io\.(we|re)_(toggle|pull|r
 RTL_FILES    := $(shell sed -e 's/\#.*//' rtl/filelist.f)
 
 .PHONY: all ci lint synth pack utilization pnr pnr-post-route bitstream pnr-seeds skew-check phase-check \
-	bridge-routed-check routed-checks-selftest full clean
+	bridge-routed-check routed-checks-selftest power-fail-budget full clean
 
 all: ci
 
@@ -164,6 +164,16 @@ routed-checks-selftest:
 	  if ( $(call bridge_judge,tests/cases/bridge_routed/$$name.txt) ) > $(BUILD)/bridge_judge_selftest.log 2>&1; then \
 	    cat $(BUILD)/bridge_judge_selftest.log; echo "bridge judge accepted $$name"; exit 1; fi; done
 	@echo "routed-checks-selftest: the bridge judge passes a good result and rejects $(BRIDGE_JUDGE_CASES)"
+
+# Power-fail budget on the assumed flash figures; an 11 ms erase must make it fail
+power-fail-budget:
+	@mkdir -p $(BUILD)
+	python3 scripts/power_fail_budget.py
+	@! python3 scripts/power_fail_budget.py --erase-ms 11 > $(BUILD)/power_fail_budget_bad.log 2>&1 \
+	  || { tail -5 $(BUILD)/power_fail_budget_bad.log; echo "the budget accepted an 11 ms erase"; exit 1; }
+	@grep -q "does not fit" $(BUILD)/power_fail_budget_bad.log \
+	  || { tail -5 $(BUILD)/power_fail_budget_bad.log; echo "the budget failed an 11 ms erase without a verdict"; exit 1; }
+	@echo "power-fail-budget: the assumed figures fit, an 11 ms erase does not"
 
 # The committed seed and three others, each judged on its own
 OTHER_SEEDS := $(filter-out $(SEED),1 2 3 4 5)

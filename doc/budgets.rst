@@ -257,8 +257,9 @@ When power_fail_n asserts, the recorder flushes up to 4 MB and programs the clos
 (requirements). The flush covers the 256 pages (4 MiB) after the first page not yet dispatched, which is 32 pages or 16
 two-plane pairs per channel, on top of the work already in flight (Log protocol). 32 × 17,056 bytes take 10.9 ms of bus
 time on each channel. A pair takes 2 × 0.342 + 0.001 = 0.684 ms on the bus, including commands and tDBSY, followed by
-1.6 ms of tPROG. scripts/power_fail_budget.py computes the worst cases below, in steady state and at the start of a
-recording, and exits with an error when one of them does not fit the hold-up.
+1.6 ms of tPROG. The figures below come from ``python3 scripts/power_fail_budget.py``, which models the steady state
+and the start of a recording and takes about a minute. It exits with an error when a closing index would end after 20
+ms, or when without a failed erase a run is cut short or some LUN never holds an erased reserve.
 
 Steady state
 ~~~~~~~~~~~~
@@ -285,7 +286,7 @@ flush is then limited by the bus.
    * - Step
      - Time
      - Ends at
-   * - Glitch filter, closing the open page, first sector through SDRAM and encoder (allowance)
+   * - Glitch filter, first sector of a closed page through SDRAM and encoder (allowance)
      - 0.05 ms
      - 0.05 ms
    * - Work in flight and 16 new pairs in fixed rotation, the erase ahead aborted, up to the last tPROG
@@ -308,6 +309,13 @@ end moves down to it), and the closing index names the pages before it. Working 
 deadline. The allowance, the last pair, a retry and the closing index need 0.05 + 2.28 + 2.28 + 1.94 = 6.55 ms, so no
 flush transfer starts later than 13.45 ms, rounded down to 13.4 ms, after power_fail_n asserts. If the pages in
 flight were counted inside the 4 MB, all three idle LUNs would start free and the sequence would end at 17.29 ms.
+
+The open page closes only when every port has stopped, up to 0.132 ms after power fail, because a frame in reception
+ends at the latest 16,383 bytes after its delimiter ("Capture and replay port", "Frame reception"). This wait does not
+enter the budget. The flush of closed pages starts at power fail, and only the last page of the run waits for the
+stop. The script repeats the steady state for runs of 1 to 16 pairs whose last pair waits for the stop, and the last
+tPROG stays at 14.83 ms, because a run long enough to end late reaches its last pair well after 0.132 ms. At the start
+of a recording the model closes the open page at the same time, and the figures below do not change.
 
 The choice of LUN matters. The interface specification puts pair k of a channel on LUN k mod 4, and a channel takes its
 commands in order, so a pair due on a busy LUN holds up every later pair.
@@ -349,16 +357,20 @@ Start of a recording
 A recording starts with no erased block pair, because the previous recording stays readable until the record request,
 and frames are logged from the request on. Every LUN therefore erases its first spare at once, side by side with the
 other LUNs of its channel, and on channels 0 and 1 LUN 0 erases the index block pair first and its first spare after
-it. These first erases are never aborted. The index block pair, and the first spare of a LUN with a page to flush,
-are still erased after power fail. The steady-state rule applies to every later erase.
+it. These first erases are never aborted. The index block pair, the first spare of a LUN with a page to flush and
+the next block pair after a failed first erase are still erased after power fail, but no erase starts later than the
+erase cut-off, 7.4 ms after power fail (FLUSH_DEADLINE − ERASE_CUTOFF in the chapter "Flash manager"). An erase that
+started later would end after the flush deadline and could only delay the closing index. A LUN that still needs an
+erased pair at the cut-off lowers the flush end to that pair's plane 0 page, and a channel whose index pair is not
+erased writes no closing index. The steady-state rule applies to every later erase.
 
 The worst case comes from channels 0 and 1. Their LUN 0 erases for 12 ms before its first program, and then holds
 pairs 0, 4, 8 and 12 of the flush, each 2.28 ms long, and the closing index, on the same LUN. The other LUNs start
-programming after 6 ms. The script simulates the start of a recording with the log arriving at line rate and the
-manager's dispatch rules, for a power fail every 10 µs and just after every page closes, up to 40 ms after the record
-request. The log at line rate is 4 × 125 MB/s × 1,536 / 1,541 = 498.4 MB/s for frames of 1,521 bytes, the largest
-share of log bytes on the wire, and a page takes 16,309 bytes of it at least (16,320 bytes of log less up to 11 that
-cannot take a record header), so a page closes every 32.7 µs.
+programming after 6 ms. The script simulates the start of a recording with the log arriving at line rate, the
+manager's dispatch rules and the erase cut-off, for a power fail every 10 µs and just after every page closes, up to 40
+ms after the record request. The log at line rate is 4 × 125 MB/s × 1,536 / 1,541 = 498.4 MB/s for frames of 1,521
+bytes, the largest share of log bytes on the wire, and a page takes 16,309 bytes of it at least (16,320 bytes of log
+less up to 11 that cannot take a record header), so a page closes every 32.7 µs.
 
 .. list-table:: Closing index after power fail at the start of a recording, log at line rate
    :header-rows: 1
@@ -396,6 +408,58 @@ time, so at line rate not every LUN holds an erased spare until 33.25 ms after t
 fails during a flush before then cannot be retried, and the flushed run ends before the failed pair. From 33.25 ms
 on, a retry fits with the closing index within 16.60 ms, and later in a recording the steady-state case applies. The
 worst case of the recorder is therefore the steady state's 19.10 ms.
+
+Failed first erase
+~~~~~~~~~~~~~~~~~~
+
+When a first erase fails, its LUN searches the next block pair and erases that, which takes another 6 ms. On LUN 0 of
+channel 0 the index erase, the failed erase and the repeat then run one after the other, so page 0 cannot be
+dispatched before 18 ms after the record request. On LUN 0 of channel 1 the same holds for page 1. Any other LUN
+reaches its first pair at 12 ms, when LUN 0 of channels 0 and 1 starts anyway. The script fails the first spare erase
+of each of three LUNs once and sweeps the power-fail instant as above.
+
+.. list-table:: Start of a recording with one failed first spare erase, log at line rate
+   :header-rows: 1
+   :widths: 22 18 25 35
+
+   * - First spare erase failed on
+     - Closing index at worst
+     - Run cut short for power fail at
+     - Pages named by the closing index (without the failure)
+   * - LUN 0 of channel 0
+     - 17.67 ms
+     - 0 to 4.60 ms
+     - none, so no closing index is written (1 to 141)
+   * -
+     -
+     - 4.61 to 11.45 ms
+     - 64 to 192 (141 to 256)
+   * - LUN 0 of channel 1
+     - 17.67 ms
+     - 0.03 to 4.60 ms
+     - 1 (2 to 141)
+   * -
+     -
+     - 4.61 to 11.45 ms
+     - 65 to 193 (141 to 256)
+   * - LUN 1 of channel 0
+     - 17.17 ms
+     - never
+     - as without the failure
+
+With a power fail up to 4.60 ms after the record request, the erase cut-off comes no later than the end of the failed
+erase at 12 ms. The repeat never starts, and the flush end drops to page 0 or page 1. With a later power fail the
+repeat runs from 12 to 18 ms and the pairs of that LUN follow every 2.28 ms. The pairs that cannot start by the flush
+deadline then end the run, up to a power fail at 11.45 ms. The latest closing index follows a pair that starts at the
+flush deadline, which bounds it at 0.05 + 13.4 + 2.28 + 1.94 = 17.68 ms (17.67 ms in the sweep). A failed program
+cannot be retried in these windows, because not every LUN holds an erased reserve until 36.21 ms after the record
+request, and from then on one retry fits within 15.69 ms.
+
+The hold-up is therefore kept with a failed first erase, but a failure on LUN 0 of channel 0 or 1 does not meet the
+requirement in full. A power fail within 11.45 ms of such a record request flushes a shorter run than 4 MB allows,
+and within 4.60 ms the closing index names no page, so none is written (channel 0), or only page 0 (channel 1). The
+script prints these windows as limits and does not count them as a fit. They do not make it exit with an error,
+because every closing index still ends within the hold-up.
 
 Time stamps
 -----------
@@ -965,6 +1029,10 @@ Open budgets
    * - Power fail with pair k on LUN k mod 4
      - 22.83 ms against 20 ms when the next pair's LUN is erasing
      - open (R2-9)
+   * - Power fail after a failed first erase on LUN 0 of channel 0 or 1
+     - run cut short for a power fail within 11.45 ms of the record request, and no closing index within 4.60 ms
+       on channel 0
+     - open (see "Failed first erase")
    * - ONFI tWC and tRC
      - 20 ns cycles at the 20 ns minimum, −0.1 ns with jitter
      - kept as the requirement's figure (R2-8)

@@ -457,7 +457,7 @@ Release runs in simulation
      - power fail with 4 MiB to flush after the work in flight, on every channel an erase just started on the LUN due
        for the next pair, a pair just started on the bus and the other LUNs in tPROG, and a failed program in the last
        pair, on the assumed flash timings
-     - WP# asserted at most 20.0 ms after power_fail_n falls, a figure above the budget's 19.05 ms listed as a budget
+     - WP# asserted at most 20.0 ms after power_fail_n falls, a figure above the budget's 19.10 ms listed as a budget
        miss; replay returns every frame up to the one named by the closing index
      - release
      - not built yet
