@@ -133,10 +133,13 @@ module decode_path
         sending    <= 1'b1;
         cut        <= 1'b0;
         send_count <= '0;
-      end else if (sending && decode_in_ready) begin
-        send_count <= send_count + 11'd1;
-        if (cut_now)
+      end else if (sending) begin
+        // Latch a restart of the buffer also while the decoder stalls, so that no byte of the next page can
+        // join the codeword
+        if (buffer_in_reset || (decode_in_ready && cut_now))
           cut <= 1'b1;
+        if (decode_in_ready)
+          send_count <= send_count + 11'd1;
         if (send_last) begin
           sending       <= 1'b0;
           first_pending <= 1'b0;

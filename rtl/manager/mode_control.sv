@@ -154,12 +154,22 @@ module mode_control
     end
   end
 
+  // Register the SDRAM level, which arrives from the far side of the device and changes only once after reset
+  logic sdram_ready_registered;
+
+  always_ff @(posedge sys_clk or posedge sys_rst) begin
+    if (sys_rst)
+      sdram_ready_registered <= 1'b0;
+    else
+      sdram_ready_registered <= sdram_ready;
+  end
+
   // Hold idle busy until both SDRAMs are initialized and the bad-block table is clear
-  assign may_start = (state == M_IDLE) && engine_ready && sdram_ready && engine_idle && !power_fail;
+  assign may_start = (state == M_IDLE) && engine_ready && sdram_ready_registered && engine_idle && !power_fail;
   assign busy      = (state == M_RECORD_STOP) || (state == M_FLUSH) || (state == M_FLUSH_HALT)
                      || (state == M_SETTLE) || (state == M_INDEX)
                      || (state == M_INDEX_DRAIN) || (state == M_SEARCH) || (state == M_READ_START)
-                     || (state == M_READ_STOP) || ((state == M_IDLE) && !(engine_ready && sdram_ready));
+                     || (state == M_READ_STOP) || ((state == M_IDLE) && !(engine_ready && sdram_ready_registered));
   assign onfi_wp_n = (state == M_RECORD) || (state == M_RECORD_STOP) || (state == M_FLUSH) || (state == M_FLUSH_HALT)
                      || (state == M_SETTLE)
                      || (state == M_INDEX) || (state == M_INDEX_DRAIN);
