@@ -157,6 +157,34 @@ module rgmii_phy_model #(
     timed_pending = 1'b1;
   endtask
 
+  // Frame whose RX_DV stays high after its bytes, with RXC running, until release_hold
+  bit  hold_on      = 1'b0;
+  bit  hold_armed   = 1'b0;
+  bit  hold_release = 1'b0;
+  int  hold_gap;
+  int  hold_index;
+  int  hold_bytes;
+
+  // Queue a frame and keep RX_DV high after its last byte, sending filler bytes, until release_hold
+  // Frames queued during the hold follow its release. The filler bytes are added to the frame's data in sent.
+  task automatic hold_frame(input int id, input byte data[$]);
+    symbol_t symbols[$];
+    enqueue_frame(id, data, -1, 0, symbols);
+    note_frame(id, data, 1'b0);
+    symbols[symbols.size() - 1].last = 1'b0;
+    hold_index = sent.size() - 1;
+    hold_bytes = 0;
+    foreach (symbols[i])
+      queue.push_back(symbols[i]);
+    hold_armed = 1'b1;
+  endtask
+
+  // Let RX_DV fall after the filler byte in progress, followed by gap idle cycles
+  task automatic release_hold(input int gap = 12);
+    hold_gap     = gap;
+    hold_release = 1'b1;
+  endtask
+
   function automatic int queued_cycles();
     return queue.size() + (timed_pending ? timed_symbols.size() : 0);
   endfunction
@@ -193,6 +221,24 @@ module rgmii_phy_model #(
   function automatic symbol_t next_symbol(input realtime next_rise);
     symbol_t s;
     int      index;
+
+    // Filler bytes of a held frame, then its end
+    if (hold_on && hold_release) begin
+      hold_on      = 1'b0;
+      hold_release = 1'b0;
+      sent[hold_index].completed = 1'b1;
+      for (int i = 0; i < hold_gap; i++)
+        queue.push_front(idle_symbol());
+    end
+    if (hold_on) begin
+      s = '0;
+      s.dv    = 1'b1;
+      s.data  = 8'(8'hA7 + 8'(hold_bytes * 13));
+      s.frame = 32'(hold_index);
+      sent[hold_index].data.push_back(byte'(s.data));
+      hold_bytes++;
+      return s;
+    end
     if (queue.size() == 0 && timed_pending && next_rise + 7.0 * period() >= timed_sfd - 0.001) begin
       queue         = timed_symbols;
       timed_symbols = {};
@@ -204,6 +250,10 @@ module rgmii_phy_model #(
       sent[index].preamble_time = next_rise;
     if (s.dv && s.last && index < sent.size())
       sent[index].completed = 1'b1;
+    if (hold_armed && s.dv && index == hold_index && (queue.size() == 0 || queue[0].frame != s.frame)) begin
+      hold_armed = 1'b0;
+      hold_on    = 1'b1;
+    end
     return s;
   endfunction
 

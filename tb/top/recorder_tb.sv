@@ -204,6 +204,7 @@ module recorder_tb
     always @(posedge rgmii_rxc[p]) begin
       recorder_tb_io::phy_queued[p] = phys[p].phy.queued_cycles() + int'(phys[p].phy.current.dv);
       recorder_tb_io::phy_rises[p]  = phys[p].phy.rise_count;
+      recorder_tb_io::phy_holding[p] = phys[p].phy.hold_on;
     end
     always @(negedge rgmii_rxc[p]) recorder_tb_io::phy_last_fall[p] = $realtime;
     always @(posedge dut.sys_clk) begin
@@ -256,6 +257,10 @@ module recorder_tb
             count_result[r.ticket] = phys[p].phy.rise_count;
             phys[p].phy.start_clock();
           end
+          REQ_PHY_HOLD:
+            phys[p].phy.hold_frame(r.id, frame);
+          REQ_PHY_RELEASE:
+            phys[p].phy.release_hold(r.arguments[0]);
           REQ_PHY_EXPORT: begin
             wire_frames[p] = {};
             sent_back[p] = {};
@@ -467,7 +472,12 @@ module recorder_tb
   bit first_erase_open [CHANNELS][LUNS_TB];
   bit ahead_erase_open [CHANNELS][LUNS_TB];
   bit power_fail_taken;
+  bit power_fail_counting;
+  longint power_fail_cycles;
   bit notice_pending [CHANNELS];
+
+  always @(negedge power_fail_n)
+    power_fail_pin_at = $realtime;
 
   // A channel takes no command from the start of an ecc_clk or onfi_clk reset until its reset notice
   always @(negedge dut.clocks.lock_b or negedge dut.clocks.lock_c)
@@ -514,6 +524,15 @@ module recorder_tb
       join_none
 
   always @(posedge dut.sys_clk) begin
+    // Count sys_clk edges from the first one at which the manager sees power_fail, which loads its flush deadline
+    if (power_fail_counting)
+      power_fail_cycles++;
+    if (dut.power_fail && !power_fail_counting) begin
+      power_fail_counting = 1'b1;
+      power_fail_cycles   = 0;
+      power_fail_seen_at  = $realtime;
+    end
+
     for (int c = 0; c < CHANNELS; c++) begin
       if (dut.command_valid[c] && dut.command_ready[c] && notice_pending[c]) begin
         notice_rule_errors++;
@@ -528,6 +547,7 @@ module recorder_tb
         e.page_number = int'(dut.command[c].page_number);
         e.pair_number = (e.op == OP_PROGRAM_PAIR) ? e.page_number + CHANNELS : -1;
         e.row         = dut.command[c].row;
+        e.power_fail_cycles = power_fail_counting ? power_fail_cycles : -1;
         command_log.push_back(e);
         if (e.op == OP_ERASE_PAIR) begin
           automatic int lun = int'(e.row.lun);
@@ -585,7 +605,8 @@ module recorder_tb
 
     // Start the rule afresh with every recording
     if (dut.record_start) begin
-      power_fail_taken = 1'b0;
+      power_fail_taken    = 1'b0;
+      power_fail_counting = 1'b0;
       for (int c = 0; c < CHANNELS; c++)
         lun_programmed[c] = '{default: 1'b0};
     end

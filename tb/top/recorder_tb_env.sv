@@ -2032,8 +2032,17 @@ package recorder_tb_env_pkg;
       int          first_wire [PORTS];
       logic [15:0] masks [int];
       flash_row_t  rows [$];
+      int          dispatched = 0;
       arm(EVENT_COMMAND, 0, OP_PROGRAM_PAIR, 16, -1, 2000, "onfi");
       lp_record(recording, first_wire, plus_frames, 1'b1);
+
+      // Check the precondition: pairs 0 and 16 of channel 0 both dispatched before the reset
+      foreach (command_log[i])
+        if (command_log[i].channel == 0 && command_log[i].op == OP_PROGRAM_PAIR && command_log[i].attempt == 1 &&
+            command_log[i].at < trigger_fired_at)
+          dispatched++;
+      check(CHECK_SCENARIO, dispatched == 2,
+            $sformatf("%0d pairs of channel 0 dispatched before the reset, expected 2 in flight", dispatched));
       foreach (done_log[i])
         if (done_log[i].channel == 0 && done_log[i].op == OP_PROGRAM_PAIR)
           check(CHECK_SCENARIO, done_log[i].at > trigger_fired_at || done_log[i].attempt > 1,
@@ -2047,6 +2056,40 @@ package recorder_tb_env_pkg;
                       rows.size() == 2 && rows[0] != rows[1]));
       run_replay(0, masks, 20000, 20000000.0);
     endtask
+
+    // No erase may start later than FLUSH_DEADLINE - ERASE_CUTOFF cycles (7.4 ms) after the manager sees power fail
+    // A command decided in the cycle before the cut-off still passes the manager's issue stages and the channel's
+    // take, so 16 cycles are allowed for them.
+    localparam longint ERASE_CUTOFF_CYCLES = 1675000 - 750000;
+    localparam longint ISSUE_CYCLES        = 16;
+
+    // Report the late erases after the loop, because a step() call inside it lost the loop's counts (Verilator 5.046)
+    function void check_erase_cutoff();
+      int     erases = 0;
+      int     late = 0;
+      longint latest = -1;
+      string  first_late = "";
+      foreach (command_log[i]) begin
+        command_event_t e = command_log[i];
+        if (e.op != OP_ERASE_PAIR || e.power_fail_cycles < 0)
+          continue;
+        erases++;
+        if (e.power_fail_cycles > latest)
+          latest = e.power_fail_cycles;
+        if (e.power_fail_cycles > ERASE_CUTOFF_CYCLES + ISSUE_CYCLES) begin
+          late++;
+          if (first_late == "")
+            first_late = $sformatf("channel %0d LUN %0d block %0d attempt %0d at %0d cycles", e.channel, e.row.lun,
+                                   e.row.block, e.attempt, e.power_fail_cycles);
+        end
+      end
+      check(CHECK_POWER_FAIL, late == 0,
+            $sformatf("%0d erases taken later than %0d cycles after power fail, the first on %s", late,
+                      ERASE_CUTOFF_CYCLES + ISSUE_CYCLES, first_late));
+      if (erases != 0)
+        step($sformatf("%0d erases after power fail, the latest %0d cycles (%0.3f ms) after it", erases, latest,
+                       latest * 8.0e-6));
+    endfunction
 
     // End of a scenario: model rules, host, pins, then the result line
     task finish();
@@ -2076,6 +2119,7 @@ package recorder_tb_env_pkg;
                       erase_rule_errors));
       check(CHECK_SCENARIO, notice_rule_errors == 0,
             $sformatf("%0d commands taken between a domain reset and its reset notice", notice_rule_errors));
+      check_erase_cutoff();
       print_checks();
       $display("%t SCENARIO %s: %s", $realtime, scenario_name, total_failed() == 0 ? "PASS" : "FAIL");
       tb_exit(total_passed(), total_failed());

@@ -8,7 +8,7 @@ package recorder_tb_io;
   typedef enum int {
     REQ_HOST_READ, REQ_HOST_WRITE,
     REQ_PHY_SEND, REQ_PHY_SEND_AT, REQ_PHY_SEND_AFTER_RELEASE, REQ_PHY_CLOCK, REQ_PHY_PERIOD,
-    REQ_PHY_STOP_MID_FRAME, REQ_PHY_START,
+    REQ_PHY_STOP_MID_FRAME, REQ_PHY_START, REQ_PHY_HOLD, REQ_PHY_RELEASE,
     REQ_PHY_EXPORT, REQ_FLASH_SCAN, REQ_FLASH_READ, REQ_FLASH_INJECT, REQ_FLASH_FAIL_ERASE, REQ_FLASH_EXPORT, REQ_EXPORT,
     REQ_DOMAIN_RESET, REQ_PPS, REQ_POWER_FAIL, REQ_POWER_RESTORE, REQ_SDRAM_LAPSE, REQ_RING_PAGE,
     REQ_HOST_CLOCK_GAP, REQ_HOST_EXPECT_LOSS, REQ_HOST_PAGE, REQ_USB_RESET, REQ_POWER_PULSE
@@ -40,7 +40,7 @@ package recorder_tb_io;
     ticket = ++tickets;
     r.ticket = ticket;
     if (r.kind inside {REQ_PHY_SEND, REQ_PHY_SEND_AT, REQ_PHY_SEND_AFTER_RELEASE, REQ_PHY_CLOCK, REQ_PHY_PERIOD,
-                       REQ_PHY_STOP_MID_FRAME, REQ_PHY_START, REQ_PHY_EXPORT})
+                       REQ_PHY_STOP_MID_FRAME, REQ_PHY_START, REQ_PHY_HOLD, REQ_PHY_RELEASE, REQ_PHY_EXPORT})
       phy_requests[r.port].push_back(r);
     else if (r.kind inside {REQ_FLASH_SCAN, REQ_FLASH_READ, REQ_FLASH_INJECT, REQ_FLASH_FAIL_ERASE, REQ_FLASH_EXPORT})
       flash_requests[r.port].push_back(r);
@@ -73,6 +73,7 @@ package recorder_tb_io;
   int      phy_queued [PORTS];
   longint  phy_rises [PORTS];
   realtime phy_last_fall [PORTS];
+  bit      phy_holding [PORTS];
   bit      power_protected;
   real     power_hold_up;
   bit      power_within_hold_up;
@@ -130,6 +131,7 @@ package recorder_tb_io;
     int          page_number;
     int          pair_number;
     flash_row_t  row;
+    longint      power_fail_cycles;
   } command_event_t;
 
   typedef struct {
@@ -168,5 +170,9 @@ package recorder_tb_io;
   int             erase_rule_errors;
   int             notice_rule_errors;
   int             erase_after_power_fail;
+
+  // Power fail as the manager sees it: pin assertion and the first sys_clk edge with the filter output high
+  realtime        power_fail_pin_at;
+  realtime        power_fail_seen_at;
 
 endpackage

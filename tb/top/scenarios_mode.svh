@@ -540,6 +540,216 @@
                       away));
     endtask
 
+    // Wait until every port but one has sent its queue
+    task wait_other_phys_idle(input int held_port, input realtime timeout);
+      realtime give_up = $realtime + timeout;
+      int      queued;
+      do begin
+        #1000;
+        queued = 0;
+        for (int port = 0; port < PORTS; port++)
+          if (port != held_port)
+            queued += phy_queued[port];
+      end while (queued != 0 && $realtime < give_up);
+      check(CHECK_SCENARIO, queued == 0, "PHYs did not finish sending in time");
+    endtask
+
+    // Time from a write of idle to MODE idle with BUSY clear, when fewer than 16 pages are closed
+    // The port ends a frame at most 132 us after record_enable falls. With fewer than 16 pages closed, every channel
+    // holds at most one pair (684 us on the bus and tPROG) and channels 0 and 1 then write the closing index (342 us
+    // and tPROG). 300 us more covers the log writer, the encoder, the manager's settle time and the MODE polling.
+    function realtime jabber_stop_bound();
+      return 132000.0 + 684000.0 + 342000.0 + 2.0 * 1600000.0 * flash_time_scale + 300000.0;
+    endfunction
+
+    // Every closed page programmed and named by the closing index, counters against the log
+    task check_stop_log(input int recording, input int first_wire [PORTS]);
+      logic [31:0] closed;
+      logic [31:0] value;
+      reg_read(REG_STATUS, value);
+      check(CHECK_REGISTER_VALUE, value[5], $sformatf("STATUS 0x%02h after the stop: no closing index", value));
+      settle_counters();
+      reg_read(REG_PAGES_CLOSED, closed);
+      check_recording(recording, 1'b1, 0, first_wire);
+      check(CHECK_COUNTERS, 32'(recorded_pages) == closed,
+            $sformatf("%0d pages of recording %0d in flash, %0d pages closed", recorded_pages, recording, closed));
+      check_index(recording, int'(closed));
+      reg_read(REG_PAGES_PROGRAMMED, value);
+      check(CHECK_COUNTERS, value == closed, $sformatf("PAGES_PROGRAMMED %0d, %0d pages closed", value, closed));
+      reg_read(REG_LAST_PAGE, value);
+      check(CHECK_COUNTERS, value == closed - 1, $sformatf("LAST_PAGE %0d, %0d pages closed", value, closed));
+      for (int port = 0; port < PORTS; port++) begin
+        reg_read(port_register(port, PORT_FRAMES), value);
+        check(CHECK_COUNTERS, value == 32'(logged_frames[port]),
+              $sformatf("PORT_FRAMES(%0d) %0d, %0d frames in the log", port, value, logged_frames[port]));
+        reg_read(port_register(port, PORT_FCS_ERRORS), value);
+        check(CHECK_COUNTERS, value == 32'(logged_fcs[port]),
+              $sformatf("PORT_FCS_ERRORS(%0d) %0d, %0d frames flagged in the log", port, value, logged_fcs[port]));
+      end
+    endtask
+
+    // Idle written while the PHY of one port holds RX_DV high with RXC running, then a recording on that port
+    task scenario_stop_jabber();
+      traffic_t    t;
+      int          first_wire [PORTS];
+      int          recording;
+      int          port = plus_int("jabber_port", 2) % PORTS;
+      int          held_id;
+      int          found = 0;
+      int          ticket;
+      logic [31:0] value;
+      realtime     sfd_at = 0;
+      realtime     write_at;
+      realtime     answered_at;
+      realtime     bound = jabber_stop_bound();
+      realtime     give_up;
+      logic [31:0] closed;
+      bit          reached;
+      request_t    r;
+      real         ppm [PORTS] = '{-40.0, 60.0, 15.0, -80.0};
+
+      phy_clocks(ppm, 0.02);
+      power_up();
+      start_recording(recording, first_wire);
+      step("traffic on every port");
+      t = '{frames: plus_frames, runt_percent: 2, fcs_percent: 3, idle_percent: 50, max_idle: 300, long_frames: 0};
+      for (int p = 0; p < PORTS; p++)
+        queue_traffic(p, t);
+      wait_phys_idle(5000000.0);
+
+      // A frame of 2,000 bytes whose RX_DV stays high, while the other ports send a few frames at line rate
+      step($sformatf("port %0d: RX_DV held high after a frame of 2,000 bytes", port));
+      t = '{frames: 3, runt_percent: 0, fcs_percent: 0, idle_percent: 0, max_idle: 1, long_frames: 0};
+      for (int p = 0; p < PORTS; p++)
+        if (p != port)
+          queue_traffic(p, t);
+      r = make(REQ_PHY_HOLD, port);
+      r.id = next_frame_id++;
+      held_id = r.id;
+      make_frame(port, r.id, 2000, 1'b0, r.data);
+      call(r, ticket);
+      give_up = $realtime + 100000.0;
+      while (!phy_holding[port] && $realtime < give_up)
+        #500;
+      check(CHECK_SCENARIO, phy_holding[port], $sformatf("port %0d: the PHY did not start holding RX_DV", port));
+      wait_other_phys_idle(port, 100000.0);
+      export_models();
+      foreach (wire_frames[port][i])
+        if (wire_frames[port][i].id == held_id)
+          sfd_at = wire_frames[port][i].sfd_time;
+
+      // Idle while the held frame is still in reception, before the MAC ends it 16,383 bytes after its delimiter
+      write_at = $realtime;
+      reg_write(REG_MODE, 32'(MODE_IDLE), 0, CHECK_REGISTER_MODE, "idle while RX_DV is held");
+      answered_at = $realtime;
+      step($sformatf("idle write sent %0.1f us and answered %0.1f us after the SFD of the held frame",
+                     (write_at - sfd_at) / 1000.0, (answered_at - sfd_at) / 1000.0));
+      check(CHECK_SCENARIO, answered_at - sfd_at < 131000.0,
+            "the idle write was answered after the held frame could have been cut");
+      wait_mode(MODE_IDLE, bound, reached);
+      check(CHECK_MODE_END, reached, $sformatf("MODE did not read idle with BUSY clear within %0.0f us of the idle write",
+                                               bound / 1000.0));
+      if (reached)
+        step($sformatf("MODE reads idle %0.1f us after the idle write, bound %0.0f us", ($realtime - answered_at) / 1000.0,
+                       bound / 1000.0));
+      check(CHECK_SCENARIO, phy_holding[port], $sformatf("port %0d: RX_DV no longer held at the end of the stop", port));
+
+      // Let RX_DV fall and wait for the stop, so that the rest is checked after a stop that hung
+      if (!reached) begin
+        r = make(REQ_PHY_RELEASE, port);
+        r.arguments[0] = 12;
+        call(r, ticket);
+        wait_mode(MODE_IDLE, 5000000.0, reached);
+        step($sformatf("after RX_DV fell: MODE %s", reached ? "reads idle" : "still busy"));
+      end
+
+      // Closed pages, closing index and counters; the held frame is cut to 1,522 bytes with both flags
+      check_stop_log(recording, first_wire);
+      check(CHECK_SCENARIO, recorded_pages < 16,
+            $sformatf("%0d pages recorded, the stop bound holds for fewer than 16", recorded_pages));
+      foreach (recorded[i])
+        if (recorded[i].port == port && !recorded[i].drop && frame_id_of(recorded[i].payload) == held_id) begin
+          found++;
+          check(CHECK_RECORD_CONTENT, recorded[i].length == MAX_FRAME_BYTES && recorded[i].truncated &&
+                                      recorded[i].fcs_error,
+                $sformatf("port %0d held frame %0d: length %0d, truncated %0d, FCS error %0d", port, held_id,
+                          recorded[i].length, recorded[i].truncated, recorded[i].fcs_error));
+        end
+      check(CHECK_RECORD_ORDER, found == 1, $sformatf("port %0d: held frame %0d found %0d times in recording %0d",
+                                                      port, held_id, found, recording));
+
+      // RX_DV falls; a second recording logs every frame of that port
+      if (phy_holding[port]) begin
+        r = make(REQ_PHY_RELEASE, port);
+        r.arguments[0] = 12;
+        call(r, ticket);
+      end
+      give_up = $realtime + 100000.0;
+      while ((phy_holding[port] || phy_queued[port] != 0) && $realtime < give_up)
+        #500;
+      check(CHECK_SCENARIO, !phy_holding[port] && phy_queued[port] == 0,
+            $sformatf("port %0d: RX_DV still high after the release", port));
+      step("second recording");
+      start_recording(recording, first_wire);
+      t = '{frames: plus_frames / 2, runt_percent: 0, fcs_percent: 3, idle_percent: 50, max_idle: 300, long_frames: 0};
+      for (int p = 0; p < PORTS; p++)
+        queue_traffic(p, t);
+      wait_phys_idle(5000000.0);
+      stop_recording(bound);
+      check_stop_log(recording, first_wire);
+      check(CHECK_RECORD_ORDER, logged_frames[port] == plus_frames / 2,
+            $sformatf("port %0d: %0d frames in recording %0d, %0d sent", port, logged_frames[port], recording,
+                      plus_frames / 2));
+
+      // Power fail while RX_DV is held: every closed page is programmed and named by the closing index
+      step("third recording, power fail while RX_DV is held");
+      start_recording(recording, first_wire);
+      t = '{frames: plus_frames, runt_percent: 0, fcs_percent: 0, idle_percent: 0, max_idle: 1, long_frames: 0};
+      for (int p = 0; p < PORTS; p++)
+        queue_traffic(p, t);
+      r = make(REQ_PHY_HOLD, port);
+      r.id = next_frame_id++;
+      held_id = r.id;
+      make_frame(port, r.id, 1800, 1'b0, r.data);
+      call(r, ticket);
+      give_up = $realtime + 1000000.0;
+      while (!phy_holding[port] && $realtime < give_up)
+        #500;
+      check(CHECK_SCENARIO, phy_holding[port], $sformatf("port %0d: the PHY did not start holding RX_DV", port));
+      wait_other_phys_idle(port, 1000000.0);
+      call(make(REQ_POWER_FAIL), ticket);
+      for (int k = 0; k < 500; k++) begin
+        export_models();
+        if (power_protected)
+          break;
+        #50000;
+      end
+      check(CHECK_POWER_FAIL, power_within_hold_up,
+            $sformatf("WP# %s after the power-fail warning",
+                      power_protected ? $sformatf("asserted %0.3f ms", power_hold_up / 1.0e6) : "never asserted"));
+      wait_mode(MODE_IDLE, 1000000.0, reached);
+      check(CHECK_MODE_END, reached, "MODE did not read idle with BUSY clear after the flush");
+      reg_read(REG_STATUS, value);
+      check(CHECK_POWER_FAIL, value[4] && value[5], $sformatf("STATUS 0x%02h after the flush", value));
+      settle_counters();
+      reg_read(REG_PAGES_CLOSED, closed);
+      check_run_recording(recording, first_wire, 1'b1);
+      check(CHECK_POWER_FAIL, 32'(recorded_pages) == closed,
+            $sformatf("%0d pages in the run of programmed pages, %0d pages closed", recorded_pages, closed));
+      reg_read(REG_PAGES_PROGRAMMED, value);
+      check(CHECK_COUNTERS, value == closed, $sformatf("PAGES_PROGRAMMED %0d, %0d pages closed", value, closed));
+      found = 0;
+      foreach (recorded[i])
+        if (recorded[i].port == port && !recorded[i].drop && frame_id_of(recorded[i].payload) == held_id)
+          found++;
+      check(CHECK_RECORD_ORDER, found == 1, $sformatf("port %0d: held frame %0d found %0d times in the flushed run",
+                                                      port, held_id, found));
+      r = make(REQ_PHY_RELEASE, port);
+      r.arguments[0] = 12;
+      call(r, ticket);
+      call(make(REQ_POWER_RESTORE), ticket);
+    endtask
+
     task run_mode_scenario(input string name, output bit handled);
       handled = 1'b1;
       case (name)
@@ -547,6 +757,7 @@
         "stop_mid_frame": scenario_stop_mid_frame();
         "stop_drops":     scenario_stop_drops();
         "replay_wrap":    scenario_replay_wrap();
+        "stop_jabber":    scenario_stop_jabber();
         default: handled = 1'b0;
       endcase
     endtask

@@ -297,12 +297,163 @@
                       value));
     endtask
 
+    // Power fail shortly after the record request at the assumed flash times, with the first spare erase of LUN 0 on
+    // channel 1 failing
+    // The index erase and the failed spare erase of that LUN end 12 ms after the request, past the erase cut-off
+    // 7.4 ms after power fail, so the spare is not erased again. Pair 0 of the LUN (pages 1 and 9) then lowers the
+    // flush end to page 1, and the closing index names page 0 alone.
+    task scenario_pfail_erase_late();
+      traffic_t    t;
+      int          first_wire [PORTS];
+      int          recording;
+      int          ticket;
+      int          fail_at_us = plus_int("pfail_at_us", 200);
+      int          retries = 0;
+      int          index_copies_done = 0;
+      realtime     record_at;
+      realtime     pin_at;
+      realtime     failed_at = 0;
+      realtime     last_erase_at = 0;
+      realtime     index_done_at = 0;
+      realtime     erase_limit;
+      logic [31:0] value;
+      logic [31:0] closed;
+      bit          reached;
+      request_t    r;
+      real         ppm [PORTS] = '{15.0, -45.0, 70.0, -25.0};
+
+      step($sformatf("block pair erase %0.0f us", 6000.0 * flash_time_scale));
+      check(CHECK_SCENARIO, flash_time_scale == 1.0,
+            $sformatf("flash time scale %0.3f, the scenario needs the assumed times", flash_time_scale));
+      phy_clocks(ppm, 0.02);
+      power_up();
+
+      // Fail the erase of block pair 1 of LUN 0 on channel 1, the LUN's first spare after the index block pair
+      r = make(REQ_FLASH_FAIL_ERASE, 1);
+      r.arguments[1] = 0;
+      r.arguments[2] = 2;
+      call(r, ticket);
+
+      // Record at line rate from the instant MODE changes to record
+      step($sformatf("record, power fail %0d us after the record write", fail_at_us));
+      reg_write(REG_REPLAY_LEAD, 32'd20000, 0, CHECK_REGISTER_VALUE, "REPLAY_LEAD");
+      export_models();
+      first_wire_now(first_wire);
+      fork
+        reg_write(REG_MODE, 32'(MODE_RECORD), 0, CHECK_REGISTER_MODE, "record");
+        begin
+          while (!led_pins[1])
+            #1;
+          record_at = $realtime;
+          #2000;
+          t = '{frames: plus_frames, runt_percent: 0, fcs_percent: 0, idle_percent: 0, max_idle: 1, long_frames: 0};
+          for (int port = 0; port < PORTS; port++)
+            queue_traffic(port, t);
+        end
+      join
+      reg_read(REG_RECORDING, value);
+      recording = int'(value);
+      if ($realtime < record_at + 1000.0 * fail_at_us)
+        #(record_at + 1000.0 * fail_at_us - $realtime);
+      step("power-fail warning");
+      call(make(REQ_POWER_FAIL), ticket);
+      pin_at = power_fail_pin_at;
+      for (int k = 0; k < 1250; k++) begin
+        export_models();
+        if (power_protected)
+          break;
+        #20000;
+      end
+      check(CHECK_POWER_FAIL, power_within_hold_up,
+            $sformatf("WP# %s after the power-fail warning",
+                      power_protected ? $sformatf("asserted %0.3f ms", power_hold_up / 1.0e6) : "never asserted"));
+      wait_mode(MODE_IDLE, 1000000.0, reached);
+      check(CHECK_MODE_END, reached, "MODE did not read idle with BUSY clear after the flush");
+      reg_read(REG_STATUS, value);
+      check(CHECK_POWER_FAIL, value[4] && value[5], $sformatf("STATUS 0x%02h after the flush", value));
+
+      // The filter passes power fail to the manager within 536 ns of the pin, and its first sampling edge follows
+      check(CHECK_POWER_FAIL, power_fail_seen_at - pin_at <= 544.0,
+            $sformatf("the manager sees power fail %0.1f ns after the pin", power_fail_seen_at - pin_at));
+      step($sformatf("power fail seen %0.1f ns after the pin", power_fail_seen_at - pin_at));
+
+      // The failed erase ends after the cut-off, and no erase starts after it
+      erase_limit = power_fail_seen_at + 8.0 * real'(ERASE_CUTOFF_CYCLES + ISSUE_CYCLES);
+      foreach (done_log[i])
+        if (done_log[i].channel == 1 && done_log[i].op == OP_ERASE_PAIR && done_log[i].row.lun == 0 &&
+            done_log[i].row.block == 2 && done_log[i].failed && failed_at == 0)
+          failed_at = done_log[i].at;
+      check(CHECK_SCENARIO, failed_at != 0, "the erase of block pair 1 of LUN 0 on channel 1 did not fail");
+      check(CHECK_SCENARIO, failed_at > erase_limit,
+            $sformatf("the failed erase ended %0.3f ms after power fail, before the erase cut-off",
+                      (failed_at - pin_at) / 1.0e6));
+      step($sformatf("erase of channel 1 LUN 0 block pair 1 failed %0.3f ms after power fail",
+                     (failed_at - pin_at) / 1.0e6));
+      foreach (command_log[i])
+        if (command_log[i].op == OP_ERASE_PAIR && command_log[i].at >= pin_at) begin
+          if (command_log[i].at > last_erase_at)
+            last_erase_at = command_log[i].at;
+          if (failed_at != 0 && command_log[i].at > failed_at && command_log[i].channel == 1 &&
+              command_log[i].row.lun == 0)
+            retries++;
+        end
+      check(CHECK_POWER_FAIL, retries == 0,
+            $sformatf("%0d erases of LUN 0 on channel 1 after its failed erase, past the cut-off", retries));
+      check(CHECK_POWER_FAIL, last_erase_at <= erase_limit,
+            $sformatf("last erase taken %0.3f ms after power_fail_n asserted, cut-off %0.3f ms",
+                      (last_erase_at - pin_at) / 1.0e6, (erase_limit - pin_at) / 1.0e6));
+      if (last_erase_at != 0)
+        step($sformatf("last erase taken %0.3f ms after power_fail_n asserted", (last_erase_at - pin_at) / 1.0e6));
+
+      // Closing index on channels 0 and 1 within the hold-up
+      foreach (done_log[i])
+        if (done_log[i].op == OP_PROGRAM_INDEX && !done_log[i].failed && done_log[i].at >= pin_at) begin
+          index_copies_done++;
+          if (done_log[i].at > index_done_at)
+            index_done_at = done_log[i].at;
+        end
+      check(CHECK_POWER_FAIL, index_copies_done == 2 && index_done_at - pin_at <= 20.0e6,
+            $sformatf("%0d closing index programs passed, the last %0.3f ms after power fail", index_copies_done,
+                      (index_done_at - pin_at) / 1.0e6));
+      step($sformatf("closing index programmed %0.3f ms after power fail", (index_done_at - pin_at) / 1.0e6));
+
+      // The run ends before page 1, which waits for the failed spare
+      wait_phys_idle(10000000.0);
+      settle_counters();
+      reg_read(REG_PAGES_CLOSED, closed);
+      check(CHECK_SCENARIO, closed >= 2, $sformatf("%0d pages closed, page 1 must close", closed));
+      check_run_recording(recording, first_wire, 1'b1);
+      check(CHECK_POWER_FAIL, recorded_pages == 1,
+            $sformatf("%0d pages in the run, the flush end at page 1 leaves page 0 alone", recorded_pages));
+      reg_read(REG_PAGES_PROGRAMMED, value);
+      check(CHECK_COUNTERS, value == 32'(recorded_pages),
+            $sformatf("PAGES_PROGRAMMED %0d, %0d pages in the run", value, recorded_pages));
+      reg_read(REG_LAST_PAGE, value);
+      check(CHECK_COUNTERS, value == 32'(recorded_pages - 1),
+            $sformatf("LAST_PAGE %0d, %0d pages in the run", value, recorded_pages));
+
+      // Report the commands and completions of channels 0 and 1 from power fail on, after every check
+      foreach (command_log[i])
+        if (command_log[i].channel < 2 && command_log[i].at >= pin_at)
+          step($sformatf("channel %0d command %0.3f ms after power fail: op %0d attempt %0d page %0d LUN %0d block %0d",
+                         command_log[i].channel, (command_log[i].at - pin_at) / 1.0e6, command_log[i].op,
+                         command_log[i].attempt, command_log[i].page_number, command_log[i].row.lun,
+                         command_log[i].row.block));
+      foreach (done_log[i])
+        if (done_log[i].channel < 2 && done_log[i].at >= pin_at)
+          step($sformatf("channel %0d completion %0.3f ms after power fail: op %0d attempt %0d page %0d LUN %0d block %0d failed %0d",
+                         done_log[i].channel, (done_log[i].at - pin_at) / 1.0e6, done_log[i].op, done_log[i].attempt,
+                         done_log[i].page_number, done_log[i].row.lun, done_log[i].row.block, done_log[i].failed));
+      call(make(REQ_POWER_RESTORE), ticket);
+    endtask
+
     task run_power_scenario(input string name, output bit handled);
       handled = 1'b1;
       case (name)
         "pfail_early":  scenario_pfail_early();
         "pfail_glitch": scenario_pfail_glitch();
         "led_errors":   scenario_led_errors();
+        "pfail_erase_late": scenario_pfail_erase_late();
         default: handled = 1'b0;
       endcase
     endtask
