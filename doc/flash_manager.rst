@@ -427,8 +427,10 @@ When power_fail rises the manager does the following:
 4. FLUSH_DEADLINE cycles after power fail, no page is dispatched for the first time. Pairs already dispatched are still
    retried.
 5. When every closed page is released, no command is in flight and either record_stopped was seen or the closed pages
-   reach the flush end, or after the deadline when no command is in flight, the manager waits until the release
-   pointer has not moved for 64 cycles and writes the closing index. Then WP# is asserted and MODE reads idle.
+   reach the flush end, or after the deadline when no command is in flight, the manager waits until two release
+   checks in a row have found no page to release and writes the closing index. The engine checks the release
+   pointer once per round of its work, so an acknowledged page can still wait for its release when no command is in
+   flight. Then WP# is asserted and MODE reads idle.
    power_fail_seen stays set until reset.
 
 While power_fail is high, requests to leave idle are refused. Power fail in idle, replay or offload only sets

@@ -99,6 +99,7 @@ module flash_manager
   // Engine control
   logic        engine_ready;
   logic        engine_idle;
+  logic        release_checked;
   logic        start_record;
   logic        start_read;
   logic        finish;
@@ -140,7 +141,7 @@ module flash_manager
     .record_enable, .record_start, .record_stop, .record_stopped,
     .replay_start, .replay_first_page, .replay_last_page, .replay_start_time,
     .replay_go, .replay_stop, .replay_done, .replay_holding_off,
-    .engine_ready, .engine_active, .engine_idle, .index_done, .index_written, .flash_full,
+    .engine_ready, .engine_active, .engine_idle, .release_checked, .index_done, .index_written, .flash_full,
     .pages_closed, .pages_released, .pages_programmed, .program_limit, .reads_done,
     .start_record, .start_read, .finish, .writing_ended, .flush, .flush_halt, .erase_halt, .hold_reads,
     .index_start, .index_pages, .reads_clear,
@@ -165,7 +166,7 @@ module flash_manager
     .engine_ready, .engine_active, .start_record, .start_read, .finish,
     .read_first(replay_first_page), .read_last(replay_last_page), .recording,
     .writing_ended, .flush, .flush_halt, .erase_halt, .hold_reads, .index_start, .index_pages,
-    .engine_idle, .index_done, .index_written, .flash_full,
+    .engine_idle, .release_checked, .index_done, .index_written, .flash_full,
     .pages_closed, .pages_released, .pages_programmed, .program_limit, .reads_done, .slots_used,
     .reads_clear, .channel_count_valid, .channel_count,
     .error_program_failure, .error_uncorrectable, .error_channel_reset

@@ -48,6 +48,7 @@ module mode_control
   input  logic        engine_ready,
   input  logic        engine_active,
   input  logic        engine_idle,
+  input  logic        release_checked,
   input  logic        index_done,
   input  logic        index_written,
   input  logic        flash_full,
@@ -353,12 +354,16 @@ module mode_control
           end
         end
 
-        // Wait until the release pointer has not moved for 64 cycles, because releases that were acknowledged
-        // can still be on their way when no command is in flight, then write the closing index
+        // Wait until two release checks of the engine in a row have found nothing to release, because the
+        // engine releases one page per round and acknowledged pages can still wait when no command is in flight,
+        // then write the closing index
         M_SETTLE: begin
           settle_released <= pages_released;
-          settle_count    <= (pages_released != settle_released) ? '0 : settle_count + 7'd1;
-          if (settle_count == 7'd64) begin
+          if (pages_released != settle_released)
+            settle_count <= '0;
+          else if (release_checked && settle_count != 7'd2)
+            settle_count <= settle_count + 7'd1;
+          if (settle_count == 7'd2) begin
             index_pages <= pages_programmed;
             recorded    <= pages_programmed;
             index_start <= (pages_programmed != '0);

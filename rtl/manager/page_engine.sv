@@ -56,6 +56,7 @@ module page_engine
 
   // Status
   output logic                engine_idle,
+  output logic                release_checked,
   output logic                index_done,
   output logic                index_written,
   output logic                flash_full,
@@ -1704,6 +1705,7 @@ module page_engine
       read_target          <= E_IDLE;
       task_next            <= T_NONE;
       release_waiting      <= 1'b0;
+      release_checked      <= 1'b0;
       read_counted         <= 1'b0;
       engine_mode          <= ENGINE_NONE;
       init_index           <= '0;
@@ -1794,6 +1796,7 @@ module page_engine
       end
 
       release_waiting <= (released < closed);
+      release_checked <= 1'b0;
 
       // Count a read one cycle after it is taken
       read_counted <= 1'b0;
@@ -1881,6 +1884,8 @@ module page_engine
             if (turn == 4'd0) begin
               if (engine_mode == ENGINE_RECORD && release_waiting)
                 task_next <= T_RELEASE;
+              else
+                release_checked <= 1'b1;
             end else if (turn <= 4'd8) begin
               if (engine_mode != ENGINE_NONE && !command_valid[3'(turn - 4'd1)]) begin
                 task_next    <= T_SCAN;
@@ -2119,6 +2124,8 @@ module page_engine
           end else if (release_drop) begin
             released <= released + 1'b1;
             slots    <= slots - 1'b1;
+          end else begin
+            release_checked <= 1'b1;
           end
         end
 
