@@ -300,6 +300,23 @@ the log protocol cases, run with ``make test-top-long`` outside CI.
        at its recorded spacing
      - CI
      - exists and passes (replay_wrap, 2,778 checks in the top-level run of d21370b); failed 34 checks on 2785394
+   * - TOP-STOP-JABBER
+     - a write of idle while one port's PHY holds RX_DV high with RXC running after a frame, a later recording on
+       that port after RX_DV falls, and a power fail while RX_DV is held
+     - MODE idle with BUSY clear within 1,490 µs of the idle write; the held frame logged once with length 1,522 and
+       the truncated and FCS error flags; every closed page programmed and named by the closing index; the later
+       recording complete
+     - CI
+     - exists and passes (stop_jabber, 2,902 checks in the top-level run of 813a83b); on cb795e8 the stop does not end
+       (MODE reads record 1,490 µs after the idle write, then the scenario times out)
+   * - TOP-PFAIL-ERASE-LATE
+     - the first spare erase of LUN 0 of channel 1 failed, power fail 200 µs after the record request, flash at the
+       assumed times (6 ms erase)
+     - no erase taken later than FLUSH_DEADLINE - ERASE_CUTOFF + 16 cycles after the manager sees power fail (checked
+       in every scenario); the closing index within 20 ms, naming a run of one page
+     - long list
+     - exists and passes (pfail_erase_late, 411 checks, 14.6 minutes, at 813a83b); on cb795e8 an erase is retried
+       11.8 ms after power fail (3 checks failed), and on eb56c4f no closing index is written (5 failed)
    * - TOP-REPLAY-MID
      - replay started mid-recording, where long frames precede shorter, later-stamped ones across a page boundary
      - the first frame sent is the first whose stamp reaches the start time; none earlier; none missing after it

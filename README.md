@@ -65,7 +65,7 @@ Image figures come from the synthesis of commit d21370b and its place and route 
 | Replay within 1 µs of recorded spacing | met in simulation | 0.0 ns worst start error in rec_replay and backpressure, on time in replay_mid, replay_again and replay_wrap (top-level run of d21370b) |
 | ONFI strobe and DQ pin paths, ONFI clock crossings within their limits on every channel | met on the committed seed | `make phase-check` passes 80 checks on seeds 3 and 4 of d21370b; seeds 1 and 2 miss the 0.7 ns pull and release match on one and two RE# strobes by 0.04 to 0.11 ns (runs/image-fourth.md) |
 | Bridge routed check on the image (PLL sites, I/O cells, half-cycle paths, phase from B3) | met | `make bridge-routed-check` passes 26 checks on all four seeds of d21370b; B3 1.437 ns keeps CPHASE 18 and FPHASE 7; half-cycle paths at most 5.81 ns on seed 3 (limit 8.33 ns) |
-| Power-fail flush of 4 MB and closing index within 20 ms | budget and reduced simulation | 19.10 ms worst case in steady state and 17.20 ms at the start of a recording, on assumed figures (doc/budgets.rst, scripts/power_fail_budget.py at d21370b); flush and closing index pass the power_fail and pfail_early scenarios at reduced geometry |
+| Power-fail flush of 4 MB and closing index within 20 ms | budget and reduced simulation; missed after a failed first erase on LUN 0 of channel 0 or 1 | 19.10 ms worst case in steady state and 17.20 ms at the start of a recording, on assumed figures; with one failed first erase every closing index within 17.68 ms, but a shorter run for a power fail within 11.45 ms of the record request (doc/budgets.rst, `make power-fail-budget` at a43f94e); flush and closing index pass the power_fail, pfail_early, stop_jabber and pfail_erase_late scenarios at reduced geometry (813a83b) |
 | No unknown control output after reset (four-state Icarus run of the netlist) | met | 228 passed, 0 failed on the netlist of d21370b (runs/netlist-4state.md), with the ONFI bus engine starting from initial values instead of a reset |
 | Every planted fault caught by CI | met | 6 of 6 active rows caught, m03 equivalent (`make mutation-check`, doc/mutation.rst) |
 
@@ -102,11 +102,11 @@ image of 6bcb828 (the image of d21370b has 4 more in all):
   CI. backpressure runs its flash at a fifth of the assumed times in CI so that it ends within the 900 s scenario
   time-out; the same scenario at the assumed times is in `tests/cases/top/long.txt` (it passed once, in about 25
   minutes).
-- Two scenarios of the long list (`make test-top-long`, outside CI) fail: lp07 (a reset of the ONFI domain at a
-  page's decode) times out in its replay after 20 ms of simulated time, and lp10 finds one pair of channel 0
-  dispatched again to the same page instead of two distinct pages. Both fail as well with the RTL of 2785394, before
-  the mends of d21370b (lp10 with three failed checks there), and are not yet traced. lp01, lp02, lp05, lp06, lp08
-  and lp09 pass at d21370b.
+- The long list (`make test-top-long`, outside CI) was not run as a whole on 813a83b; lp07, lp10 and
+  pfail_erase_late pass on it (runs/top-scenarios.md). lp07 had timed out in its replay because the decoder side
+  missed a buffer restart during a decoder stall (mended in eb56c4f); lp10 had not got two pairs in flight at its
+  reset and now runs its flash at 0.05 of the assumed times and checks that precondition. pfail_erase_late takes about
+  15 minutes and is outside CI for that reason.
 - The top-level testbench does not yet check stalls on ready signals, a port reset with RXC running, resets during
   an erase, the full power-fail case (an erase on every channel, a failed program, a page without a partner), replay
   with drifting clocks, time-base writes refused in replay and offload, or the log protocol scenarios LP-03, LP-04
@@ -127,22 +127,26 @@ image of 6bcb828 (the image of d21370b has 4 more in all):
   one decoder. No reset is applied during a read in the flash channel unit test.
 - Offload is tested through the bridge self-check, the usb_reset scenario (two pages) and replay_again (offload of a
   whole short recording after a replay), not under load.
-- A stop can hang (serious, found by a design review of d21370b and shown in a port-level simulation): the log
-  writer closes its last page only when every port reports rx_stopped, and a port reports it only after RX_DV falls,
-  because the receive MAC has no length cut-off. A PHY that holds RX_DV high with its clock running therefore keeps
-  MODE at record with BUSY set and writes no closing index; under power fail the flush leaves at its deadline but the
-  last open page is never closed, so up to 8 closed pages whose partners never close are not programmed. A frame of
-  normal length delays the stop by at most about 12.5 µs, within the power-fail budget's 0.05 ms allowance. The
-  mend (ending a frame, or the wait, at the longest frame time plus a margin) is not built.
-- A failed erase of a first spare on LUN 0 of channel 0 or 1 delays page 0 by a further 6 ms (index erase, failed
-  erase, retry), past the 13.4 ms flush deadline, so a power fail in the first 4.6 ms of a recording then programs no
-  run and writes no closing index (design review of d21370b, traced in a manager simulation and the budget model; not
-  in a top-level scenario). First-erase retries allowed up to the flush deadline can also push the closing index past
-  20 ms. The budget covers neither case.
+- A failed first spare erase on LUN 0 of channel 0 or 1 does not meet the power-fail requirement in full. Page 0 (or
+  page 1) then cannot be dispatched before 18 ms after the record request, so a power fail within 11.45 ms of the
+  request flushes a shorter run than 4 MB allows, and within 4.60 ms of it the run is empty on channel 0 (no closing
+  index) or one page on channel 1 (doc/budgets.rst, Failed first erase; `make power-fail-budget`). The index pair and
+  page 0 share LUN 0 of channel 0 by the layout rule, and a recording starts with no erased block pair because the
+  previous recording stays readable until the record request. Every closing index still ends within 17.68 ms. Two
+  failed erases and a failed index erase are not modelled.
 - Until every LUN has an erased spare, which takes about 33 ms of a recording at line rate on the assumed 6 ms
   erase, a program that fails during a power-fail flush ends the flushed run before the failed pair; the budget's
   retry step assumes a spare (doc/budgets.rst, Power fail). The first erases also lengthen a normal stop of a very
   short recording by up to 12 ms.
+- The erase cut-off after power fail (7.4 ms) is derived from the assumed 6 ms erase; on a part whose erase takes
+  longer, an erase started just before the cut-off ends after the flush deadline. The top-level check of the cut-off
+  times an erase at the manager's command port, not at the D0h cycle on the ONFI bus, and allows 16 cycles for the
+  issue stages; that allowance has not been tested at its edge.
+- The Murphi models of the log protocol (runs/murphi.md) do not include the erase cut-off or the release check that
+  now comes before the closing index; they were not run again after these changes.
+- In the top-level environment, a step() call inside a foreach loop of a class function lost a count kept in that
+  loop under Verilator 5.046. The erase cut-off check reports after its loop for that reason; other environment code
+  with the same pattern has not been audited.
 - Times are ordered modulo 2^64 within a window of 2^63 ns, which is not enforced: a REPLAY_START 2^63 ns or more
   from the recording's stamps gives an arbitrary start. The page header's minimum and maximum stamp are the earliest
   and latest in that order, which host software reading offloaded pages must also use.

@@ -50,3 +50,32 @@ failure, a listed scenario that passes and a listed scenario that crashes each f
 lp01, lp02, lp05, lp06, lp08 and lp09 pass on d21370b. lp07 times out in its replay after 20 ms of simulated time and
 lp10 fails one check (a pair of channel 0 dispatched again to the same page); both also fail with the RTL of 2785394,
 and are listed in the README.
+
+## Frame cut, erase cut-off and the release check (615de62 to 813a83b)
+
+Two scenarios were added, stop_jabber to the CI list and pfail_erase_late to the long list, and every scenario now
+fails on an erase taken later than FLUSH_DEADLINE − ERASE_CUTOFF + 16 cycles after the manager sees power fail.
+
+| Scenario | Fault | cb795e8 | eb56c4f | 813a83b |
+|---|---|---|---|---|
+| stop_jabber | a PHY holding RX_DV high keeps a stop from ending | 2 failed (T44, time-out) | 2,902 passed | 2,902 passed |
+| pfail_erase_late | a first-erase retry 11.8 ms after power fail; then no closing index after the deadline | 3 failed | 5 failed | 411 passed |
+| lp07 (long list) | a buffer restart during a decoder stall hangs the read | time-out after 20 ms (1,121 s) | 5,561 passed | 5,564 passed |
+| lp10 (long list) | stimulus without two pairs in flight at the reset | 1 failed | not run | 12,366 passed (flash at 0.05) |
+
+```
+cb795e8  FAIL T44 mode returns to idle: MODE did not read idle with BUSY clear within 1490 us of the idle write
+cb795e8  FAIL T51 power fail: last erase taken 11.813 ms after power_fail_n asserted, cut-off 7.401 ms
+eb56c4f  FAIL T51 power fail: STATUS 0x12 after the flush
+eb56c4f  FAIL T06 counters: PAGES_PROGRAMMED 0, 1 pages in the run
+813a83b  SCENARIO pfail_erase_late: PASS (411 passed, 0 failed, 14.6 min; closing index 15.74 ms after power fail)
+```
+
+On eb56c4f page 0 completed 13.77 ms after power fail, after the flush deadline, and the 64-cycle settle ended
+before the engine's next release check, so the closing index was skipped with PAGES_PROGRAMMED 0. The settle now
+waits for two release checks that find nothing (813a83b). The CI list on 813a83b: 17 passed, 0 failed, 2 known
+failures (sys_reset, power_fail), run with five jobs beside the place and route.
+
+lp10 failed because its stimulus never had two pairs of channel 0 in flight at the reset (only pair 16 was
+dispatched when the reset came, with the flash at 0.2 of the assumed times). It now runs at 0.05 and checks that
+precondition, which holds on 813a83b.
