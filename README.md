@@ -45,8 +45,9 @@ link to a folder outside the checkout if you want results to survive a new check
 
 ## Targets
 
-Image figures come from the synthesis of commit d21370b and its place and route with the flow of commit 0149c15
-(runs/image-fourth.md); the commits after them change documents only.
+Image figures come from the synthesis of commit 813a83b and its place and route on eight seeds with the flow of
+commit 0149c15 (runs/image-fifth.md); the commits after it change documents, the committed seed and run records
+only.
 
 | Target | Status | Figure and run |
 |---|---|---|
@@ -57,46 +58,48 @@ Image figures come from the synthesis of commit d21370b and its place and route 
 | Log protocol model-checked | met | two Murphi models, no error or deadlock (runs/murphi.md) |
 | 250 MB/s sustained to flash and 350 MB/s bursts for 250 ms, shown by full-length runs | open | derived in doc/budgets.rst (Rates): 680.8 MB/s of SDRAM load against 700 MB/s, 45.4 MB backlog in the 64 MiB ring; the full-length run FULL-RATE is not built, so no run shows the rates |
 | SDRAM efficiency at least 70% | met in the unit | 92% with writer and reader together (runs/ooc-sdram.md, designer's self-check) |
-| Image within 75% of 83,640 LUTs | met | 60,562 LUT positions, 72.4% at d21370b (runs/image-fourth.md); was 95% at 5d1047c and 106% at 97483b0 |
-| Block RAMs about 140 (estimate) | figure | 153 of 208; FIFOs and tables moved from LUT RAM and flip-flops into block RAM (runs/image-fourth.md) |
-| Every clock met on the committed seed and one of three others | open | routed with router1 on all four seeds of d21370b: sys_clk 98.03, 90.91, 107.70 and 92.80 MHz against 125 on seeds 1 to 4; every other clock met on seeds 2, 3 (committed) and 4, one receive clock missed on seed 1 (115.06 MHz); hold met on all (runs/image-fourth.md) |
-| The bitstream packs | met | 2,282,379 bytes from the routed seed 3 of d21370b (runs/image-fourth.md) |
-| Stamps of the four ports within 16 ns | met in simulation and in the routed delays | 8 ns worst spread of simultaneous SFDs (`make test-top`, rec_replay and stamp_skew); `make skew-check` passes on all four seeds of d21370b, spread 1.133 ns on seed 3 (limit 4 ns), Gray routes at most 1.882 ns, epoch routes at most 2.097 ns (runs/image-fourth.md) |
-| Replay within 1 µs of recorded spacing | met in simulation | 0.0 ns worst start error in rec_replay and backpressure, on time in replay_mid, replay_again and replay_wrap (top-level run of d21370b) |
-| ONFI strobe and DQ pin paths, ONFI clock crossings within their limits on every channel | met on the committed seed | `make phase-check` passes 80 checks on seeds 3 and 4 of d21370b; seeds 1 and 2 miss the 0.7 ns pull and release match on one and two RE# strobes by 0.04 to 0.11 ns (runs/image-fourth.md) |
-| Bridge routed check on the image (PLL sites, I/O cells, half-cycle paths, phase from B3) | met | `make bridge-routed-check` passes 26 checks on all four seeds of d21370b; B3 1.437 ns keeps CPHASE 18 and FPHASE 7; half-cycle paths at most 5.81 ns on seed 3 (limit 8.33 ns) |
+| Image within 75% of 83,640 LUTs | met | 60,494 LUT positions, 72.3% at 813a83b (runs/image-fifth.md); was 95% at 5d1047c and 106% at 97483b0 |
+| Block RAMs about 140 (estimate) | figure | 153 of 208; FIFOs and tables moved from LUT RAM and flip-flops into block RAM (runs/image-fifth.md) |
+| Every clock met on the committed seed and one of three others | open | routed with router1 on eight seeds of 813a83b: sys_clk 94.63 to 104.96 MHz against 125 on every seed, 101.47 MHz on the committed seed 6; every other clock met on seeds 1 to 4 and 6, one receive clock missed on seeds 5, 7 and 8; hold met on all (runs/image-fifth.md) |
+| The bitstream packs | met | 2,282,379 bytes from the routed seed 6 of 813a83b (runs/image-fifth.md) |
+| Stamps of the four ports within 16 ns | met in simulation and in the routed delays | 8 ns worst spread of simultaneous SFDs (`make test-top`, rec_replay and stamp_skew); `make skew-check` passes on all eight seeds of 813a83b, spread 1.503 ns on seed 6 (limit 4 ns), Gray routes at most 1.416 ns, epoch routes at most 1.591 ns (runs/image-fifth.md) |
+| Replay within 1 µs of recorded spacing | met in simulation | 0.0 ns worst start error in rec_replay and backpressure, on time in replay_mid, replay_again and replay_wrap (top-level run of 813a83b) |
+| ONFI strobe and DQ pin paths, ONFI clock crossings within their limits on every channel | met on the committed seed | `make phase-check` passes 80 checks on seed 6 of 813a83b; the other seven seeds miss the 0.7 ns pull and release match on one or two strobes, by up to 0.68 ns (runs/image-fifth.md) |
+| Bridge routed check on the image (PLL sites, I/O cells, half-cycle paths, phase from B3) | met | `make bridge-routed-check` passes 26 checks on all eight seeds of 813a83b; B3 1.437 ns keeps CPHASE 18 and FPHASE 7; half-cycle paths at most 5.56 ns on seed 6 (limit 8.33 ns) |
 | Power-fail flush of 4 MB and closing index within 20 ms | budget and reduced simulation; missed after a failed first erase on LUN 0 of channel 0 or 1 | 19.10 ms worst case in steady state and 17.20 ms at the start of a recording, on assumed figures; with one failed first erase every closing index within 17.68 ms, but a shorter run for a power fail within 11.45 ms of the record request (doc/budgets.rst, `make power-fail-budget` at a43f94e); flush and closing index pass the power_fail, pfail_early, stop_jabber and pfail_erase_late scenarios at reduced geometry (813a83b) |
 | No unknown control output after reset (four-state Icarus run of the netlist) | met | 228 passed, 0 failed on the netlist of d21370b (runs/netlist-4state.md), with the ONFI bus engine starting from initial values instead of a reset |
 | Every planted fault caught by CI | met | 6 of 6 active rows caught, m03 equivalent (`make mutation-check`, doc/mutation.rst) |
 
 Units out of context, a third above their clocks (each unit's run record in runs/), and their LUT positions in the
-image of 6bcb828 (the image of d21370b has 4 more in all):
+image of 6bcb828 (the image of 813a83b has 64 fewer in all):
 
 | Unit | Goal | Result | LUT positions in the image |
 |---|---|---|---|
-| Capture port | 167 MHz rx_clk and sys_clk | met on 2 seeds at d21370b, 180.1 and 191.4 MHz for the slower clock (on 4 seeds at 6bcb828, rx_clk 208 to 234 MHz, sys_clk 179 to 193 MHz) | 4,478 for four |
+| Capture port | 167 MHz rx_clk and sys_clk | met on 2 seeds at 813a83b, 188.8 and 178.4 MHz for the slower clock (on 4 seeds at 6bcb828, rx_clk 208 to 234 MHz, sys_clk 179 to 193 MHz) | 4,478 for four |
 | SDRAM subsystem | 167 MHz | met on 2 seeds, 171.4 and 173.3 MHz | 3,552 |
 | Log datapath | 167 MHz | missed on 2 of 4 seeds at d21370b, 161.9 to 176.5 MHz (125 MHz met) | 3,810 |
 | Bridge and register file | 80 MHz usb_clk, 167 MHz sys_clk | met on 4 seeds (register file 184.6 to 193.1 MHz) | 1,802 with the time base and others |
 | BCH encoder | 120 MHz | met, 248.6 to 266.1 MHz | in the flash channels |
 | BCH decoder | 120 MHz | met, 160.8 to 166.6 MHz | 17,170 for four |
-| Flash manager | 167 MHz | missed, 120.8 to 129.9 MHz on 4 seeds at d21370b (116.5 to 129.5 MHz at 6bcb828); seeds 1 and 4 also miss 125 MHz | 5,552 |
-| Flash channel | 167 MHz sys_clk, 133 MHz onfi_clk, 120 MHz ecc_clk | met on 2 seeds (sys_clk 177.0 and 177.5 MHz) | 21,464 for eight |
+| Flash manager | 167 MHz | missed, 119.7 to 128.2 MHz on 4 seeds at 813a83b (120.8 to 129.9 MHz at d21370b); seeds 1, 2 and 4 also miss 125 MHz | 5,552 |
+| Flash channel | 167 MHz sys_clk, 133 MHz onfi_clk, 120 MHz ecc_clk | met on 2 seeds at eb56c4f (182.2 and 177.9 MHz for the slowest clock) | 21,464 for eight |
 
 ## Known issues
 
-- sys_clk misses 125 MHz in the routed image: 107.70 MHz on the committed seed 3 of d21370b and 90.91 to 98.03 MHz
-  on the other three, where one receive clock also misses on seed 1. The worst paths run between the flash manager
-  and the channels' movers, four fifths of them routing (runs/image-fourth.md). Router2 does not converge on this
-  design (five runs stalled at 7,000 to 12,000 overused wires, 80% of them on the decoders' Chien nets,
-  runs/image-third.md), so `make pnr` uses router1, which took 33 to 49 minutes per seed.
-- The ONFI phase check passes on the committed seed but fails the 0.7 ns pull and release match of one RE# strobe on
-  seed 1 (+0.81 ns) and two on seed 2 (+0.74 ns): the two registers run on different clocks, so they sit in
-  different tiles, and no constraint places them, so the match depends on the seed. flow/pin_places.py, which
-  places each release register in the tile next to its gate, passes the phase check on seed 1 (80 passed, match
-  −0.67 to +0.29 ns) when added to the `make pnr` command of 0149c15 as `--pre-place flow/pin_places.py` on the
-  netlist of d21370b, but that run misses one receive clock (123.59 MHz), so it is not part of the flow yet
-  (runs/image-fourth.md).
+- sys_clk misses 125 MHz in the routed image: 101.47 MHz on the committed seed 6 of 813a83b and 94.63 to 104.96 MHz
+  on the other seven, where one receive clock also misses on seeds 5, 7 and 8. The worst path of six seeds runs from
+  the bridge's FIFO reset flags through the engine's link_reset gate into its burst counter; on the others it runs
+  between the channels' movers or from the SDRAM reset copy, about four fifths routing in every case
+  (runs/image-fifth.md). Registering sdram_ready removed the path that was worst on three seeds of 615de62. Router2
+  does not converge on this design (five runs stalled at 7,000 to 12,000 overused wires, 80% of them on the
+  decoders' Chien nets, runs/image-third.md), so `make pnr` uses router1, which took 28 to 44 minutes per seed.
+- The ONFI phase check passes on the committed seed 6 but fails the 0.7 ns pull and release match of one or two
+  strobes on each of the other seven seeds of 813a83b (up to +1.38 ns): the two registers run on different clocks,
+  so they sit in different tiles, and no constraint places them, so the match depends on the seed.
+  flow/pin_places.py, which places each release register in the tile next to its gate, was run with seeds 1 to 4
+  on the netlist of 615de62: it made the match worse (three or four strobes failed, the release paths now the
+  longer ones) and missed ecc_clk on three seeds and a receive clock on two, so it stays outside the flow
+  (runs/image-fifth.md).
 - Two top-level scenarios are known failures (tests/cases/top/known_failures.txt): sys_reset and power_fail fail
   because the power-up index read and rebuild from page headers are not built. Every other scenario failing fails
   CI. backpressure runs its flash at a fifth of the assumed times in CI so that it ends within the 900 s scenario
@@ -115,10 +118,11 @@ image of 6bcb828 (the image of d21370b has 4 more in all):
   positions against 2,300 (the closing index page builder, the four block-RAM FIFOs and the encoder remain,
   runs/ooc-flash.md), and the flash manager 5,360 against 3,500 (the completion select, the LUN table write and
   twenty 25-bit page compares, runs/ooc-manager.md).
-- The flash manager misses its out-of-context goal of 167 MHz: 120.8 to 129.9 MHz on four seeds at d21370b, and
-  seeds 1 and 4 also miss 125 MHz; the worst paths run from the engine state decode into the LUN table write and
+- The flash manager misses its out-of-context goal of 167 MHz: 119.7 to 128.2 MHz on four seeds at 813a83b, and
+  seeds 1, 2 and 4 also miss 125 MHz; the worst paths run from the engine state decode into the LUN table write and
   through the scan decode into the work choice. The log datapath misses 167 MHz on two of four seeds at d21370b
-  (161.9 and 165.3 MHz; 169.1 and 176.5 MHz on the others), with its worst path in the port mover's due-time sum.
+  (161.9 and 165.3 MHz; 169.1 and 176.5 MHz on the others), with its worst path in the port mover's due-time sum; its
+  RTL has not changed since.
 - The closing index carries the record count in 32 bits (index_records). A full flash of minimum frames alternating
   with drop markers holds about 6 × 10^9 records, so the count could wrap; its width or wrap is not yet specified.
 - A receive clock pause inside the first 12 bytes of a frame can give that frame a wrong stamp (doc/port.rst); the

@@ -83,7 +83,7 @@ The bitstream of seed 3 packs into 2,282,379 bytes (`make bitstream`).
 
 ## Placement
 
-runs/image-fourth-placement.png is the placement of seed 3, from `flow/placement_png.py`.
+The picture of this placement is no longer kept; runs/image-fifth-placement.png shows the image's current placement.
 
 ## Not run or not checked
 

@@ -395,3 +395,15 @@ lines name the other four clocks only. The strobe clock has two flip-flops per c
 insertion delay then differs from onfi_clk's, which moves the 8.5 ns relation that the budget assumes. The harness now
 puts it on a DCCA, and run B reports "promoting clock net onfi_strobe_clk to global network". The image must do the
 same, or the routed check must add the difference of the clock insertion delays.
+
+## Channel run at eb56c4f (decoder-side cut latched in a stall)
+
+```
+run                        COMB  logic  carry   RAM     FF  BRAM  Fmax MHz  target  hold  result
+seed1                      3548   2604    600   150   2898     8    182.15   166.7     0  met
+seed2                      3548   2604    600   150   2898     8    177.94   166.7     0  met
+ok   build/flash/ooc/channel/seed1/report.json: onfi_clk -> onfi_strobe_clk 0.95 ns, limit 8.10 ns
+ok   build/flash/ooc/channel/seed1/report.json: onfi_capture_clk -> onfi_clk 1.48 ns, limit 4.60 ns
+```
+
+The flash RTL has not changed since. The decoder pool was not run again.

@@ -161,3 +161,20 @@ heap_seed4                 5524   3766   1398    72   3217    16    121.82   167
 ```
 
 The range moves from 116.5 to 129.5 MHz to 120.8 to 129.9 MHz, still short of 167 MHz.
+
+## Run at 813a83b
+
+`make ooc-manager` after the erase cut-off, the registered sdram_ready and the release check before the closing
+index (not the whole-device picture, which is in runs/image-fifth.md):
+
+```
+run                        COMB  logic  carry   RAM     FF  BRAM  Fmax MHz  target  hold  result
+heap_seed1                 5644   3876   1408    72   3220    16    121.94   167.0     0  MISSED
+heap_seed2                 5644   3876   1408    72   3220    16    119.73   167.0     0  MISSED
+heap_seed3                 5644   3876   1408    72   3220    16    128.17   167.0     0  MISSED
+heap_seed4                 5644   3876   1408    72   3220    16    120.96   167.0     0  MISSED
+```
+
+The COMB count is that of the earlier final run, with 16 more flip-flops. 167 MHz is missed on every seed and
+125 MHz on seeds 1, 2 and 4. The run at eb56c4f, without the release check, gave 5,682 COMB and 122.59 to 123.76
+MHz.

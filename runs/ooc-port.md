@@ -204,3 +204,13 @@ run                        COMB  logic  carry   RAM     FF  BRAM  Fmax MHz  targ
 seed1                      1626    996    474    54   1646     8    191.42   166.7     0  met
 seed2                      1626    996    474    54   1646     8    180.05   166.7     0  met
 ```
+
+## Run at 615de62 (frame cut at 16,383 bytes)
+
+```
+run                        COMB  logic  carry   RAM     FF  BRAM  Fmax MHz  target  hold  result
+seed1                      1631   1001    474    54   1645     8    188.82   166.7     0  met
+seed2                      1631   1001    474    54   1645     8    178.38   166.7     0  met
+```
+
+The port RTL has not changed since; both seeds meet 167 MHz on the slower clock.
