@@ -15,9 +15,9 @@ make ci
 `.ci/run` checks the installed tools (yosys with read_slang, nextpnr-ecp5 with the Trellis database, Verilator,
 Icarus), installs make, g++ and python3 where they are missing, and runs this command. The steps are listed in
 `tests/ci_suite.txt`, each with its log in `build/ci/`. Steps of one lane run in order and the lanes run side by side,
-so the synthesis of the image (about 16 minutes, 942 s in the run of 39be3d5), the top-level scenarios and the unit tests
-overlap. A clean run of commit 39be3d5 took 20 minutes 34 seconds on a 15-processor machine (39 passed, 0 failed),
-slightly over the 20-minute aim; the top-level lane with its 18 scenarios is the longest. A step listed in
+so the synthesis of the image (about 13 minutes, 786 s in the run of 6009533), the top-level scenarios and the unit
+tests overlap. A clean run of commit 6009533 took 16 minutes 21 seconds on a 15-processor machine (40 passed, 0
+failed); the top-level lane with its 19 scenarios is the longest (980 s). A step listed in
 `tests/known_failures.txt` is a known miss: it runs and is reported, and it is also in the known issues below. The
 top-level step names its own expected failures in `tests/cases/top/known_failures.txt`. The run ends with `N passed,
 N failed`, where the failed count is the unexpected failures.
@@ -67,7 +67,7 @@ only.
 | ONFI strobe and DQ pin paths, ONFI clock crossings within their limits on every channel | met on the committed seed | `make phase-check` passes 80 checks on seed 6 of 813a83b; the other seven seeds miss the 0.7 ns pull and release match on one or two strobes, by up to 0.68 ns (runs/image-fifth.md) |
 | Bridge routed check on the image (PLL sites, I/O cells, half-cycle paths, phase from B3) | met | `make bridge-routed-check` passes 26 checks on all eight seeds of 813a83b; B3 1.437 ns keeps CPHASE 18 and FPHASE 7; half-cycle paths at most 5.56 ns on seed 6 (limit 8.33 ns) |
 | Power-fail flush of 4 MB and closing index within 20 ms | budget and reduced simulation; missed after a failed first erase on LUN 0 of channel 0 or 1 | 19.10 ms worst case in steady state and 17.20 ms at the start of a recording, on assumed figures; with one failed first erase every closing index within 17.68 ms, but a shorter run for a power fail within 11.45 ms of the record request (doc/budgets.rst, `make power-fail-budget` at a43f94e); flush and closing index pass the power_fail, pfail_early, stop_jabber and pfail_erase_late scenarios at reduced geometry (813a83b) |
-| No unknown control output after reset (four-state Icarus run of the netlist) | met | 228 passed, 0 failed on the netlist of d21370b (runs/netlist-4state.md), with the ONFI bus engine starting from initial values instead of a reset |
+| No unknown control output after reset (four-state Icarus run of the netlist) | met | 228 passed, 0 failed on the netlist of 813a83b (runs/netlist-4state.md), with the ONFI bus engine starting from initial values instead of a reset |
 | Every planted fault caught by CI | met | 6 of 6 active rows caught, m03 equivalent (`make mutation-check`, doc/mutation.rst) |
 
 Units out of context, a third above their clocks (each unit's run record in runs/), and their LUT positions in the

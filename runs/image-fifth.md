@@ -125,6 +125,6 @@ runs/image-fifth-placement.png is the placement of seed 6 (flow/placement_png.py
 ## Not run or not checked
 
 Minimum paths between the ONFI clocks, every other clock crossing (CDC-ROUTED) and the interface budgets with
-routed figures (IO-ROUTED) are not checked. The four-state netlist run (`make netlist-4state`) was not repeated on
-this netlist. nextpnr gives the global clock network zero delay, so the RXC insertion part of the stamp spread is
+routed figures (IO-ROUTED) are not checked. The four-state netlist run (`make netlist-4state`) passes 228 of 228
+on this netlist (runs/netlist-4state.md). nextpnr gives the global clock network zero delay, so the RXC insertion part of the stamp spread is
 not measured.
