@@ -134,7 +134,7 @@ Unit and model tests
        per channel, no first erase aborted, closing index and counters as predicted
      - CI
      - exists and passes (designer's self-check). 21 passed, 0 failed on each of seeds 1 to 3 (``make
-       manager-selfcheck`` at d21370b), among them first_erases, a power fail at eight instants of a recording's
+       manager-selfcheck`` at 813a83b), among them first_erases, a power fail at eight instants of a recording's
        first erases
    * - FLASH-SELF
      - the flash channel's designer self-check against its own ONFI target model: power-up bus cycles, the address
@@ -399,18 +399,18 @@ Synthesis, place and route, routed checks
        allow-fail or allow-unconstrained option
      - every clock met, setup and hold, on the committed seed and on at least one other; all four results reported
      - release
-     - exists and fails. ``make pnr-seeds`` with router1 routes d21370b on all four seeds; sys_clk reaches 90.91 to
-       107.70 MHz against 125 on every seed (107.70 on the committed seed 3), one receive clock misses on seed 1, every
-       other clock and hold are met (runs/image-fourth.md)
+     - exists and fails. Router1 routes 813a83b on seeds 1 to 8; sys_clk reaches 94.63 to 104.96 MHz against 125 on
+       every seed (101.47 on the committed seed 6), one receive clock misses on seeds 5, 7 and 8, every other clock
+       and hold are met (runs/image-fifth.md)
    * - SKEW-ROUTED
      - a script that reads the routed delays of each port's Gray-coded time base bits, its RXC insertion and the
        routes of the epoch bits into each port's epoch register
      - spread of the four ports' sampling instants over the 4 Gray bits at most 4.0 ns; every Gray route at most
        7.0 ns; every epoch route at most 8.0 ns
      - release
-     - exists and passes on all four seeds of d21370b (``make skew-check``, 3 passed on each). On the committed seed 3
-       the spread is 1.133 ns over the 4 Gray bits, the longest Gray route 1.882 ns and the longest epoch route
-       2.097 ns (runs/image-fourth.md). The self-test passes a good dump and rejects a 5 ns spread, 9 ns Gray routes, a
+     - exists and passes on all eight seeds of 813a83b (``make skew-check``, 3 passed on each). On the committed seed 6
+       the spread is 1.503 ns over the 4 Gray bits, the longest Gray route 1.416 ns and the longest epoch route
+       1.591 ns (runs/image-fifth.md). The self-test passes a good dump and rejects a 5 ns spread, 9 ns Gray routes, a
        9 ns epoch route and a dump without its unit (``make routed-checks-selftest``)
    * - ONFI-PHASE-ROUTED
      - a script that reads the routed delays of all eight channels' strobe paths and of every path between the ONFI
@@ -419,19 +419,19 @@ Synthesis, place and route, routed checks
        release paths of one strobe within ±0.7 ns; every dq_launch path X within X ≤ 2.4 + 0.6 S and
        X ≥ (S − 4.4) / 0.6; onfi_clk to onfi_strobe_clk at most 8.1 ns; onfi_capture_clk to onfi_clk at most 4.6 ns
      - release
-     - exists; passes on seeds 3 and 4 of d21370b (80 passed each) and fails on seeds 1 and 2 on the pull and
-       release match (channel 1 RE# +0.81 ns on seed 1; channel 2 and channel 4 RE# +0.74 ns on seed 2). On the
-       committed seed 3, S is 4.02 to 4.82 ns, the match within −0.36 to +0.49 ns, X at most 4.80 ns, toggle to pull at
-       most 1.60 ns and capture at most 2.29 ns (runs/image-fourth.md). Minimum paths between the ONFI clocks are not
+     - exists; passes on seed 6 of 813a83b (80 passed) and fails on the other seven seeds on the pull and release
+       match of one or two strobes (up to +1.38 ns, channel 3 RE# of seed 4). On the committed seed 6, S is 3.16 to
+       4.82 ns, the match within −0.30 to +0.56 ns, X at most 3.96 ns, toggle to pull at most 1.21 ns and capture at
+       most 2.64 ns (runs/image-fifth.md). Minimum paths between the ONFI clocks are not
        checked. The self-test rejects each bad dump of "Checks seen to fail"
    * - BRIDGE-ROUTED
      - the bridge's post-route check run on the image: I/O-cell packing of every bridge pin register, PLL sites and
        feedback, the half-cycle paths from the RXF# and TXE# samples, and the PLL phase against the window left by B3
      - every line passes; half-cycle paths at most 8.33 ns
      - release
-     - exists and passes on all four seeds of d21370b (26 passed each). On seed 3 the half-cycle paths reach 5.81 ns,
+     - exists and passes on all eight seeds of 813a83b (26 passed each). On seed 6 the half-cycle paths reach 5.56 ns,
        B3 is 1.437 ns and the phase of CPHASE 18 and FPHASE 7 (−0.208 ns) is the step nearest the middle of its
-       −0.842 to +0.433 ns window (runs/image-fourth.md)
+       −0.842 to +0.433 ns window (runs/image-fifth.md)
    * - CDC-ROUTED
      - a script that reads every path between two asynchronous clocks in the routed design
      - every path starts at a register, ends at a synchronizer's first stage or a dual-clock RAM, is listed in the
@@ -448,7 +448,7 @@ Synthesis, place and route, routed checks
      - ecppack of the routed design of the committed seed
      - the bitstream packs (it is not committed)
      - release
-     - exists and passes. ecppack packs the routed seed 3 of d21370b into 2,282,379 bytes (runs/image-fourth.md)
+     - exists and passes. ecppack packs the routed seed 6 of 813a83b into 2,282,379 bytes (runs/image-fifth.md)
 
 Release runs in simulation
 --------------------------
