@@ -165,15 +165,21 @@ routed-checks-selftest:
 	    cat $(BUILD)/bridge_judge_selftest.log; echo "bridge judge accepted $$name"; exit 1; fi; done
 	@echo "routed-checks-selftest: the bridge judge passes a good result and rejects $(BRIDGE_JUDGE_CASES)"
 
-# Power-fail budget on the assumed flash figures; an 11 ms erase must make it fail
+# Power-fail budget on the assumed flash figures. Two planted rules must make it fail: one erased block pair ahead
+# instead of two, where a failed program finds no reserve, and a flush deadline that stays put after a failed
+# program, where the run is cut short.
 power-fail-budget:
 	@mkdir -p $(BUILD)
 	python3 scripts/power_fail_budget.py
-	@! python3 scripts/power_fail_budget.py --erase-ms 11 > $(BUILD)/power_fail_budget_bad.log 2>&1 \
-	  || { tail -5 $(BUILD)/power_fail_budget_bad.log; echo "the budget accepted an 11 ms erase"; exit 1; }
-	@grep -q "does not fit" $(BUILD)/power_fail_budget_bad.log \
-	  || { tail -5 $(BUILD)/power_fail_budget_bad.log; echo "the budget failed an 11 ms erase without a verdict"; exit 1; }
-	@echo "power-fail-budget: the assumed figures fit, an 11 ms erase does not"
+	@! python3 scripts/power_fail_budget.py --pairs-ahead 1 > $(BUILD)/power_fail_budget_bad.log 2>&1 \
+	  || { tail -5 $(BUILD)/power_fail_budget_bad.log; echo "the budget accepted one pair ahead"; exit 1; }
+	@grep -q "failed programs without a reserve" $(BUILD)/power_fail_budget_bad.log \
+	  || { tail -5 $(BUILD)/power_fail_budget_bad.log; echo "the budget failed one pair ahead for another reason"; exit 1; }
+	@! python3 scripts/power_fail_budget.py --fixed-deadline > $(BUILD)/power_fail_budget_fixed.log 2>&1 \
+	  || { tail -5 $(BUILD)/power_fail_budget_fixed.log; echo "the budget accepted a fixed deadline"; exit 1; }
+	@grep -q "runs cut short after a failed program" $(BUILD)/power_fail_budget_fixed.log \
+	  || { tail -5 $(BUILD)/power_fail_budget_fixed.log; echo "the budget failed a fixed deadline for another reason"; exit 1; }
+	@echo "power-fail-budget: the assumed figures fit, one pair ahead and a fixed deadline do not"
 
 # The committed seed and three others, each judged on its own
 OTHER_SEEDS := $(filter-out $(SEED),1 2 3 4 5)

@@ -379,17 +379,21 @@ module register_file
     end
   end
 
-  // Clear counters when a mode starts
-  logic [1:0] mode_last;
+  // Clear counters when a mode starts. A recording's counts start at the accepted record write, where RECORDING
+  // increments, so that the erases of its preparation are counted with it.
+  logic [1:0]  mode_last;
+  logic [31:0] recording_last;
 
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
       mode_last             <= MODE_IDLE;
+      recording_last        <= '0;
       counters_clear        <= 1'b0;
       replay_counters_clear <= 1'b0;
     end else begin
       mode_last             <= mode;
-      counters_clear        <= mode_last == MODE_IDLE && mode == MODE_RECORD;
+      recording_last        <= recording;
+      counters_clear        <= recording != recording_last;
       replay_counters_clear <= mode_last == MODE_IDLE && (mode == MODE_REPLAY || mode == MODE_OFFLOAD);
     end
   end

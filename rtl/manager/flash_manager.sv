@@ -9,7 +9,7 @@ module flash_manager
   parameter int HOLDOFF_PAGES   = 3072,
   parameter int FLUSH_PAGES     = 256,
   parameter int FLUSH_DEADLINE  = 1675000,
-  parameter int ERASE_CUTOFF    = 750000,
+  parameter int FLUSH_RETRY     = 285000,
   parameter int CUT_ENTRIES     = 32,
   parameter int STAMP_SAMPLES   = 512
 ) (
@@ -106,7 +106,7 @@ module flash_manager
   logic        writing_ended;
   logic        flush;
   logic        flush_halt;
-  logic        erase_halt;
+  logic        engine_prepared;
   logic        hold_reads;
   logic        index_start;
   logic [31:0] index_pages;
@@ -131,7 +131,7 @@ module flash_manager
   mode_control #(
     .HOLDOFF_PAGES(HOLDOFF_PAGES),
     .FLUSH_DEADLINE(FLUSH_DEADLINE),
-    .ERASE_CUTOFF(ERASE_CUTOFF),
+    .FLUSH_RETRY(FLUSH_RETRY),
     .COUNT_BITS(COUNT_BITS)
   ) control (
     .sys_clk, .sys_rst,
@@ -141,9 +141,11 @@ module flash_manager
     .record_enable, .record_start, .record_stop, .record_stopped,
     .replay_start, .replay_first_page, .replay_last_page, .replay_start_time,
     .replay_go, .replay_stop, .replay_done, .replay_holding_off,
-    .engine_ready, .engine_active, .engine_idle, .release_checked, .index_done, .index_written, .flash_full,
+    .engine_ready, .engine_active, .engine_prepared, .engine_idle, .release_checked, .index_done, .index_written,
+    .flash_full,
+    .flush_retry(error_program_failure || error_channel_reset),
     .pages_closed, .pages_released, .pages_programmed, .program_limit, .reads_done,
-    .start_record, .start_read, .finish, .writing_ended, .flush, .flush_halt, .erase_halt, .hold_reads,
+    .start_record, .start_read, .finish, .writing_ended, .flush, .flush_halt, .hold_reads,
     .index_start, .index_pages, .reads_clear,
     .stamp_clear, .search_start, .search_pages, .search_done, .search_page,
     .recording, .last_page
@@ -163,9 +165,9 @@ module flash_manager
     .page_close_valid, .page_close_ready, .page_close_header, .stamp_ready,
     .reader_page, .reader_page_present, .reader_page_uncorrectable, .reader_page_consumed,
     .offload_page, .offload_page_request, .offload_page_present, .offload_page_consumed,
-    .engine_ready, .engine_active, .start_record, .start_read, .finish,
+    .engine_ready, .engine_active, .engine_prepared, .start_record, .start_read, .finish,
     .read_first(replay_first_page), .read_last(replay_last_page), .recording,
-    .writing_ended, .flush, .flush_halt, .erase_halt, .hold_reads, .index_start, .index_pages,
+    .writing_ended, .flush, .flush_halt, .hold_reads, .index_start, .index_pages,
     .engine_idle, .release_checked, .index_done, .index_written, .flash_full,
     .pages_closed, .pages_released, .pages_programmed, .program_limit, .reads_done, .slots_used,
     .reads_clear, .channel_count_valid, .channel_count,

@@ -5,7 +5,7 @@ module mode_control
 #(
   parameter int HOLDOFF_PAGES   = 3072,
   parameter int FLUSH_DEADLINE  = 1675000,
-  parameter int ERASE_CUTOFF    = 750000,
+  parameter int FLUSH_RETRY     = 285000,
   parameter int COUNT_BITS      = 25
 ) (
   input  logic        sys_clk,
@@ -47,11 +47,13 @@ module mode_control
   // Page engine
   input  logic        engine_ready,
   input  logic        engine_active,
+  input  logic        engine_prepared,
   input  logic        engine_idle,
   input  logic        release_checked,
   input  logic        index_done,
   input  logic        index_written,
   input  logic        flash_full,
+  input  logic        flush_retry,
   input  logic [31:0] pages_closed,
   input  logic [31:0] pages_released,
   input  logic [31:0] pages_programmed,
@@ -63,7 +65,6 @@ module mode_control
   output logic        writing_ended,
   output logic        flush,
   output logic        flush_halt,
-  output logic        erase_halt,
   output logic        hold_reads,
   output logic        index_start,
   output logic [31:0] index_pages,
@@ -83,6 +84,7 @@ module mode_control
 
   typedef enum logic [3:0] {
     M_IDLE,
+    M_PREPARE,
     M_RECORD,
     M_RECORD_STOP,
     M_FLUSH,
@@ -104,12 +106,29 @@ module mode_control
   logic        stop_requested;
   logic [6:0]  settle_count;
   logic [31:0] settle_released;
-  localparam int DEADLINE_BITS = $clog2(FLUSH_DEADLINE + 1);
-  // No erase starts after the deadline count has fallen to ERASE_CUTOFF, the assumed erase time, because an
-  // erase started later ends after the flush deadline
-  localparam int ERASE_AT      = (ERASE_CUTOFF < FLUSH_DEADLINE) ? ERASE_CUTOFF : FLUSH_DEADLINE;
+  localparam int DEADLINE_BITS = $clog2(FLUSH_DEADLINE + FLUSH_RETRY + 1);
 
   logic [DEADLINE_BITS-1:0] deadline;
+  logic                     deadline_extended;
+
+  // A failure or reset shortly before power fail can leave its retry ahead of the flush pairs of its LUN, so it moves
+  // the deadline as well. Its retry ends within two retry times of the failure.
+  localparam int RECENT_BITS = $clog2(2 * FLUSH_RETRY + 1);
+
+  logic [RECENT_BITS-1:0] retry_recent;
+
+  always_ff @(posedge sys_clk or posedge sys_rst) begin
+    if (sys_rst)
+      retry_recent <= '0;
+    else if (flush_retry)
+      retry_recent <= RECENT_BITS'(2 * FLUSH_RETRY);
+    else if (retry_recent != '0)
+      retry_recent <= retry_recent - 1'b1;
+  end
+
+  logic [DEADLINE_BITS-1:0] deadline_start;
+
+  assign deadline_start = DEADLINE_BITS'(FLUSH_DEADLINE) + ((retry_recent != '0) ? DEADLINE_BITS'(FLUSH_RETRY) : '0);
   logic [COUNT_BITS:0] read_pages;
   logic [31:0] recorded;
   logic        offload_empty;
@@ -167,11 +186,12 @@ module mode_control
 
   // Hold idle busy until both SDRAMs are initialized and the bad-block table is clear
   assign may_start = (state == M_IDLE) && engine_ready && sdram_ready_registered && engine_idle && !power_fail;
-  assign busy      = (state == M_RECORD_STOP) || (state == M_FLUSH) || (state == M_FLUSH_HALT)
+  assign busy      = (state == M_PREPARE) || (state == M_RECORD_STOP) || (state == M_FLUSH) || (state == M_FLUSH_HALT)
                      || (state == M_SETTLE) || (state == M_INDEX)
                      || (state == M_INDEX_DRAIN) || (state == M_SEARCH) || (state == M_READ_START)
                      || (state == M_READ_STOP) || ((state == M_IDLE) && !(engine_ready && sdram_ready_registered));
-  assign onfi_wp_n = (state == M_RECORD) || (state == M_RECORD_STOP) || (state == M_FLUSH) || (state == M_FLUSH_HALT)
+  assign onfi_wp_n = (state == M_PREPARE) || (state == M_RECORD) || (state == M_RECORD_STOP) || (state == M_FLUSH)
+                     || (state == M_FLUSH_HALT)
                      || (state == M_SETTLE)
                      || (state == M_INDEX) || (state == M_INDEX_DRAIN);
   assign writing_ended = stop_seen;
@@ -207,7 +227,6 @@ module mode_control
       settle_released       <= '0;
       flush                 <= 1'b0;
       flush_halt            <= 1'b0;
-      erase_halt            <= 1'b0;
       hold_reads            <= 1'b0;
       index_start           <= 1'b0;
       index_pages           <= '0;
@@ -218,6 +237,7 @@ module mode_control
       recording_valid       <= 1'b0;
       recorded              <= '0;
       deadline              <= '0;
+      deadline_extended     <= 1'b0;
       read_pages            <= '0;
     end else begin
       mode_write_refused <= 1'b0;
@@ -245,7 +265,6 @@ module mode_control
           mode           <= MODE_IDLE;
           hold_reads     <= 1'b0;
           flush_halt     <= 1'b0;
-          erase_halt     <= 1'b0;
           stop_requested <= 1'b0;
           if (mode_write && may_start) begin
             unique case (mode_write_value)
@@ -254,14 +273,11 @@ module mode_control
                 recording_valid <= 1'b0;
                 closing_index_written <= 1'b0;
                 recorded        <= '0;
-                record_enable   <= 1'b1;
-                record_start    <= 1'b1;
                 start_record    <= 1'b1;
                 stamp_clear     <= 1'b1;
                 stop_seen       <= 1'b0;
                 flush           <= 1'b0;
-                mode            <= MODE_RECORD;
-                state           <= M_RECORD;
+                state           <= M_PREPARE;
               end
               MODE_REPLAY: begin
                 target <= MODE_REPLAY;
@@ -297,15 +313,37 @@ module mode_control
           end
         end
 
+        // Log frames only once every LUN holds its reserve and spare and the index pairs are erased, so that a
+        // failed program is retried within the flush from the first page on. The writer has not started, so a stop
+        // here needs no record_stop.
+        M_PREPARE: begin
+          if (power_fail) begin
+            stop_seen         <= 1'b1;
+            flush             <= 1'b1;
+            deadline          <= deadline_start;
+            deadline_extended <= (retry_recent != '0);
+            state             <= M_FLUSH;
+          end else if (mode_write && mode_write_value == MODE_IDLE) begin
+            stop_seen <= 1'b1;
+            state     <= M_RECORD_STOP;
+          end else if (engine_prepared) begin
+            record_enable <= 1'b1;
+            record_start  <= 1'b1;
+            mode          <= MODE_RECORD;
+            state         <= M_RECORD;
+          end
+        end
+
         M_RECORD: begin
           mode <= MODE_RECORD;
           recorded <= pages_closed;
           if (power_fail) begin
-            record_enable <= 1'b0;
-            record_stop   <= 1'b1;
-            flush         <= 1'b1;
-            deadline      <= DEADLINE_BITS'(FLUSH_DEADLINE);
-            state         <= M_FLUSH;
+            record_enable     <= 1'b0;
+            record_stop       <= 1'b1;
+            flush             <= 1'b1;
+            deadline          <= deadline_start;
+            deadline_extended <= (retry_recent != '0);
+            state             <= M_FLUSH;
           end else if ((mode_write && mode_write_value == MODE_IDLE) || flash_full) begin
             record_enable <= 1'b0;
             record_stop   <= 1'b1;
@@ -318,9 +356,10 @@ module mode_control
           if (record_stopped && !record_stop)
             stop_seen <= 1'b1;
           if (power_fail) begin
-            flush    <= 1'b1;
-            deadline <= DEADLINE_BITS'(FLUSH_DEADLINE);
-            state    <= M_FLUSH;
+            flush             <= 1'b1;
+            deadline          <= deadline_start;
+            deadline_extended <= (retry_recent != '0);
+            state             <= M_FLUSH;
           end else if (stop_seen && all_released && engine_idle) begin
             settle_count <= '0;
             state        <= M_SETTLE;
@@ -331,10 +370,14 @@ module mode_control
         M_FLUSH: begin
           if (record_stopped && !record_stop)
             stop_seen <= 1'b1;
-          if (deadline != '0)
+          // A failed program or a channel reset in the flush costs its LUN one pair time before the later pairs
+          // of that LUN, so the first deadline moves one retry later, once
+          if (flush_retry && !deadline_extended && deadline != '0) begin
+            deadline          <= deadline + DEADLINE_BITS'(FLUSH_RETRY);
+            deadline_extended <= 1'b1;
+          end else if (deadline != '0) begin
             deadline <= deadline - 1'b1;
-          if (deadline <= DEADLINE_BITS'(ERASE_AT))
-            erase_halt <= 1'b1;
+          end
           if ((stop_seen || limit_reached) && all_released && engine_idle) begin
             settle_count <= '0;
             state        <= M_SETTLE;

@@ -40,6 +40,7 @@ module page_engine
   // Control
   output logic                engine_ready,
   output logic                engine_active,
+  output logic                engine_prepared,
   input  logic                start_record,
   input  logic                start_read,
   input  logic                finish,
@@ -49,7 +50,6 @@ module page_engine
   input  logic                writing_ended,
   input  logic                flush,
   input  logic                flush_halt,
-  input  logic                erase_halt,
   input  logic                hold_reads,
   input  logic                index_start,
   input  logic [31:0]         index_pages,
@@ -169,6 +169,8 @@ module page_engine
     logic                 open_valid;
     logic [PAIR_BITS-1:0] open_pair;
     logic [PAGE_BITS:0]   open_page;
+    logic                 reserve_valid;
+    logic [PAIR_BITS-1:0] reserve_pair;
     spare_t               spare_state;
     logic [PAIR_BITS-1:0] spare_pair;
     logic [PAIR_BITS:0]   frontier;
@@ -312,6 +314,8 @@ module page_engine
   logic [31:0]           protocol_errors;
   logic                  index_aborted [2];
   logic [CHANNELS-1:0]   erase_busy;
+  logic [LUN_COUNT-1:0]  lun_ready;
+  logic                  all_ready;
   logic [2:0]            reset_channel;
   logic [2:0]            done_channel;
   logic [2:0]            done_turn;
@@ -321,7 +325,6 @@ module page_engine
   logic [2:0]            best_rank;
   page_t                 best_key;
   logic [1:0]            best_lun;
-  logic                  best_first;
   logic                  flush_seen;
   logic                  start_record_pending;
   logic                  start_read_pending;
@@ -340,10 +343,11 @@ module page_engine
   logic [3:0]            index_attempt [2];
   logic [PAGE_BITS-1:0]  index_row     [2];
 
-  // Let a first erase out after power fail, but never an erase ahead
+  // No erase starts after power fail, nor after a stop during the preparation
+  logic preparing;
   logic erase_go;
 
-  assign erase_go = !flush || best_first;
+  assign erase_go = !flush && !(preparing && writing_ended);
 
   // Command registers
   channel_op_t           command_op        [CHANNELS];
@@ -353,7 +357,6 @@ module page_engine
   logic [SLOT_BITS-1:0]  command_slot_pair [CHANNELS];
   page_t                 command_page      [CHANNELS];
   logic [1:0]            command_lun       [CHANNELS];
-  logic                  command_first     [CHANNELS];
   logic [31:0]           command_records   [2];
 
   // LUN table in block RAM. A task sees the entry that lun_index named two cycles earlier, and writes it back at
@@ -388,16 +391,19 @@ module page_engine
   logic                         entry_write_late;
   logic [4:0]                   write_index_late;
   logic [TABLE_WORD_BITS-1:0] entry_next_late;
+  logic                         ready_next_late;
 
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
       entry_write_late <= 1'b0;
       write_index_late <= '0;
       entry_next_late  <= '0;
+      ready_next_late  <= 1'b0;
     end else begin
       entry_write_late <= entry_write;
       write_index_late <= write_index;
       entry_next_late  <= store_entry(entry_next);
+      ready_next_late  <= (entry_next.reserve_valid && entry_next.spare_state == SPARE_READY) || entry_next.exhausted;
     end
   end
 
@@ -603,11 +609,6 @@ module page_engine
   assign pair_available = page_pair < dispatch_limit;
   assign partner_never  = (page_pair >= limit) || (writing_ended && page_pair >= closed);
 
-  // A LUN still at its first pair has never opened a block pair in this recording, so its erases are first erases
-  logic entry_first_pair;
-
-  assign entry_first_pair = (entry.page[COUNT_BITS-1:6] == '0) && (entry.attempt == '0);
-
   // Register the page comparisons and the state decodes of a LUN before its work is chosen. A decode one cycle old
   // is safe, because outside the engine's own tasks a LUN or a channel only becomes free (a RESET LUN is taken),
   // which at worst leaves work for the next scan.
@@ -616,14 +617,13 @@ module page_engine
   logic scan_partner_never;
   logic scan_read_in_range;
   logic scan_ahead_running;
-  logic scan_first_pair;
   logic scan_busy;
   logic scan_index_erase_wait;
   logic scan_index_ready;
   logic scan_erase_free;
   logic scan_spare_none;
   logic scan_spare_wait;
-  logic scan_spare_ready;
+  logic scan_reserve_valid;
   logic scan_exhausted;
   logic scan_attempt_first;
   logic scan_attempt_last;
@@ -641,14 +641,13 @@ module page_engine
       scan_partner_never    <= 1'b0;
       scan_read_in_range    <= 1'b0;
       scan_ahead_running    <= 1'b0;
-      scan_first_pair       <= 1'b0;
       scan_busy             <= 1'b0;
       scan_index_erase_wait <= 1'b0;
       scan_index_ready      <= 1'b0;
       scan_erase_free       <= 1'b0;
       scan_spare_none       <= 1'b0;
       scan_spare_wait       <= 1'b0;
-      scan_spare_ready      <= 1'b0;
+      scan_reserve_valid    <= 1'b0;
       scan_exhausted        <= 1'b0;
       scan_attempt_first    <= 1'b0;
       scan_attempt_last     <= 1'b0;
@@ -663,15 +662,14 @@ module page_engine
       scan_page_available   <= entry.page < dispatch_limit;
       scan_partner_never    <= partner_never;
       scan_read_in_range    <= (entry.page <= last_page) && (entry.page < read_window);
-      scan_ahead_running    <= outstanding[entry_index] && entry.kind == K_ERASE && !entry_first_pair;
-      scan_first_pair       <= entry_first_pair;
+      scan_ahead_running    <= outstanding[entry_index] && entry.kind == K_ERASE && !preparing;
       scan_busy             <= entry_busy;
       scan_index_erase_wait <= index_lun && index_state[index_select] == IDX_ERASE_WAIT;
       scan_index_ready      <= index_lun && index_state[index_select] == IDX_READY;
-      scan_erase_free       <= !erase_busy[entry_channel] || entry_first_pair;
+      scan_erase_free       <= !erase_busy[entry_channel] || preparing;
       scan_spare_none       <= entry.spare_state == SPARE_NONE;
       scan_spare_wait       <= entry.spare_state == SPARE_WAIT;
-      scan_spare_ready      <= entry.spare_state == SPARE_READY;
+      scan_reserve_valid    <= entry.reserve_valid;
       scan_exhausted        <= entry.exhausted;
       scan_attempt_first    <= entry.attempt == '0;
       scan_attempt_last     <= entry.attempt == 4'd15;
@@ -685,8 +683,8 @@ module page_engine
   assign block_room     = entry.open_valid && (entry.open_page < BLOCK_PAGES) && !entry.work_aborted;
   assign want_program   = (!flush_halt || !scan_attempt_first)
                           && (scan_pair_available || (scan_page_available && scan_partner_never));
-  assign urgent         = want_program && !scan_block_room && !scan_spare_ready;
-  assign erase_allowed  = (urgent && (scan_first_pair || !flush) && !erase_halt) || (!flush && !writing_ended);
+  assign urgent         = want_program && !scan_block_room && !scan_reserve_valid;
+  assign erase_allowed  = !flush && (urgent || !writing_ended);
 
   // Choose the work of one LUN
   action_t     evaluate_action;
@@ -714,7 +712,7 @@ module page_engine
       end else if (want_program && (scan_attempt_last || (scan_cut_needed && cut_full))) begin
         evaluate_action = A_ABANDON;
         evaluate_rank   = 3'd0;
-      end else if (urgent && (scan_spare_none || (scan_spare_wait && flush && (!scan_first_pair || erase_halt)))) begin
+      end else if (urgent && (scan_spare_none || (scan_spare_wait && flush))) begin
         evaluate_action = A_ABANDON;
         evaluate_rank   = 3'd0;
       end else if (scan_spare_wait && erase_allowed && scan_erase_free) begin
@@ -1033,8 +1031,9 @@ module page_engine
   assign index_next_row = index_aborted[index_select] ? index_row[index_select] + 1'b1 : index_row[index_select];
   assign index_give_up  = (index_attempt[index_select] == 4'd15)
                           || (index_aborted[index_select] && index_row[index_select] == PAGE_BITS'(PAGES_PER_BLOCK - 1));
-  // After erase_halt an index erase would end after the flush deadline, so the channel writes no closing index
-  assign index_erase_give_up = index_give_up || erase_halt;
+  // An index erase still waiting at power fail or at a stop in the preparation is not needed, because no page has
+  // been logged
+  assign index_erase_give_up = index_give_up || !erase_go;
 
   // The next pair of a LUN is 64 pages on, so only the group above the LUN's own bits is incremented
   logic [GROUP_BITS-1:0] entry_group_next;
@@ -1180,8 +1179,12 @@ module page_engine
         end else if (done_erase) begin
           entry_write              = 1'b1;
           entry_next.erase_aborted = 1'b0;
-          entry_next.spare_state   = done_entry.failed ? SPARE_NONE : SPARE_READY;
+          entry_next.spare_state   = (done_entry.failed || !entry.reserve_valid) ? SPARE_NONE : SPARE_READY;
           retire_valid             = done_entry.failed;
+          if (!done_entry.failed && !entry.reserve_valid) begin
+            entry_next.reserve_valid = 1'b1;
+            entry_next.reserve_pair  = entry.spare_pair;
+          end
           retire_pair              = entry.spare_pair;
           if (commit_erase_live)
             entry_next.kind = K_NONE;
@@ -1280,12 +1283,15 @@ module page_engine
               entry_next.program_page = entry.open_page[PAGE_BITS-1:0];
               entry_next.open_page    = entry.open_page + 1'b1;
             end else begin
-              entry_next.program_pair = entry.spare_pair;
-              entry_next.program_page = '0;
-              entry_next.open_valid   = 1'b1;
-              entry_next.open_pair    = entry.spare_pair;
-              entry_next.open_page    = (PAGE_BITS + 1)'(1);
-              entry_next.spare_state  = SPARE_NONE;
+              entry_next.program_pair  = entry.reserve_pair;
+              entry_next.program_page  = '0;
+              entry_next.open_valid    = 1'b1;
+              entry_next.open_pair     = entry.reserve_pair;
+              entry_next.open_page     = (PAGE_BITS + 1)'(1);
+              entry_next.reserve_valid = entry.spare_state == SPARE_READY;
+              entry_next.reserve_pair  = entry.spare_pair;
+              if (entry.spare_state == SPARE_READY)
+                entry_next.spare_state = SPARE_NONE;
             end
           end
           A_READ: begin
@@ -1367,9 +1373,11 @@ module page_engine
   // Registered, so mode control sees them one cycle late
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
-      engine_ready <= 1'b0;
-      engine_idle  <= 1'b0;
+      engine_ready    <= 1'b0;
+      engine_prepared <= 1'b0;
+      engine_idle     <= 1'b0;
     end else begin
+      engine_prepared <= (engine_mode == ENGINE_RECORD) && !preparing && !start_record_pending && !start_record;
       engine_ready <= (state != E_TABLE) && (state != E_INIT) && (engine_mode == ENGINE_NONE)
                       && !start_record_pending && !start_read_pending && !start_record && !start_read;
       engine_idle  <= (outstanding == '0) && (pending == '0) && (command_valid == '0)
@@ -1408,6 +1416,10 @@ module page_engine
   // Index progress
   function automatic logic index_final(input index_state_t value);
     return (value == IDX_NONE) || (value == IDX_WRITTEN) || (value == IDX_FAILED);
+  endfunction
+
+  function automatic logic index_erased(input index_state_t value);
+    return (value == IDX_READY) || (value == IDX_FAILED);
   endfunction
 
   assign index_done    = index_request && index_final(index_state[0]) && index_final(index_state[1]);
@@ -1457,7 +1469,6 @@ module page_engine
   logic [2:0] chosen_rank;
   page_t       chosen_key;
   logic [1:0] chosen_lun;
-  logic       chosen_first;
 
   logic chosen_better;
 
@@ -1486,12 +1497,11 @@ module page_engine
   logic [SLOT_BITS-1:0] new_slot;
   page_t                new_page;
   logic [1:0]           new_lun;
-  logic                 new_first;
   logic                 load_command;
   logic [PAIR_BITS-1:0] program_pair;
   logic [PAGE_BITS-1:0] program_page;
 
-  assign program_pair = block_room ? entry.open_pair : entry.spare_pair;
+  assign program_pair = block_room ? entry.open_pair : entry.reserve_pair;
   assign program_page = block_room ? entry.open_page[PAGE_BITS-1:0] : '0;
 
   always_comb begin
@@ -1501,7 +1511,6 @@ module page_engine
     new_slot     = SLOT_BITS'(entry.page[SLOT_WIDTH-1:0]);
     new_page     = entry.page;
     new_lun      = entry_lun;
-    new_first    = 1'b0;
     load_command = 1'b0;
 
     if (state == E_ACT) begin
@@ -1522,7 +1531,6 @@ module page_engine
         end
         A_ERASE: begin
           load_command = erase_go;
-          new_first    = best_first;
           new_op       = OP_ERASE_PAIR;
           new_attempt  = entry.erase_attempt + 4'd1;
           new_row      = '{lun: entry_lun, block: 11'({entry.spare_pair, 1'b0}), page: '0};
@@ -1531,7 +1539,6 @@ module page_engine
         end
         A_INDEX_ERASE: begin
           load_command = 1'b1;
-          new_first    = 1'b1;
           new_op       = OP_ERASE_PAIR;
           new_attempt  = index_attempt[index_select] + 4'd1;
           new_row      = '0;
@@ -1570,7 +1577,6 @@ module page_engine
   logic [SLOT_BITS-1:0] late_slot_pair;
   page_t                late_page;
   logic [1:0]           late_lun;
-  logic                 late_first;
 
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
@@ -1582,7 +1588,6 @@ module page_engine
       late_slot_pair <= '0;
       late_page      <= '0;
       late_lun       <= '0;
-      late_first     <= 1'b0;
     end else begin
       load_late      <= load_command;
       late_op        <= new_op;
@@ -1592,7 +1597,6 @@ module page_engine
       late_slot_pair <= SLOT_BITS'(page_pair[SLOT_WIDTH-1:0]);
       late_page      <= new_page;
       late_lun       <= new_lun;
-      late_first     <= new_first;
     end
   end
 
@@ -1606,7 +1610,6 @@ module page_engine
         command_slot_pair[c]   <= '0;
         command_page[c]        <= '0;
         command_lun[c]         <= '0;
-        command_first[c]       <= 1'b0;
       end else begin
         if (load_late && scan_channel == 3'(c)) begin
           command_op[c]        <= late_op;
@@ -1616,7 +1619,6 @@ module page_engine
           command_slot_pair[c] <= late_slot_pair;
           command_page[c]      <= late_page;
           command_lun[c]       <= late_lun;
-          command_first[c]     <= late_first;
         end
       end
     end
@@ -1729,6 +1731,9 @@ module page_engine
       reset_real           <= '0;
       reset_hit            <= 1'b0;
       erase_busy           <= '0;
+      preparing            <= 1'b0;
+      lun_ready            <= '0;
+      all_ready            <= 1'b0;
       command_abort        <= '0;
       reset_channel        <= '0;
       done_channel         <= '0;
@@ -1739,13 +1744,11 @@ module page_engine
       best_rank            <= '0;
       best_key             <= '0;
       best_lun             <= '0;
-      best_first           <= 1'b0;
       chosen_valid         <= 1'b0;
       chosen_action        <= A_NONE;
       chosen_rank          <= '0;
       chosen_key           <= '0;
       chosen_lun           <= '0;
-      chosen_first         <= 1'b0;
       flush_seen           <= 1'b0;
       flush_scan_pending   <= 1'b0;
       flush_first          <= '0;
@@ -1797,6 +1800,17 @@ module page_engine
 
       release_waiting <= (released < closed);
       release_checked <= 1'b0;
+
+      // Preparation ends when every LUN holds its reserve and spare, or has no block pair left, and both index
+      // erases have ended
+      if (entry_write_late)
+        lun_ready[write_index_late] <= ready_next_late;
+      all_ready <= &lun_ready;
+      if (preparing && engine_mode == ENGINE_RECORD && all_ready && index_erased(index_state[0])
+          && index_erased(index_state[1]))
+        preparing <= 1'b0;
+      if (finish)
+        preparing <= 1'b0;
 
       // Count a read one cycle after it is taken
       read_counted <= 1'b0;
@@ -1875,7 +1889,7 @@ module page_engine
             task_next    <= T_DONE;
             done_channel <= done_pick;
             done_turn    <= done_pick + 1'b1;
-          end else if (engine_mode == ENGINE_RECORD && page_close_valid && stamp_ready && !(&closed)) begin
+          end else if (engine_mode == ENGINE_RECORD && !preparing && page_close_valid && stamp_ready && !(&closed)) begin
             task_next <= T_CLOSE;
           end else if (consume_pending) begin
             task_next <= T_CONSUME;
@@ -1903,6 +1917,9 @@ module page_engine
           unique case (task_next)
             T_START_RECORD: begin
               start_record_pending <= 1'b0;
+              preparing            <= 1'b1;
+              lun_ready            <= '0;
+              all_ready            <= 1'b0;
               init_read            <= 1'b0;
               init_index           <= '0;
               lun_index            <= '0;
@@ -2007,7 +2024,7 @@ module page_engine
             outstanding[entry_index] <= 1'b0;
             unique case (entry.kind)
               K_ERASE: begin
-                if (!scan_first_pair)
+                if (!preparing)
                   erase_busy[reset_channel] <= 1'b0;
               end
               K_INDEX_ERASE: begin
@@ -2070,7 +2087,7 @@ module page_engine
             end else if (done_erase) begin
               if (commit_erase_live) begin
                 outstanding[entry_index] <= 1'b0;
-                if (!scan_first_pair)
+                if (!preparing)
                   erase_busy[done_channel] <= 1'b0;
               end
             end else if (done_read) begin
@@ -2143,7 +2160,6 @@ module page_engine
             best_rank   <= chosen_rank;
             best_key    <= chosen_key;
             best_lun    <= chosen_lun;
-            best_first  <= chosen_first;
           end
           chosen_valid <= 1'b0;
           lun_index    <= lun_index + 1'b1;
@@ -2156,7 +2172,6 @@ module page_engine
           chosen_rank   <= evaluate_rank;
           chosen_key    <= entry.page;
           chosen_lun    <= entry_lun;
-          chosen_first  <= scan_first_pair;
           state         <= E_COMPARE;
         end
 
@@ -2169,7 +2184,6 @@ module page_engine
             best_rank   <= chosen_rank;
             best_key    <= chosen_key;
             best_lun    <= chosen_lun;
-            best_first  <= chosen_first;
           end
           chosen_valid <= 1'b0;
           state        <= E_DECIDE;
@@ -2221,7 +2235,7 @@ module page_engine
 
             A_ERASE: begin
               if (erase_go && entry.erase_attempt != 4'd15) begin
-                if (!best_first)
+                if (!preparing)
                   erase_busy[scan_channel] <= 1'b1;
                 pending[entry_index]        <= 1'b1;
                 state                       <= E_ISSUE;
@@ -2311,10 +2325,11 @@ module page_engine
           reset_mask[4*c +: 4] <= outstanding[4*c +: 4];
         end
 
-      // Withdraw an erase ahead that no channel has taken when power fails, and recover it as an aborted erase
-      if (flush)
+      // Withdraw an erase that no channel has taken when power fails, or when the preparation stops, and recover it
+      // as an aborted erase
+      if (!erase_go)
         for (int c = 0; c < CHANNELS; c++)
-          if (command_valid[c] && !command_ready[c] && command_op[c] == OP_ERASE_PAIR && !command_first[c]) begin
+          if (command_valid[c] && !command_ready[c] && command_op[c] == OP_ERASE_PAIR) begin
             command_valid[c]                     <= 1'b0;
             pending[{3'(c), command_lun[c]}]     <= 1'b0;
             outstanding[{3'(c), command_lun[c]}] <= 1'b1;

@@ -12,8 +12,8 @@ module manager_tb;
   localparam int HOLDOFF = 48;
   localparam int FLUSH   = 24;
   localparam int DEADLINE = 60000;
-  // The erase cut-off in the same proportion to the deadline as 6 ms to 13.4 ms at full size
-  localparam int ERASE_CUTOFF = 26866;
+  // An erase that the manager chose before it saw power fail or a write of idle can still be presented this long
+  localparam int ISSUE_CYCLES = 16;
   localparam int SAMPLES  = 16;
 
   logic clk = 0;
@@ -62,7 +62,7 @@ module manager_tb;
 
   flash_manager #(
     .BLOCKS_PER_LUN(BLOCKS), .PAGES_PER_BLOCK(PPB), .RING_PAGES(RING), .HOLDOFF_PAGES(HOLDOFF),
-    .FLUSH_PAGES(FLUSH), .FLUSH_DEADLINE(DEADLINE), .ERASE_CUTOFF(ERASE_CUTOFF), .CUT_ENTRIES(32), .STAMP_SAMPLES(SAMPLES)
+    .FLUSH_PAGES(FLUSH), .FLUSH_DEADLINE(DEADLINE), .CUT_ENTRIES(32), .STAMP_SAMPLES(SAMPLES)
   ) dut (
     .sys_clk(clk), .sys_rst(rst),
     .command_valid, .command_ready, .command, .done_valid, .done_ready, .done, .channel_reset,
@@ -89,7 +89,7 @@ module manager_tb;
 
   flash_manager #(
     .BLOCKS_PER_LUN(SMALL_BLOCKS), .PAGES_PER_BLOCK(PPB), .RING_PAGES(SMALL_RING), .HOLDOFF_PAGES(HOLDOFF),
-    .FLUSH_PAGES(FLUSH), .FLUSH_DEADLINE(DEADLINE), .ERASE_CUTOFF(ERASE_CUTOFF), .CUT_ENTRIES(32), .STAMP_SAMPLES(SAMPLES)
+    .FLUSH_PAGES(FLUSH), .FLUSH_DEADLINE(DEADLINE), .CUT_ENTRIES(32), .STAMP_SAMPLES(SAMPLES)
   ) small_flash (
     .sys_clk(clk), .sys_rst(rst),
     .command_valid(), .command_ready('0), .command(), .done_valid('0), .done_ready(), .done('{default: '0}),
@@ -205,7 +205,7 @@ module manager_tb;
 
   task automatic fail(input string text);
     errors++;
-    if (errors <= 20)
+    if (errors <= 20 || $test$plusargs("all_errors"))
       $display("  ERROR at cycle %0d: %s", cycle, text);
     if ($test$plusargs("stop_on_error")) begin
       $display("0 passed, 1 failed");
@@ -248,7 +248,10 @@ module manager_tb;
   int     page_programs [int];
   int     reset_luns;
   int     aborted_erases;
-  int     first_erases_after_power;
+  int     withdrawn_erases;
+  int     ahead_erases_taken;
+  int     index_programs;
+  bit     erase_aborted_lun [8][4];
 
   // Directed hooks: reset a channel when an erase is presented, or when a completion enters its queue
   int     hook_erase_channel;
@@ -265,6 +268,10 @@ module manager_tb;
   int     hook_target;
   bit     hook_flush;
   bit     program_fail_after_power [8];
+  bit     program_fail_after_power_lun [8][4];
+  int     failed_after_power_channel;
+  int     failed_after_power_lun;
+  int     failed_after_power_page;
   bit     hold_done_in_reset;
   int     fail_program_page;
   int     fail_program_attempt;
@@ -278,8 +285,7 @@ module manager_tb;
   int     plane_fail_percent;
   int     uncorrectable_percent;
   bit     slow_flash;
-  bit     check_no_erase;
-  longint power_fail_cycle;
+  bit     slow_erase;
 
   // Ring contents seen by the models: page number held in each slot, -1 while being written
   int slot_tag [RING];
@@ -304,15 +310,49 @@ module manager_tb;
   int            reset_left [8];
   bit            reset_flush [8];
   logic [7:0]    ready_enable;
+  logic [7:0]    stall_mask;
   bit            lun_busy [8][4];
   int            erases_in_flight [8];
 
-  // A LUN that has programmed no pair in this recording may erase beside others and after power fail
-  bit            lun_programmed [8][4];
+  // Recording phases seen at the ports
+  bit            preparing;
+  bit            prepare_stopping;
+  bit            prepare_aborted;
+  bit            prepare_reported;
+  bit            record_stopping;
+  longint        prepare_write_cycle;
+  longint        prepare_stop_cycle;
+  longint        record_start_cycle;
+  int            record_starts;
+  int            record_enables;
+  int            writer_start_mark;
+  longint        power_fail_cycles;
+  int            power_fail_first_free;
+  int            prepare_erases_running_max;
+  int            prepare_erases [8][4][$];
+  int            first_program_pair [8][4];
+
+  // Block pairs as the completions taken show them: erased in this recording and not used since, or bad
+  bit            pair_fresh [8][4][PAIRS];
+  bit            pair_bad [8][4][PAIRS];
+  bit            pair_bad_before [8][4][PAIRS];
+  bit            index_erase_failed [2];
+  bit            opened_after_stop [8][4];
+  bit            page_taken [int];
+  int            retry_page [8][4];
+  int            retry_reserve [8][4];
+  int            reserve_misses;
+  bit            erase_presented [8];
+  flash_row_t    erase_presented_row [8];
+  bit            late_erase_reported [8];
+  bit            second_erase_reported [8];
+  bit            protect_reported;
+  int            page_attempt [int];
+  int            erase_attempt_taken [8][4][PAIRS];
 
   always_comb begin
     for (int c = 0; c < 8; c++)
-      command_ready[c] = ready_enable[c] && command_valid[c]
+      command_ready[c] = ready_enable[c] && command_valid[c] && !stall_mask[c]
                          && (!lun_busy[c][command[c].row.lun] || (command[c].op == OP_RESET_LUN && !in_reset[c]));
   end
 
@@ -379,8 +419,6 @@ module manager_tb;
   always @(posedge clk)
     if (record_start)
       for (int c = 0; c < 8; c++) begin
-        for (int l = 0; l < 4; l++)
-          lun_programmed[c][l] = 1'b0;
         model_programs[c] = 0;
         model_erases[c] = 0;
         model_reads[c] = 0;
@@ -411,12 +449,157 @@ module manager_tb;
     end
   endtask
 
+  // Block pair 0 of LUN 0 on channels 0 and 1 holds the closing index
+  function automatic bit index_pair(input int c, input int l, input int pair);
+    return c < 2 && l == 0 && pair == 0;
+  endfunction
+
+  function automatic bit pair_cells_erased(input int c, input int l, input int pair);
+    for (int b = 2 * pair; b < 2 * pair + 2; b++)
+      for (int q = 0; q < PPB; q++)
+        if (cell_state[c][l][b][q] != C_ERASED) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Lowest block pair other than the given one that the LUN holds erased, or -1
+  function automatic int erased_pair_held(input int c, input int l, input int except);
+    for (int p = 0; p < PAIRS; p++)
+      if (p != except && !index_pair(c, l, p) && pair_fresh[c][l][p]) return p;
+    return -1;
+  endfunction
+
+  // After a stop without power fail no erase ahead is owed once the LUN has opened another block pair, and a LUN
+  // with no usable block pair after its open one cannot hold a reserve
+  function automatic bit reserve_exempt(input int c, input int l, input int pair);
+    if (opened_after_stop[c][l]) return 1'b1;
+    for (int p = pair + 1; p < PAIRS; p++)
+      if (!index_pair(c, l, p) && !pair_bad[c][l][p]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic check_reserve(input int c, input int l, input int pair, input string what);
+    if (!reserve_exempt(c, l, pair) && erased_pair_held(c, l, pair) < 0) begin
+      reserve_misses++;
+      fail($sformatf("ch%0d lun%0d %s in block pair %0d and holds no other erased block pair", c, l, what, pair));
+    end
+  endtask
+
+  // Check a program as the channel takes it against the block pairs the LUN holds
+  task automatic take_program(input int c, input int l, input channel_command_t cmd);
+    int pair;
+    int g;
+    pair = int'(cmd.row.block) / 2;
+    g = int'(cmd.page_number);
+    if (pair >= PAIRS) return;
+    if (first_program_pair[c][l] < 0) first_program_pair[c][l] = pair;
+
+    // Open only a block pair erased in this recording and not used since
+    if (cmd.row.page == 0 && !pair_fresh[c][l][pair])
+      fail($sformatf("ch%0d lun%0d opens block pair %0d with page %0d, but the pair was not erased in this recording or was used since",
+                     c, l, pair, g));
+
+    // Retry a failed pair at page 0 of the reserve held when it failed
+    if (retry_page[c][l] == g) begin
+      if (retry_reserve[c][l] >= 0 && (cmd.row.page != 0 || pair != retry_reserve[c][l]))
+        fail($sformatf("ch%0d lun%0d retries page %0d at block pair %0d page %0d instead of page 0 of its reserve, block pair %0d",
+                       c, l, g, pair, cmd.row.page, retry_reserve[c][l]));
+      retry_page[c][l] = -1;
+    end
+
+    if ($test$plusargs("debug_reserve") && (cmd.row.page == 0 || int'(cmd.row.page) == PPB - 1))
+      $display("  reserve %0d: ch%0d lun%0d page %0d at block pair %0d page %0d, lowest other erased pair %0d", cycle, c,
+               l, g, pair, cmd.row.page, erased_pair_held(c, l, pair));
+    if (int'(cmd.row.page) == PPB - 1) check_reserve(c, l, pair, "fills its open block pair");
+    if (cmd.row.page == 0 && record_stopping && !power_fail) opened_after_stop[c][l] = 1'b1;
+    pair_fresh[c][l][pair] = 1'b0;
+    page_taken[g] = 1'b1;
+    if (cmd.op == OP_PROGRAM_PAIR) page_taken[g + 8] = 1'b1;
+    page_attempt[g] = int'(cmd.attempt);
+  endtask
+
+  // Apply a completion that the manager takes; completions of an older attempt change nothing
+  task automatic take_done(input int c, input channel_done_t entry);
+    int l;
+    int pair;
+    l = int'(entry.row.lun);
+    pair = int'(entry.row.block) / 2;
+    if (pair >= PAIRS) return;
+    if (entry.op == OP_ERASE_PAIR && int'(entry.attempt) == erase_attempt_taken[c][l][pair]) begin
+      if (entry.failed) begin
+        pair_bad[c][l][pair] = 1'b1;
+        if (index_pair(c, l, pair)) index_erase_failed[c] = 1'b1;
+      end else if (pair_cells_erased(c, l, pair)) begin
+        pair_fresh[c][l][pair] = 1'b1;
+      end
+    end
+    if ((entry.op == OP_PROGRAM || entry.op == OP_PROGRAM_PAIR) && entry.failed) begin
+      int base;
+      base = int'(entry.page_number) - 8 * ((int'(entry.page_number) / 8) % 2);
+      if (page_attempt.exists(base) && page_attempt[base] == int'(entry.attempt) && retry_page[c][l] != base) begin
+        pair_bad[c][l][pair] = 1'b1;
+        check_reserve(c, l, pair, "reports a failed program");
+        retry_page[c][l] = base;
+        retry_reserve[c][l] = erased_pair_held(c, l, pair);
+        page_taken.delete(base);
+        page_taken.delete(base + 8);
+      end
+    end
+  endtask
+
+  // Checks on the command a channel is presented, before the channel takes it
+  task automatic present_checks(input int c);
+    bit erase_now;
+    erase_now = command_valid[c] && command[c].op == OP_ERASE_PAIR;
+
+    // No erase after power fail or after the preparation was stopped
+    if (erase_now && (power_fail_cycles > ISSUE_CYCLES
+                      || (prepare_stopping && cycle - prepare_stop_cycle > ISSUE_CYCLES))) begin
+      if (!late_erase_reported[c])
+        fail($sformatf("ch%0d is presented an erase of lun%0d block %0d %0d cycles after %s", c, command[c].row.lun,
+                       command[c].row.block, power_fail_cycles > ISSUE_CYCLES ? power_fail_cycles
+                                                                              : cycle - prepare_stop_cycle,
+                       power_fail_cycles > ISSUE_CYCLES ? "power fail" : "the preparation was stopped"));
+      late_erase_reported[c] = 1'b1;
+    end else begin
+      late_erase_reported[c] = 1'b0;
+    end
+
+    // An erase ahead that is presented counts against the channel as one in flight
+    if (erase_now && !preparing && erases_in_flight[c] >= 1) begin
+      if (!second_erase_reported[c])
+        fail($sformatf("ch%0d is presented an erase ahead of lun%0d while another erase ahead runs", c,
+                       command[c].row.lun));
+      second_erase_reported[c] = 1'b1;
+    end else begin
+      second_erase_reported[c] = 1'b0;
+    end
+
+    // An erase presented at the last edge, not taken and gone now, was withdrawn
+    if (erase_presented[c] && !(erase_now && command[c].row == erase_presented_row[c]) && power_fail) begin
+      withdrawn_erases++;
+      erase_aborted_lun[c][erase_presented_row[c].lun] = 1'b1;
+    end
+    erase_presented[c]     = erase_now && !command_ready[c];
+    erase_presented_row[c] = command[c].row;
+
+    // WP# only once every program and erase has ended
+    if (!onfi_wp_n)
+      for (int l = 0; l < 4; l++)
+        if (lun_op[c][l].active && lun_op[c][l].cmd.op != OP_READ && !protect_reported) begin
+          protect_reported = 1'b1;
+          fail($sformatf("WP# asserted while ch%0d lun%0d runs operation %0d", c, l, lun_op[c][l].cmd.op));
+        end
+  endtask
+
   task automatic channel_step(input int c);
     // Done handshake
     if (done_valid[c] && done_ready[c]) begin
       if (done_queue[c].size() == 0) fail("done taken from an empty queue");
-      else void'(done_queue[c].pop_front());
+      else take_done(c, done_queue[c].pop_front());
     end
+
+    // Erases presented after a stop, beside another erase ahead, or withdrawn
+    present_checks(c);
 
     if (reset_request[c]) begin
       reset_request[c] = 1'b0;
@@ -451,10 +634,11 @@ module manager_tb;
         if (!power_fail_seen) fail("RESET LUN before power fail");
         if (lun_op[c][l].active) begin
           if (lun_op[c][l].cmd.op != OP_ERASE_PAIR) fail("RESET LUN aborts a program or read");
-          else if (!lun_op[c][l].ahead) fail($sformatf("RESET LUN aborts the first erase of ch%0d lun%0d", c, l));
+          else if (!lun_op[c][l].ahead) fail($sformatf("RESET LUN aborts a preparation erase of ch%0d lun%0d", c, l));
           else begin
             erases_in_flight[c]--;
             aborted_erases++;
+            erase_aborted_lun[c][l] = 1'b1;
           end
           lun_op[c][l].active = 1'b0;
         end
@@ -466,7 +650,12 @@ module manager_tb;
         OP_PROGRAM, OP_PROGRAM_PAIR, OP_PROGRAM_INDEX: begin
           check_program(c, cmd);
           if (!onfi_wp_n) fail("program while WP# is asserted");
-          if (cmd.op != OP_PROGRAM_INDEX) lun_programmed[c][l] = 1'b1;
+          if (cmd.op != OP_PROGRAM_INDEX) begin
+            take_program(c, l, cmd);
+          end else begin
+            index_programs++;
+            pair_fresh[c][0][0] = 1'b0;
+          end
           lun_op[c][l].tag0 = (cmd.op == OP_PROGRAM_INDEX) ? -6 : slot_tag[cmd.slot];
           lun_op[c][l].tag1 = (cmd.op == OP_PROGRAM_PAIR) ? slot_tag[cmd.slot_pair] : -2;
           lun_op[c][l].end_time = cycle + (slow_flash ? 400 : 40) + $urandom_range(0, slow_flash ? 400 : 80);
@@ -476,17 +665,20 @@ module manager_tb;
         end
         OP_ERASE_PAIR: begin
           if (!onfi_wp_n) fail("erase while WP# is asserted");
-          lun_op[c][l].ahead = lun_programmed[c][l];
+          lun_op[c][l].ahead = !preparing;
           if (lun_op[c][l].ahead) begin
-            if (check_no_erase) fail($sformatf("erase ahead started on ch%0d after power fail", c));
+            ahead_erases_taken++;
             erases_in_flight[c]++;
             if (erases_in_flight[c] > 1)
               fail($sformatf("ch%0d has %0d erases ahead in flight", c, erases_in_flight[c]));
-          end else if (power_fail_seen) begin
-            first_erases_after_power++;
           end
           if (cmd.row.block[0] != 1'b0 || cmd.row.page != 0) fail("erase row not a block pair start");
-          lun_op[c][l].end_time = cycle + (slow_flash ? 1500 : 150) + $urandom_range(0, 150);
+          if (int'(cmd.row.block) < BLOCKS) begin
+            if (preparing) prepare_erases[c][l].push_back(int'(cmd.row.block) / 2);
+            pair_fresh[c][l][int'(cmd.row.block) / 2] = 1'b0;
+            erase_attempt_taken[c][l][int'(cmd.row.block) / 2] = int'(cmd.attempt);
+          end
+          lun_op[c][l].end_time = cycle + (slow_erase ? 8000 : slow_flash ? 1500 : 150) + $urandom_range(0, 150);
           for (int b = 0; b < 2; b++)
             for (int q = 0; q < PPB; q++)
               cell_state[c][l][int'(cmd.row.block) + b][q] = C_PARTIAL;
@@ -518,8 +710,17 @@ module manager_tb;
             index = (cmd.op == OP_PROGRAM_INDEX);
             planes = (cmd.op == OP_PROGRAM_PAIR) ? 2 : 1;
             op_fail = (($urandom_range(0, 99) < program_fail_percent)
-                       || (program_fail_after_power[c] && power_fail_seen)) && !index;
-            if (op_fail && program_fail_after_power[c]) program_fail_after_power[c] = 1'b0;
+                       || ((program_fail_after_power[c] || program_fail_after_power_lun[c][l]) && power_fail_seen))
+                      && !index;
+            if (op_fail && (program_fail_after_power[c] || program_fail_after_power_lun[c][l])) begin
+              program_fail_after_power[c] = 1'b0;
+              for (int c_armed = 0; c_armed < 8; c_armed++)
+                for (int l_armed = 0; l_armed < 4; l_armed++)
+                  program_fail_after_power_lun[c_armed][l_armed] = 1'b0;
+              failed_after_power_channel = c;
+              failed_after_power_lun = l;
+              failed_after_power_page = int'(cmd.page_number);
+            end
             if (int'(cmd.page_number) == fail_program_page && int'(cmd.attempt) == fail_program_attempt && !index)
               op_fail = 1'b1;
             for (int p = 0; p < planes; p++) begin
@@ -636,6 +837,10 @@ module manager_tb;
         channel_command_t cmd;
         cmd = lun_op[c][l].cmd;
         if (cmd.op == OP_ERASE_PAIR && lun_op[c][l].ahead) erases_in_flight[c]--;
+        if (cmd.op == OP_PROGRAM || cmd.op == OP_PROGRAM_PAIR) begin
+          page_taken.delete(int'(cmd.page_number));
+          page_taken.delete(int'(cmd.page_number) + 8);
+        end
         lun_op[c][l].active = 1'b0;
       end
     end
@@ -664,6 +869,120 @@ module manager_tb;
     end else begin
       for (int c = 0; c < 8; c++)
         channel_step(c);
+    end
+  end
+
+  // Fresh block pair state and phase flags when a record write is accepted
+  task automatic begin_recording();
+    preparing                  = 1'b1;
+    prepare_stopping           = 1'b0;
+    prepare_aborted            = 1'b0;
+    prepare_reported           = 1'b0;
+    record_stopping            = 1'b0;
+    prepare_write_cycle        = cycle;
+    writer_start_mark          = record_starts;
+    prepare_erases_running_max = 0;
+    for (int c = 0; c < 2; c++) index_erase_failed[c] = 1'b0;
+    for (int c = 0; c < 8; c++)
+      for (int l = 0; l < 4; l++) begin
+        prepare_erases[c][l].delete();
+        first_program_pair[c][l] = -1;
+        opened_after_stop[c][l]  = 1'b0;
+        retry_page[c][l]         = -1;
+        erase_aborted_lun[c][l]  = 1'b0;
+        for (int p = 0; p < PAIRS; p++) begin
+          pair_fresh[c][l][p]      = 1'b0;
+          pair_bad_before[c][l][p] = pair_bad[c][l][p];
+        end
+      end
+    page_taken.delete();
+    page_attempt.delete();
+    written_header.delete();
+  endtask
+
+  // Every LUN holds two erased block pairs, or all it has, and both index pairs are erased, before logging starts
+  task automatic check_prepared();
+    int    short_luns;
+    int    running;
+    string first_short;
+    short_luns = 0;
+    running    = 0;
+    for (int c = 0; c < 8; c++)
+      for (int l = 0; l < 4; l++) begin
+        int usable;
+        int held;
+        usable = 0;
+        held   = 0;
+        for (int p = 0; p < PAIRS; p++)
+          if (!index_pair(c, l, p)) begin
+            if (!pair_bad[c][l][p]) usable++;
+            if (pair_fresh[c][l][p]) held++;
+          end
+        if (held < ((usable < 2) ? usable : 2)) begin
+          if (short_luns == 0) first_short = $sformatf("ch%0d lun%0d holds %0d", c, l, held);
+          short_luns++;
+        end
+        if (lun_op[c][l].active && lun_op[c][l].cmd.op == OP_ERASE_PAIR) running++;
+      end
+    if (short_luns != 0)
+      fail($sformatf("record_start with %0d LUNs short of two erased block pairs, first %s", short_luns, first_short));
+    for (int c = 0; c < 2; c++)
+      if (!pair_fresh[c][0][0] && !index_erase_failed[c])
+        fail($sformatf("record_start before the index block pair of ch%0d was erased", c));
+    if (running != 0) fail($sformatf("record_start with %0d erases running", running));
+  endtask
+
+  // Smallest page that no channel has taken a program of, failed and cut-short programs not counted
+  function automatic int first_free_page();
+    int g;
+    g = 0;
+    while (page_taken.exists(g)) g++;
+    return g;
+  endfunction
+
+  // Preparation, start and power fail as seen at the ports
+  bit record_enable_before;
+  always @(posedge clk) begin
+    if (rst) begin
+      power_fail_cycles    = 0;
+      record_enable_before = 1'b0;
+    end else begin
+      power_fail_cycles = power_fail ? power_fail_cycles + 1 : 0;
+      if (power_fail_cycles == 1) power_fail_first_free = first_free_page();
+      if (power_fail && preparing && !prepare_stopping) begin
+        prepare_stopping   = 1'b1;
+        prepare_stop_cycle = cycle;
+      end
+
+      if (record_enable && !record_enable_before) record_enables++;
+      record_enable_before = record_enable;
+      if (record_stop) record_stopping = 1'b1;
+
+      if (record_start) begin
+        record_starts++;
+        record_start_cycle = cycle;
+        if (!record_enable) fail("record_start without record_enable");
+        if (preparing) check_prepared();
+        preparing = 1'b0;
+      end else if (preparing && prepare_stopping && mode == MODE_IDLE && !busy) begin
+        preparing        = 1'b0;
+        prepare_stopping = 1'b0;
+        prepare_aborted  = 1'b1;
+      end else if (preparing) begin
+        int running;
+        if ((mode != MODE_IDLE || !busy || record_enable) && !prepare_reported) begin
+          prepare_reported = 1'b1;
+          fail($sformatf("during the preparation MODE reads %0d, BUSY %0d, record_enable %0d", mode, busy,
+                         record_enable));
+        end
+        running = 0;
+        for (int c = 0; c < 8; c++)
+          for (int l = 0; l < 4; l++)
+            if (lun_op[c][l].active && lun_op[c][l].cmd.op == OP_ERASE_PAIR) running++;
+        if (running > prepare_erases_running_max) prepare_erases_running_max = running;
+        if (page_close_valid && page_close_ready)
+          fail($sformatf("page %0d closed before record_start", page_close_header.page_number));
+      end
     end
   end
 
@@ -719,6 +1038,15 @@ module manager_tb;
   task automatic writer(input int pages_wanted);
     writer_done = 1'b0;
     writer_next = 0;
+
+    // Start on record_start as the log writer does
+    while (record_starts == writer_start_mark) begin
+      if (prepare_aborted) begin
+        writer_done = 1'b1;
+        return;
+      end
+      @(negedge clk);
+    end
     while (writer_next < pages_wanted && !writer_stop_request) begin
       writer_close(writer_next, 1'b0);
       writer_next++;
@@ -781,6 +1109,11 @@ module manager_tb;
     @(negedge clk);
     mode_write       = 1'b0;
     refused          = mode_write_refused;
+    if (value == MODE_RECORD && !refused) begin_recording();
+    if (value == MODE_IDLE && preparing && !prepare_stopping) begin
+      prepare_stopping   = 1'b1;
+      prepare_stop_cycle = cycle - 1;
+    end
     if ($test$plusargs("debug_mode"))
       $display("  write_mode %0d at cycle %0d: refused %0d", value, cycle, refused);
   endtask
@@ -797,23 +1130,58 @@ module manager_tb;
     end
   endtask
 
-  // Record a number of pages and stop
-  task automatic record(input int pages, input int stop_after);
+  // Write record and wait until the preparation ends and MODE reads record
+  task automatic start_recording(output bit started);
     bit refused;
+    started             = 1'b0;
     writer_stop_request = 1'b0;
+    writer_done         = 1'b0;
+    writer_next         = 0;
     write_mode(MODE_RECORD, refused);
     if (refused) begin
       fail("record refused");
       return;
     end
-    if (mode != MODE_RECORD) fail("MODE does not read record");
+    while (record_starts == writer_start_mark) begin
+      @(negedge clk);
+      if (prepare_aborted) return;
+      if (cycle - prepare_write_cycle > 100000) begin
+        fail("record_start did not follow the record write");
+        return;
+      end
+    end
+
+    // MODE reads record and BUSY clears with the start pulse
+    for (int wait_cycles = 0; wait_cycles < 3 && !(mode == MODE_RECORD && !busy); wait_cycles++) @(negedge clk);
+    if (mode != MODE_RECORD || busy) fail($sformatf("after record_start MODE reads %0d and BUSY %0d", mode, busy));
     if (!onfi_wp_n) fail("WP# asserted while recording");
-    writer_done = 1'b0;
-    writer_next = 0;
+    started = 1'b1;
+  endtask
+
+  // Record a number of pages and stop
+  task automatic record(input int pages, input int stop_after);
+    bit refused;
+    bit started;
+    start_recording(started);
+    if (!started) return;
     fork
       writer(pages);
     join_none
-    while (writer_next < stop_after) @(negedge clk);
+    // Fail rather than wait for the time-out when the pages stop closing
+    begin
+      int last_next;
+      longint last_change;
+      last_next   = writer_next;
+      last_change = cycle;
+      while (writer_next < stop_after && cycle - last_change < 400000) begin
+        @(negedge clk);
+        if (writer_next != last_next) begin
+          last_next   = writer_next;
+          last_change = cycle;
+        end
+      end
+      if (writer_next < stop_after) fail($sformatf("no page closed for 400000 cycles after page %0d", writer_next));
+    end
     write_mode(MODE_IDLE, refused);
     if (refused) fail("idle refused");
     if (!(mode == MODE_RECORD && busy) && !(mode == MODE_IDLE)) fail("MODE does not read record with BUSY while stopping");
@@ -966,7 +1334,8 @@ module manager_tb;
     plane_fail_percent = 50;
     uncorrectable_percent = 0;
     slow_flash = 0;
-    check_no_erase = 0;
+    slow_erase = 0;
+    stall_mask = '0;
     writer_gap_max = 20;
     writer_stop_request = 1'b0;
     index_clean_end = 1'b0;
@@ -979,11 +1348,39 @@ module manager_tb;
     hook_fired = 0;
     reset_luns = 0;
     aborted_erases = 0;
-    first_erases_after_power = 0;
+    withdrawn_erases = 0;
+    ahead_erases_taken = 0;
+    index_programs = 0;
+    reserve_misses = 0;
+    failed_after_power_channel = -1;
+    failed_after_power_lun = -1;
+    failed_after_power_page = -1;
+    preparing = 1'b0;
+    prepare_stopping = 1'b0;
+    prepare_aborted = 1'b0;
+    record_stopping = 1'b0;
+    protect_reported = 1'b0;
     page_programs.delete();
+    page_taken.delete();
+    page_attempt.delete();
     for (int c = 0; c < 8; c++) begin
       program_fail_after_power[c] = 1'b0;
       erase_fail_next[c] = 1'b0;
+      erase_presented[c] = 1'b0;
+      late_erase_reported[c] = 1'b0;
+      second_erase_reported[c] = 1'b0;
+      for (int l = 0; l < 4; l++) begin
+        program_fail_after_power_lun[c][l] = 1'b0;
+        erase_aborted_lun[c][l] = 1'b0;
+        retry_page[c][l] = -1;
+        opened_after_stop[c][l] = 1'b0;
+        first_program_pair[c][l] = -1;
+        for (int p = 0; p < PAIRS; p++) begin
+          pair_fresh[c][l][p] = 1'b0;
+          pair_bad[c][l][p] = 1'b0;
+          erase_attempt_taken[c][l][p] = 0;
+        end
+      end
     end
     hold_done_in_reset = 1'b0;
     fail_program_page = -1;
@@ -1240,11 +1637,21 @@ module manager_tb;
     bit refused;
     $display("scenario refusals: MODE writes that must be refused");
     restart();
-    write_mode(MODE_RECORD, refused);
-    if (refused) fail("record refused in idle");
     writer_stop_request = 1'b0;
     writer_done = 1'b0;
+    write_mode(MODE_RECORD, refused);
+    if (refused) fail("record refused in idle");
     fork writer(1000); join_none
+
+    // Refuse every start while the preparation runs
+    repeat (20) @(negedge clk);
+    write_mode(MODE_REPLAY, refused);
+    if (!refused) fail("replay accepted during the preparation");
+    write_mode(MODE_RECORD, refused);
+    if (!refused) fail("record accepted during the preparation");
+    write_mode(MODE_OFFLOAD, refused);
+    if (!refused) fail("offload accepted during the preparation");
+    while (record_starts == writer_start_mark && !prepare_aborted) @(negedge clk);
     repeat (200) @(negedge clk);
     write_mode(MODE_REPLAY, refused);
     if (!refused) fail("replay accepted while recording");
@@ -1289,21 +1696,15 @@ module manager_tb;
     restart();
     writer_gap_max = 2;
     slow_flash = 1;
-    writer_stop_request = 1'b0;
     begin
-      bit refused;
-      write_mode(MODE_RECORD, refused);
+      bit started;
+      start_recording(started);
     end
-    writer_done = 1'b0;
     fork writer(100000); join_none
     repeat (20000) @(negedge clk);
     power_fail <= 1'b1;
-    @(negedge clk);
-    @(negedge clk);
-    repeat (2) @(negedge clk);
-    check_no_erase = 1;
+    repeat (4) @(negedge clk);
     while (!(mode == MODE_IDLE && !busy)) @(negedge clk);
-    check_no_erase = 0;
     if (!power_fail_seen) fail("power fail not seen");
     if (onfi_wp_n) fail("WP# not asserted after the closing index");
     if (!closing_index_written) fail("closing index not written");
@@ -1322,12 +1723,10 @@ module manager_tb;
   task automatic scenario_flash_full();
     $display("scenario flash_full: the recording stops when a LUN has no block pair left");
     restart();
-    writer_stop_request = 1'b0;
     begin
-      bit refused;
-      write_mode(MODE_RECORD, refused);
+      bit started;
+      start_recording(started);
     end
-    writer_done = 1'b0;
     fork writer(100000); join_none
     wait_idle(2000000, "flash full");
     $display("  flash full after %0d pages, last page %0d", pages_closed, last_page);
@@ -1393,11 +1792,9 @@ module manager_tb;
       writer_gap_max = 2;
       program_fail_after_power[1] = 1'b1;
       begin
-        bit refused;
-        write_mode(MODE_RECORD, refused);
+        bit started;
+        start_recording(started);
       end
-      writer_done = 1'b0;
-      writer_next = 0;
       fork writer(100000); join_none
       // Wait for an erase on channel 1 once some pages have programmed
       while (!(int'(pages_programmed) > 8 + 4 * run && (lun_op[1][0].active && lun_op[1][0].cmd.op == OP_ERASE_PAIR
@@ -1407,9 +1804,7 @@ module manager_tb;
         @(negedge clk);
       power_fail <= 1'b1;
       repeat (4) @(negedge clk);
-      check_no_erase = 1;
       while (!(mode == MODE_IDLE && !busy)) @(negedge clk);
-      check_no_erase = 0;
       while (!writer_done) @(negedge clk);
       $display("  run %0d: %0d closed, last page %0d, %0d erases aborted, %0d RESET LUN", run, pages_closed, last_page,
                aborted_erases, reset_luns);
@@ -1522,7 +1917,8 @@ module manager_tb;
   task automatic scenario_lp11();
     int cut_runs;
     int tail_runs;
-    int delays [4] = '{3000, 4500, 6000, 9000};
+    int delays [4] = '{50, 120, 250, 400};
+    logic [7:0] stalled [4] = '{8'b0111_1100, 8'b0011_1110, 8'b1111_1000, 8'b1001_1011};
     $display("scenario lp11: power fail with a backlog beyond the flush limit, swept over 4 times");
     cut_runs = 0;
     tail_runs = 0;
@@ -1530,21 +1926,24 @@ module manager_tb;
       restart();
       writer_gap_max = 1;
       slow_flash = 1;
-      writer_stop_request = 1'b0;
       begin
-        bit refused;
-        write_mode(MODE_RECORD, refused);
+        bit started;
+        start_recording(started);
       end
-      writer_done = 1'b0;
       fork writer(100000); join_none
       repeat (delays[i]) @(negedge clk);
+
+      // Hold five channels back before the first programs end, so that the ring fills with more pages waiting
+      // than the flush limit; a ring of 64 pages spread over 32 LUNs has no such backlog otherwise
+      stall_mask = stalled[i];
+      repeat (1500) @(negedge clk);
       power_fail <= 1'b1;
-      repeat (4) @(negedge clk);
-      check_no_erase = 1;
+      repeat (40) @(negedge clk);
+      stall_mask = '0;
       while (!(mode == MODE_IDLE && !busy)) @(negedge clk);
-      check_no_erase = 0;
       while (!writer_done) @(negedge clk);
-      $display("  run %0d: %0d pages closed, last page %0d", i, pages_closed, last_page);
+      $display("  run %0d: %0d pages closed, first page not taken %0d, flush end %0d, last page %0d", i, pages_closed,
+               power_fail_first_free, dut.engine.program_limit, last_page);
       if (last_page != '1) begin
         if (int'(last_page) + 1 < int'(pages_closed)) begin
           cut_runs++;
@@ -1565,60 +1964,428 @@ module manager_tb;
     finish_scenario("lp11");
   endtask
 
-  // Power fail while the first erases of a recording run: channels 0 and 1 erase the index pair, then LUN 0's
-  // first pair; the flush must still program every closed page up to the flush end and write the closing index
-  task automatic scenario_first_erases();
-    int offsets [8] = '{30, 300, 900, 1500, 1800, 2400, 3100, 3600};
-    int index_running;
-    int erase_started;
-    $display("scenario first_erases: power fail while the first erases of a recording run, swept over 8 times");
-    index_running = 0;
-    erase_started = 0;
-    foreach (offsets[i]) begin
-      int run_pages;
-      restart();
-      writer_gap_max = 1;
-      slow_flash = 1;
-      writer_stop_request = 1'b0;
-      begin
-        bit refused;
-        write_mode(MODE_RECORD, refused);
+  // Preparation erases of one LUN: the index pair where it lies, then block pairs in increasing order until two
+  // pass, skipping bad ones
+  function automatic string expected_prepare(input int c, input int l, output int first_usable);
+    string pairs;
+    int    passed_pairs;
+    pairs        = index_pair(c, l, 0) ? "0" : "";
+    passed_pairs = 0;
+    first_usable = -1;
+    for (int p = 0; p < PAIRS && passed_pairs < 2; p++) begin
+      if (index_pair(c, l, p) || pair_bad_before[c][l][p]) continue;
+      pairs = (pairs == "") ? $sformatf("%0d", p) : $sformatf("%s %0d", pairs, p);
+      if (!erase_fails[c][l][2 * p]) begin
+        passed_pairs++;
+        if (first_usable < 0) first_usable = p;
       end
-      writer_done = 1'b0;
-      fork writer(100000); join_none
-      repeat (offsets[i]) @(negedge clk);
-      if (lun_op[0][0].active && lun_op[0][0].cmd.op == OP_ERASE_PAIR && lun_op[0][0].cmd.row.block == 0)
-        index_running++;
-      power_fail <= 1'b1;
-      repeat (4) @(negedge clk);
-      check_no_erase = 1;
-      while (!(mode == MODE_IDLE && !busy)) @(negedge clk);
-      check_no_erase = 0;
-      while (!writer_done) @(negedge clk);
-      if (first_erases_after_power != 0) erase_started++;
+    end
+    return pairs;
+  endfunction
+
+  function automatic string taken_prepare(input int c, input int l);
+    int    sorted [$];
+    string pairs;
+    sorted = prepare_erases[c][l];
+    sorted.sort();
+    pairs = "";
+    foreach (sorted[i]) pairs = (i == 0) ? $sformatf("%0d", sorted[i]) : $sformatf("%s %0d", pairs, sorted[i]);
+    return pairs;
+  endfunction
+
+  // Check the preparation that ended with record_start: the block pairs each LUN erased, all 32 LUNs at once,
+  // and a start no later than the longest chain of erases on one LUN allows. Each erase takes 1,500 to 1,650
+  // cycles here, and the next one of the chain can follow up to 700 cycles later, because a completion waits for
+  // the channel's count hold and the spare search walks the block table.
+  localparam int PREPARE_MARGIN = 1500;
+  localparam int PREPARE_GAP    = 700;
+  int expected_first_pair [8][4];
+
+  task automatic check_preparation(input int chain);
+    longint took;
+    int     mismatches;
+    took = record_start_cycle - prepare_write_cycle;
+    $display("  record_start %0d cycles after the write, at most %0d LUNs erasing at once", took,
+             prepare_erases_running_max);
+    if (prepare_erases_running_max != 32)
+      fail($sformatf("at most %0d of 32 LUNs erased at once during the preparation", prepare_erases_running_max));
+    if (took < longint'(chain) * 1500 || took > longint'(chain) * (1650 + PREPARE_GAP) + PREPARE_MARGIN)
+      fail($sformatf("record_start %0d cycles after the write, expected %0d erases in a row", took, chain));
+    mismatches = 0;
+    for (int c = 0; c < 8; c++)
+      for (int l = 0; l < 4; l++) begin
+        string wanted;
+        wanted = expected_prepare(c, l, expected_first_pair[c][l]);
+        if (taken_prepare(c, l) != wanted) begin
+          mismatches++;
+          fail($sformatf("ch%0d lun%0d erased block pairs {%s} during the preparation, expected {%s}", c, l,
+                         taken_prepare(c, l), wanted));
+        end
+      end
+    if (mismatches == 0) $display("  every LUN erased the expected block pairs");
+  endtask
+
+  // Each LUN opens its reserve first
+  task automatic check_first_programs();
+    for (int c = 0; c < 8; c++)
+      for (int l = 0; l < 4; l++)
+        if (first_program_pair[c][l] >= 0 && first_program_pair[c][l] != expected_first_pair[c][l])
+          fail($sformatf("ch%0d lun%0d first programs block pair %0d, its reserve is block pair %0d", c, l,
+                         first_program_pair[c][l], expected_first_pair[c][l]));
+  endtask
+
+  task automatic start_writer(input int pages);
+    bit started;
+    start_recording(started);
+    fork writer(pages); join_none
+  endtask
+
+  task automatic stop_and_check(input string what);
+    bit refused;
+    write_mode(MODE_IDLE, refused);
+    if (refused) fail("idle refused");
+    wait_idle(400000, what);
+    while (!writer_done) @(negedge clk);
+    check_first_programs();
+    check_layout(int'(last_page));
+    check_index(int'(last_page));
+    replay(0, 0, int'(last_page));
+  endtask
+
+  task automatic scenario_prepare();
+    $display("scenario prepare: the record write erases two block pairs on every LUN and both index pairs first");
+    restart();
+    slow_flash = 1;
+    start_writer(64);
+    check_preparation(3);
+    while (writer_next < 64) @(negedge clk);
+    stop_and_check("record stop");
+    if (index_programs != 2) fail($sformatf("%0d closing index pages programmed, expected 2", index_programs));
+
+    // A second recording erases its block pairs again
+    start_writer(40);
+    check_preparation(3);
+    while (writer_next < 40) @(negedge clk);
+    stop_and_check("second record stop");
+    slow_flash = 0;
+    finish_scenario("prepare");
+  endtask
+
+  // A failed erase during the preparation retires its block pair and erases the next one before logging starts
+  task automatic scenario_prepare_erase_fail();
+    $display("scenario prepare_erase_fail: failed erases on an index LUN, on another LUN and of an index pair");
+
+    // Reserve of LUN 0 of channel 0 and the first block pair of channel 5 LUN 2, then a power fail
+    restart();
+    slow_flash = 1;
+    writer_gap_max = 2;
+    erase_fails[0][0][2] = 1'b1;
+    erase_fails[5][2][0] = 1'b1;
+    start_writer(100000);
+    check_preparation(4);
+    while (int'(pages_closed) < 12) @(negedge clk);
+    power_fail <= 1'b1;
+    wait_idle(400000, "flush after a failed preparation erase");
+    while (!writer_done) @(negedge clk);
+    begin
+      int run_pages;
       run_pages = (int'(pages_closed) < int'(dut.engine.program_limit)) ? int'(pages_closed)
                                                                           : int'(dut.engine.program_limit);
-      $display("  run %0d: power fail %0d cycles after record, %0d pages closed, flush end %0d, last page %0d, %0d first erases after power fail",
-               i, offsets[i], pages_closed, dut.engine.program_limit, $signed(last_page), first_erases_after_power);
-      if (!power_fail_seen) fail("power fail not seen");
-      if (onfi_wp_n) fail("WP# not asserted");
-      if (pages_closed == 0) fail("no page closed");
+      $display("  power fail: %0d pages closed, flush end %0d, last page %0d", pages_closed,
+               dut.engine.program_limit, $signed(last_page));
       if (int'(last_page) + 1 != run_pages)
-        fail($sformatf("run %0d: the run holds %0d pages, expected %0d", i, int'(last_page) + 1, run_pages));
-      if (!closing_index_written) fail($sformatf("run %0d: closing index not written", i));
-      for (int g = 0; g <= int'(last_page) && last_page != '1; g++)
+        fail($sformatf("the run holds %0d pages, expected %0d", int'(last_page) + 1, run_pages));
+    end
+    if (!closing_index_written) fail("closing index not written");
+    check_first_programs();
+    for (int g = 0; g <= int'(last_page) && last_page != '1; g++)
+      if (!page_has_copy(g)) fail($sformatf("page %0d named by the closing index has no clean copy", g));
+    if (last_page != '1) check_index(int'(last_page));
+    power_fail <= 1'b0;
+    repeat (10) @(negedge clk);
+    slow_flash = 0;
+    if (last_page != '1) replay(0, 0, int'(last_page));
+
+    // The index pair of channel 1 and the spare of channel 3 LUN 1; channel 1 then writes no closing index
+    restart();
+    slow_flash = 1;
+    erase_fails[1][0][0] = 1'b1;
+    erase_fails[3][1][2] = 1'b1;
+    start_writer(48);
+    check_preparation(3);
+    while (writer_next < 48) @(negedge clk);
+    stop_and_check("record stop");
+    if (!closing_index_written) fail("closing index of channel 0 not written");
+    if (index_programs != 1) fail($sformatf("%0d closing index pages programmed, expected 1", index_programs));
+    slow_flash = 0;
+    finish_scenario("prepare_erase_fail");
+  endtask
+
+  // Answer record_stop as the writer would until told to stop, and offer page 0 meanwhile if asked to
+  bit probe_stop;
+  int probe_closes;
+
+  task automatic close_probe(input bit offer_page);
+    probe_closes      = 0;
+    written_header[0] = make_header(0);
+    slot_tag[0]       = 0;
+    page_close_header <= written_header[0];
+    page_close_slot   <= '0;
+    page_close_valid  <= offer_page;
+    while (!probe_stop) begin
+      @(posedge clk);
+      if (page_close_valid && page_close_ready) probe_closes++;
+      record_stopped <= record_stop;
+      @(negedge clk);
+      if (probe_closes != 0) page_close_valid <= 1'b0;
+    end
+    page_close_valid <= 1'b0;
+    record_stopped   <= 1'b0;
+  endtask
+
+  // Power fail or a write of idle during the preparation, swept over its erases; in the last two runs a writer
+  // offers page 0 from the record write on, which must not be taken
+  task automatic scenario_prepare_stop();
+    int offsets [8] = '{1, 6, 30, 200, 1000, 1700, 2600, 3500};
+    int running_runs;
+    $display("scenario prepare_stop: power fail and idle during the preparation, swept over 8 instants each");
+    running_runs = 0;
+    for (int run = 0; run < 18; run++) begin
+      bit     by_power_fail;
+      bit     refused;
+      int     running;
+      int     enables;
+      longint stopped_at;
+      by_power_fail = (run < 8) || (run == 16);
+      restart();
+      slow_flash = 1;
+      enables    = record_enables;
+      write_mode(MODE_RECORD, refused);
+      if (refused) fail("record refused");
+      probe_stop = 1'b0;
+      fork close_probe(run >= 16); join_none
+      repeat ((run >= 16) ? 1000 : offsets[run % 8]) @(negedge clk);
+
+      running = 0;
+      for (int c = 0; c < 8; c++)
+        for (int l = 0; l < 4; l++)
+          if (lun_op[c][l].active && lun_op[c][l].cmd.op == OP_ERASE_PAIR) running++;
+      if (running != 0) running_runs++;
+      stopped_at = cycle;
+      if (by_power_fail) begin
+        power_fail <= 1'b1;
+      end else begin
+        write_mode(MODE_IDLE, refused);
+        if (refused) fail("idle refused during the preparation");
+      end
+
+      // Erases already taken end, then idle
+      repeat (4) @(negedge clk);
+      wait_idle(4000, by_power_fail ? "power fail during the preparation" : "idle during the preparation");
+      $display("  %s %0d cycles after the write with %0d erases running%s: idle %0d cycles later",
+               by_power_fail ? "power fail" : "idle", (run >= 16) ? 1000 : offsets[run % 8], running,
+               (run >= 16) ? ", page 0 offered" : "", cycle - stopped_at);
+      for (int c = 0; c < 8; c++)
+        for (int l = 0; l < 4; l++)
+          if (lun_op[c][l].active)
+            fail($sformatf("MODE reads idle while ch%0d lun%0d runs operation %0d", c, l, lun_op[c][l].cmd.op));
+      if (reset_luns != 0) fail($sformatf("%0d RESET LUN sent during the preparation", reset_luns));
+      if (onfi_wp_n) fail("WP# not asserted");
+      if (last_page != '1) fail($sformatf("LAST_PAGE reads %0d", last_page));
+      if (pages_closed != 0) fail($sformatf("PAGES_CLOSED reads %0d", pages_closed));
+      if (closing_index_written || index_programs != 0) fail("closing index written for a recording without pages");
+      if (record_starts != writer_start_mark || record_enables != enables)
+        fail("record_start or record_enable after the preparation was stopped");
+      if (by_power_fail && !power_fail_seen) fail("power fail not seen");
+      if (probe_closes != 0) fail("page 0 was closed by a recording whose preparation was stopped");
+      probe_stop = 1'b1;
+      repeat (3) @(negedge clk);
+      power_fail <= 1'b0;
+      slow_flash = 0;
+      repeat (10) @(negedge clk);
+
+      // The next recording starts normally
+      if (run % 4 == 3 || run == 17) begin
+        record(40, 40);
+        check_layout(int'(last_page));
+        replay(0, 0, int'(last_page));
+      end
+    end
+    $display("  %0d of 18 runs stopped the preparation with erases running", running_runs);
+    if (running_runs == 0) fail("no run stopped the preparation while erases ran");
+    finish_scenario("prepare_stop");
+  endtask
+
+  // The next pair of a LUN that no channel has taken is closed, both pages
+  function automatic bit pair_waiting(input int c, input int l);
+    int g;
+    g = 16 * l + c;
+    while (page_taken.exists(g)) g += 64;
+    return g + 8 < int'(pages_closed);
+  endfunction
+
+  function automatic bit erase_ahead_running(input int c, input int l);
+    return lun_op[c][l].active && lun_op[c][l].cmd.op == OP_ERASE_PAIR && lun_op[c][l].ahead;
+  endfunction
+
+  // Arm a program failure on every LUN whose erase ahead runs, only those with a pair waiting when any has one;
+  // the first failure disarms the others
+  function automatic int arm_erasing_luns();
+    int armed;
+    bit waiting;
+    armed   = 0;
+    waiting = 1'b0;
+    for (int c = 0; c < 8; c++)
+      for (int l = 0; l < 4; l++)
+        if (erase_ahead_running(c, l) && pair_waiting(c, l)) waiting = 1'b1;
+    for (int c = 0; c < 8; c++)
+      for (int l = 0; l < 4; l++)
+        if (erase_ahead_running(c, l) && (pair_waiting(c, l) || !waiting)) begin
+          program_fail_after_power_lun[c][l] = 1'b1;
+          armed++;
+        end
+    return armed;
+  endfunction
+
+  function automatic bit erase_ahead_with_pair_waiting();
+    for (int c = 0; c < 8; c++)
+      for (int l = 0; l < 4; l++)
+        if (erase_ahead_running(c, l) && pair_waiting(c, l)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // After power fail: every closed page up to the flush end is programmed, the flush end stays where the scan put
+  // it and lies at least FLUSH_PAGES past the first page no channel had taken, and the closing index names the run
+  task automatic flush_and_check(input int run, input int armed);
+    int limit_after_scan;
+    int run_pages;
+    int bound;
+    repeat (300) @(negedge clk);
+    limit_after_scan = int'(dut.engine.program_limit);
+    wait_idle(400000, "flush");
+    while (!writer_done) @(negedge clk);
+
+    run_pages = (int'(pages_closed) < int'(dut.engine.program_limit)) ? int'(pages_closed)
+                                                                        : int'(dut.engine.program_limit);
+    bound = (int'(pages_closed) < power_fail_first_free + FLUSH) ? int'(pages_closed)
+                                                                  : power_fail_first_free + FLUSH;
+    $display("  run %0d: %0d LUNs armed, %0d closed, first page not taken %0d, flush end %0d, last page %0d, %0d erases aborted, %0d withdrawn, failed page %0d on ch%0d lun%0d%s",
+             run, armed, pages_closed, power_fail_first_free, dut.engine.program_limit, $signed(last_page),
+             aborted_erases, withdrawn_erases, failed_after_power_page, failed_after_power_channel,
+             failed_after_power_lun,
+             (failed_after_power_channel >= 0 && erase_aborted_lun[failed_after_power_channel][failed_after_power_lun])
+               ? ", its erase ahead aborted" : "");
+    if (!power_fail_seen) fail("power fail not seen");
+    if (onfi_wp_n) fail("WP# not asserted");
+    if (int'(dut.engine.program_limit) != limit_after_scan)
+      fail($sformatf("run %0d: flush end lowered from %0d to %0d", run, limit_after_scan, dut.engine.program_limit));
+    if (int'(last_page) + 1 < bound)
+      fail($sformatf("run %0d: the run holds %0d pages, below %0d closed pages or the flush limit after page %0d",
+                     run, int'(last_page) + 1, pages_closed, power_fail_first_free));
+    if (int'(last_page) + 1 != run_pages)
+      fail($sformatf("run %0d: the run holds %0d pages, expected %0d", run, int'(last_page) + 1, run_pages));
+    if (int'(pages_programmed) != int'(last_page) + 1)
+      fail($sformatf("run %0d: PAGES_PROGRAMMED %0d, LAST_PAGE %0d", run, pages_programmed, $signed(last_page)));
+    if (last_page != '1) begin
+      if (!closing_index_written) fail($sformatf("run %0d: closing index not written", run));
+      for (int g = 0; g <= int'(last_page); g++)
         if (!page_has_copy(g)) fail($sformatf("page %0d named by the closing index has no clean copy", g));
-      if (last_page != '1) check_index(int'(last_page));
+      check_index(int'(last_page));
+    end
+  endtask
+
+  // Erases of 8,000 cycles, so that the four erases ahead of a channel take about 32,000 cycles one after another.
+  // A LUN cannot run far ahead of them here: the ring holds one pair per LUN and slots are released in page order,
+  // so a LUN that waits holds up all the others.
+  task automatic scenario_slow_erase();
+    int hits;
+    $display("scenario slow_erase: slow erases, a recording, then power fail with one failed program, 4 runs");
+    restart();
+    slow_erase     = 1;
+    writer_gap_max = 2;
+    record(700, 700);
+    $display("  %0d programs found a LUN without another erased block pair", reserve_misses);
+    check_layout(int'(last_page));
+    replay(0, 0, int'(last_page));
+
+    // Power fail while erases ahead run, and fail the next program of one of their LUNs
+    hits = 0;
+    for (int run = 0; run < 4; run++) begin
+      bit started;
+      int armed;
+      restart();
+      slow_erase     = 1;
+      writer_gap_max = 2;
+      start_recording(started);
+      fork writer(100000); join_none
+      repeat (2000 + 7000 * run) @(negedge clk);
+      armed = arm_erasing_luns();
+      if (armed == 0) program_fail_after_power[run % 8] = 1'b1;
+      power_fail <= 1'b1;
+      flush_and_check(run, armed);
+      if (failed_after_power_channel >= 0 && erase_aborted_lun[failed_after_power_channel][failed_after_power_lun])
+        hits++;
+      power_fail <= 1'b0;
+      repeat (10) @(negedge clk);
+      slow_erase = 0;
+      if (last_page != '1) replay(0, 0, int'(last_page));
+    end
+    $display("  %0d of 4 runs failed a program on a LUN whose erase ahead was aborted", hits);
+    finish_scenario("slow_erase");
+  endtask
+
+  // Power fail with one failed program: early after record_start, and later while erases ahead run
+  task automatic scenario_pfail_retry();
+    int early_delays [8] = '{20, 60, 120, 200, 300, 450, 650, 900};
+    int late_erases [8] = '{1, 3, 5, 8, 11, 14, 34, 38};
+    int failed_runs;
+    int aborted_hits;
+    $display("scenario pfail_retry: power fail with one failed program, 8 early and 8 late instants");
+    failed_runs  = 0;
+    aborted_hits = 0;
+    for (int run = 0; run < 16; run++) begin
+      bit  started;
+      int  armed;
+      restart();
+      slow_flash     = 1;
+      writer_gap_max = 2;
+      start_recording(started);
+      fork writer(100000); join_none
+
+      // Fail the next program of a LUN whose erase ahead runs, or else the next one of channel run mod 8
+      if (run < 8) begin
+        repeat (early_delays[run]) @(negedge clk);
+      end else begin
+        longint waited;
+        while (ahead_erases_taken < late_erases[run - 8] && !(mode == MODE_IDLE && !busy)) @(negedge clk);
+        repeat ($urandom_range(0, 400)) @(negedge clk);
+
+        // Prefer an instant at which a LUN with an erase ahead running has a closed pair waiting
+        waited = 0;
+        while (!erase_ahead_with_pair_waiting() && waited < 20000 && mode == MODE_RECORD) begin
+          @(negedge clk);
+          waited++;
+        end
+        if (mode != MODE_RECORD) fail($sformatf("run %0d: the recording ended before erase ahead %0d", run, late_erases[run - 8]));
+      end
+      armed = arm_erasing_luns();
+      if (armed == 0) program_fail_after_power[run % 8] = 1'b1;
+      power_fail <= 1'b1;
+      flush_and_check(run, armed);
+      if (failed_after_power_channel >= 0) begin
+        failed_runs++;
+        if (erase_aborted_lun[failed_after_power_channel][failed_after_power_lun]) aborted_hits++;
+      end
       power_fail <= 1'b0;
       slow_flash = 0;
       repeat (10) @(negedge clk);
       if (last_page != '1) replay(0, 0, int'(last_page));
     end
-    $display("  %0d of 8 runs failed power while an index pair erased, %0d started a first erase after it",
-             index_running, erase_started);
-    if (index_running == 0) fail("no run failed power while an index pair erased");
-    if (erase_started == 0) fail("no run started a first erase after power fail");
-    finish_scenario("first_erases");
+    $display("  %0d of 16 runs failed a program after power fail, %0d of them on a LUN whose erase ahead was aborted",
+             failed_runs, aborted_hits);
+    if (failed_runs == 0) fail("no run failed a program after power fail");
+    if (aborted_hits == 0) fail("no run failed a program on a LUN whose erase ahead was aborted");
+    finish_scenario("pfail_retry");
   endtask
 
   // BUSY before the SDRAMs are initialized: set after the table clear, every start refused, then a recording
@@ -1697,7 +2464,11 @@ module manager_tb;
     if (only == "all" || only == "lp07")          scenario_lp07();
     if (only == "all" || only == "lp10")          scenario_lp10();
     if (only == "all" || only == "lp11")          scenario_lp11();
-    if (only == "all" || only == "first_erases")  scenario_first_erases();
+    if (only == "all" || only == "prepare")       scenario_prepare();
+    if (only == "all" || only == "prepare_erase_fail") scenario_prepare_erase_fail();
+    if (only == "all" || only == "prepare_stop")  scenario_prepare_stop();
+    if (only == "all" || only == "pfail_retry")   scenario_pfail_retry();
+    if (only == "all" || only == "slow_erase")   scenario_slow_erase();
     if (only == "all" || only == "sdram_init")    scenario_sdram_init();
     if (only == "all" || only == "small_flash")   scenario_small_flash();
 
