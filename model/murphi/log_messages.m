@@ -9,7 +9,7 @@ const
   QUEUE : 2;
   FAULTS : 2;
   FLUSH_LIMIT : 1;
-  POOL_TARGET : 1;
+  POOL_TARGET : 2;
   REPLAY_PAGES : 4;
   RECORDS : 5;
 
@@ -19,6 +19,9 @@ const
   HOLD_UNTIL_NOTICE : true;
   FLUSH_ENDS_AT_ABANDONED_PAGE : true;
   INDEX_BY_TAIL : true;
+  PREPARED_START : true;
+  WITHDRAW_ERASES_AT_POWER_FAIL : true;
+  WITHDRAW_ERASES_AT_STOP : true;
 
   -- How completions are matched to the current attempt of their page, block or read
   MATCH_NONE : 0;
@@ -87,6 +90,7 @@ type
 var
   mode : mode_t;
   phase : phase_t;
+  prepared : boolean;
   written : page_count_t;
   released : page_count_t;
   next_read : page_count_t;
@@ -354,6 +358,7 @@ startstate "record"
 begin
   mode := RECORDING;
   phase := RUNNING;
+  prepared := false;
   written := 0;
   released := 0;
   undefine next_read;
@@ -388,6 +393,7 @@ startstate "replay"
 begin
   mode := REPLAYING;
   phase := RUNNING;
+  undefine prepared;
   written := REPLAY_PAGES;
   released := 0;
   next_read := 0;
@@ -433,10 +439,12 @@ end;
 
 rule "writer closes a page"
   mode = RECORDING & phase = RUNNING & !writing_ended
+  & (prepared | !PREPARED_START)
   & written < PAGES & written < released + RING
 ==>
 var g : page_t;
 begin
+  assert prepared "page logged before the preparation ended";
   g := written;
   if !isundefined(ring[g % RING]) then
     assert page_state[ring[g % RING]] = RELEASED "ring page reused before its release";
@@ -462,10 +470,30 @@ begin
   return written;
 end;
 
+-- Erase descriptors that no channel has taken are withdrawn. An erase already running is left to end.
+procedure withdraw_erases(c : channel_t);
+var kept : queue_t;
+begin
+  kept.count := 0;
+  undefine kept.entry;
+  for i : queue_index_t do
+    if i < command_queue[c].count then
+      if command_queue[c].entry[i].kind = ERASE then
+        cover true "erase descriptor withdrawn";
+        block_state[c][command_queue[c].entry[i].block] := B_DIRTY;
+      else
+        push(kept, command_queue[c].entry[i]);
+      end;
+    end;
+  end;
+  command_queue[c] := kept;
+end;
+
 rule "power fail"
   mode = RECORDING & phase = RUNNING & !power_fail
 ==>
 begin
+  cover !prepared "power fail during the preparation";
   power_fail := true;
   if first_undispatched() + FLUSH_LIMIT < PAGES then
     flush_end := first_undispatched() + FLUSH_LIMIT;
@@ -474,8 +502,28 @@ begin
   end;
 
   -- Close the open page only if the ring had room for one.
-  if written = released + RING | written = PAGES then
+  if !prepared | written = released + RING | written = PAGES then
     writing_ended := true;
+  end;
+
+  if WITHDRAW_ERASES_AT_POWER_FAIL then
+    for c : channel_t do
+      withdraw_erases(c);
+    end;
+  end;
+end;
+
+-- A write of idle in the preparation ends the recording as a power fail there does.
+rule "stop during the preparation"
+  mode = RECORDING & phase = RUNNING & !prepared & !writing_ended
+==>
+begin
+  cover true "stop during the preparation";
+  writing_ended := true;
+  if WITHDRAW_ERASES_AT_STOP then
+    for c : channel_t do
+      withdraw_erases(c);
+    end;
   end;
 end;
 
@@ -484,14 +532,11 @@ begin
   return !power_fail | g < flush_end;
 end;
 
--- A channel that has dispatched no page of the recording erases its first block even after power fail,
--- when a page to flush waits for it and a dirty block is left.
-function first_erase_wanted(c : channel_t) : boolean;
+-- After a stop a channel erases only the block that a waiting page needs.
+function block_needed(c : channel_t) : boolean;
 begin
-  return pool_count(c) = 0
-       & (forall g : page_t do channel_of(g) != c | page_attempt[g] = 0 end)
-       & (exists g : page_t do channel_of(g) = c & page_state[g] = WAITING & flushable(g) end)
-       & (exists b : block_t do block_state[c][b] = B_DIRTY end);
+  return !fresh_row(c)
+       & exists g : page_t do channel_of(g) = c & page_state[g] = WAITING & flushable(g) end;
 end;
 
 -- Page dispatch
@@ -522,7 +567,7 @@ end;
 
 ruleset c : channel_t; k : pair_t do
   rule "dispatch program"
-    mode = RECORDING & phase = RUNNING
+    mode = RECORDING & phase = RUNNING & prepared
     & c + 2*k*CHANNELS < PAGES
     & page_state[c + 2*k*CHANNELS] = WAITING
     & flushable(c + 2*k*CHANNELS)
@@ -537,6 +582,11 @@ ruleset c : channel_t; k : pair_t do
       e : op_t;
   begin
     lo := c + 2*k*CHANNELS;
+    if isundefined(open_block[c]) then
+      cover page_attempt[lo] > 0 & power_fail "page dispatched again to the reserve in the flush";
+      cover page_attempt[lo] > 0 & pool_count(c) = 1 & erase_in_flight(c)
+        "reserve opened for a retry while the spare is being erased";
+    end;
     allocate(c, b, r);
     undefine e;
     e.kind := PROGRAM;
@@ -557,12 +607,13 @@ ruleset c : channel_t; k : pair_t do
   end;
 end;
 
--- Erase-ahead
+-- Preparation and erase ahead
 
 ruleset c : channel_t do
   rule "erase ahead"
-    mode = RECORDING & phase = RUNNING & (!power_fail | first_erase_wanted(c))
-    & !erase_in_flight(c) & pool_count(c) < POOL_TARGET
+    mode = RECORDING & phase = RUNNING & !power_fail
+    & ((!writing_ended & pool_count(c) < POOL_TARGET) | (writing_ended & block_needed(c)))
+    & !erase_in_flight(c)
     & command_queue[c].count < QUEUE
     & (!notice[c] | !HOLD_UNTIL_NOTICE)
     & exists b : block_t do block_state[c][b] = B_DIRTY end
@@ -570,7 +621,7 @@ ruleset c : channel_t do
   var e : op_t;
       done : boolean;
   begin
-    cover power_fail "first erase started after power fail";
+    cover writing_ended "erase after the stop for a waiting page";
     done := false;
     for b : block_t do
       if !done & block_state[c][b] = B_DIRTY then
@@ -585,6 +636,34 @@ ruleset c : channel_t do
       end;
     end;
   end;
+end;
+
+function channel_prepared(c : channel_t) : boolean;
+begin
+  return !erase_in_flight(c)
+       & (pool_count(c) >= POOL_TARGET | !exists b : block_t do block_state[c][b] = B_DIRTY end);
+end;
+
+rule "preparation ends"
+  mode = RECORDING & phase = RUNNING & !prepared & !writing_ended
+  & forall c : channel_t do channel_prepared(c) end
+==>
+begin
+  cover exists c : channel_t do exists b : block_t do block_state[c][b] = B_BAD end end
+    "preparation ends after a failed erase";
+  prepared := true;
+end;
+
+-- A power fail or a stop in the preparation ends the recording with no page and no closing index, once
+-- the erases that the channels had taken have ended.
+rule "recording given up in the preparation"
+  mode = RECORDING & phase = RUNNING & !prepared & writing_ended
+  & forall c : channel_t do !erase_in_flight(c) end
+==>
+begin
+  cover exists c : channel_t do pool_count(c) > 0 end "recording given up after an erase had ended";
+  index_valid := false;
+  phase := INDEXED;
 end;
 
 -- Replay reads
@@ -661,6 +740,8 @@ ruleset c : channel_t do
     e := command_queue[c].entry[0];
     pop(command_queue[c]);
     if e.kind = ERASE then
+      assert !power_fail "erase started after power fail";
+      assert prepared | !writing_ended "erase started after a stop in the preparation";
       assert block_state[c][e.block] = B_ERASING | block_state[c][e.block] = B_DIRTY
         "erase of a block that is in the pool or holds data";
       for r : row_t do
@@ -884,6 +965,8 @@ ruleset c : channel_t do
     end;
   end;
 
+  -- A page cut short by the reset closes the open block, so that it goes to the reserve when it is
+  -- dispatched again.
   rule "manager takes a reset notice"
     phase != FINISHED & notice[c]
   ==>
@@ -892,6 +975,11 @@ ruleset c : channel_t do
     for g : page_t do
       if channel_of(g) = c & page_state[g] = ISSUED then
         page_state[g] := WAITING;
+        if !isundefined(open_block[c]) then
+          block_state[c][open_block[c]] := B_FULL;
+          undefine open_block[c];
+          undefine next_row[c];
+        end;
       end;
     end;
     for b : block_t do
@@ -926,13 +1014,13 @@ begin
   end;
 end;
 
--- A power-fail flush ends at the first page that has no erased page left on its channel, because only a
--- channel's first erase starts after power fail and the index cannot pass that page anyway.
+-- A power-fail flush ends at the first page that has no erased page left on its channel, because no
+-- erase starts after power fail and the index cannot pass that page anyway.
 ruleset g : page_t do
   rule "flush ends at a page it cannot program"
-    mode = RECORDING & phase = RUNNING & power_fail
+    mode = RECORDING & phase = RUNNING & prepared & power_fail
     & page_state[g] = WAITING & flushable(g)
-    & !fresh_row(channel_of(g)) & !erase_in_flight(channel_of(g)) & !first_erase_wanted(channel_of(g))
+    & !fresh_row(channel_of(g)) & !erase_in_flight(channel_of(g))
   ==>
   begin
     cover true "flush ended at a page it could not program";
@@ -959,7 +1047,7 @@ begin
 end;
 
 rule "closing index written"
-  mode = RECORDING & phase = RUNNING & flush_complete()
+  mode = RECORDING & phase = RUNNING & prepared & flush_complete()
 ==>
 begin
   cover power_fail & flush_end < written "closing index with pages past the flush end";
@@ -978,7 +1066,7 @@ begin
 end;
 
 rule "closing index lost"
-  mode = RECORDING & phase = RUNNING & flush_complete()
+  mode = RECORDING & phase = RUNNING & prepared & flush_complete()
 ==>
 begin
   cover clean_run() > released "rebuild finds more pages than were released";
@@ -995,6 +1083,8 @@ var run : page_count_t;
 begin
   if mode = REPLAYING then
     assert last_end(released - 1) = index_record "replay did not end at the indexed record";
+  elsif !prepared then
+    assert written = 0 & !index_valid & clean_run() = 0 "recording given up in the preparation holds a page";
   else
     run := clean_run();
     assert run >= released "a released page has no clean copy";
@@ -1031,6 +1121,13 @@ invariant "a pool block holds no data"
 
 invariant "at most one erase in flight per channel"
   forall c : channel_t do erase_count(c) <= 1 end;
+
+-- A page to be programmed again goes to the reserve of its channel.
+invariant "a retry finds an erased block after at most one fault"
+  (mode = RECORDING & faults <= 1)
+  -> forall g : page_t do
+       (page_state[g] = WAITING & page_attempt[g] > 0 & flushable(g)) -> fresh_row(channel_of(g))
+     end;
 
 invariant "an acknowledged page has a clean copy at its address"
   mode = RECORDING ->

@@ -387,10 +387,12 @@ module onfi_target_model #(
   bit           erase_fresh;
 
   real   time_scale;
+  real   erase_time_scale;
   string plusarg_prefix;
 
   function automatic void set_time_scale(input real scale);
-    time_scale = scale;
+    time_scale       = scale;
+    erase_time_scale = scale;
   endfunction
 
   // Sequence log: one entry per command sequence, commands as "80h", address cycles as "a00", data cycles as
@@ -517,6 +519,11 @@ module onfi_target_model #(
     time_scale = TIME_SCALE;
     if ($value$plusargs("onfi_time_scale=%f", value))
       time_scale = value;
+
+    // Scale tBERS apart from the other array times, so that a test can make erases long against programs
+    erase_time_scale = time_scale;
+    if ($value$plusargs("onfi_erase_time_scale=%f", value))
+      erase_time_scale = value;
     junk_state = mix(64'(SEED) * 64'h100 + 64'(CHANNEL));
     error_total = 0;
     for (int i = 0; i < CHECK_COUNT; i++)
@@ -1048,7 +1055,7 @@ module onfi_target_model #(
           if (lun_free(lun, "ERASE confirm")) begin
             take_queue(lun);
             lun_fail[lun] = '0;
-            start_busy(lun, OP_ERASE, T_BERS * time_scale);
+            start_busy(lun, OP_ERASE, T_BERS * erase_time_scale);
           end
         end
         command_open = 1'b0;

@@ -169,6 +169,8 @@ module recorder_tb
                                                r.arguments[5]);
           REQ_FLASH_FAIL_ERASE:
             flash[c].target.inject_erase_failure(r.arguments[1], r.arguments[2]);
+          REQ_FLASH_FAIL_PROGRAM:
+            flash[c].target.inject_program_failure(r.arguments[1], r.arguments[2], r.arguments[3]);
           REQ_FLASH_EXPORT: begin
             flash_errors[c] = flash[c].target.errors();
             flash_resets[c] = flash[c].target.reset_count;
@@ -199,6 +201,13 @@ module recorder_tb
   always @(posedge ref_clk) recorder_tb_io::plls_locked <= dut.plls_locked;
   always @(posedge dut.sys_clk) recorder_tb_io::led_pins <= led;
   always @(posedge dut.sys_clk) recorder_tb_io::sdram_ready <= dut.sdram_init_done;
+  always @(posedge dut.sys_clk) recorder_tb_io::pages_closed_now <= int'(dut.pages_closed);
+
+  always @(onfi_wp_n) begin
+    recorder_tb_io::wp_pin = onfi_wp_n;
+    if (!onfi_wp_n)
+      recorder_tb_io::wp_asserted_at = $realtime;
+  end
 
   for (genvar p = 0; p < PORTS; p++) begin : mirrors
     always @(posedge rgmii_rxc[p]) begin
@@ -464,14 +473,14 @@ module recorder_tb
   end
 
   // Channel commands and completions at the manager's ports
-  // Erase rule of the flash manager chapter: a first erase goes to a LUN that has had no program in the recording, and
-  // any number of them can run on a channel; at most one erase ahead runs per channel, none starts after power fail,
-  // and a RESET LUN never aborts a first erase
+  // Erase rules of the flash manager chapter: the erases of the preparation run between a write of record and
+  // record_start, any number of them on a channel and one at a time on a LUN, and no RESET LUN aborts them. Every
+  // later erase is an erase ahead, at most one in flight per channel. No erase of any kind is taken after power fail.
   localparam int LUNS_TB = 4;
-  bit lun_programmed [CHANNELS][LUNS_TB];
-  bit first_erase_open [CHANNELS][LUNS_TB];
+  bit prepare_erase_open [CHANNELS][LUNS_TB];
   bit ahead_erase_open [CHANNELS][LUNS_TB];
-  bit power_fail_taken;
+  bit preparing;
+  int recording_seen;
   bit power_fail_counting;
   longint power_fail_cycles;
   bit notice_pending [CHANNELS];
@@ -486,12 +495,15 @@ module recorder_tb
         notice_pending[c] = 1'b1;
 
   // A sys_clk reset ends every operation of the manager
-  always @(posedge dut.sys_rst)
+  always @(posedge dut.sys_rst) begin
+    preparing = 1'b0;
+    recording_seen = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       notice_pending[c] = 1'b0;
-      first_erase_open[c] = '{default: 1'b0};
+      prepare_erase_open[c] = '{default: 1'b0};
       ahead_erase_open[c] = '{default: 1'b0};
     end
+  end
 
   // Fire an armed domain reset at its event
   task automatic fire_trigger();
@@ -524,6 +536,22 @@ module recorder_tb
       join_none
 
   always @(posedge dut.sys_clk) begin
+    // Start the rules afresh when the manager takes a write of record, and end the preparation at record_start
+    if (int'(dut.recording) != recording_seen) begin
+      if (int'(dut.recording) == recording_seen + 1) begin
+        preparing           = 1'b1;
+        power_fail_counting = 1'b0;
+        record_write_at     = $realtime;
+      end
+      recording_seen = int'(dut.recording);
+    end
+    if (dut.record_start) begin
+      preparing       = 1'b0;
+      record_start_at = $realtime;
+    end
+    if (dut.mode_write && dut.mode_write_value == MODE_IDLE)
+      idle_write_at = $realtime;
+
     // Count sys_clk edges from the first one at which the manager sees power_fail, which loads its flush deadline
     if (power_fail_counting)
       power_fail_cycles++;
@@ -551,29 +579,27 @@ module recorder_tb
         command_log.push_back(e);
         if (e.op == OP_ERASE_PAIR) begin
           automatic int lun = int'(e.row.lun);
-          automatic bit first = !lun_programmed[c][lun];
-          if (first_erase_open[c][lun] || ahead_erase_open[c][lun]) begin
+          if (prepare_erase_open[c][lun] || ahead_erase_open[c][lun]) begin
             erase_rule_errors++;
             $display("%t ERROR channel %0d: erase issued to LUN %0d with an erase open", $realtime, c, lun);
           end
-          if (!first && ahead_erase_open[c].or() != 0) begin
+          if (!preparing && ahead_erase_open[c].or() != 0) begin
             erase_rule_errors++;
             $display("%t ERROR channel %0d: second erase ahead issued", $realtime, c);
           end
-          if (!first && power_fail_taken) begin
+          if (power_fail_counting && power_fail_cycles > ISSUE_CYCLES) begin
             erase_after_power_fail++;
-            $display("%t ERROR channel %0d: erase ahead issued after the power-fail warning", $realtime, c);
+            $display("%t ERROR channel %0d: erase issued %0d cycles after the manager saw power fail", $realtime, c,
+                     power_fail_cycles);
           end
-          if (first)
-            first_erase_open[c][lun] = 1'b1;
+          if (preparing)
+            prepare_erase_open[c][lun] = 1'b1;
           else
             ahead_erase_open[c][lun] = 1'b1;
         end
-        if (e.op == OP_PROGRAM || e.op == OP_PROGRAM_PAIR)
-          lun_programmed[c][int'(e.row.lun)] = 1'b1;
-        if (e.op == OP_RESET_LUN && first_erase_open[c][int'(e.row.lun)]) begin
+        if (e.op == OP_RESET_LUN && prepare_erase_open[c][int'(e.row.lun)]) begin
           erase_rule_errors++;
-          $display("%t ERROR channel %0d: RESET LUN aborts the first erase of LUN %0d", $realtime, c, e.row.lun);
+          $display("%t ERROR channel %0d: RESET LUN aborts a preparation erase of LUN %0d", $realtime, c, e.row.lun);
         end
       end
       if (dut.done_valid[c] && dut.done_ready[c]) begin
@@ -589,26 +615,16 @@ module recorder_tb
         done_log.push_back(d);
         // Close the erase of the LUN, also when a RESET LUN aborted it
         if (d.op == OP_ERASE_PAIR || d.op == OP_RESET_LUN) begin
-          first_erase_open[c][int'(d.row.lun)] = 1'b0;
+          prepare_erase_open[c][int'(d.row.lun)] = 1'b0;
           ahead_erase_open[c][int'(d.row.lun)] = 1'b0;
         end
       end
       if (dut.channel_reset[c]) begin
         channel_resets_seen[c]++;
-        first_erase_open[c] = '{default: 1'b0};
+        prepare_erase_open[c] = '{default: 1'b0};
         ahead_erase_open[c] = '{default: 1'b0};
         notice_pending[c] = 1'b0;
       end
-    end
-    if (dut.power_fail)
-      power_fail_taken = 1'b1;
-
-    // Start the rule afresh with every recording
-    if (dut.record_start) begin
-      power_fail_taken    = 1'b0;
-      power_fail_counting = 1'b0;
-      for (int c = 0; c < CHANNELS; c++)
-        lun_programmed[c] = '{default: 1'b0};
     end
   end
 

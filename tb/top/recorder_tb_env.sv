@@ -71,6 +71,7 @@ package recorder_tb_env_pkg;
     bit              partial_tail;
     int              ring_closed;
     real             flash_time_scale;
+    real             erase_time_scale;
     replay_frame_t   replay_expected [PORTS][$];
     int              replay_first [PORTS];
 
@@ -82,6 +83,15 @@ package recorder_tb_env_pkg;
       flash_time_scale = time_scale;
       if ($value$plusargs("onfi_time_scale=%f", scale))
         flash_time_scale = scale;
+      erase_time_scale = flash_time_scale;
+      if ($value$plusargs("onfi_erase_time_scale=%f", scale))
+        erase_time_scale = scale;
+    endfunction
+
+    // Longest preparation of a recording: LUN 0 of channels 0 and 1 erases the index pair, its reserve and its spare
+    // one after the other, and a fourth erase follows one failed erase or one erase cut short by a reset
+    function realtime preparation_bound();
+      return 4.0 * 6.0e6 * erase_time_scale + 200000.0;
     endfunction
 
     // Progress
@@ -1046,7 +1056,7 @@ package recorder_tb_env_pkg;
       bit          reached;
       logic [31:0] value;
       reg_write(REG_REPLAY_LEAD, 32'd20000, 0, CHECK_REGISTER_VALUE, "REPLAY_LEAD");
-      change_mode(MODE_RECORD, 200000.0, reached);
+      change_mode(MODE_RECORD, preparation_bound(), reached);
       reg_read(REG_RECORDING, value);
       recording = int'(value);
       export_models();
@@ -1919,6 +1929,7 @@ package recorder_tb_env_pkg;
       logic [31:0] value;
       realtime     start;
       int          first;
+      bit          reached;
       power_up();
       reg_write(REG_REPLAY_LEAD, 32'd20000, 0, CHECK_REGISTER_VALUE, "REPLAY_LEAD");
       export_models();
@@ -1936,6 +1947,11 @@ package recorder_tb_env_pkg;
       first = first_command(0, OP_ERASE_PAIR, 0);
       step($sformatf("first erase of channel 0 taken %0.1f ns after the mode write was sent",
                      first < 0 ? -1.0 : command_log[first].at - start));
+
+      // Frames are logged once the preparation has ended
+      wait_mode(MODE_RECORD, preparation_bound(), reached);
+      check(CHECK_MODE_END, reached, "MODE did not read record with BUSY clear after the preparation");
+      #2000;
       t = '{frames: plus_frames, runt_percent: 0, fcs_percent: 0, idle_percent: 20, max_idle: 100, long_frames: 0};
       for (int port = 0; port < PORTS; port++)
         queue_traffic(port, t);
@@ -2057,14 +2073,9 @@ package recorder_tb_env_pkg;
       run_replay(0, masks, 20000, 20000000.0);
     endtask
 
-    // No erase may start later than FLUSH_DEADLINE - ERASE_CUTOFF cycles (7.4 ms) after the manager sees power fail
-    // A command decided in the cycle before the cut-off still passes the manager's issue stages and the channel's
-    // take, so 16 cycles are allowed for them.
-    localparam longint ERASE_CUTOFF_CYCLES = 1675000 - 750000;
-    localparam longint ISSUE_CYCLES        = 16;
-
+    // No erase may be taken later than ISSUE_CYCLES after the manager sees power fail
     // Report the late erases after the loop, because a step() call inside it lost the loop's counts (Verilator 5.046)
-    function void check_erase_cutoff();
+    function void check_erase_stop();
       int     erases = 0;
       int     late = 0;
       longint latest = -1;
@@ -2076,7 +2087,7 @@ package recorder_tb_env_pkg;
         erases++;
         if (e.power_fail_cycles > latest)
           latest = e.power_fail_cycles;
-        if (e.power_fail_cycles > ERASE_CUTOFF_CYCLES + ISSUE_CYCLES) begin
+        if (e.power_fail_cycles > ISSUE_CYCLES) begin
           late++;
           if (first_late == "")
             first_late = $sformatf("channel %0d LUN %0d block %0d attempt %0d at %0d cycles", e.channel, e.row.lun,
@@ -2084,11 +2095,10 @@ package recorder_tb_env_pkg;
         end
       end
       check(CHECK_POWER_FAIL, late == 0,
-            $sformatf("%0d erases taken later than %0d cycles after power fail, the first on %s", late,
-                      ERASE_CUTOFF_CYCLES + ISSUE_CYCLES, first_late));
+            $sformatf("%0d erases taken later than %0d cycles after power fail, the first on %s", late, ISSUE_CYCLES,
+                      first_late));
       if (erases != 0)
-        step($sformatf("%0d erases after power fail, the latest %0d cycles (%0.3f ms) after it", erases, latest,
-                       latest * 8.0e-6));
+        step($sformatf("%0d erases taken after power fail, the latest %0d cycles after it", erases, latest));
     endfunction
 
     // End of a scenario: model rules, host, pins, then the result line
@@ -2115,11 +2125,11 @@ package recorder_tb_env_pkg;
         check(CHECK_PIN_TIMING, tx_timing_errors[port] == 0,
               $sformatf("port %0d: %0d transmit setup or hold errors", port, tx_timing_errors[port]));
       check(CHECK_SCENARIO, erase_rule_errors == 0,
-            $sformatf("%0d erase rule errors (a second erase on a LUN or a second erase ahead on a channel, or a first erase aborted)",
+            $sformatf("%0d erase rule errors (a second erase on a LUN, a second erase ahead on a channel, or a preparation erase aborted)",
                       erase_rule_errors));
       check(CHECK_SCENARIO, notice_rule_errors == 0,
             $sformatf("%0d commands taken between a domain reset and its reset notice", notice_rule_errors));
-      check_erase_cutoff();
+      check_erase_stop();
       print_checks();
       $display("%t SCENARIO %s: %s", $realtime, scenario_name, total_failed() == 0 ? "PASS" : "FAIL");
       tb_exit(total_passed(), total_failed());

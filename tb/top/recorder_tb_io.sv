@@ -9,7 +9,8 @@ package recorder_tb_io;
     REQ_HOST_READ, REQ_HOST_WRITE,
     REQ_PHY_SEND, REQ_PHY_SEND_AT, REQ_PHY_SEND_AFTER_RELEASE, REQ_PHY_CLOCK, REQ_PHY_PERIOD,
     REQ_PHY_STOP_MID_FRAME, REQ_PHY_START, REQ_PHY_HOLD, REQ_PHY_RELEASE,
-    REQ_PHY_EXPORT, REQ_FLASH_SCAN, REQ_FLASH_READ, REQ_FLASH_INJECT, REQ_FLASH_FAIL_ERASE, REQ_FLASH_EXPORT, REQ_EXPORT,
+    REQ_PHY_EXPORT, REQ_FLASH_SCAN, REQ_FLASH_READ, REQ_FLASH_INJECT, REQ_FLASH_FAIL_ERASE, REQ_FLASH_FAIL_PROGRAM,
+    REQ_FLASH_EXPORT, REQ_EXPORT,
     REQ_DOMAIN_RESET, REQ_PPS, REQ_POWER_FAIL, REQ_POWER_RESTORE, REQ_SDRAM_LAPSE, REQ_RING_PAGE,
     REQ_HOST_CLOCK_GAP, REQ_HOST_EXPECT_LOSS, REQ_HOST_PAGE, REQ_USB_RESET, REQ_POWER_PULSE
   } request_kind_t;
@@ -42,7 +43,8 @@ package recorder_tb_io;
     if (r.kind inside {REQ_PHY_SEND, REQ_PHY_SEND_AT, REQ_PHY_SEND_AFTER_RELEASE, REQ_PHY_CLOCK, REQ_PHY_PERIOD,
                        REQ_PHY_STOP_MID_FRAME, REQ_PHY_START, REQ_PHY_HOLD, REQ_PHY_RELEASE, REQ_PHY_EXPORT})
       phy_requests[r.port].push_back(r);
-    else if (r.kind inside {REQ_FLASH_SCAN, REQ_FLASH_READ, REQ_FLASH_INJECT, REQ_FLASH_FAIL_ERASE, REQ_FLASH_EXPORT})
+    else if (r.kind inside {REQ_FLASH_SCAN, REQ_FLASH_READ, REQ_FLASH_INJECT, REQ_FLASH_FAIL_ERASE, REQ_FLASH_FAIL_PROGRAM,
+                            REQ_FLASH_EXPORT})
       flash_requests[r.port].push_back(r);
     else
       requests.push_back(r);
@@ -78,6 +80,15 @@ package recorder_tb_io;
   real     power_hold_up;
   bit      power_within_hold_up;
   logic [3:0] led_pins;
+  int      pages_closed_now;
+  bit      wp_pin;
+  realtime wp_asserted_at;
+
+  // Mode changes as the manager takes them: a write of record taken (RECORDING steps), the record_start pulse that
+  // ends the preparation, and the last write of idle
+  realtime record_write_at;
+  realtime record_start_at;
+  realtime idle_write_at;
 
   // Exported by the module on request
   wire_frame_t wire_frames [PORTS][$];
@@ -170,6 +181,10 @@ package recorder_tb_io;
   int             erase_rule_errors;
   int             notice_rule_errors;
   int             erase_after_power_fail;
+
+  // An erase command that the manager had decided before it saw power fail still passes its issue stages and the
+  // channel's take, so it may be taken up to this many sys_clk cycles later
+  localparam longint ISSUE_CYCLES = 16;
 
   // Power fail as the manager sees it: pin assertion and the first sys_clk edge with the filter output high
   realtime        power_fail_pin_at;

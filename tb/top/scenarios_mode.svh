@@ -150,7 +150,7 @@
 
       // Record at once after the replay ended
       step("record after the replay");
-      change_mode(MODE_RECORD, 200000.0, reached);
+      change_mode(MODE_RECORD, preparation_bound(), reached);
       reg_read(REG_RECORDING, value);
       check(CHECK_REGISTER_VALUE, int'(value) == recording + 1,
             $sformatf("RECORDING %0d after the record request, expected %0d", value, recording + 1));

@@ -3,28 +3,34 @@
 The models are model/murphi/log_messages.m and model/murphi/log_dispatch.m, run by `make model`
 (model/murphi/run.sh). Tools: Rumur v2025.02.02 (Debian package rumur 2025.02.02-1), gcc 12.4.0 with
 `-O2 -mcx16`, verifiers on 15 threads except the planted runs, which use one. The machine has 15 cores and 48 GB
-and was shared with other jobs during these runs (load average up to 39), so the times are wall-clock under load.
+and was shared with other jobs during these runs (load average 14 to 16 in the final run, up to 39 in the earlier
+runs), so the times are wall-clock under load.
 
 ## Final run
 
-`make -f mk/model.mk model`, 4 min 6 s in all (the twelve verifiers are compiled side by side, then run one at a
-time), 12 passed, 0 failed:
+`make model`, with MODEL_OUT set to a separate build folder, 4 min 26 s in all (the sixteen verifiers are compiled
+side by side, then run one at a time), 16 passed, 0 failed. The summary follows, with the build folder taken out
+of the file names:
 
 ```
 run                                      states       rules     s  result
-log_messages                            2243536     7496335    65  pass
-log_dispatch                            3390805     9587696    94  pass
-messages_no_inbound_flush                   370         783     0  pass, caught: invariant "at most one erase in flight per channel" failed
-messages_no_hold                            420         972     0  pass, caught: invariant "at most one erase in flight per channel" failed
-messages_flush_abandons_one_page         608443     1875900    26  pass, caught: deadlock
-messages_index_by_start                   40125      135060     1  pass, caught: ... closing index names a record whose tail page was not programmed
-messages_program_no_match                 37634      126504     1  pass, caught: invariant "an acknowledged page has a clean copy at its address" failed
-messages_erase_address_match               6553       20604     0  pass, caught: invariant "at most one erase in flight per channel" failed
-messages_read_address_match                3098        9615     0  pass, caught: ... ring page overwritten while it is present or owned by another page
+log_messages                            3616761    11110668    89  pass
+log_dispatch                            3390805     9587696    83  pass
+messages_no_inbound_flush                   295         619     0  pass, caught: invariant "at most one erase in flight per channel" failed
+messages_no_hold                            369         847     0  pass, caught: invariant "at most one erase in flight per channel" failed
+messages_flush_abandons_one_page         502223     1387470    20  pass, caught: deadlock
+messages_index_by_start                  103961      336983     3  pass, caught: Assertion failed: messages_index_by_start.m:1093.9-1094.75: closing index names a record whose tail page was not programmed
+messages_program_no_match                103918      336839     4  pass, caught: invariant "an acknowledged page has a clean copy at its address" failed
+messages_erase_address_match               4011       11814     0  pass, caught: invariant "at most one erase in flight per channel" failed
+messages_read_address_match                3098        9615     0  pass, caught: Assertion failed: messages_read_address_match.m:953.5-954.74: ring page overwritten while it is present or owned by another page
+messages_log_before_preparation               2           0     0  pass, caught: Assertion failed: messages_log_before_preparation.m:447.3-60: page logged before the preparation ended
+messages_one_erased_block                 19092       62282     1  pass, caught: invariant "a retry finds an erased block after at most one fault" failed
+messages_no_erase_withdrawal                 66         117     0  pass, caught: Assertion failed: messages_no_erase_withdrawal.m:743.7-57: erase started after power fail
+messages_stop_keeps_erases                   69         123     0  pass, caught: Assertion failed: messages_stop_keeps_erases.m:744.7-86: erase started after a stop in the preparation
 dispatch_no_interlock                       599        1662     0  pass, caught: invariant "at most one descriptor of a page in flight per attempt" failed
-dispatch_no_page_interlock               112949      406488     2  pass, caught: ... ring page overwritten while a program of it is in flight
-dispatch_no_channel_interlock              6066       16593     0  pass, caught: ... flash page programmed twice without erase
-12 passed, 0 failed
+dispatch_no_page_interlock               112949      406488     3  pass, caught: Assertion failed: dispatch_no_page_interlock.m:378.5-107: ring page overwritten while a program of it is in flight
+dispatch_no_channel_interlock              6066       16593     0  pass, caught: Assertion failed: dispatch_no_channel_interlock.m:464.5-85: flash page programmed twice without erase
+16 passed, 0 failed
 ```
 
 Both models finish with no error, no deadlock and every liveness constraint proved. Each planted run takes one
@@ -32,33 +38,102 @@ rule back and is caught by the check that the rule protects. Every cover was rea
 
 | Model | Cover | Reached |
 |---|---|---|
-| log_messages | two-plane program dispatched | 41,366 |
-| log_messages | page dispatched alone at the end of the recording | 56,700 |
-| log_messages | page dispatched again | 128,427 |
-| log_messages | stale program completion ignored | 127,932 |
-| log_messages | program completion taken after its page was given up | 102,434 |
-| log_messages | program failure taken | 19,205 |
-| log_messages | stale erase completion ignored | 185,801 |
-| log_messages | erase completion taken after a reset notice | 101,425 |
-| log_messages | erase failure taken | 33,236 |
+| log_messages | erase descriptor withdrawn | 634,027 |
+| log_messages | power fail during the preparation | 34,544 |
+| log_messages | stop during the preparation | 17,308 |
+| log_messages | page dispatched again to the reserve in the flush | 94,441 |
+| log_messages | reserve opened for a retry while the spare is being erased | 30,556 |
+| log_messages | two-plane program dispatched | 59,129 |
+| log_messages | page dispatched alone at the end of the recording | 67,661 |
+| log_messages | page dispatched again | 161,798 |
+| log_messages | erase after the stop for a waiting page | 8,835 |
+| log_messages | preparation ends after a failed erase | 62 |
+| log_messages | recording given up after an erase had ended | 10,560 |
+| log_messages | stale program completion ignored | 133,877 |
+| log_messages | program completion taken after its page was given up | 87,824 |
+| log_messages | program failure taken | 20,854 |
+| log_messages | stale erase completion ignored | 293,439 |
+| log_messages | erase completion taken after a reset notice | 182,970 |
+| log_messages | erase failure taken | 40,445 |
 | log_messages | stale read page written but not marked present | 12,748 |
 | log_messages | repeated read marked present | 8,062 |
-| log_messages | flush ended at a page it could not program | 75,360 |
-| log_messages | closing index with pages past the flush end | 39,793 |
-| log_messages | closing index after a page that holds no record end | 4,499 |
-| log_messages | rebuild finds more pages than were released | 10,451 |
+| log_messages | flush ended at a page it could not program | 29,975 |
+| log_messages | closing index with pages past the flush end | 28,493 |
+| log_messages | closing index after a page that holds no record end | 10,237 |
+| log_messages | rebuild finds more pages than were released | 8,989 |
 | log_dispatch | stale completion ignored | 186,595 |
 | log_dispatch | program failure retires a block | 29,796 |
 | log_dispatch | reset walk gives up an issued page | 571,476 |
 | log_dispatch | requests in S1 and S2 for one channel | 513,021 |
 | log_dispatch | a waiting page held back by the interlock | 1,413,506 |
 
-The runner itself was seen to fail on bad input. With rumur taken off the PATH, `make -f mk/model.mk model` stopped
-with "model: rumur not found, install the Debian package rumur (apt-get install rumur)" and exit status 2. With
-`MODEL_TIME_LIMIT=10`, both models and the 26 s planted run were reported as "FAIL time-out after 10 s", and the run
-ended with "9 passed, 3 failed" and exit status 1.
+## Prepared start and the reserve
 
-## Development runs
+The protocol changed so that a recording begins with a preparation, in which every LUN erases its reserve and its
+spare before any page is logged, and each LUN keeps two erased blocks ahead of its open block. No erase starts after
+power fail or after a write of idle during the preparation, and an erase descriptor that no channel has taken is
+withdrawn. log_messages was changed to match, and these checks were added: no page is logged before the preparation
+ends, no channel takes an erase after power fail or after a stop in the preparation, a recording given up in the
+preparation holds no page and no closing index, and after at most one fault a page that must be programmed again
+finds an erased block on its channel. log_dispatch has no erases or pool and was not changed. Its counts are the same
+as before.
+
+| Run | Model | States | Time | Result | Conclusion |
+|---|---|---|---|---|---|
+| 19 | log_messages with first erases, as committed, plus the reserve check | 11,968 | 0 s | a retry finds an erased block after at most one fault | the earlier protocol fails the check with one fault |
+| 20 | log_messages with the preparation and two erased blocks ahead | 3,616,761 | 88 s | no error | |
+| 21 | as 20, with one erased block kept ahead (planted) | 19,092 | 1 s | a retry finds an erased block after at most one fault | confirms the spare |
+| 22 | as 20, logging during the preparation (planted) | 2 | 0 s | page logged before the preparation ended | confirms the check fires |
+| 23 | as 20, erase descriptors kept in the FIFO at power fail (planted) | 66 | 0 s | erase started after power fail | confirms the withdrawal |
+| 24 | as 20, erase descriptors kept in the FIFO at a stop in the preparation (planted) | 69 | 0 s | erase started after a stop in the preparation | confirms the withdrawal |
+| 25 | as 20, the open block not closed by a reset that cuts a page | 2,224,155 | 55 s | no error | rule not needed at this size |
+| 26 | as 20, blocks of one row, record start only | 175,571 | 5 s | a retry finds an erased block after at most one fault | depends on time, see below |
+| 27 | as 26, the reserve check only after power fail | 213,723 | 7 s | a retry finds an erased block after at most one fault | depends on time, see below |
+| 28 | as 20, an erase that ends after power fail leaves its block out of the pool | 4,056,138 | 92 s | no error | the reserve alone carries the retry |
+| 29 | as 22, without the check on logging | 223 | 0 s | recording given up in the preparation holds a page | confirms the end check fires |
+
+**Run 19, one fault empties the pool.** The committed model was run with the reserve check added and nothing else
+changed. Page 0 closed, the power failed, channel 0 made its first erase, which was allowed after power fail, page 0
+was programmed into that block and failed. No erase could start, so the page had no erased block after one fault.
+This is the early power fail that shortened the flushed run, now seen in the model.
+
+**Runs 20 to 24, the fix.** With the preparation and two erased blocks ahead, run 20 finds no error. Taking back the
+spare (run 21) brings back the same end by another trace: page 0 closes, the power fails, page 0 is dispatched to the
+only erased block of channel 0, and an ecc_clk side reset cuts the program. Runs 22 to 24 show that the other checks
+fire, and run 29 does the same for the check at the end of a recording given up in the preparation. Runs 21 to 24 are
+part of `make model`. The planted run messages_flush_abandons_one_page still ends in a deadlock, but it now takes
+two ecc_clk side resets on channel 1, because after one the pair goes to the reserve.
+
+**Run 25, a reset that cuts a page.** In the new protocol a pair cut short by a reset goes to page 0 of the reserve,
+and the model closes the open block when the manager takes the notice. Without that rule the cut page takes the next
+row of its block, which is also erased, and the run finds no error. The model therefore does not show that the rule
+is needed.
+
+**Runs 26 and 27, a block boundary before the spare is erased.** With 2 rows per block no channel reaches a block
+boundary without a fault, so run 20 never opens the reserve in steady state. With one row per block, channel 0
+opened its reserve for pages 0 and 2, and page 4 opened the remaining reserve at the next boundary before the erase
+of the next spare had started. An ecc_clk side reset then left page 4 with no erased block (run 26). Before power fail
+the manager could still erase a block for it, so run 27 checks the reserve only after power fail. There the power
+failed between the two boundaries, page 4 opened the reserve in the flush, and one reset again left it with no
+erased block. The model, like the manager, opens the reserve at a boundary whether or not the spare is erased. The
+manager relies on time: two boundaries of one LUN are 256 rows apart, about 1.07 s at 250 MB/s, while a spare's
+erase ends at most 24 ms after the first (30 ms after one failed erase). Runs 26 and 27 are not part of
+`make model`, and the margin is not checked by a model.
+
+**Run 28, the erase ahead that power fail aborts.** The manager aborts a running erase ahead at power fail, while
+the model lets it end and its block enter the pool. In run 28 a passing erase taken after power fail leaves its
+block dirty instead, which is what the abort leaves. No error was found, so the retry in the flush does not depend
+on that block. Run 28 is not part of `make model`.
+
+Runs 20 to 29 were run on the final model. The committed model, run again before these changes with the same
+command, gave 2,174,665 states, 7,332,465 rules and no error in 58 s, with all twelve runs passing. That matches the
+figures of the log protocol chapter. The final run recorded here earlier (2,243,536 states) was from an earlier
+version of the model.
+
+## Development runs with first erases
+
+These runs come from the protocol before the preparation, when a recording logged frames while its LUNs made
+their first erases. They are kept for the rules they found, which still hold.
 
 | Run | Model | States | Time | Result | Fix | Scenario |
 |---|---|---|---|---|---|---|
@@ -132,14 +207,18 @@ for the same channel.
 
 | Check | Before | After |
 |---|---|---|
-| log_messages | at most one erase in flight per channel (844 states) | no error, 2,243,536 states, 65 s |
-| log_dispatch | at most one descriptor of a page in flight per attempt (690 states) | no error, 3,390,805 states, 94 s |
+| log_messages | at most one erase in flight per channel (844 states) | no error, 2,174,665 states, 58 s (first erases) |
+| log_dispatch | at most one descriptor of a page in flight per attempt (690 states) | no error, 3,390,805 states, 83 s |
+| log_messages, reserve check | a retry finds an erased block after at most one fault (11,968 states, first erases) | no error, 3,616,761 states, 89 s (preparation) |
 
 ## Not checked
 
 - Run 17, with three faults, explored 34.4 million states in 354 s with no safety error, but its liveness proof,
   which Rumur runs on one thread, was still running when the run was stopped at its 1,500 s limit. Its result is
-  not counted.
+  not counted, and it was not repeated with the preparation.
+- The index blocks and their erase in the preparation are not modelled.
+- The margin between a block pair filling and its spare's erase (runs 26 and 27) is not checked by any model run.
 - What each model leaves out is listed in doc/log_protocol.rst, under Model checking.
-- The scenarios LP-01 to LP-11 in tests/cases/log_protocol have not been run, because the top-level testbench does
-  not exist yet.
+- The scenarios LP-01 to LP-11 in tests/cases/log_protocol were written from traces of the protocol with first
+  erases. They were not derived again from the new traces, and the four new planted runs have no scenario. No
+  testbench was run for this record.
