@@ -257,19 +257,26 @@ When power_fail_n asserts, the recorder flushes up to 4 MB and programs the clos
 (requirements). The flush covers the 256 pages (4 MiB) after the first page not yet dispatched, which is 32 pages or 16
 two-plane pairs per channel, on top of the work already in flight (Log protocol). 32 × 17,056 bytes take 10.9 ms of bus
 time on each channel. A pair takes 2 × 0.342 + 0.001 = 0.684 ms on the bus, including commands and tDBSY, followed by
-1.6 ms of tPROG. The figures below come from ``python3 scripts/power_fail_budget.py``, which models the steady state
-and the start of a recording and takes about a minute. It exits with an error when a closing index would end after 20
-ms, or when without a failed erase a run is cut short or some LUN never holds an erased reserve.
+1.6 ms of tPROG. The budget allows one failed program, which is retried as a pair on the reserve of its LUN, the erased
+block pair that every LUN holds besides its open one ("Flash manager", "Erase-ahead").
+
+Every figure in this section comes from ``make power-fail-budget`` at 68aa9f5, unless another command is named. The
+target runs ``python3 scripts/power_fail_budget.py``, which takes about 1.5 minutes. The script exits with an error
+when a closing index would end after 20 ms, when a run is cut short, or when a failed program finds no reserve on its
+LUN. When that run passes, the target runs the script twice more with a planted rule and expects an
+error each time: with one erased block pair ahead instead of two (``--pairs-ahead 1``), a failed program finds no
+reserve, and with a flush deadline that stays put after a failed program (``--fixed-deadline``), runs are cut short.
+You can also vary the erase and program times with ``--erase-ms`` and ``--program-ms``.
 
 Steady state
 ~~~~~~~~~~~~
 
-Once every LUN of a channel has opened its first block pair, the worst state of the channel at power fail is as
-follows. One LUN has just started an erase ahead and is busy for 6 ms (at most one erase ahead is in flight per
-channel, and none starts after power fail). A pair has just started its transfer to a second LUN, so the bus is busy
-for 0.684 ms and that LUN until 2.28 ms. The other two LUNs are in tPROG until 1.6 ms and 0.92 ms, because transfers
-follow each other on the bus. No descriptor waits in the channel's FIFO, because a channel takes a command only when
-it can start it (interface specification). Each further waiting pair would add 0.68 ms.
+Once the erases ahead that follow the first pairs of a recording have ended, the worst state of a channel at power
+fail is as follows. One LUN has just started an erase ahead and is busy for 6 ms (at most one erase ahead is in flight
+per channel, and none starts after power fail). A pair has just started its transfer to a second LUN, so the bus is
+busy for 0.684 ms and that LUN until 2.28 ms. The other two LUNs are in tPROG until 1.6 ms and 0.92 ms, because
+transfers follow each other on the bus. No descriptor waits in the channel's FIFO, because a channel takes a command
+only when it can start it (interface specification). Each further waiting pair would add 0.68 ms.
 
 Pairs keep their fixed rotation, pair k of a channel on LUN k mod 4, so that every page's flash address follows from
 its page number and the block tables. The running erase ahead is aborted with RESET LUN (FAh) when power fail is seen,
@@ -292,7 +299,7 @@ flush is then limited by the bus.
    * - Work in flight and 16 new pairs in fixed rotation, the erase ahead aborted, up to the last tPROG
      - 14.83 ms
      - 14.88 ms
-   * - One failed program of the last pair, retried as a pair on a fresh block (0.684 + 1.6)
+   * - One failed program of the last pair, retried as a pair on the LUN's reserve (0.684 + 1.6)
      - 2.28 ms
      - 17.16 ms
    * - Closing index, one single-plane page on each of two channels (0.342 + 1.6)
@@ -303,22 +310,25 @@ flush is then limited by the bus.
      - 0.90 ms
 
 The closing index waits for the retry, because it names the last record whose bytes all lie in programmed pages with
-every earlier page programmed. A retry needs an erased spare on the LUN of the failed pair. A LUN whose erase ahead was
-aborted at power fail has none, so a program that fails there ends the flushed run before the failed pair (the flush
-end moves down to it), and the closing index names the pages before it. Working back from 20 ms gives the flush
-deadline. The allowance, the last pair, a retry and the closing index need 0.05 + 2.28 + 2.28 + 1.94 = 6.55 ms, so no
-flush transfer starts later than 13.45 ms, rounded down to 13.4 ms, after power_fail_n asserts. If the pages in
-flight were counted inside the 4 MB, all three idle LUNs would start free and the sequence would end at 17.29 ms.
+every earlier page programmed. The erase ahead only refills the spare, so every LUN holds its reserve also while its
+erase ahead runs or after that erase has been aborted, and a retry never waits for an erase. Working back from 20 ms
+gives the flush deadline. The allowance, the last pair, a retry and the closing index need 0.05 + 2.28 + 2.28 + 1.94 =
+6.55 ms, so no flush transfer starts later than 13.45 ms, rounded down to 13.4 ms (FLUSH_DEADLINE), after
+power_fail_n asserts. Once a program has failed, no further retry needs room, so the first failure or channel reset in
+the flush moves the deadline one retry later, to 13.4 + 2.28 = 15.68 ms (FLUSH_RETRY). A pair that starts then ends
+its tPROG at 17.96 ms, and the closing index follows by 0.05 + 15.68 + 2.28 + 1.94 = 19.95 ms at the latest. If the
+pages in flight were counted inside the 4 MB, all three idle LUNs would start free and the sequence would end at 17.29
+ms.
 
 The open page closes only when every port has stopped, up to 0.132 ms after power fail, because a frame in reception
 ends at the latest 16,383 bytes after its delimiter ("Capture and replay port", "Frame reception"). This wait does not
 enter the budget. The flush of closed pages starts at power fail, and only the last page of the run waits for the
 stop. The script repeats the steady state for runs of 1 to 16 pairs whose last pair waits for the stop, and the last
 tPROG stays at 14.83 ms, because a run long enough to end late reaches its last pair well after 0.132 ms. At the start
-of a recording the model closes the open page at the same time, and the figures below do not change.
+of a recording the model closes the open page at the same time.
 
-The choice of LUN matters. The interface specification puts pair k of a channel on LUN k mod 4, and a channel takes its
-commands in order, so a pair due on a busy LUN holds up every later pair.
+The choice of LUN matters. Pair k of a channel always goes to LUN k mod 4, so a pair due on a busy LUN waits, and
+when the channel takes its commands in order it holds up every later pair.
 
 .. list-table:: Flush by LUN choice, from the worst state above
    :header-rows: 1
@@ -340,8 +350,9 @@ commands in order, so a pair due on a busy LUN holds up every later pair.
      - 14.83 ms
      - 19.10 ms
 
-The fixed rotation alone does not fit the hold-up. Choosing the LUN that can start first fits best, but then a page's
-flash address is no longer a function of its page number, and replay would need a location table. The recorder
+The first three rows are worked out by hand from the same state, and only the last row comes from the script. The
+fixed rotation alone does not fit the hold-up. Choosing the LUN that can start first fits best, but then a
+page's flash address is no longer a function of its page number, and replay would need a location table. The recorder
 therefore keeps the fixed rotation and aborts the running erase ahead, which fits with 0.90 ms to spare.
 
 With single-plane programs, one LUN per page, the flush does not fit even when the three idle LUNs start free. A LUN
@@ -354,112 +365,123 @@ programs two planes at a time.
 Start of a recording
 ~~~~~~~~~~~~~~~~~~~~
 
-A recording starts with no erased block pair, because the previous recording stays readable until the record request,
-and frames are logged from the request on. Every LUN therefore erases its first spare at once, side by side with the
-other LUNs of its channel, and on channels 0 and 1 LUN 0 erases the index block pair first and its first spare after
-it. These first erases are never aborted. The index block pair, the first spare of a LUN with a page to flush and
-the next block pair after a failed first erase are still erased after power fail, but no erase starts later than the
-erase cut-off, 7.4 ms after power fail (FLUSH_DEADLINE − ERASE_CUTOFF in the chapter "Flash manager"). An erase that
-started later would end after the flush deadline and could only delay the closing index. A LUN that still needs an
-erased pair at the cut-off lowers the flush end to that pair's plane 0 page, and a channel whose index pair is not
-erased writes no closing index. The steady-state rule applies to every later erase.
+A recording starts with no erased block pair, because the previous recording stays readable until the record request.
+After you write MODE = record, the manager first prepares the flash. Every LUN erases its reserve and its spare, all 32
+LUNs at once, and LUN 0 of channels 0 and 1 also erases the index block pair. A LUN erases one block pair after the
+other, so most LUNs are done after 12 ms and LUN 0 of channels 0 and 1 after 18 ms. MODE reads idle with BUSY set
+meanwhile, and no frame is logged. Logging starts when every LUN holds both block pairs and both index erases have
+ended.
 
-The worst case comes from channels 0 and 1. Their LUN 0 erases for 12 ms before its first program, and then holds
-pairs 0, 4, 8 and 12 of the flush, each 2.28 ms long, and the closing index, on the same LUN. The other LUNs start
-programming after 6 ms. The script simulates the start of a recording with the log arriving at line rate, the
-manager's dispatch rules and the erase cut-off, for a power fail every 10 µs and just after every page closes, up to 40
-ms after the record request. The log at line rate is 4 × 125 MB/s × 1,536 / 1,541 = 498.4 MB/s for frames of 1,521
-bytes, the largest share of log bytes on the wire, and a page takes 16,309 bytes of it at least (16,320 bytes of log
-less up to 11 that cannot take a record header), so a page closes every 32.7 µs.
+.. list-table:: Preparation, erases of 6 ms (``make power-fail-budget`` at 68aa9f5)
+   :header-rows: 1
+   :widths: 70 30
 
-.. list-table:: Closing index after power fail at the start of a recording, log at line rate
+   * - Erases
+     - Logging starts after the record request
+   * - No failed erase
+     - 18 ms
+   * - The index erase of LUN 0 of channel 0 or 1 failed (not repeated, that channel writes no closing index)
+     - 18 ms
+   * - Another erase of LUN 0 of channel 0 or 1 failed
+     - 24 ms
+   * - An erase of any other LUN failed
+     - 18 ms
+
+A power fail in the preparation finds no page to flush. No erase starts once the manager has seen it, and the erases
+in flight run to their end, after which WP# is asserted. An erase can start during the glitch filter, so WP# follows
+power_fail_n by at most 6 + 0.05 = 6.05 ms. No closing index is written, and LAST_PAGE reads all ones.
+
+From the start of logging the script simulates the log at line rate, the manager's dispatch and the erases ahead, for
+a power fail every 10 µs and just after every page closes, up to 40 ms after logging starts. The log at line rate is 4
+× 125 MB/s × 1,536 / 1,541 = 498.4 MB/s for frames of 1,521 bytes, the largest share of log bytes on the wire, and a
+page takes 16,309 bytes of it at least (16,320 bytes of log less up to 11 that cannot take a record header), so a page
+closes every 32.7 µs. Each LUN opens its reserve with its first pair, its spare becomes the reserve, and a new spare is
+erased ahead. One erase ahead runs per channel at a time, and it ranks before programs, so the four erases ahead of a
+channel follow each other and have ended by 30.99 ms after logging starts. At power fail the erase ahead in flight is
+aborted with RESET LUN (tRST 0.5 ms after the transfer in progress), an erase ahead that the channel has not taken is
+withdrawn, and no erase starts.
+
+.. list-table:: Closing index after power fail, log at line rate, no failure (``make power-fail-budget`` at 68aa9f5)
    :header-rows: 1
    :widths: 35 25 40
 
-   * - Power fail after the record request
+   * - Power fail after logging starts
      - Pages named by the closing index
      - Closing index written after power fail
    * - 0 ms
      - 1
-     - 15.93 ms
+     - 4.07 ms
    * - 5 ms
      - 153
-     - 15.84 ms
-   * - 6.54 ms (worst)
-     - 201
-     - 17.20 ms
+     - 7.79 ms
    * - 10 ms
-     - 256
-     - 13.78 ms
+     - 306
+     - 11.24 ms
    * - 20 ms
-     - 320
-     - 11.78 ms
+     - 612
+     - 13.11 ms
+   * - 29.30 ms (worst)
+     - 880
+     - 15.22 ms
+   * - 30 ms
+     - 896
+     - 15.20 ms
    * - 40 ms
-     - 832
-     - 12.28 ms
+     - 1,120
+     - 14.78 ms
 
-The worst case, 17.20 ms with the allowance, leaves 2.80 ms to the hold-up, and every flush transfer starts before
-the flush deadline. Note that page 0 cannot be dispatched before 2 × tBERS = 12 ms after the record request, so a
-power fail at the request leaves 1.4 ms to the 13.4 ms deadline. A part whose tBERS exceeds 6.7 ms would miss it, and
-the closing index would then name no page.
-
-The first erases take every erased block pair a LUN has, and the erases ahead that follow run one per channel at a
-time, so at line rate not every LUN holds an erased spare until 33.25 ms after the record request. A program that
-fails during a flush before then cannot be retried, and the flushed run ends before the failed pair. From 33.25 ms
-on, a retry fits with the closing index within 16.60 ms, and later in a recording the steady-state case applies. The
-worst case of the recorder is therefore the steady state's 19.10 ms.
+No run is cut short at any of the 5,223 instants. The flush never waits for an erase, so the start of a recording stays
+below the steady state's 19.10 ms.
 
 Failed first erase
 ~~~~~~~~~~~~~~~~~~
 
-When a first erase fails, its LUN searches the next block pair and erases that, which takes another 6 ms. On LUN 0 of
-channel 0 the index erase, the failed erase and the repeat then run one after the other, so page 0 cannot be
-dispatched before 18 ms after the record request. On LUN 0 of channel 1 the same holds for page 1. Any other LUN
-reaches its first pair at 12 ms, when LUN 0 of channels 0 and 1 starts anyway. The script fails the first spare erase
-of each of three LUNs once and sweeps the power-fail instant as above.
+The first erases of a recording all run in the preparation. A failed one marks its block pair bad, and its LUN
+searches and erases the next block pair, which takes 6 ms more. Only a failure on LUN 0 of channel 0 or 1 delays
+logging, to 24 ms after the record request (table above). When logging starts, every LUN is idle and holds its
+reserve and its spare, exactly as without the failure. The figures from the start of logging therefore hold
+unchanged, and a failed first erase never shortens a flushed run. A failed index erase is not repeated. That channel
+writes no closing index, and the copy on the other channel remains.
 
-.. list-table:: Start of a recording with one failed first spare erase, log at line rate
+One failed program
+~~~~~~~~~~~~~~~~~~
+
+The script fails one program per run, in turn every program in flight at power fail or dispatched in the flush, and
+every program that failed before power fail and whose retry had not ended by then. The retry is a pair on the reserve
+(0.684 + 1.6 ms, also for a single page) and goes before the later pairs of its LUN. Before power fail an erase ahead
+of the same LUN ranks before the retry. In the steady state the script starts from each of the 24 assignments of the
+LUN states above and uses the manager's dispatch, which passes over a busy LUN. At the start of a recording it repeats
+the sweep of the previous table for every failure.
+
+.. list-table:: One failed program (``make power-fail-budget`` at 68aa9f5)
    :header-rows: 1
-   :widths: 22 18 25 35
+   :widths: 28 18 18 18 18
 
-   * - First spare erase failed on
+   * - Case
+     - Failed programs
      - Closing index at worst
-     - Run cut short for power fail at
-     - Pages named by the closing index (without the failure)
-   * - LUN 0 of channel 0
-     - 17.67 ms
-     - 0 to 4.60 ms
-     - none, so no closing index is written (1 to 141)
-   * -
-     -
-     - 4.61 to 11.45 ms
-     - 64 to 192 (141 to 256)
-   * - LUN 0 of channel 1
-     - 17.67 ms
-     - 0.03 to 4.60 ms
-     - 1 (2 to 141)
-   * -
-     -
-     - 4.61 to 11.45 ms
-     - 65 to 193 (141 to 256)
-   * - LUN 1 of channel 0
-     - 17.17 ms
-     - never
-     - as without the failure
+     - Failures without a reserve
+     - Runs cut short
+   * - Steady state
+     - 456
+     - 17.74 ms
+     - 0
+     - 0
+   * - Start of a recording, power fail up to 40 ms after logging starts
+     - 714,970
+     - 17.50 ms
+     - 0
+     - 0
 
-With a power fail up to 4.60 ms after the record request, the erase cut-off comes no later than the end of the failed
-erase at 12 ms. The repeat never starts, and the flush end drops to page 0 or page 1. With a later power fail the
-repeat runs from 12 to 18 ms and the pairs of that LUN follow every 2.28 ms. The pairs that cannot start by the flush
-deadline then end the run, up to a power fail at 11.45 ms. The latest closing index follows a pair that starts at the
-flush deadline, which bounds it at 0.05 + 13.4 + 2.28 + 1.94 = 17.68 ms (17.67 ms in the sweep). A failed program
-cannot be retried in these windows, because not every LUN holds an erased reserve until 36.21 ms after the record
-request, and from then on one retry fits within 15.69 ms.
-
-The hold-up is therefore kept with a failed first erase, but a failure on LUN 0 of channel 0 or 1 does not meet the
-requirement in full. A power fail within 11.45 ms of such a record request flushes a shorter run than 4 MB allows,
-and within 4.60 ms the closing index names no page, so none is written (channel 0), or only page 0 (channel 1). The
-script prints these windows as limits and does not count them as a fit. They do not make it exit with an error,
-because every closing index still ends within the hold-up.
+Every failed program finds a reserve on its LUN, every run reaches its flush end, and every closing index ends within
+20 ms. The failed program that matters most lies on the LUN that holds the last pair of its channel and fails before
+that pair is dispatched. The flush is limited by the bus, so each LUN takes a pair every 4 × 0.684 = 2.74 ms, and the
+retry gives that LUN a fifth transfer. Its last pair then reaches the bus after 13.4 ms, which the deadline moved by
+the failure allows. With a deadline that stays at 13.4 ms (``--fixed-deadline``), 72 steady-state runs and 33 runs at
+the start of a recording (power fail 28.88 to 28.93 ms after logging starts, LUN 2 of channels 0 and 1) end before
+that pair. A failure shortly before power fail whose retry is still on its way moves the deadline as well, because
+its retry also runs ahead of the flush pairs of its LUN. The worst case of the recorder remains the steady state's
+19.10 ms, and no single failure or reset in the flush can push the closing index past the 19.95 ms bound above.
 
 Time stamps
 -----------
@@ -1029,10 +1051,6 @@ Open budgets
    * - Power fail with pair k on LUN k mod 4
      - 22.83 ms against 20 ms when the next pair's LUN is erasing
      - open (R2-9)
-   * - Power fail after a failed first erase on LUN 0 of channel 0 or 1
-     - run cut short for a power fail within 11.45 ms of the record request, and no closing index within 4.60 ms
-       on channel 0
-     - open (see "Failed first erase")
    * - ONFI tWC and tRC
      - 20 ns cycles at the 20 ns minimum, −0.1 ns with jitter
      - kept as the requirement's figure (R2-8)

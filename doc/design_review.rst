@@ -3,8 +3,9 @@ Design review
 
 The architecture was reviewed before design work started, with only the requirements and the plan at hand. Each finding
 below was shown with a concrete failing case, and its fix is part of the architecture that the other chapters describe.
-Rows DR-1 to DR-15 come from that review. Rows R2 and R3 come from later changes to the architecture and from
-recomputing the budgets, and they were worked through in the same way.
+Rows DR-1 to DR-15 come from that review. Rows R2 to R5 come from later changes to the architecture and from
+recomputing the budgets, and they were worked through in the same way. Rows R5 review the preparation of a
+recording and the reserve that every LUN keeps for a retry at power fail.
 
 Every row names the tests or runs that cover it, by their identifiers in the test plan. The status is the status of
 those tests: exists and passes, exists and fails, or not built yet.
@@ -264,3 +265,74 @@ those tests: exists and passes, exists and fails, or not built yet.
      - SKEW-ROUTED
      - SKEW-ROUTED exists, its self-test rejects 9 ns Gray routes; on the routed seed 1, read by hand, the longest
        Gray route is 1.243 ns
+   * - R5-1
+     - Steady state, one failed program in the flush: pair 3 of the flush on the LUN whose erase ahead was aborted
+       fails at 5.25 ms, its retry goes ahead of that LUN's pairs 7, 11 and 15, and pair 15 could start only at 13.46
+       ms, after the 13.4 ms flush deadline. The run ends up to 16 pages short of the flush end although the closing
+       index would be written at 15.45 ms. 72 of 456 steady-state failures and 33 at the start of logging are cut.
+     - serious
+     - Fixed. The first failed program or channel reset in the flush, or one in the 4.56 ms before power fail, moves
+       the deadline once by FLUSH_RETRY (2.28 ms), to 15.68 ms. The closing index then ends by 19.95 ms at the latest.
+     - ``make power-fail-budget``, MANAGER-SELF, TOP-PFAIL-AHEAD-RETRY
+     - ``make power-fail-budget`` passes at 68aa9f5 and cuts 72 steady-state runs and 33 at the start of a recording
+       with the deadline kept (``--fixed-deadline``). MANAGER-SELF exists and passes. TOP-PFAIL-AHEAD-RETRY exists and
+       passes (long list)
+   * - R5-2
+     - Counters cleared when MODE changes from idle to record lose the preparation's counts: a failed index erase on
+       channel 1 at 6 ms sets CHANNEL_FAILS(1), which the clear at 18 ms resets, so the host cannot see that only one
+       copy of the closing index will exist. A write of idle in the preparation adds its erases to the last recording.
+     - moderate
+     - Fixed. The register file clears the recording's counters when RECORDING increments, at the accepted write.
+     - none
+     - not built yet: no test reads the counters of a recording whose preparation had a failed erase
+   * - R5-3
+     - A reset of onfi_clk or ecc_clk cuts every program in flight, about 27 of the 32 LUNs at line rate, and uses up
+       as many early-close entries of the 32. A later failed program then cuts the recording, so a power fail with one
+       failed program after two domain resets ends the run at the failed pair.
+     - moderate
+     - None in this change. The early-close table size is a known issue.
+     - none
+     - not built yet
+   * - R5-4
+     - Two faults: a pair dispatched at the deadline fails, its retry fails on another reserve, and the second retry
+       and the closing index end at 22.2 ms, so the whole closing index is lost instead of a shorter run.
+     - minor
+     - None. The budget covers one failure or reset in the flush; the case is a known issue.
+     - none
+     - not built yet
+   * - R5-5
+     - A LUN at its last block pair has no spare left to search. Once it opens that pair it holds no reserve, and one
+       failed program in a flush cuts the run. This covers the last 32,768 pages of a full flash, about 2 s.
+     - minor
+     - None. The exception is stated in the flash manager chapter (Erase-ahead) and listed as a known issue.
+     - MANAGER-SELF (exempts the case)
+     - not built yet
+   * - R5-6
+     - A LUN whose every erase fails (dead LUN, WP# stuck low) holds the preparation for 6 ms per block pair, 6.1 s
+       with BUSY set, then the recording is cut at that LUN's first pair, and every block pair of the LUN is marked
+       bad until reset.
+     - minor
+     - None. Stated in the flash manager chapter (Preparation) and listed as a known issue.
+     - none
+     - not built yet
+   * - R5-7
+     - The preparation time was stated as 18 ms plus 6 ms per failed erase on LUN 0 of channels 0 and 1. A failed
+       index erase leaves it at 18 ms, and two failures on another LUN make it 24 ms.
+     - minor
+     - Fixed in the flash manager chapter: 6 ms times the largest number of erases that one LUN makes.
+     - ``make power-fail-budget``
+     - passes at 68aa9f5 and prints 18 ms, and 24 ms after a failed data erase on LUN 0 of channel 0
+   * - R5-8
+     - A write of the time base during the preparation: MODE reads idle, and the interface said TIME_HIGH loads in
+       idle, while the RTL refuses it because BUSY is set.
+     - minor
+     - Fixed in the interface chapter: TIME_HIGH loads in idle with BUSY clear.
+     - none
+     - text only
+   * - R5-9
+     - PAGES_PROGRAMMED = PAGES_CLOSED after a power fail is wrong once the backlog passes 256 pages, about 30 ms into
+       a recording at line rate.
+     - minor
+     - Fixed in the tests: the run is checked against min(PAGES_CLOSED, flush end).
+     - MANAGER-SELF
+     - exists and passes

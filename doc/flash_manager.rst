@@ -39,7 +39,8 @@ RING_PAGES                4,096       Ring slots; must be a power of two
 HOLDOFF_PAGES             3,072       Pages read before replay_go (48 MB)
 FLUSH_PAGES               256         Power-fail flush limit (4 MB)
 FLUSH_DEADLINE            1,675,000   sys_clk cycles from power fail to the last first dispatch (13.4 ms)
-ERASE_CUTOFF              750,000     sys_clk cycles before the flush deadline from which no erase starts (6 ms)
+FLUSH_RETRY               285,000     sys_clk cycles that a failed program or a channel reset adds to the deadline
+                                      (2.28 ms, one pair retry)
 CUT_ENTRIES               32          Early-close entries per recording
 STAMP_SAMPLES             512         Entries of the stamp index
 ========================  ==========  ==================================================================================
@@ -175,17 +176,35 @@ recording is cut at that pair as described under "Recording cut".
 Erase-ahead
 ~~~~~~~~~~~
 
-Each LUN has an open block pair, which takes the next pairs, and a spare block pair, which is erased ahead. When a LUN
-has no spare, the manager searches the next block pair after the last one it took that is neither bad nor reserved,
-and erases it. A spare enters use only after the completion of its current erase attempt reports success. When the
-open block pair is full or closed early, the next pair opens the spare at page 0, and a new spare is searched.
+Each LUN has an open block pair, which takes the next pairs, and two erased block pairs ahead of it: the reserve,
+which opens next, and the spare. When a LUN has no spare, the manager searches the next block pair after the last one
+it took that is neither bad nor reserved, and erases it. A spare enters use only after the completion of its current
+erase attempt reports success. If the LUN has no reserve at that moment, the spare becomes the reserve and the next
+spare is searched. When the open block pair is full or closed early, the next pair opens the reserve at page 0, and an
+erased spare becomes the reserve. The reserve opens whether or not the spare is erased yet. A LUN still holds an
+erased block pair for a retry at every instant of a recording, because the erases ahead of a channel end within
+about 24 ms of its block boundaries (four LUNs at 6 ms each), while a block pair lasts at least 585 ms at line rate.
+This holds with at most one failure or reset per LUN, and not for the last block pair of a LUN, after which no spare
+is left to search.
+
+At most one erase ahead is in flight per channel, counting an erase command that the channel has not taken yet. When
+writing has ended (record_stopped seen), a LUN erases only a block pair it needs for a waiting pair.
+
+Preparation
+~~~~~~~~~~~
 
 A recording starts with no erased block pair, because the previous recording stays readable until the record
-request. Its first erases run side by side: every LUN erases its first spare at once, and on channels 0 and 1 LUN 0
-erases the index block pair first and its first spare after it. A LUN makes first erases as long as its current pair
-is pair 0 and has never been dispatched. Every other erase is an erase ahead. At most one erase ahead is in flight
-per channel, counting an erase command that the channel has not taken yet, and first erases do not count against
-it. When writing has ended (record_stopped seen), a LUN erases only a spare it needs for a waiting pair.
+request. Before the first frame is logged, every LUN erases its reserve and its spare, all LUNs at once and without the
+one-per-channel limit, and LUN 0 of channels 0 and 1 also erases the index block pair. The preparation ends when every
+LUN holds both block pairs, or has no block pair left to search, and both index erases have ended. Logging then
+starts (see "Mode changes"). A failed erase in the preparation marks its block pair bad, and the next block pair is
+searched and erased. A failed index erase is not repeated.
+
+The preparation takes 6 ms times the largest number of erases that one LUN makes: two, one more for each failed data
+erase on that LUN, and one more for the index erase on LUN 0 of channels 0 and 1 (a failed index erase adds none).
+At the assumed 6 ms erase that is 18 ms, and 24 ms after one failed data erase on LUN 0 of channel 0 or 1. A LUN
+whose every erase fails holds the preparation for 6 ms per block pair until it has none left. A power fail in the preparation finds no page to flush
+(budgets chapter, "Power fail").
 
 Dispatch
 --------
@@ -195,7 +214,7 @@ page will never be closed: the writer has ended and the plane 1 page was not clo
 after the flush end. Each LUN has at most one operation in flight, so the manager sends a command only for a LUN that
 has none, and the channel is not held up by a command it cannot start. Within a channel, when several LUNs have work,
 the manager takes the first of: a RESET LUN at power fail, a spare search, a cut of the recording, an index erase or
-program, an erase for a LUN that cannot program without it, an erase ahead, and then the program of the lowest page.
+program, an erase for a LUN that has no reserve, an erase ahead, and then the program of the lowest page.
 
 Commands
 ~~~~~~~~
@@ -245,8 +264,8 @@ one and a second completion of the same plane are protocol errors, counted in an
 ``page_engine``) that has no register yet.
 
 A pair is acknowledged when both planes (one for OP_PROGRAM) have reported for the current attempt without FAIL.
-A read that is taken sets the present bit and stores the uncorrectable mask of its slot. An erase that is taken puts
-the spare in use on success, or marks the block pair bad on failure.
+A read that is taken sets the present bit and stores the uncorrectable mask of its slot. An erase that is taken makes
+the spare erased on success (see "Erase-ahead"), or marks the block pair bad on failure.
 
 Attempt numbers
 ~~~~~~~~~~~~~~~
@@ -271,7 +290,7 @@ Program failure
 
 When a pair reports FAIL on either plane for its current attempt, the manager marks its block pair bad, adds an
 early-close entry with the failed pair's page, and dispatches both pages again as one pair, with the next attempt, to
-page 0 of the LUN's spare. Earlier pairs of the failed block pair stay valid and are read back from it. Because a LUN
+page 0 of the LUN's reserve. Earlier pairs of the failed block pair stay valid and are read back from it. Because a LUN
 has at most one operation in flight, no other command can be on its way to the failed block pair.
 
 Channel reset
@@ -286,7 +305,7 @@ Work              After the notice
 ================  ======================================================================================================
 Program pair      Waits with its attempt. If the completion of that attempt arrives first, it is taken as usual and
                   the pair is not dispatched again. Otherwise the pair is dispatched again with the next attempt to
-                  page 0 of the spare, and its block pair gets an early-close entry at the interrupted page.
+                  page 0 of the reserve, and its block pair gets an early-close entry at the interrupted page.
 Erase             The spare waits with its attempt. If the completion of that attempt arrives first, it is taken.
                   Otherwise the same block pair is erased again with the next attempt, except an erase ahead
                   after power fail.
@@ -378,8 +397,11 @@ Record, replay or offload          Accepted only in idle with BUSY clear and pow
 After reset                        MODE reads idle with BUSY set until the bad-block table is cleared and sdram_ready is
                                    high.
 Record                             RECORDING increments, PAGES_CLOSED and PAGES_PROGRAMMED clear, the stamp and
-                                   early-close tables clear, record_enable rises, record_start pulses, MODE reads record at once,
-                                   and WP# is released.
+                                   early-close tables clear, WP# is released and BUSY is set while MODE reads idle. After the
+                                   preparation (see "Preparation") record_enable rises, record_start pulses, MODE reads record
+                                   and BUSY clears.
+Idle or power fail in preparation  The preparation stops as described under "Power fail", item 2. Then MODE reads idle, BUSY
+                                   clears and WP# is asserted. LAST_PAGE reads all ones.
 Idle during record                 record_enable falls, record_stop pulses, BUSY is set and MODE reads record until
                                    record_stopped has been seen, every closed page is released, no command is in flight and the
                                    closing index is written. Then MODE reads idle. The log writer closes its last page only
@@ -409,23 +431,20 @@ Power fail
 
 When power_fail rises the manager does the following:
 
-1. In record mode, record_enable falls and record_stop pulses. No erase ahead is sent from then on. An erase-ahead
+1. In record mode, record_enable falls and record_stop pulses. No erase of any kind starts from then on. An erase
    command that no channel has taken is withdrawn (its valid falls without a transfer) and handled as an erase cut
    short. An erase ahead in flight is aborted with OP_RESET_LUN to its LUN. Its block pair stays out of use, and any
-   completion of it is ignored. First erases are never withdrawn or aborted. An index erase still waiting is sent,
-   and so is the first spare erase of a LUN with a closed page of pair 0 before the flush end, also again after a
-   channel reset or a failed erase. The budgets chapter ("Power fail") gives the time this takes at the start of a
-   recording.
-2. FLUSH_DEADLINE - ERASE_CUTOFF cycles (7.4 ms) after power fail, no erase of any kind starts, because it would end
-   after the flush deadline and could only hold up its LUN. From then on a LUN that needs an erased pair for a waiting
-   pair lowers the flush end to that pair's plane 0 page, and a channel whose index pair is not yet erased writes no
-   closing index.
+   completion of it is ignored. Every LUN still holds its reserve, so one failed program is retried within the flush.
+2. In the preparation, the erases that the channels have taken run to their end, the others are withdrawn, and the
+   recording ends with no page and no closing index once they have ended.
 3. The flush end is set FLUSH_PAGES after the first page that has not been dispatched yet, found by a scan of the 32
    LUNs. Pages before the flush end are dispatched as usual, a pair whose plane 1 page is at or after it goes out as a
    single program, and pages at or after it are not programmed. A pair that must be dispatched again when its LUN has
-   no erased page left lowers the flush end to its plane 0 page.
+   no reserve left, which takes a second failure or reset on that LUN, lowers the flush end to its plane 0 page.
 4. FLUSH_DEADLINE cycles after power fail, no page is dispatched for the first time. Pairs already dispatched are still
-   retried.
+   retried. The first failed program or channel reset in the flush moves this deadline FLUSH_RETRY cycles later,
+   because the retry runs ahead of the later pairs of its LUN. So does one in the last 2 × FLUSH_RETRY cycles before
+   power fail, whose retry can still be on its way. The deadline moves once.
 5. When every closed page is released, no command is in flight and either record_stopped was seen or the closed pages
    reach the flush end, or after the deadline when no command is in flight, the manager waits until two release
    checks in a row have found no page to release and writes the closing index. The engine checks the release
@@ -518,18 +537,25 @@ Self-check
 The testbench drives the unit at a reduced size (16 blocks per LUN, 4 pages per block, a ring of 64 slots, a flush limit
 of 24 pages) against throw-away models of the eight channels, the log writer, the log reader and the bridge. Its flash
 model fails on a program of a page that is not erased or that follows a later page of its block, on a second erase ahead
-in flight on a channel, on an erase ahead after power fail, and on a RESET LUN that aborts a first erase. It takes an
-erase as a first erase when its LUN has programmed no pair in the recording. It checks the command fields of every
-program, the layout rule for every page of a recording, the closing index, and that no RAM built without the
-read-during-write bypass is read and written at one address in one cycle. It adds up the channel event counts as the
-register file does, compares the sums with its channel model in runs without faults, and fails on a count word sent
-within 4 cycles of another or within 256 cycles of another of the same channel.
+in flight on a channel, on an erase presented more than 16 cycles after power fail or after a stop in the
+preparation, on a RESET LUN that aborts an erase of the preparation, and on WP# asserted while an operation runs. In
+every recording it checks the preparation: MODE idle with BUSY set and no page closed until record_start, and at
+record_start two erased block pairs on every LUN (or all it has) and both index pairs erased. It checks that a program
+to page 0 opens a block pair erased in this recording and not used since, that a LUN holds another erased block pair
+whenever it fills its open pair or a program fails, and that a failed pair is retried at page 0 of its reserve. It
+also checks the command fields of every program, the layout rule for every page of a recording, the closing index,
+and that no RAM built without the read-during-write bypass is read and written at one address in one cycle. It adds
+up the channel event counts as the register file does, compares the sums with its channel model in runs without
+faults, and fails on a count word sent within 4 cycles of another or within 256 cycles of another of the same channel.
 Scenario sdram_init holds sdram_ready low after a reset and checks that BUSY stays set and every start is refused
 until it rises. Scenario small_flash elaborates a second manager with 512 flash pages behind a ring of 1,024 slots and
-checks that its read window lies RING_PAGES pages past the oldest unconsumed page. Scenario first_erases fails power
-at eight instants while the first erases of a recording run (erases of 1,500 to 1,650 cycles, so channels 0 and 1
-erase their index block pair and then their first spare) and checks that the programmed run reaches the flush end or
-the last closed page and that the closing index names it.
+checks that its read window lies RING_PAGES pages past the oldest unconsumed page. Scenario prepare checks the block
+pairs that each LUN erases in the preparation and that all 32 LUNs erase at once; prepare_erase_fail fails a reserve,
+a spare and an index erase; prepare_stop fails power or writes idle at 16 instants of the preparation, also with a
+writer that offers a page early. Scenarios pfail_retry and slow_erase fail power with one failed program, early in a
+recording and while erases ahead run, and check that the run reaches min(pages closed, flush end), that the flush end
+is not lowered and that the closing index names the run; each fails when no run hit a LUN whose erase ahead was
+aborted.
 ``make manager-mutants`` plants one bug at a time in a copy of the RTL and fails unless the self-check catches each.
 
 The directed scenarios of the log protocol that the manager alone can show run as these testbench scenarios:
@@ -545,8 +571,8 @@ LP-05     lp05           A reset while a program completion waits, swept, and ru
 LP-06     lp05           A failing erase completion held across a reset, swept
 LP-07     lp07           A reset as a read completes, swept, with the present bit checked per attempt
 LP-10     lp10           A reset of channel 0 with two pairs in flight
-LP-11     lp11           Power fail with a backlog beyond the flush limit, swept, until the run ends before a
-                         page that continues a record
+LP-11     lp11           Power fail with a backlog beyond the flush limit, built by holding five channels for
+                         1,500 cycles, swept, until the run ends before a page that continues a record
 ========  =============  ===================================================================================
 
 LP-08 and LP-09 are about the interlocks of a pipelined manager, which this unit does not need, so they have no run
@@ -562,7 +588,7 @@ Memory              Size at full size                           Built as
 Slot table          4,096 words of 29 bits                      8 block RAMs in 4-bit slices
 Bad-block table     32,768 bits                                 2 block RAMs
 Stamp index         512 words of 64 bits                        2 block RAMs
-LUN table           32 words of 140 bits                        4 block RAMs (512 × 36 mode)
+LUN table           32 words of 151 bits                        5 block RAMs (512 × 36 mode)
 Early-close table   CUT_ENTRIES entries                         distributed RAM
 ==================  ==========================================  ===============================================
 

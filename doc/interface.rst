@@ -34,7 +34,11 @@ which MODE reads idle. A write of idle during replay or offload stops issuing pa
 after the reads in flight have completed, and then reads idle. A replay whose last frame has been handed to its port
 ends in the same way. Frames of a replay that are already in a port's transmit FIFO when MODE reads idle, also after a
 write of idle, are sent at their due times. While a mode change is in progress STATUS.BUSY is set and MODE reads the
-mode being left. After a sys_clk reset MODE reads idle with BUSY set until both SDRAMs are initialised and the bad-block
+mode being left. A write of record first erases the flash that the recording needs for its first pages and its
+power-fail reserve, which takes 18 ms at the assumed erase time of 6 ms and 6 ms more for each failed erase on LUN 0 of
+channel 0 or 1 (flash manager chapter, "Preparation"). Frames are logged only from the instant MODE reads record. A
+write of idle or a power fail during that time ends the recording with no page: LAST_PAGE reads all ones and no
+closing index is written. After a sys_clk reset MODE reads idle with BUSY set until both SDRAMs are initialised and the bad-block
 table is cleared, about 300 us at full size, and every request to leave idle is refused until then.
 
 Record format
@@ -195,8 +199,8 @@ Time base
 The time base (``time_base``, sys_clk) is a 64-bit nanosecond counter that adds 8 every cycle. It is exported in binary
 (``time_now``), as the Gray code of bits [6:3] (``time_gray``, 4 bits, registered), and as ``time_epoch_delayed``
 (bits [63:7] of the count 64 ns earlier, which change only when bits [6:3] become 8). Each capture port synchronizes
-``time_gray`` and takes ``time_epoch_delayed`` once per stamp while it is stable (see the port chapter). A write of TIME_HIGH in idle
-loads {TIME_HIGH, TIME_LOW} with bits [2:0] cleared. On every rising edge of the synchronized PPS input the counter's
+``time_gray`` and takes ``time_epoch_delayed`` once per stamp while it is stable (see the port chapter). A write of
+TIME_HIGH in idle with BUSY clear loads {TIME_HIGH, TIME_LOW} with bits [2:0] cleared. On every rising edge of the synchronized PPS input the counter's
 value is captured in PPS_TIME.
 
 Capture port
@@ -344,8 +348,9 @@ cycles. The flash manager raises ``channel_count_valid`` at most once in any 4 c
 any 256 cycles. No event is lost at these rates. A register read shows every event raised at least 512 sys_clk cycles
 (4.1 µs) before the read request is taken, and may show later ones.
 
-A clear is a one-cycle request that the register file makes when MODE leaves idle for record, replay or offload. Events raised in the cycle of the clear may or may not be counted,
-and every later one is. A read taken after the clear shows only events counted since then.
+A clear is a one-cycle request that the register file makes when a write of record is accepted (RECORDING
+increments), and when MODE leaves idle for replay or offload. Events raised in the cycle of the clear may or may not
+be counted, and every later one is. The erases of a recording's preparation are therefore counted with it. A read taken after the clear shows only events counted since then.
 
 Register map
 ------------
@@ -362,7 +367,7 @@ Address   Name                 Type  Meaning
                                      5 closing index written, 6 index valid at power-up, 7 bridge offload active
 0x0010    TIME_LOW             RW    Read: low half of a time base snapshot taken when TIME_LOW is read
 0x0014    TIME_HIGH            RW    Read: high half of that snapshot. Write: set the time base to
-                                     {TIME_HIGH, TIME_LOW}; refused unless idle
+                                     {TIME_HIGH, TIME_LOW}; refused unless idle, BUSY clear
 0x0018    PPS_TIME_LOW         RO    Time base at the last PPS edge, low half
 0x001C    PPS_TIME_HIGH        RO    High half
 0x0020    REPLAY_START_LOW     RW    Replay start time, low half
@@ -397,7 +402,7 @@ Address   Name                 Type  Meaning
 ========  ===================  ====  ===============================================================================
 
 Counters are 32 bits and wrap. PORT_FRAMES, PORT_FCS_ERRORS, PORT_RUNTS, PORT_DROPS and the channel counters are
-cleared when record mode starts. PORT_SENT, PORT_LATE, WALKER_DROPS and PAGES_READ are cleared when replay or offload
+cleared when a write of record is accepted. PORT_SENT, PORT_LATE, WALKER_DROPS and PAGES_READ are cleared when replay or offload
 starts. A register write during traffic takes effect in the cycle after it is accepted. The
 counters are read without locking, so a read can see one counter of a port one event apart from another.
 

@@ -15,7 +15,7 @@ Item                                   Value
 Ring                                   64 MB, 4,096 log pages of 16 KB, ring slot = g mod 4,096
 Channels                               8, page g goes to channel g mod 8
 Two-plane pair                         pages g and g + 8, where (g div 8) is even
-Erases in flight                       one per LUN for the first erases of a recording, then at most
+Erases in flight                       one per LUN in the preparation of a recording, then at most
                                        one erase ahead per channel
 Attempt number                         4 bits, 1 to 15, kept per page and per block
 Power-fail flush limit                 256 pages (4 MB) after the first page not yet dispatched
@@ -58,16 +58,17 @@ Done          the current attempt succeeded, and the page waits for the release 
 Erase-ahead
 -----------
 
-The manager erases blocks ahead of the write point so that each LUN has one erased block in the pool beside its open
-block. A block enters the pool only when the completion of its current erase attempt reports success. A failed erase
-retires the block. A block that is in the pool never holds data, and a block that holds data is never erased while the
-recording lasts.
+The manager erases blocks ahead of the write point so that each LUN has two erased blocks in the pool beside its open
+block: the reserve, which opens next, and the spare. A block enters the pool only when the completion of its current
+erase attempt reports success. A failed erase retires the block. A block that is in the pool never holds data, and a
+block that holds data is never erased while the recording lasts. Because a LUN opens its reserve only when it still
+holds the spare, or when a program fails, every LUN holds an erased block for a retry at every instant of a recording.
 
-A recording starts with an empty pool, because the previous recording stays readable until the record request. The first
-erases of a recording therefore run side by side, one per LUN. Every LUN erases its first block, and on the two channels
-that hold the index blocks, the LUN that holds them erases the index blocks before its first block. A LUN makes first
-erases until it dispatches its first page. Every later erase is an erase ahead, and at most one erase ahead is in flight
-per channel, counting an erase descriptor that is still in the descriptor FIFO.
+A recording starts with an empty pool, because the previous recording stays readable until the record request. The
+recording therefore begins with a preparation, in which every LUN erases its reserve and its spare, all LUNs side by
+side, and on the two channels that hold the index blocks the LUN that holds them erases the index blocks as well.
+Frames are logged only after the preparation. Every later erase is an erase ahead, and at most one erase ahead is in
+flight per channel, counting an erase descriptor that is still in the descriptor FIFO.
 
 Program failure
 ---------------
@@ -134,8 +135,7 @@ the following for that channel:
 * Every page that is Issued goes back to Waiting. It is dispatched again to a fresh flash page with a new attempt
   number, as a pair if its partner is also waiting.
 * Every block whose erase was in flight becomes dirty again. It is erased again, with a new attempt number, before
-  it can enter the pool. After a power fail only a first erase is repeated, because no erase ahead starts after a
-  power fail.
+  it can enter the pool. After a power fail it is not erased again, because no erase starts after a power fail.
 * Every page read that was in flight is issued again from the same flash address into the same ring slot, with a
   new attempt number.
 
@@ -184,19 +184,20 @@ Power fail
 
 When the power-fail input asserts, the manager does the following:
 
-1. The ports stop accepting frames, and no erase ahead starts. An erase ahead already in flight is aborted with
-   RESET LUN (FAh) to its LUN, so that the fixed LUN rotation is not held up for up to 6 ms (Budgets, Power fail).
-   The aborted block pair stays out of the erased pool. It is erased again before use in a later recording. First
-   erases run to their end, and the index blocks and the first block of a LUN with a page before the flush end are
-   still erased, so that the flush and the closing index have erased pages from the first frame of a recording on.
+1. The ports stop accepting frames, and no erase starts. An erase ahead already in flight is aborted with RESET LUN
+   (FAh) to its LUN, so that the fixed LUN rotation is not held up for up to 6 ms (Budgets, Power fail). The aborted
+   block pair stays out of the erased pool. It is erased again before use in a later recording. Every LUN still holds
+   its reserve, and the index blocks were erased in the preparation. A power fail in the preparation ends the
+   recording with no page once the erases in flight have ended.
 2. The log writer finishes the record that it is writing, pads the open page and closes it. If the ring is full
    there is no open page.
 3. The flush end is set 256 pages after the first page that has not been dispatched yet. Every closed page before
    the flush end is dispatched as usual. A page whose partner is at or after the flush end goes out alone as a
    single-plane program. A page at or after the flush end is neither dispatched nor retried.
-4. A failed program and a reset during the flush are handled as above. If a page must be programmed again and its
-   LUN has no erased page left, the flush end moves down to that page, because no erase ahead may start and the
-   closing index cannot pass the page anyway.
+4. A failed program and a reset during the flush are handled as above, and the page goes to the reserve of its LUN.
+   If a page must be programmed again and its LUN has no reserve left, which takes a second failure or reset on that
+   LUN, the flush end moves down to that page, because no erase may start and the closing index cannot pass the page
+   anyway.
 5. When every page before the flush end is Done, or the deadline passes, the closing index is programmed to the
    index blocks on two channels, and WP# is asserted.
 
@@ -245,11 +246,13 @@ pages of one channel wait in the ring together, and a ring slot is reused while 
 Model           Contents
 ==============  =========================================================================================
 log_messages    Messages between the manager, two channels (descriptor FIFO, page path through the
-                encoder, controller, completion FIFO, read return path) and the flash. Record start: 5
-                pages, ring of 3, 4 blocks of 2 rows per channel, queues of 2, up to 2 faults among program
-                failure, erase failure, ecc_clk side reset and onfi_clk side reset, power fail at any time,
-                flush limit of 1 page, closing index written or lost. Replay start: 4 pages on flash, ring of
-                3, up to 2 resets. A message that a state does not expect is an error.
+                encoder, controller, completion FIFO, read return path) and the flash. Record start: a
+                preparation in which each channel erases its reserve and its spare, then 5 pages, ring of
+                3, 4 blocks of 2 rows per channel, two erased blocks kept ahead of the open block, queues
+                of 2, up to 2 faults among program failure, erase failure, ecc_clk side reset and onfi_clk
+                side reset, power fail at any time, a write of idle during the preparation, flush limit of
+                1 page, closing index written or lost. Replay start: 4 pages on flash, ring of 3, up to 2
+                resets. A message that a state does not expect is an error.
 log_dispatch    The manager pipeline of the previous section, cycle by cycle, with the page table, write
                 points, release pointer, reset walk and descriptor credits. Two channels, 4 pages, ring of
                 3, 6 rows per channel in blocks of 2, queues of 2, up to 2 faults.
@@ -261,6 +264,11 @@ The models check these properties. Those marked (messages) are checked by the me
   programmed twice without an erase, nor after a later page of its block (messages), and a block is never in the
   pool while it holds data (messages). At most one erase is in flight per channel, which has one LUN in the model,
   counting descriptors in the FIFO (messages).
+* Preparation and power fail: no page is logged before the preparation ends, no channel takes an erase descriptor
+  after power fail or after a write of idle during the preparation, and either of them during the preparation ends
+  the recording with no page and no closing index (messages).
+* Reserve: after at most one fault, a page that must be programmed again always finds an erased block on its channel
+  (messages). This is checked at every instant of a recording, not only in the power-fail flush.
 * Data: every clean flash page holds the data of the page named in its header, an acknowledged page has a clean copy
   at its flash address, and the closing index never names a record whose last page has no clean copy (messages).
 * Order: pages are released and consumed in page order, and replay ends at the record that the index names
@@ -269,9 +277,10 @@ The models check these properties. Those marked (messages) are checked by the me
   recording or of the replay can still be reached, and no state other than the end has no way out.
 
 Each model also names situations that its run must reach, as covers: for example a stale completion that is ignored, a
-repeated read that sets the present bit, a flush that ends at a page it cannot program, a first erase started after
-power fail, and a closing index after a page that holds no record end. A cover that is never reached fails the run, so a
-model cannot pass by never getting to the case it is meant to check. The counts are recorded in runs/murphi.md.
+repeated read that sets the present bit, a flush that ends at a page it cannot program, a power fail during the
+preparation, a page dispatched again to the reserve in the flush, and a closing index after a page that holds no record
+end. A cover that is never reached fails the run, so a model cannot pass by never getting to the case it is meant to
+check. The counts are recorded in runs/murphi.md.
 
 Results
 ~~~~~~~
@@ -279,14 +288,15 @@ Results
 ===================  ============  ==========  ======
 Run                  States        Rules       Time
 ===================  ============  ==========  ======
-log_messages         2,174,665     7,332,465   60 s
-log_dispatch         3,390,805     9,587,696   78 s
+log_messages         3,616,761     11,110,668  89 s
+log_dispatch         3,390,805     9,587,696   83 s
 ===================  ============  ==========  ======
 
 Both runs end with no error, no deadlock and every liveness constraint proved. Each rule that the models found or
 confirmed is taken back once in a planted run, which ``make model`` repeats every time, and the run must stop on the
-error that the rule prevents. Each counterexample is also a directed test for the top-level testbench in
-tests/cases/log_protocol.
+error that the rule prevents. The counterexamples of LP-01 to LP-11 are also directed tests for the top-level
+testbench in tests/cases/log_protocol. They were written from traces of the protocol before the preparation, and the
+four rules of the preparation and the reserve have no directed test there yet.
 
 ==========================================================  ================================  ===============================================================  ========
 Rule                                                        Planted run                       Error without the rule                                           Scenario
@@ -302,28 +312,54 @@ Interlock on the ring slot                                  dispatch_no_interloc
 Interlock on the ring slot                                  dispatch_no_page_interlock        ring page overwritten while a program of it is in flight         LP-09
 Interlock on the channel                                    dispatch_no_channel_interlock     flash page programmed twice without erase                        LP-10
 Index names the last record whose final byte is in the run  messages_index_by_start           closing index names a record whose tail page was not programmed  LP-11
+No page is logged before the preparation ends               messages_log_before_preparation   page logged before the preparation ended                         none
+Two erased blocks kept ahead of the open block              messages_one_erased_block         a retry finds an erased block after at most one fault            none
+Erases not yet taken withdrawn at power fail                messages_no_erase_withdrawal      erase started after power fail                                   none
+Erases not yet taken withdrawn at a stop in preparation     messages_stop_keeps_erases        erase started after a stop in the preparation                    none
 ==========================================================  ================================  ===============================================================  ========
+
+With one erased block kept ahead, as before the preparation, the shortest trace closes page 0, the power fails, page 0
+is dispatched to the only erased block of its channel, and an ecc_clk side reset cuts that program. No erase may
+start, so the page has nowhere to go after one fault. The model of the earlier protocol, with its first erases, fails
+the same check with a failed program in place of the reset.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Records are not merged from ports. The record layout is fixed, and it includes a record that covers a whole page,
   so that one page holds no record end. The index rule is checked for every release pointer the runs reach.
-* LUN interleave is not modelled. Each channel runs one operation at a time, taken from its descriptor FIFO or its
-  page path in either order.
+* LUN interleave is not modelled. Each channel has one LUN and runs one operation at a time, taken from its
+  descriptor FIFO or its page path in either order. The preparation therefore erases the reserve and the spare of
+  each channel one after the other, and the limit of one erase ahead per channel is also the limit per LUN.
+* The index blocks are not modelled, so their erase in the preparation and a failed index erase are not checked.
 * A two-plane program passes or fails as a whole. A failure of one plane only is not modelled.
 * The closing index is programmed in one step and either lands or is lost. Its own program, failure and reset are
-  not modelled.
+  not modelled, nor are the two empty release checks that come before it.
 * Time is not modelled, so the power-fail deadline is not modelled. It can only end the flush earlier, and the index
   rule holds at every release pointer.
-* At most two faults occur in one run. A run with three faults and 5 blocks per channel explored 34.4 million states
-  in 354 s with no safety error, but its liveness proof had not finished after 1,500 s, so it is not part of
-  ``make model`` and its result is not counted.
+* At this size no channel fills a block without a fault, so the runs never open the reserve at a block boundary in
+  steady state. At a boundary the model opens the reserve whether or not the spare is erased, as the manager does.
+  With blocks of one row, the spare of channel 0 was not yet erased when the power failed, the next boundary in the
+  flush opened the reserve, and one reset then failed the reserve check. The manager relies on time here: two block
+  boundaries of one LUN are a block pair of 256 rows apart, which takes about 1.07 s at 250 MB/s (238 rows per
+  second per LUN), while the spare's erase ends at most 24 ms after the first boundary (its own erase behind those of
+  the three other LUNs of the channel, at the assumed 6 ms), or 30 ms after one failed erase. The models do not
+  check this margin.
+* The model closes the open block of a channel when the manager takes a reset notice that gives up a page, while the
+  manager closes it when the cut pair is dispatched again. Taking the rule back gives no error at this size, because
+  the next row of the open block is erased as well.
+* At most two faults occur in one run. A run with three faults and 5 blocks per channel, of the protocol before the
+  preparation, explored 34.4 million states in 354 s with no safety error, but its liveness proof had not finished
+  after 1,500 s. It is not part of ``make model``, its result is not counted, and it was not repeated for the
+  preparation.
 * Attempt numbers do not wrap in the models, because no page is retried more than twice.
-* The pipeline model has no two-plane pairs, erase-ahead or bad-block table. It dispatches single pages and retires a
-  block by moving the write point to the next block. Its channels program or fail a page in one step.
+* The pipeline model has no two-plane pairs, erases, pool or bad-block table. It dispatches single pages and retires a
+  block by moving the write point to the next block. A page given up by the reset walk is dispatched again at the
+  write point, not at the start of the next block. Its channels program or fail a page in one step.
 * Offload, the record walker's header checks and uncorrectable sectors are outside the protocol and are not
   modelled.
 * The abort of a running erase at power fail with RESET LUN is not modelled. The message model lets that erase run to
-  its end, and it treats an erase interrupted by a reset after power fail as never repeated, which is the state the
-  abort leaves.
+  its end, and its block can then enter the pool, which the abort would not allow. A development run that keeps such
+  a block out of the pool found no error either. The model treats an erase interrupted by a reset after power fail as
+  never repeated, which is the state the abort leaves. An erase descriptor that no channel has taken is withdrawn at
+  power fail, as in the manager.

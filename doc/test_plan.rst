@@ -131,11 +131,14 @@ Unit and model tests
        LP-07, LP-10 and LP-11 (swept), mode rules, WP#, the closing index and the counters. LP-08 and LP-09 hold by
        construction, because the manager has one request in flight at a time
      - no program of a page that is not erased, no read of a page that holds no page, at most one erase ahead in flight
-       per channel, no first erase aborted, closing index and counters as predicted
+       per channel, no erase of the preparation aborted, no erase presented after power fail, two erased block pairs
+       on every LUN at record_start, a reserve whenever a LUN fills its open pair or a program fails, the run after
+       power fail with one failed program reaching the flush end, closing index and counters as predicted
      - CI
-     - exists and passes (designer's self-check). 21 passed, 0 failed on each of seeds 1 to 3 (``make
-       manager-selfcheck`` at 813a83b), among them first_erases, a power fail at eight instants of a recording's
-       first erases
+     - exists and passes. The designer's self-check, whose preparation, reserve and power-fail scenarios (prepare,
+       prepare_erase_fail, prepare_stop, pfail_retry, slow_erase) were written apart from the RTL. 25 passed, 0
+       failed on each of seeds 1 to 3 (``make manager-selfcheck`` at 68aa9f5); on aa5f2b8 seed 1 gives 1 passed, 24
+       failed
    * - FLASH-SELF
      - the flash channel's designer self-check against its own ONFI target model: power-up bus cycles, the address
        cycles of every command, RESET LUN during an erase, a two-plane program and a read
@@ -157,8 +160,8 @@ Unit and model tests
      - no error, no deadlock and no invariant violation, each model within 5 minutes (rumur, C compiled with -O2
        -mcx16); every counterexample becomes a top-level test
      - model
-     - exists and passes. ``make model``: 12 passed, 0 failed, both models without error or deadlock in 65 and 94 s,
-       every planted model caught (runs/murphi.md)
+     - exists and passes. ``make model``: 16 passed, 0 failed, both models without error or deadlock in 89 and 83 s,
+       every planted model caught, on the models of the preparation and the reserve (runs/murphi.md)
 
 LINT fails its criterion although its CI step passes, because the step fails only on an error. FIFO-TB, SDRAM-TB and
 FLASH-TB were written apart from the design of their units. LOG-SELF, MANAGER-SELF and FLASH-SELF are the designers'
@@ -248,22 +251,67 @@ the log protocol cases, run with ``make test-top-long`` outside CI.
    * - TOP-PFAIL
      - power fail with an erase running on every channel on the LUN due for the next pair, one failed program, a page
        without a partner, and a frame that straddles the last page flushed; reduced to 3 pages per channel
-     - no erase ahead starts after power fail and never more than one erase ahead per channel; no first erase aborted;
-       the closing index on two channels names the
-       last frame whose bytes all lie in programmed pages; after restart, replay returns every frame up to it and no
-       later one; WP# asserted at the end
+     - no erase taken more than 16 sys_clk cycles (ISSUE_CYCLES) after the manager sees power fail, never more than one
+       erase ahead per channel, and no erase of the preparation aborted (all three checked in every scenario); the
+       closing index on two channels names the last frame whose bytes all lie in programmed pages; after restart,
+       replay returns every frame up to it and no later one; WP# asserted at the end
      - CI
-     - exists and fails, a listed known failure. power_fail passes 3,877 checks in the top-level run of d21370b, among
+     - exists and fails, a listed known failure. power_fail passes 4,026 checks at dbeb6f7, among
        them the flush, WP#, the closing index on channels 0 and 1 and the replay of the run, and fails 3 after the power
        cycle because the power-up index read is not built. The erase on every channel, the failed program and the page
        without a partner are not built yet
    * - TOP-PFAIL-EARLY
-     - power fail at 60, 150 and 230 µs into a line-rate recording whose flash erases a block pair in 100 µs, so that
-       the index pair and the first pairs of the LUNs are still being erased
-     - every closed page programmed and named by the closing index (PAGES_CLOSED = PAGES_PROGRAMMED = the run), WP#
-       within 20 ms, and the replay of the run equal to the reference
+     - power fail 150 µs after the record write, in the preparation, and then 10, 40 and 120 µs after MODE reads record
+       in a line-rate recording whose flash erases a block pair in 100 µs
+     - in the preparation, as TOP-PFAIL-PREPARE; after MODE reads record, every closed page programmed and named by the
+       closing index (PAGES_CLOSED = PAGES_PROGRAMMED = the run), WP# within 20 ms, and the replay of the last run
+       equal to the reference
      - CI
-     - exists and passes (pfail_early, 3,518 checks in the top-level run of d21370b); failed 15 checks on 2785394
+     - exists and passes (pfail_early, 1,655 checks at dbeb6f7); on aa5f2b8 it fails 12 checks,
+       among them PAGES_CLOSED 5 after the power fail in the preparation and 3 erases taken up to 12,254 cycles after
+       power fail
+   * - TOP-PFAIL-PROGRAM-FIRST
+     - programs of 40 µs and erases of 30 µs (``+onfi_erase_time_scale``), frames of 600 to 1,522 bytes at 65% of line
+       rate on every port, the program of page 2 (channel 2, LUN 0, block 0, page 0) failing, power fail once pages 0 to
+       3 are closed
+     - page 2 programmed again on another block pair of LUN 0 of channel 2; every closed page programmed,
+       PAGES_PROGRAMMED = PAGES_CLOSED, LAST_PAGE = PAGES_CLOSED - 1, STATUS with power fail seen and closing index
+       written, MODE idle, WP# within 20 ms of the pin; the replay of the run equal to the reference
+     - CI
+     - exists and passes (pfail_program_first, 780 checks at dbeb6f7; page 2 programmed again in
+       block 2, WP# 1.24 ms after the pin); on aa5f2b8 it fails 5 checks, with a run of 2 of 5 closed pages
+   * - TOP-PFAIL-FIRST-ERASE
+     - the erase of LUN 0 blocks 2 and 3 failing on channel 0, and in a second run on channel 1, at the assumed times
+       (6 ms erase, 1.6 ms program); 12 frames of 600 to 1,522 bytes per port at 65% of line rate; power fail 300 µs
+       after MODE reads record
+     - MODE reads record only after the failed erase was repeated on another block pair; every closed page programmed
+       and named by the closing index within 20 ms of power fail; the replay of the run equal to the reference
+     - long list
+     - exists and passes on dbeb6f7 (pfail_first_erase_ch0 and _ch1, 636 checks each, 23 minutes): the erase failed
+       12.0 ms and was repeated 18.0 ms after the write, MODE read record after 24.0 ms, and the closing index was
+       written 3.95 ms after power fail. On aa5f2b8 channel 0 fails 10 checks (no page programmed and no closing index) and channel 1 fails 6
+       (a run of 1 of 4 closed pages)
+   * - TOP-PFAIL-AHEAD-RETRY
+     - programs of 40 µs and erases of 3.6 ms, frames of 600 to 1,522 bytes at 65% of line rate; power fail as soon as a
+       LUN erases ahead with the plane 0 page of its next pair closed, with that pair's program set to fail
+     - the aimed case reached (counted, a run without it fails); the erase ahead aborted with one RESET LUN; the pair
+       programmed again at page 0 of another block pair of the LUN; every closed page programmed and named by the
+       closing index; the replay of the run equal to the reference
+     - long list
+     - exists and passes on dbeb6f7 (pfail_ahead_retry, 8,243 checks, 18 minutes): power fail
+       2.08 ms into the erase ahead of channel 0 LUN 0 with page 64 closed, page 64 failed in block 2 page 1 and
+       passed in block 4 page 0, WP# 1.51 ms after the pin. On aa5f2b8 the aimed case is reached on channel 0 LUN 1
+       and the run ends at 80 of 105 closed pages
+   * - TOP-PFAIL-PREPARE
+     - power fail 60 and 250 µs and a write of idle 120 and 270 µs after the record write, while the preparation erases
+       (100 µs a block pair), with frames arriving from the write on; then a recording
+     - during the preparation MODE idle with BUSY set and a replay request refused; after the stop no erase taken,
+       every erase already taken ended without RESET LUN, WP# asserted and MODE idle with BUSY clear within 20 ms,
+       LAST_PAGE all ones, no page closed or programmed, no closing index; the next recording and its replay equal to
+       the reference
+     - CI
+     - exists and passes (pfail_prepare, 2,374 checks at dbeb6f7; WP# 52 to 105 µs after the
+       stop); on aa5f2b8 it fails 43 checks, because logging starts at the write
    * - TOP-PFAIL-GLITCH
      - power_fail_n low for 4 ns around one sys_clk edge during a recording, then a 1 µs pulse in a second one
      - the 4 ns pulse ignored (MODE record, no power fail in STATUS, the recording correct after a normal stop); the
@@ -309,14 +357,6 @@ the log protocol cases, run with ``make test-top-long`` outside CI.
      - CI
      - exists and passes (stop_jabber, 2,902 checks in the top-level run of 813a83b); on cb795e8 the stop does not end
        (MODE reads record 1,490 µs after the idle write, then the scenario times out)
-   * - TOP-PFAIL-ERASE-LATE
-     - the first spare erase of LUN 0 of channel 1 failed, power fail 200 µs after the record request, flash at the
-       assumed times (6 ms erase)
-     - no erase taken later than FLUSH_DEADLINE - ERASE_CUTOFF + 16 cycles after the manager sees power fail (checked
-       in every scenario); the closing index within 20 ms, naming a run of one page
-     - long list
-     - exists and passes (pfail_erase_late, 411 checks, 14.6 minutes, at 813a83b); on cb795e8 an erase is retried
-       11.8 ms after power fail (3 checks failed), and on eb56c4f no closing index is written (5 failed)
    * - TOP-REPLAY-MID
      - replay started mid-recording, where long frames precede shorter, later-stamped ones across a page boundary
      - the first frame sent is the first whose stamp reaches the start time; none earlier; none missing after it
@@ -399,18 +439,18 @@ Synthesis, place and route, routed checks
        allow-fail or allow-unconstrained option
      - every clock met, setup and hold, on the committed seed and on at least one other; all four results reported
      - release
-     - exists and fails. Router1 routes 813a83b on seeds 1 to 8; sys_clk reaches 94.63 to 104.96 MHz against 125 on
-       every seed (101.47 on the committed seed 6), one receive clock misses on seeds 5, 7 and 8, every other clock
-       and hold are met (runs/image-fifth.md)
+     - exists and fails. Router1 routes 68aa9f5 on seeds 1 to 8; sys_clk reaches 90.24 to 108.97 MHz against 125 on
+       every seed (106.13 on the committed seed 7), a receive clock misses on seed 3 and ecc_clk on seed 8, every other
+       clock and hold are met (runs/image-sixth.md)
    * - SKEW-ROUTED
      - a script that reads the routed delays of each port's Gray-coded time base bits, its RXC insertion and the
        routes of the epoch bits into each port's epoch register
      - spread of the four ports' sampling instants over the 4 Gray bits at most 4.0 ns; every Gray route at most
        7.0 ns; every epoch route at most 8.0 ns
      - release
-     - exists and passes on all eight seeds of 813a83b (``make skew-check``, 3 passed on each). On the committed seed 6
-       the spread is 1.503 ns over the 4 Gray bits, the longest Gray route 1.416 ns and the longest epoch route
-       1.591 ns (runs/image-fifth.md). The self-test passes a good dump and rejects a 5 ns spread, 9 ns Gray routes, a
+     - exists and passes on all eight seeds of 68aa9f5 (``make skew-check``, 3 passed on each). On the committed seed 7
+       the spread is 1.373 ns over the 4 Gray bits, the longest Gray route 1.670 ns and the longest epoch route
+       1.982 ns (runs/image-sixth.md). The self-test passes a good dump and rejects a 5 ns spread, 9 ns Gray routes, a
        9 ns epoch route and a dump without its unit (``make routed-checks-selftest``)
    * - ONFI-PHASE-ROUTED
      - a script that reads the routed delays of all eight channels' strobe paths and of every path between the ONFI
@@ -419,19 +459,19 @@ Synthesis, place and route, routed checks
        release paths of one strobe within ±0.7 ns; every dq_launch path X within X ≤ 2.4 + 0.6 S and
        X ≥ (S − 4.4) / 0.6; onfi_clk to onfi_strobe_clk at most 8.1 ns; onfi_capture_clk to onfi_clk at most 4.6 ns
      - release
-     - exists; passes on seed 6 of 813a83b (80 passed) and fails on the other seven seeds on the pull and release
-       match of one or two strobes (up to +1.38 ns, channel 3 RE# of seed 4). On the committed seed 6, S is 3.16 to
-       4.82 ns, the match within −0.30 to +0.56 ns, X at most 3.96 ns, toggle to pull at most 1.21 ns and capture at
-       most 2.64 ns (runs/image-fifth.md). Minimum paths between the ONFI clocks are not
+     - exists; passes on seeds 2, 5 and 7 of 68aa9f5 (80 passed) and fails on the other five on the pull and release
+       match of one to three strobes (up to +0.97 ns, channel 3 RE# of seed 4), and on seed 8 on a capture path
+       (4.78 ns). On the committed seed 7, S is 3.60 to 4.91 ns, the match within +0.04 to +0.52 ns, X at most 4.27 ns,
+       toggle to pull at most 1.23 ns and capture at most 2.71 ns (runs/image-sixth.md). Minimum paths between the ONFI clocks are not
        checked. The self-test rejects each bad dump of "Checks seen to fail"
    * - BRIDGE-ROUTED
      - the bridge's post-route check run on the image: I/O-cell packing of every bridge pin register, PLL sites and
        feedback, the half-cycle paths from the RXF# and TXE# samples, and the PLL phase against the window left by B3
      - every line passes; half-cycle paths at most 8.33 ns
      - release
-     - exists and passes on all eight seeds of 813a83b (26 passed each). On seed 6 the half-cycle paths reach 5.56 ns,
+     - exists and passes on all eight seeds of 68aa9f5 (26 passed each). On seed 7 the half-cycle paths reach 5.43 ns,
        B3 is 1.437 ns and the phase of CPHASE 18 and FPHASE 7 (−0.208 ns) is the step nearest the middle of its
-       −0.842 to +0.433 ns window (runs/image-fifth.md)
+       −0.842 to +0.433 ns window (runs/image-sixth.md)
    * - CDC-ROUTED
      - a script that reads every path between two asynchronous clocks in the routed design
      - every path starts at a register, ends at a synchronizer's first stage or a dual-clock RAM, is listed in the
@@ -448,7 +488,7 @@ Synthesis, place and route, routed checks
      - ecppack of the routed design of the committed seed
      - the bitstream packs (it is not committed)
      - release
-     - exists and passes. ecppack packs the routed seed 6 of 813a83b into 2,282,379 bytes (runs/image-fifth.md)
+     - exists and passes. ecppack packs the routed seed 7 of 68aa9f5 into 2,284,697 bytes (runs/image-sixth.md)
 
 Release runs in simulation
 --------------------------

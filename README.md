@@ -45,9 +45,9 @@ link to a folder outside the checkout if you want results to survive a new check
 
 ## Targets
 
-Image figures come from the synthesis of commit 813a83b and its place and route on eight seeds with the flow of
-commit 0149c15 (runs/image-fifth.md); the commits after it change documents, the committed seed and run records
-only.
+Image figures come from the synthesis of commit 68aa9f5 and its place and route on eight seeds with the flow of
+commit 0149c15 (runs/image-sixth.md); the commits after it change tests, documents, the committed seed and run
+records only.
 
 | Target | Status | Figure and run |
 |---|---|---|
@@ -55,23 +55,23 @@ only.
 | BCH t = 24 over GF(2^14), bit-exact model | met | 4,313 model checks; 1e-15 sector failure rate at raw BER 3.35e-4 (runs/bch-montecarlo.md) |
 | Decoder at most 1,474 ecc_clk cycles per codeword | met | 1,427 cycles with every sector at 24 errors (`make bch-throughput`, `make bch-tb`) |
 | Encoder and decoder a third faster than 90 MHz out of context | met | encoder 248.6 to 266.1 MHz, decoder 160.8 to 166.6 MHz on 4 seeds, no hold violation (runs/ooc-bch.md) |
-| Log protocol model-checked | met | two Murphi models, no error or deadlock (runs/murphi.md) |
+| Log protocol model-checked | met | two Murphi models of the preparation and the reserve, no error or deadlock, `make model` 16 passed at dbeb6f7 (runs/murphi.md) |
 | 250 MB/s sustained to flash and 350 MB/s bursts for 250 ms, shown by full-length runs | open | derived in doc/budgets.rst (Rates): 680.8 MB/s of SDRAM load against 700 MB/s, 45.4 MB backlog in the 64 MiB ring; the full-length run FULL-RATE is not built, so no run shows the rates |
 | SDRAM efficiency at least 70% | met in the unit | 92% with writer and reader together (runs/ooc-sdram.md, designer's self-check) |
-| Image within 75% of 83,640 LUTs | met | 60,494 LUT positions, 72.3% at 813a83b (runs/image-fifth.md); was 95% at 5d1047c and 106% at 97483b0 |
-| Block RAMs about 140 (estimate) | figure | 153 of 208; FIFOs and tables moved from LUT RAM and flip-flops into block RAM (runs/image-fifth.md) |
-| Every clock met on the committed seed and one of three others | open | routed with router1 on eight seeds of 813a83b: sys_clk 94.63 to 104.96 MHz against 125 on every seed, 101.47 MHz on the committed seed 6; every other clock met on seeds 1 to 4 and 6, one receive clock missed on seeds 5, 7 and 8; hold met on all (runs/image-fifth.md) |
-| The bitstream packs | met | 2,282,379 bytes from the routed seed 6 of 813a83b (runs/image-fifth.md) |
-| Stamps of the four ports within 16 ns | met in simulation and in the routed delays | 8 ns worst spread of simultaneous SFDs (`make test-top`, rec_replay and stamp_skew); `make skew-check` passes on all eight seeds of 813a83b, spread 1.503 ns on seed 6 (limit 4 ns), Gray routes at most 1.416 ns, epoch routes at most 1.591 ns (runs/image-fifth.md) |
-| Replay within 1 µs of recorded spacing | met in simulation | 0.0 ns worst start error in rec_replay and backpressure, on time in replay_mid, replay_again and replay_wrap (top-level run of 813a83b) |
-| ONFI strobe and DQ pin paths, ONFI clock crossings within their limits on every channel | met on the committed seed | `make phase-check` passes 80 checks on seed 6 of 813a83b; the other seven seeds miss the 0.7 ns pull and release match on one or two strobes, by up to 0.68 ns (runs/image-fifth.md) |
-| Bridge routed check on the image (PLL sites, I/O cells, half-cycle paths, phase from B3) | met | `make bridge-routed-check` passes 26 checks on all eight seeds of 813a83b; B3 1.437 ns keeps CPHASE 18 and FPHASE 7; half-cycle paths at most 5.56 ns on seed 6 (limit 8.33 ns) |
-| Power-fail flush of 4 MB and closing index within 20 ms | budget and reduced simulation; missed after a failed first erase on LUN 0 of channel 0 or 1 | 19.10 ms worst case in steady state and 17.20 ms at the start of a recording, on assumed figures; with one failed first erase every closing index within 17.68 ms, but a shorter run for a power fail within 11.45 ms of the record request (doc/budgets.rst, `make power-fail-budget` at a43f94e); flush and closing index pass the power_fail, pfail_early, stop_jabber and pfail_erase_late scenarios at reduced geometry (813a83b) |
-| No unknown control output after reset (four-state Icarus run of the netlist) | met | 228 passed, 0 failed on the netlist of 813a83b (runs/netlist-4state.md), with the ONFI bus engine starting from initial values instead of a reset |
+| Image within 75% of 83,640 LUTs | met | 60,856 LUT positions, 72.8% at 68aa9f5 (runs/image-sixth.md); was 95% at 5d1047c and 106% at 97483b0 |
+| Block RAMs about 140 (estimate) | figure | 154 of 208; FIFOs and tables moved from LUT RAM and flip-flops into block RAM, one more for the LUN table's reserve (runs/image-sixth.md) |
+| Every clock met on the committed seed and one of three others | open | routed with router1 on eight seeds of 68aa9f5: sys_clk 90.24 to 108.97 MHz against 125 on every seed, 106.13 MHz on the committed seed 7; every other clock met on seeds 1, 2 and 4 to 7, one receive clock missed on seed 3 and ecc_clk on seed 8; hold met on all (runs/image-sixth.md) |
+| The bitstream packs | met | 2,284,697 bytes from the routed seed 7 of 68aa9f5 (runs/image-sixth.md) |
+| Stamps of the four ports within 16 ns | met in simulation and in the routed delays | 8 ns worst spread of simultaneous SFDs (`make test-top`, rec_replay and stamp_skew); `make skew-check` passes on all eight seeds of 68aa9f5, spread 1.373 ns on seed 7 (limit 4 ns), Gray routes at most 1.670 ns, epoch routes at most 1.982 ns (runs/image-sixth.md) |
+| Replay within 1 µs of recorded spacing | met in simulation | 0.0 ns worst start error in rec_replay and backpressure, on time in replay_mid, replay_again and replay_wrap (top-level run of dbeb6f7) |
+| ONFI strobe and DQ pin paths, ONFI clock crossings within their limits on every channel | met on the committed seed | `make phase-check` passes 80 checks on seed 7 of 68aa9f5, and on seeds 2 and 5; the other five seeds miss the 0.7 ns pull and release match on one to three strobes, by up to 0.27 ns, and seed 8 a capture path by 0.18 ns (runs/image-sixth.md) |
+| Bridge routed check on the image (PLL sites, I/O cells, half-cycle paths, phase from B3) | met | `make bridge-routed-check` passes 26 checks on all eight seeds of 68aa9f5; B3 1.437 ns keeps CPHASE 18 and FPHASE 7; half-cycle paths at most 5.43 ns on seed 7 (limit 8.33 ns) |
+| Power-fail flush of 4 MB and closing index within 20 ms | met in the budget and in reduced simulation, with one failed program, failed erase or channel reset at any instant | 19.10 ms worst case in steady state and 17.50 ms from the start of logging, with one failed program at every program of the flush and no run cut short; 19.95 ms bound with the deadline moved by a failure; a failed first erase only delays logging (doc/budgets.rst, `make power-fail-budget` at 68aa9f5). Flush and closing index pass pfail_early, pfail_program_first, pfail_prepare and stop_jabber (CI) and pfail_first_erase_ch0, _ch1 and pfail_ahead_retry (long list) at reduced geometry (dbeb6f7); PFAIL-FULL at full size is not built |
+| No unknown control output after reset (four-state Icarus run of the netlist) | met | 228 passed, 0 failed on the netlist of 68aa9f5 (runs/netlist-4state.md), with the ONFI bus engine starting from initial values instead of a reset |
 | Every planted fault caught by CI | met | 6 of 6 active rows caught, m03 equivalent (`make mutation-check`, doc/mutation.rst) |
 
 Units out of context, a third above their clocks (each unit's run record in runs/), and their LUT positions in the
-image of 6bcb828 (the image of 813a83b has 64 fewer in all):
+image of 6bcb828 (the image of 68aa9f5 has 298 more in all):
 
 | Unit | Goal | Result | LUT positions in the image |
 |---|---|---|---|
@@ -81,20 +81,22 @@ image of 6bcb828 (the image of 813a83b has 64 fewer in all):
 | Bridge and register file | 80 MHz usb_clk, 167 MHz sys_clk | met on 4 seeds (register file 184.6 to 193.1 MHz) | 1,802 with the time base and others |
 | BCH encoder | 120 MHz | met, 248.6 to 266.1 MHz | in the flash channels |
 | BCH decoder | 120 MHz | met, 160.8 to 166.6 MHz | 17,170 for four |
-| Flash manager | 167 MHz | missed, 119.7 to 128.2 MHz on 4 seeds at 813a83b (120.8 to 129.9 MHz at d21370b); seeds 1, 2 and 4 also miss 125 MHz | 5,552 |
+| Flash manager | 167 MHz | missed, 116.9 to 130.4 MHz on 4 seeds at 68aa9f5 (119.7 to 128.2 MHz at 813a83b); seeds 1, 2 and 4 also miss 125 MHz | 5,552 |
 | Flash channel | 167 MHz sys_clk, 133 MHz onfi_clk, 120 MHz ecc_clk | met on 2 seeds at eb56c4f (182.2 and 177.9 MHz for the slowest clock) | 21,464 for eight |
 
 ## Known issues
 
-- sys_clk misses 125 MHz in the routed image: 101.47 MHz on the committed seed 6 of 813a83b and 94.63 to 104.96 MHz
-  on the other seven, where one receive clock also misses on seeds 5, 7 and 8. The worst path of six seeds runs from
-  the bridge's FIFO reset flags through the engine's link_reset gate into its burst counter; on the others it runs
-  between the channels' movers or from the SDRAM reset copy, about four fifths routing in every case
-  (runs/image-fifth.md). Registering sdram_ready removed the path that was worst on three seeds of 615de62. Router2
+- sys_clk misses 125 MHz in the routed image: 106.13 MHz on the committed seed 7 of 68aa9f5 and 90.24 to 108.97 MHz
+  on the other seven, where a receive clock also misses on seed 3 and ecc_clk on seed 8. The worst path of five
+  seeds runs from the bridge's FIFO reset flags through the engine's link_reset gate; on the others it runs from the
+  stamp index through the engine's completion take into a channel mover, from the engine's LUN table write, or from
+  a port's transmit FIFO, about four fifths routing in every case (runs/image-sixth.md, runs/image-fifth.md).
+  Registering sdram_ready removed the path that was worst on three seeds of 615de62. Router2
   does not converge on this design (five runs stalled at 7,000 to 12,000 overused wires, 80% of them on the
   decoders' Chien nets, runs/image-third.md), so `make pnr` uses router1, which took 28 to 44 minutes per seed.
-- The ONFI phase check passes on the committed seed 6 but fails the 0.7 ns pull and release match of one or two
-  strobes on each of the other seven seeds of 813a83b (up to +1.38 ns): the two registers run on different clocks,
+- The ONFI phase check passes on the committed seed 7 and on seeds 2 and 5 of 68aa9f5, but fails the 0.7 ns pull
+  and release match of one to three strobes on the other five (up to +0.97 ns), and seed 8 also a capture path by
+  0.18 ns: the two registers run on different clocks,
   so they sit in different tiles, and no constraint places them, so the match depends on the seed.
   flow/pin_places.py, which places each release register in the tile next to its gate, was run with seeds 1 to 4
   on the netlist of 615de62: it made the match worse (three or four strobes failed, the release paths now the
@@ -105,22 +107,20 @@ image of 6bcb828 (the image of 813a83b has 64 fewer in all):
   CI. backpressure runs its flash at a fifth of the assumed times in CI so that it ends within the 900 s scenario
   time-out; the same scenario at the assumed times is in `tests/cases/top/long.txt` (it passed once, in about 25
   minutes).
-- The long list (`make test-top-long`, outside CI) was not run as a whole on 813a83b; lp07, lp10 and
-  pfail_erase_late pass on it (runs/top-scenarios.md). lp07 had timed out in its replay because the decoder side
-  missed a buffer restart during a decoder stall (mended in eb56c4f); lp10 had not got two pairs in flight at its
-  reset and now runs its flash at 0.05 of the assumed times and checks that precondition. pfail_erase_late takes about
-  15 minutes and is outside CI for that reason.
+- The long list (`make test-top-long`, outside CI) was not run as a whole. On dbeb6f7 its power-fail scenarios
+  (pfail_first_erase_ch0, _ch1 and pfail_ahead_retry, 18 to 23 minutes each, runs/top-scenarios.md) and lp01 to
+  lp10 pass; stamp_skew_1000, rxc_loss_all and backpressure_real were not run.
 - The top-level testbench does not yet check stalls on ready signals, a port reset with RXC running, resets during
   an erase, the full power-fail case (an erase on every channel, a failed program, a page without a partner), replay
   with drifting clocks, time-base writes refused in replay and offload, or the log protocol scenarios LP-03, LP-04
   and LP-11 at the top level.
 - Area targets of the units missed, while the image as a whole meets its limit: the flash channel needs 2,716 LUT
   positions against 2,300 (the closing index page builder, the four block-RAM FIFOs and the encoder remain,
-  runs/ooc-flash.md), and the flash manager 5,360 against 3,500 (the completion select, the LUN table write and
+  runs/ooc-flash.md), and the flash manager 5,800 against 3,500 at 68aa9f5 (the completion select, the LUN table write and
   twenty 25-bit page compares, runs/ooc-manager.md).
-- The flash manager misses its out-of-context goal of 167 MHz: 119.7 to 128.2 MHz on four seeds at 813a83b, and
-  seeds 1, 2 and 4 also miss 125 MHz; the worst paths run from the engine state decode into the LUN table write and
-  through the scan decode into the work choice. The log datapath misses 167 MHz on two of four seeds at d21370b
+- The flash manager misses its out-of-context goal of 167 MHz: 116.9 to 130.4 MHz on four seeds at 68aa9f5, and
+  seeds 1, 2 and 4 also miss 125 MHz (runs/ooc-manager.md); at 813a83b the worst paths ran from the engine state
+  decode into the LUN table write and through the scan decode into the work choice. The log datapath misses 167 MHz on two of four seeds at d21370b
   (161.9 and 165.3 MHz; 169.1 and 176.5 MHz on the others), with its worst path in the port mover's due-time sum; its
   RTL has not changed since.
 - The closing index carries the record count in 32 bits (index_records). A full flash of minimum frames alternating
@@ -131,26 +131,28 @@ image of 6bcb828 (the image of 813a83b has 64 fewer in all):
   one decoder. No reset is applied during a read in the flash channel unit test.
 - Offload is tested through the bridge self-check, the usb_reset scenario (two pages) and replay_again (offload of a
   whole short recording after a replay), not under load.
-- A failed first spare erase on LUN 0 of channel 0 or 1 does not meet the power-fail requirement in full. Page 0 (or
-  page 1) then cannot be dispatched before 18 ms after the record request, so a power fail within 11.45 ms of the
-  request flushes a shorter run than 4 MB allows, and within 4.60 ms of it the run is empty on channel 0 (no closing
-  index) or one page on channel 1 (doc/budgets.rst, Failed first erase; `make power-fail-budget`). The index pair and
-  page 0 share LUN 0 of channel 0 by the layout rule, and a recording starts with no erased block pair because the
-  previous recording stays readable until the record request. Every closing index still ends within 17.68 ms. Two
-  failed erases and a failed index erase are not modelled.
-- Until every LUN has an erased spare, which takes about 33 ms of a recording at line rate on the assumed 6 ms
-  erase, a program that fails during a power-fail flush ends the flushed run before the failed pair; the budget's
-  retry step assumes a spare (doc/budgets.rst, Power fail). The first erases also lengthen a normal stop of a very
-  short recording by up to 12 ms.
-- The erase cut-off after power fail (7.4 ms) is derived from the assumed 6 ms erase; on a part whose erase takes
-  longer, an erase started just before the cut-off ends after the flush deadline. The top-level check of the cut-off
-  times an erase at the manager's command port, not at the D0h cycle on the ONFI bus, and allows 16 cycles for the
-  issue stages; that allowance has not been tested at its edge.
-- The Murphi models of the log protocol (runs/murphi.md) do not include the erase cut-off or the release check that
-  now comes before the closing index; they were not run again after these changes.
+- The power-fail requirement is met in the budget with one failed program, one failed erase or one channel reset at
+  any instant of a recording (doc/budgets.rst, Power fail), but not beyond it. Two faults in one flush can end the run
+  early (a LUN whose reserve was used has none left) or, when a pair dispatched at the moved deadline fails twice,
+  delay the closing index to about 22 ms. A LUN at its last block pair has no spare left to search and holds no
+  reserve once it opens it, which covers the last 32,768 pages of a full flash. The early-close table has 32 entries,
+  and a reset of the onfi_clk or ecc_clk domain at line rate uses about 27 of them, so after two such resets a failed
+  program cuts the recording (CUT_ENTRIES is not yet sized for resets).
+- A recording logs frames only after its preparation, 18 ms after the record write at the assumed erase time (24 ms
+  after a failed erase on LUN 0 of channel 0 or 1); frames that arrive meanwhile are not recorded. A LUN whose every
+  erase fails (a dead LUN or WP# held low on the board) holds the preparation for 6 ms per block pair, about 6 s, and
+  marks all its block pairs bad until reset.
+- The Murphi message model holds the reserve at every instant only because a block fills long after its spare's
+  erase ahead has ended; time is not modelled, so that margin (about 24 ms against at least 585 ms at full size,
+  doc/flash_manager.rst, Erase-ahead) rests on the budget alone. The four counterexamples of the new planted rules
+  have no directed scenario in tests/cases/log_protocol yet.
+- A development run of pfail_ahead_retry at 100% of line rate, above the rated 350 MB/s burst, replayed two frames of
+  port 1 late (PORT_LATE(1) 2); the cause was not looked into, and the committed scenario runs at 65%.
+- The clear of the recording's counters at the accepted record write (so that the preparation's erase failures are
+  counted) is not checked by any test.
 - In the top-level environment, a step() call inside a foreach loop of a class function lost a count kept in that
-  loop under Verilator 5.046. The erase cut-off check reports after its loop for that reason; other environment code
-  with the same pattern has not been audited.
+  loop under Verilator 5.046. The erase check after power fail reports after its loop for that reason; other
+  environment code with the same pattern has not been audited.
 - Times are ordered modulo 2^64 within a window of 2^63 ns, which is not enforced: a REPLAY_START 2^63 ns or more
   from the recording's stamps gives an arbitrary start. The page header's minimum and maximum stamp are the earliest
   and latest in that order, which host software reading offloaded pages must also use.

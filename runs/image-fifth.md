@@ -120,7 +120,7 @@ FPHASE 7, and the bridge PLL sits at EHXPLL_LR. The phase check fails on the oth
 release match, by up to 0.68 ns (channel 3 RE# of seed 4, +1.38 ns). The bitstream of seed 6 packs into 2,282,379
 bytes (`make bitstream`).
 
-runs/image-fifth-placement.png is the placement of seed 6 (flow/placement_png.py).
+The picture of this placement is no longer kept; runs/image-sixth-placement.png shows the image's current placement.
 
 ## Not run or not checked
 

@@ -83,7 +83,7 @@ The bitstream of seed 3 packs into 2,282,379 bytes (`make bitstream`).
 
 ## Placement
 
-The picture of this placement is no longer kept; runs/image-fifth-placement.png shows the image's current placement.
+The picture of this placement is no longer kept; runs/image-sixth-placement.png shows the image's current placement.
 
 ## Not run or not checked
 

@@ -93,7 +93,7 @@ Each pass took about two minutes. The run was stopped after pass 10, and seed 2,
 timing, hold figure, delay dump or bitstream exists, so `make skew-check` and `make phase-check` did not run on the
 image.
 
-The picture of this placement is no longer kept; runs/image-fifth-placement.png shows the image's current placement.
+The picture of this placement is no longer kept; runs/image-sixth-placement.png shows the image's current placement.
 
 The picture (flow/placement_png.py from nextpnr's `--placed-svg`) shades each tile by the share of its bels in use.
 The whole fabric is close to full, so no region is left for the router to detour through.

@@ -37,6 +37,7 @@ The machine was shared with other jobs, and the runs on commit 5e2576b ran side 
 | `make synth` output of a snapshot of commit 6bcb828 (reset copies, ONFI bus engine without reset) | 228 | 228 passed, 0 failed | | 590 s for 27.7 µs | 11 min 17 s |
 | `make synth` output of a snapshot of commit d21370b (power-fail filter, LED 3, stop drain, first erases) | 228 | 228 passed, 0 failed | | 586 s for 27.7 µs | |
 | `make synth` output of commit 813a83b (frame cut, erase cut-off, release check, decoder-side cut) | 228 | 228 passed, 0 failed | | 448 s for 27.7 µs | |
+| `make synth` output of commit 68aa9f5 (preparation, reserve, moved flush deadline) | 228 | 228 passed, 0 failed | | 443 s for 27.7 µs | |
 | small image with the recorder's pins (`make netlist-4state-selftest`) | 228 | 228 passed | | 7 s | |
 | the same with onfi_ce_n[0] or sdram_b_dq[3] forced unknown | 228 | 227 passed, 1 failed each | | | |
 

@@ -178,3 +178,18 @@ heap_seed4                 5644   3876   1408    72   3220    16    120.96   167
 The COMB count is that of the earlier final run, with 16 more flip-flops. 167 MHz is missed on every seed and
 125 MHz on seeds 1, 2 and 4. The run at eb56c4f, without the release check, gave 5,682 COMB and 122.59 to 123.76
 MHz.
+
+## 68aa9f5
+
+`make ooc-manager` after the preparation, the reserve block pair of every LUN and the moved flush deadline:
+
+```
+run                        COMB  logic  carry   RAM     FF  BRAM  Fmax MHz  target  hold  result
+heap_seed1                 5800   4006   1430    72   3288    17    122.04   167.0     0  MISSED
+heap_seed2                 5800   4006   1430    72   3288    17    116.85   167.0     0  MISSED
+heap_seed3                 5800   4006   1430    72   3288    17    130.38   167.0     0  MISSED
+heap_seed4                 5800   4006   1430    72   3288    17    118.41   167.0     0  MISSED
+```
+
+The reserve adds 156 COMB, 68 flip-flops and the LUN table's fifth block RAM. 167 MHz is missed on every seed and
+125 MHz on seeds 1, 2 and 4; the worst paths were not examined in this run.

@@ -79,3 +79,30 @@ failures (sys_reset, power_fail), run with five jobs beside the place and route.
 lp10 failed because its stimulus never had two pairs of channel 0 in flight at the reset (only pair 16 was
 dispatched when the reset came, with the flash at 0.2 of the assumed times). It now runs at 0.05 and checks that
 precondition, which holds on 813a83b.
+
+## Preparation and reserve (68aa9f5, dbeb6f7)
+
+Four scenarios were added for the power-fail faults of a recording's first erases and of a failed program without
+an erased block pair (runs/power-fail-reserve.md). They were run on the committed RTL of aa5f2b8 and on the RTL of
+the preparation and the reserve; the long-list runs below are of dbeb6f7, the CI-list runs of the same RTL files.
+
+| Scenario | List | aa5f2b8 | dbeb6f7 |
+|---|---|---|---|
+| pfail_program_first | CI | 5 failed, a run of 2 of 5 closed pages | 780 passed |
+| pfail_prepare | CI | 43 failed, logging from the write | 2,374 passed |
+| pfail_early (rewritten) | CI | 12 failed, 3 erases taken up to 12,254 cycles after power fail | 1,655 passed |
+| pfail_first_erase_ch0 | long | 10 failed, no page programmed, no closing index | 636 passed, 1,377 s |
+| pfail_first_erase_ch1 | long | 6 failed, a run of 1 of 4 closed pages | 636 passed, 1,398 s |
+| pfail_ahead_retry | long | at least 4 failed, a run of 80 of 105 closed pages (stopped after 16 minutes) | 8,243 passed, 1,092 s |
+
+```
+pfail_first_erase: erase failed 12.015 ms and repeated 18.019 ms after the write, MODE read record after 24.023 ms
+pfail_first_erase: closing index programmed 3.954 ms after power fail
+pfail_ahead_retry: 1 of 1 aimed power fails hit a LUN with an erase ahead in flight
+pfail_ahead_retry: closing index programmed 1.512 ms after power fail
+```
+
+pfail_erase_late is gone: it expected the run to end at page 1, which was the fault. The erase rules of the
+testbench now count erases between the accepted record write and record_start as the preparation's, and any later
+erase as an erase ahead, so the committed RTL of aa5f2b8 fails them in every scenario. An earlier form of
+pfail_ahead_retry at 100% of line rate failed on PORT_LATE(1) 2, above the rated burst; its cause was not looked into.
