@@ -318,10 +318,9 @@ Erases not yet taken withdrawn at power fail                messages_no_erase_wi
 Erases not yet taken withdrawn at a stop in preparation     messages_stop_keeps_erases        erase started after a stop in the preparation                    none
 ==========================================================  ================================  ===============================================================  ========
 
-With one erased block kept ahead, as before the preparation, the shortest trace closes page 0, the power fails, page 0
-is dispatched to the only erased block of its channel, and an ecc_clk side reset cuts that program. No erase may
-start, so the page has nowhere to go after one fault. The model of the earlier protocol, with its first erases, fails
-the same check with a failed program in place of the reset.
+With one erased block kept ahead (the planted run of the second rule), the shortest trace closes page 0, the power
+fails, page 0 is dispatched to the only erased block of its channel, and an ecc_clk side reset cuts that program. No
+erase may start, so the page has nowhere to go after one fault.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -355,7 +355,7 @@ the log protocol cases, run with ``make test-top-long`` outside CI.
        the truncated and FCS error flags; every closed page programmed and named by the closing index; the later
        recording complete
      - CI
-     - exists and passes (stop_jabber, 2,902 checks in the top-level run of 813a83b); on cb795e8 the stop does not end
+     - exists and passes (stop_jabber, 3,282 checks in the top-level run of 38e5f7e); on cb795e8 the stop does not end
        (MODE reads record 1,490 µs after the idle write, then the scenario times out)
    * - TOP-REPLAY-MID
      - replay started mid-recording, where long frames precede shorter, later-stamped ones across a page boundary

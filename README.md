@@ -15,9 +15,9 @@ make ci
 `.ci/run` checks the installed tools (yosys with read_slang, nextpnr-ecp5 with the Trellis database, Verilator,
 Icarus), installs make, g++ and python3 where they are missing, and runs this command. The steps are listed in
 `tests/ci_suite.txt`, each with its log in `build/ci/`. Steps of one lane run in order and the lanes run side by side,
-so the synthesis of the image (about 13 minutes, 786 s in the run of 6009533), the top-level scenarios and the unit
-tests overlap. A clean run of commit 6009533 took 16 minutes 21 seconds on a 15-processor machine (40 passed, 0
-failed); the top-level lane with its 19 scenarios is the longest (980 s). A step listed in
+so the synthesis of the image (about 14 minutes, 835 s in the run of 38e5f7e), the top-level scenarios and the unit
+tests overlap. A clean run of commit 38e5f7e took 18 minutes 12 seconds on a 15-processor machine (40 passed, 0
+failed); the top-level lane with its 21 scenarios is the longest (1,092 s). A step listed in
 `tests/known_failures.txt` is a known miss: it runs and is reported, and it is also in the known issues below. The
 top-level step names its own expected failures in `tests/cases/top/known_failures.txt`. The run ends with `N passed,
 N failed`, where the failed count is the unexpected failures.
