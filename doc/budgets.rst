@@ -437,8 +437,8 @@ Failed first erase
 ~~~~~~~~~~~~~~~~~~
 
 The first erases of a recording all run in the preparation. A failed one marks its block pair bad, and its LUN
-searches and erases the next block pair, which takes 6 ms more. Only a failure on LUN 0 of channel 0 or 1 delays
-logging, to 24 ms after the record request (table above). When logging starts, every LUN is idle and holds its
+searches and erases the next block pair, which takes 6 ms more. Only a failed data erase on LUN 0 of channel 0 or 1
+delays logging, to 24 ms after the record request (table above). When logging starts, every LUN is idle and holds its
 reserve and its spare, exactly as without the failure. The figures from the start of logging therefore hold
 unchanged, and a failed first erase never shortens a flushed run. A failed index erase is not repeated. That channel
 writes no closing index, and the copy on the other channel remains.

@@ -528,7 +528,7 @@ Only completions that are taken are counted. A word is sent at most once in any 
 the engine takes longer, and at most once per channel in any 256 cycles. The second rule is kept by a hold of three
 epochs of 128 cycles per channel: while a channel's hold runs, the engine takes no completion or reset notice of that
 channel and marks no page of it unreadable. The hold delays a channel's completions by at most 384 cycles (3.1 µs),
-which is small against the flash times. The register file clears the counters when record mode starts.
+which is small against the flash times. The register file clears the counters when a write of record is accepted.
 
 Self-check
 ----------

@@ -35,10 +35,10 @@ after the reads in flight have completed, and then reads idle. A replay whose la
 ends in the same way. Frames of a replay that are already in a port's transmit FIFO when MODE reads idle, also after a
 write of idle, are sent at their due times. While a mode change is in progress STATUS.BUSY is set and MODE reads the
 mode being left. A write of record first erases the flash that the recording needs for its first pages and its
-power-fail reserve, which takes 18 ms at the assumed erase time of 6 ms and 6 ms more for each failed erase on LUN 0 of
-channel 0 or 1 (flash manager chapter, "Preparation"). Frames are logged only from the instant MODE reads record. A
-write of idle or a power fail during that time ends the recording with no page: LAST_PAGE reads all ones and no
-closing index is written. After a sys_clk reset MODE reads idle with BUSY set until both SDRAMs are initialised and the bad-block
+power-fail reserve, which takes 6 ms, the assumed erase time, times the largest number of erases that one LUN makes
+(18 ms without a failed erase, flash manager chapter, "Preparation"). Frames are logged only from the instant MODE
+reads record. A write of idle or a power fail during that time ends the recording with no page: LAST_PAGE reads
+all ones and no closing index is written. After a sys_clk reset MODE reads idle with BUSY set until both SDRAMs are initialised and the bad-block
 table is cleared, about 300 us at full size, and every request to leave idle is refused until then.
 
 Record format

@@ -61,8 +61,10 @@ Erase-ahead
 The manager erases blocks ahead of the write point so that each LUN has two erased blocks in the pool beside its open
 block: the reserve, which opens next, and the spare. A block enters the pool only when the completion of its current
 erase attempt reports success. A failed erase retires the block. A block that is in the pool never holds data, and a
-block that holds data is never erased while the recording lasts. Because a LUN opens its reserve only when it still
-holds the spare, or when a program fails, every LUN holds an erased block for a retry at every instant of a recording.
+block that holds data is never erased while the recording lasts. A LUN opens its reserve when its open block is full
+or closed early, whether or not the spare is erased yet, and when a program fails. It still holds an erased block for
+a retry at every instant of a recording, with at most one failure or reset per LUN, because the spare's erase ends
+within about 24 ms of a block boundary, while a block lasts at least 585 ms at line rate.
 
 A recording starts with an empty pool, because the previous recording stays readable until the record request. The
 recording therefore begins with a preparation, in which every LUN erases its reserve and its spare, all LUNs side by

@@ -139,7 +139,7 @@ image of 6bcb828 (the image of 68aa9f5 has 298 more in all):
   and a reset of the onfi_clk or ecc_clk domain at line rate uses about 27 of them, so after two such resets a failed
   program cuts the recording (CUT_ENTRIES is not yet sized for resets).
 - A recording logs frames only after its preparation, 18 ms after the record write at the assumed erase time (24 ms
-  after a failed erase on LUN 0 of channel 0 or 1); frames that arrive meanwhile are not recorded. A LUN whose every
+  after a failed data erase on LUN 0 of channel 0 or 1); frames that arrive meanwhile are not recorded. A LUN whose every
   erase fails (a dead LUN or WP# held low on the board) holds the preparation for 6 ms per block pair, about 6 s, and
   marks all its block pairs bad until reset.
 - The Murphi message model holds the reserve at every instant only because a block fills long after its spare's

@@ -53,9 +53,14 @@ sits at EHXPLL_LR. The bitstream of seed 7 packs into 2,284,697 bytes (`make bit
 
 runs/image-sixth-placement.png is the placement of seed 7 (flow/placement_png.py).
 
+## Also run on this RTL
+
+The four-state netlist run (`make netlist-4state`) passes 228 of 228 on this netlist (runs/netlist-4state.md).
+`make ooc-manager` on 68aa9f5 times the flash manager alone at 116.85 to 130.38 MHz on seeds 1 to 4, which misses
+its 167 MHz target on every seed (runs/ooc-manager.md, section 68aa9f5).
+
 ## Not run or not checked
 
 Minimum paths between the ONFI clocks, every other clock crossing (CDC-ROUTED) and the interface budgets with
-routed figures (IO-ROUTED) are not checked. The four-state netlist run (`make netlist-4state`) passes 228 of 228 on
-this netlist (runs/netlist-4state.md). The out-of-context runs of the flash manager were not repeated on 68aa9f5.
-nextpnr gives the global clock network zero delay, so the RXC insertion part of the stamp spread is not measured.
+routed figures (IO-ROUTED) are not checked. nextpnr gives the global clock network zero delay, so the RXC insertion
+part of the stamp spread is not measured.
